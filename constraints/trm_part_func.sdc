@@ -45,6 +45,11 @@ set request_inputs [get_ports {rst_core_n wake req_* thru_* rsp_thru_*}]
 set_input_delay {*}$core -max 5.8 $request_inputs
 set_input_delay {*}$core -min 0.0 $request_inputs
 
+# The east partitions' clock reaches them up to 0.13 ns after the west
+# ones' at the fast corner, and a wire across the vertical channel holds no
+# cell, so the feedthrough inputs keep 0.2 ns of hold for the neighbour.
+set_input_delay {*}$core -min -0.2 [get_ports {thru_* rsp_thru_*}]
+
 set request_outputs [get_ports {fwd_* credit_* rsp_valid rsp_data* rsp_fwd_*}]
 set_output_delay {*}$core -max 5.8 $request_outputs
 set_output_delay {*}$core -min 0.0 $request_outputs

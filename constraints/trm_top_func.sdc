@@ -74,6 +74,14 @@ set_input_delay  {*}$disp -min 0.0 [get_ports {scan_in[9]}]
 set_output_delay {*}$disp -max 4.8 [get_ports {scan_out[9]}]
 set_output_delay {*}$disp -min 0.0 [get_ports {scan_out[9]}]
 
+# The shift enable is low throughout functional operation, so it is held
+# there. The layout flow sets LAYOUT_SCAN_EN_FREE and leaves it free, so
+# that its repair also sees the scan paths into every flip-flop.
+if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+    # shift enable held low in functional operation
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 set test_enables [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core -max 4.8 $test_enables
 set_input_delay  {*}$core -min 0.0 $test_enables

@@ -16,9 +16,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_disp}]
 # ----------------------------------------------------------------------------
 # Test mode
 # ----------------------------------------------------------------------------
-# Shift enable and clock gate test enable are held high while the chains
-# shift, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# The shift enable switches between shift and capture at the shift clock,
+# so it stays free and both inputs of every scan flip-flop are timed here.
+# The clock gates' test enable is held high, which opens every gate.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

@@ -19,6 +19,7 @@ export PLATFORM_DIR         = $(KIT_DIR)/ihp-sg13g2
 export VERILOG_FILES        = $(PROJECT_ROOT)/rtl/trm_top.sv
 export SYNTH_NETLIST_FILES  = $(PROJECT_ROOT)/build/trm_top/synth/trm_top.v
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/trm_top_func.sdc
+export LAYOUT_SCAN_EN_FREE  = 1
 
 # The four partitions are instances of one hardened block, read from its
 # hand-off views, or from its placed abstract before it is routed.
