@@ -45,6 +45,37 @@ check-reset-x-fails: kit
 	    $(RESET_X) trm_part_reset_tb $(RESET_X_BAD)/part.log $(addprefix $(RESET_X_BAD)/,$(PART_RTL))
 
 # ============================================================================
+# Corner parasitics of the routed levels
+# ============================================================================
+# The kit has one set of extraction rules, for nominal wires. The slow
+# corner takes R and C 11% above them and the fast corner 11% below, the
+# spread that the sign-off extraction gives on this kit.
+SPEF_FACTORS := slow:1.11 typ:1.00 fast:0.89
+
+# $(call corner_spefs,ODB,FOLDER,NAME)
+corner_spefs = sh -c 'mkdir -p $(2) && \
+    env PLATFORM_DIR=$(CHECK_PLATFORM) STAGE_ODB=$(1) OUT_SPEF=$(2)/$(3)_nominal.spef \
+        $(PNR_SCRIPT_RUN) scripts/extract_nominal.tcl > $(2)/$(3)_extract.log 2>&1 \
+    || { tail -5 $(2)/$(3)_extract.log; exit 1; }; \
+    for pair in $(SPEF_FACTORS); do \
+        python3 scripts/scale_spef.py --factor $${pair\#*:} $(2)/$(3)_nominal.spef $(2)/$(3)_$${pair%:*}.spef || exit 1; \
+    done'
+CORNER_SPEF_INPUTS := scripts/extract_nominal.tcl scripts/scale_spef.py $(KIT_DIR)/MANIFEST.sha256
+
+.PHONY: part-spef top-spef
+part-spef: part-layout
+	$(STAGE) part-spef $(PART_FINAL)/.stamp_spef \
+	    --in $(PART_RESULTS)/6_final.odb $(CORNER_SPEF_INPUTS) \
+	    --out $(foreach corner,slow typ fast,$(PART_FINAL)/trm_part_$(corner).spef) -- \
+	    $(call corner_spefs,$(PART_RESULTS)/6_final.odb,$(PART_FINAL),trm_part)
+
+top-spef: top-layout
+	$(STAGE) top-spef $(TOP_FINAL)/.stamp_spef \
+	    --in $(TOP_RESULTS)/6_final.odb $(CORNER_SPEF_INPUTS) \
+	    --out $(foreach corner,slow typ fast,$(TOP_FINAL)/trm_top_$(corner).spef) -- \
+	    $(call corner_spefs,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL),trm_top)
+
+# ============================================================================
 # Flat timing and clock insertion across both levels
 # ============================================================================
 # Each level's final netlist with one SPEF per corner. One corner is timed
@@ -71,11 +102,11 @@ flat_sessions = failed=0; mkdir -p $(strip $(9)); \
 FLAT_SDC_MODE := constraints/trm_top_MODE.sdc
 
 .PHONY: check-flat-timing check-flat-timing-fails check-clock-insertion check-clock-insertion-fails
-check-flat-timing: kit
+check-flat-timing: kit part-spef top-spef
 	@$(call flat_sessions,scripts/flat_timing.tcl,func shift,slow fast,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
 	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/flat/final)
 
-check-clock-insertion: kit
+check-clock-insertion: kit part-spef top-spef
 	@$(call flat_sessions,scripts/flat_insertion.tcl,func,slow typ fast,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
 	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/insertion/final,LIMIT_NS=$(INSERTION_LIMIT))
 
@@ -153,7 +184,7 @@ STANDBY_POWER = /usr/bin/python3 scripts/standby_power.py --stage $(POWER_STAGE)
                 --sim '$(SIM_EXE)' --pnr '$(PNR_SCRIPT_RUN)'
 
 .PHONY: check-standby-power check-standby-power-fails
-check-standby-power: kit $(if $(filter synthesized,$(POWER_STAGE)),synth)
+check-standby-power: kit $(if $(filter synthesized,$(POWER_STAGE)),synth,part-spef top-spef)
 	$(STANDBY_POWER) --out $(CHECKS)/power/run
 
 # The standby run with every clock gate held open through test_mode must
@@ -171,7 +202,7 @@ TM2_LEFS  = $(addprefix --lef ,$(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLA
               $(CHECK_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(ABSTRACT_DIR)/trm_part.lef)
 
 .PHONY: check-tm2-spacing check-tm2-spacing-fails check-tm2-spacing-placed
-check-tm2-spacing:
+check-tm2-spacing: part-layout top-layout
 	$(TM2_CHECK) --gds $(PART_FINAL)/trm_part.gds --report $(CHECKS)/tm2/trm_part.rpt
 	$(TM2_CHECK) --gds $(TOP_FINAL)/trm_top.gds --top trm_top --min-shapes 1 --report $(CHECKS)/tm2/trm_top.rpt
 

@@ -161,7 +161,7 @@ top-route: top-grt
 # takes the place of the flow's routed stage. The hold margin of 0.15 ns
 # covers the flow's mean clock arrival, taken with both corners loaded,
 # against sign-off's, taken one corner at a time.
-TOP_ECO_RUN = env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 PART_VIEW_DIR=$(PART_VIEW_DIR) \
+TOP_ECO_RUN = env LAYOUT_SCAN_EN_FREE=1 PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 PART_VIEW_DIR=$(PART_VIEW_DIR) \
               ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
               ECO_SDC=constraints/trm_top_func.sdc HOLD_MARGIN=0.15 ECO_REPORT=$(BUILD)/trm_top/eco/eco.rpt
 
@@ -216,6 +216,28 @@ top-strips-fails: top-def
 	    $(TOP_DEF) > $(BUILD)/trm_top/check_fault/moved_register.def
 	scripts/expect_fail.sh "1 registers outside their strip" \
 	    python3 scripts/check_strips.py --def $(BUILD)/trm_top/check_fault/moved_register.def
+
+# ----------------------------------------------------------------------------
+# Channels between the partitions
+# ----------------------------------------------------------------------------
+TOP_CHANNELS = python3 scripts/check_channels.py --columns --macro trm_part --max-width 25 \
+               --lef $(PART_VIEW_DIR)/trm_part.lef --lef $(KIT_DIR)/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+.PHONY: top-channels top-channels-fails
+top-channels: top-layout
+	$(TOP_CHANNELS) --def $(TOP_FINAL)/trm_top.def
+
+# A copy of the routed DEF with u_part1 moved 2 um east and one inverter
+# moved into the vertical channel must fail twice.
+top-channels-fails: top-layout
+	mkdir -p $(BUILD)/trm_top/check_fault
+	awk -v dbu=$$(awk '/UNITS DISTANCE MICRONS/ {print $$4; exit}' $(TOP_FINAL)/trm_top.def) \
+	    '/^ *- u_part1 trm_part / { part = 1 } \
+	     part && match($$0, /\( -?[0-9]+ /) { x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( -?[0-9]+ /, "( " x + 2 * dbu " "); part = 0 } \
+	     { print }' $(TOP_FINAL)/trm_top.def > $(BUILD)/trm_top/check_fault/channels.def
+	sed -i -E "0,/^( *- \S+ sg13g2_inv_1 .*\+ PLACED \( )-?[0-9]+ -?[0-9]+ \)/s//\1$$(awk '/UNITS DISTANCE MICRONS/ {print $$4 * 1700; exit}' $(TOP_FINAL)/trm_top.def) $$(awk '/UNITS DISTANCE MICRONS/ {print $$4 * 500; exit}' $(TOP_FINAL)/trm_top.def) )/" \
+	    $(BUILD)/trm_top/check_fault/channels.def
+	scripts/expect_fail.sh "CHANNEL CHECK FAILED: 2 faults" $(TOP_CHANNELS) --def $(BUILD)/trm_top/check_fault/channels.def
 
 # ----------------------------------------------------------------------------
 # Scan shift through all ten chains, partitions included

@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--macro", default="RM_", help="start of the macros' master names")
     parser.add_argument("--max-width", type=float, help="widest channel allowed, in um")
+    parser.add_argument("--columns", action="store_true",
+                        help="also take gaps between macros one above the other")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -61,7 +63,8 @@ def main():
     macros = sorted((box for box in boxes if box[1].startswith(args.macro)), key=lambda box: box[2][0])
     cells = [box for box in boxes if not box[1].startswith(args.macro)]
 
-    # A channel is the gap between two macros side by side in one row.
+    # A channel is the gap between two macros side by side in one row, or
+    # one above the other in one column.
     channels = []
     for index, (name, master, left) in enumerate(macros):
         right = None
@@ -72,14 +75,23 @@ def main():
                 break
         if right:
             rect = [left[2], max(left[1], right[1][1]), right[1][0], min(left[3], right[1][3])]
-            channels.append((name, right[0], rect))
+            channels.append((name, right[0], rect, "x"))
+    for name, master, lower in macros if args.columns else []:
+        above = [(other[1], other_name, other) for other_name, other_master, other in macros
+                 if other[1] >= lower[3] and min(lower[2], other[2]) - max(lower[0], other[0]) > 0]
+        if above:
+            y, upper_name, upper = min(above)
+            rect = [max(lower[0], upper[0]), lower[3], min(lower[2], upper[2]), upper[1]]
+            channels.append((name, upper_name, rect, "y"))
 
     failures = 0
-    for west, east, rect in channels:
-        width = rect[2] - rect[0]
+    for west, east, rect, axis in channels:
+        width = rect[2] - rect[0] if axis == "x" else rect[3] - rect[1]
+        length = rect[3] - rect[1] if axis == "x" else rect[2] - rect[0]
         inside = [name for name, master, box in cells
                   if box[0] < rect[2] and box[2] > rect[0] and box[1] < rect[3] and box[3] > rect[1]]
-        print(f"channel {west} | {east}: {width:.2f} um wide, {rect[3] - rect[1]:.2f} um long, {len(inside)} cells")
+        separator = "|" if axis == "x" else "/"
+        print(f"channel {west} {separator} {east}: {width:.2f} um wide, {length:.2f} um long, {len(inside)} cells")
         if inside:
             print(f"FAIL: {len(inside)} cells in the channel, such as {inside[0]}")
             failures += 1
