@@ -23,8 +23,9 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
 # Clock gates come only from the RTL's wrapper. The platform also bars the
-# bus holder and one flip-flop from the layout.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# bus holder and one flip-flop from the layout, and the stronger reset
+# flip-flop stays out because scan replacement swaps only the one-drive one.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
 
 # ----------------------------------------------------------------------------
 # Design rules and register policy
