@@ -35,9 +35,9 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_core]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
 
-# Credits, BIST results and scan outputs cross the top's array to a strip
-# on up to 2.5 mm of wire, about 0.75 pF once extracted.
-set_load 0.750 [get_ports {credit_* bist_fail* scan_out*}]
+# Credits and BIST results cross the top's array to a strip on up to
+# 2.5 mm of wire, about 0.75 pF once extracted.
+set_load 0.750 [get_ports {credit_* bist_fail*}]
 set_max_fanout 8 [current_design]
 
 # The SRAM's Liberty states the read data load limit in farads under a pF
