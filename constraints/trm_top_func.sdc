@@ -74,26 +74,27 @@ set_input_delay  {*}$disp -min 0.0 [get_ports {scan_in[9]}]
 set_output_delay {*}$disp -max 4.8 [get_ports {scan_out[9]}]
 set_output_delay {*}$disp -min 0.0 [get_ports {scan_out[9]}]
 
-# The shift enable is low throughout functional operation, so it is held
-# there. The layout flow sets LAYOUT_SCAN_EN_FREE and leaves it free, so
-# that its repair also sees the scan paths into every flip-flop.
-if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
-    # shift enable held low in functional operation
-    set_case_analysis 0 [get_ports scan_en]
-}
-
 set test_enables [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core -max 4.8 $test_enables
 set_input_delay  {*}$core -min 0.0 $test_enables
 set_input_delay  {*}$disp -max 4.8 $test_enables -add_delay
 set_input_delay  {*}$disp -min 0.0 $test_enables -add_delay
 
-# The core-referenced delay of the test enables also reaches the display
-# registers, through the crossing bound below. It starts there at the core
-# tree's mean arrival, about 3 ns, and would leave the display side under
-# 2 ns, so these paths are bound to one display period instead; the
-# display-referenced delay above still holds them to the display budget.
-set_max_delay 15.384 -ignore_clock_latency -from [get_clocks clk_core] -through $test_enables -to [get_clocks clk_disp]
+# Both test enables are low throughout functional operation, so they are
+# held there. The layout flow sets LAYOUT_SCAN_EN_FREE and leaves the shift
+# enable free, so that its repair also sees the scan paths into every
+# flip-flop. Its core-referenced delay then also reaches the display
+# registers, where it would start at the core tree's mean arrival of about
+# 3 ns, so those paths are bound to one display period.
+# clock gate test enable held low in functional operation
+set_case_analysis 0 [get_ports test_mode]
+if {[info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+    # shift enable into the display domain, bound to one display period
+    set_max_delay 15.384 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_disp]
+} else {
+    # shift enable held low in functional operation
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Resets
