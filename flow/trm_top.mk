@@ -74,7 +74,7 @@ top-floorplan: top-synth-db
 top-gpl: top-floorplan
 	$(STAGE) top-gpl $(TOP_WORK)/.stamp_gpl \
 	    --in $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/trm_top/pins.tcl flow/trm_top/long_nets.tcl \
-	         flow/trm_top/post_global_place.tcl flow/trm_top/scan_stitch.tcl $(TOP_PART_VIEWS) \
+	         flow/trm_top/post_global_place.tcl flow/trm_top/scan_stitch.tcl flow/trm_top/repeaters.tcl $(TOP_PART_VIEWS) \
 	    --out $(TOP_RESULTS)/3_3_place_gp.odb -- \
 	    $(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 

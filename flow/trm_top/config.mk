@@ -36,19 +36,20 @@ export CORNERS              = slow fast
 # West to east: ingress strip, halo, two partition columns with a channel,
 # halo, egress strip. South to north: margin, two partition rows with a
 # channel, margin. The channels are 25 um cut down to the track pitches.
-# The strips hold the top's cells at 54% at the start of placement, with
+# The strips hold the top's cells at about 54% at the start of placement, with
 # flops swapped for scan, tie cells in and synthesis buffers removed:
-# 64,400 um2 in the ingress strip and 204,500 um2 in the egress strip
-# over a core 1,965.60 um tall. The partition's outline is read from its
-# abstract, so the die follows it. The margins keep the core height a whole
-# number of rows.
+# 65,100 um2 in the ingress strip and 248,700 um2 in the egress strip
+# over a core 1,984.50 um tall. The partition's outline is read from its
+# abstract, so the die follows it. Each margin holds three rows for the
+# repeaters of the nets across the array beyond a channel's width from the
+# partitions, and the two keep the core height a whole number of rows.
 export INGRESS_WIDTH        = 60.96
-export EGRESS_WIDTH         = 192.96
+export EGRESS_WIDTH         = 232.32
 export ARRAY_HALO           = 12.48
 export CHANNEL_X            = 24.96
 export CHANNEL_Y            = 24.78
-export MARGIN_SOUTH         = 30.24
-export MARGIN_NORTH         = 28.14
+export MARGIN_SOUTH         = 37.80
+export MARGIN_NORTH         = 39.48
 EDGE_X                      = 4.80
 EDGE_Y                      = 3.78
 

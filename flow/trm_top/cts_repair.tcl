@@ -70,6 +70,32 @@ estimate_parasitics -placement
 # and hold repair then pads paths between partitions that no buffer can
 # reach. Hold is repaired after global routing, on the routes' layers.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Repair may take out the buffer that placement put behind an input port,
+# as it did behind rst_core_n. Every input that reaches a cell other than a
+# buffer gets one again, beside its pin, and no later repair may remove it.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer \
+        -net_name port_buffer_net -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    incr port_buffers
+}
+foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+puts "cts_repair: $port_buffers input ports buffered again"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

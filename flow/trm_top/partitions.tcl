@@ -50,21 +50,27 @@ if {abs($egress_x0 + $::env(EGRESS_WIDTH) - $core_x1) > 0.005 ||
 # ----------------------------------------------------------------------------
 # Partition placement
 # ----------------------------------------------------------------------------
-# Every partition is placed R0: requests enter its west edge, responses
-# leave its east edge and the test pins face south.
+# Requests enter every partition's west edge and responses leave its east
+# edge. The north row is mirrored (MX), so that the test pins of every
+# partition face the margin on its own side of the array, where repeaters
+# can stand.
 dict for {index inst} $partitions {
     lassign [dict get $places $index] column row
     set x [expr {$column eq "west" ? $array_x0 : $array_x1 - $width}]
     set y [expr {$row eq "south" ? $array_y0 : $array_y1 - $height}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    set orient [expr {$row eq "south" ? "R0" : "MX"}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
-    puts "partition $index: [$inst getName] at $x $y R0"
+    puts "partition $index: [$inst getName] at $x $y $orient"
 }
 
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# Channels, margins and the halos beside the strips carry only routing.
+# Channels and the halos beside the strips carry only routing. The margins
+# north and south of the array keep a few rows for the repeaters of the
+# nets that cross it; they are closed to placement until those repeaters
+# are in.
 set channel_x0 [expr {$array_x0 + $width}]
 set channel_x1 [expr {$array_x1 - $width}]
 set channel_y0 [expr {$array_y0 + $height}]
@@ -83,9 +89,9 @@ dict for {name region} $keepouts {
 }
 
 # The rows under the array go as well, so that no rail or grid via is
-# built in the channels.
-cut_rows -halo_width_x $halo \
-    -halo_width_y [tcl::mathfunc::max $::env(MARGIN_SOUTH) $::env(MARGIN_NORTH) $::env(CHANNEL_Y)]
+# built in the channels. A margin keeps its rows beyond a channel's width
+# from the partitions, which leaves their pins room for access.
+cut_rows -halo_width_x $halo -halo_width_y $::env(CHANNEL_Y)
 
 # ----------------------------------------------------------------------------
 # Registers between the strips

@@ -44,8 +44,6 @@ proc centre_y {inst} {
 
 set ingress_x1 [microns [expr {$west_x - round($::env(ARRAY_HALO) * $dbu)}]]
 set egress_x0  [expr {$core_x1 - $::env(EGRESS_WIDTH)}]
-set channel_x0 [microns [[[dict get $array west south] getBBox] xMax]]
-set channel_x1 [microns [[[dict get $array east south] getBBox] xMin]]
 
 # ----------------------------------------------------------------------------
 # West edge: stamp stream, core clock and reset
@@ -66,27 +64,13 @@ set_io_pin_constraint -region right:$y0-$y1 \
     -pin_names [port_names {pix_* clk_disp rst_disp_n}]
 
 # ----------------------------------------------------------------------------
-# South edge: memory test and the start of the top's core chain
-# ----------------------------------------------------------------------------
-set_io_pin_constraint -region bottom:$core_x0-$ingress_x1 \
-    -pin_names [port_names {bist_* scan_in[8]}]
-
-# ----------------------------------------------------------------------------
-# South edge: end of the core chain and the display chain
-# ----------------------------------------------------------------------------
-# The core chain runs north through the ingress strip and south through the
-# egress strip, so it ends below the egress strip.
-set_io_pin_constraint -region bottom:$egress_x0-$core_x1 \
-    -pin_names [port_names {scan_out[8] scan_in[9] scan_out[9]}]
-
-# ----------------------------------------------------------------------------
 # South edge: partition chains, scan enable and test mode
 # ----------------------------------------------------------------------------
-# A south partition's chains leave straight below its test pins. Those of
-# the north partitions run along the horizontal channel and down the
-# vertical one, where scan_en and test_mode enter, midway between the
-# strips.
-set channel_ports [port_names {scan_en test_mode}]
+# A south partition's chains leave straight below its test pins. A north
+# partition's test pins face the north margin, so its chains come down
+# through the strip on its own side and leave below that strip. Scan enable
+# and test mode enter below the ingress strip, where their trees start.
+set strip_ports [dict create west [port_names {scan_en test_mode}] east {}]
 foreach column {west east} {
     foreach row {south north} {
         set inst [dict get $array $column $row]
@@ -103,7 +87,7 @@ foreach column {west east} {
             lappend x1 [microns [$box xMax]]
         }
         if {$row eq "north"} {
-            lappend channel_ports {*}$ports
+            dict lappend strip_ports $column {*}$ports
             continue
         }
         set x0 [expr {[tcl::mathfunc::min {*}$x0] - 10.0}]
@@ -112,5 +96,18 @@ foreach column {west east} {
         puts "chains of [$inst getName]: $ports at $x0-$x1"
     }
 }
-set_io_pin_constraint -region bottom:$channel_x0-$channel_x1 -pin_names $channel_ports
-puts "vertical channel: $channel_ports"
+puts "below the strips: $strip_ports"
+
+# ----------------------------------------------------------------------------
+# South edge: memory test and the start of the top's core chain
+# ----------------------------------------------------------------------------
+set_io_pin_constraint -region bottom:$core_x0-$ingress_x1 \
+    -pin_names [concat [port_names {bist_* scan_in[8]}] [dict get $strip_ports west]]
+
+# ----------------------------------------------------------------------------
+# South edge: end of the core chain and the display chain
+# ----------------------------------------------------------------------------
+# The core chain runs north through the ingress strip and south through the
+# egress strip, so it ends below the egress strip.
+set_io_pin_constraint -region bottom:$egress_x0-$core_x1 \
+    -pin_names [concat [port_names {scan_out[8] scan_in[9] scan_out[9]}] [dict get $strip_ports east]]

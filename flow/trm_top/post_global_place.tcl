@@ -1,6 +1,6 @@
 # ============================================================================
 # post_global_place.tcl
-# Cells left over the array, then the scan chains
+# Cells left over the array, scan chains and margin repeaters
 # ============================================================================
 
 # Global placement spreads the cells from the middle of the die, so a group
@@ -108,3 +108,4 @@ foreach inst $movable {
 puts "post_global_place: $pass passes, [dict get $moved west] cells to the ingress strip, [dict get $moved east] to the egress strip"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] repeaters.tcl]
