@@ -93,6 +93,10 @@ export PART_SDC_FILE        = $(SDC_FILE)
 export SETUP_SLACK_MARGIN   = 0.05
 # Hold into the SRAMs' inputs needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN    = 0.1
+# Sign-off extracts up to 12% more capacitance than the placement and
+# route estimates, which left five pins 0.27 ns over the slew limit.
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 20
 
 # ----------------------------------------------------------------------------
 # Routing
