@@ -91,9 +91,11 @@ module trm_part_bank (
 
     assign any_access = mem_enable || bist_men;
 
+    // Judged only where the edge before saw the reset released, because an
+    // edge inside reset samples a start state that the reset then clears.
     a_bist_guard : assert property (
         @(posedge clk) disable iff (!rst_n)
-        (bist_mode != $past(bist_mode)) |-> (!any_access && !$past(any_access)));
+        ($past(rst_n) && bist_mode != $past(bist_mode)) |-> (!any_access && !$past(any_access)));
 
     // no access lost to the guard
     a_no_lost_access : assert property (
