@@ -48,9 +48,10 @@ check-reset-x-fails: kit
 # Corner parasitics of the routed levels
 # ============================================================================
 # The kit has one set of extraction rules, for nominal wires. The slow
-# corner takes R and C 11% above them and the fast corner 11% below, the
-# spread that the sign-off extraction gives on this kit.
-SPEF_FACTORS := slow:1.11 typ:1.00 fast:0.89
+# corner takes their capacitance 12% higher and the fast corner 12% lower,
+# as the sign-off extraction does on this kit, and both keep their
+# resistance.
+SPEF_FACTORS := slow:1.12 typ:1.00 fast:0.88
 
 # $(call corner_spefs,ODB,FOLDER,NAME)
 corner_spefs = sh -c 'mkdir -p $(2) && \

@@ -92,13 +92,24 @@ foreach driver [split [string trim $listing] "\n"] {
     if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
         continue
     }
+
+    # A driver whose net has no load has no wire to extract
+    set pin [get_pins -quiet $driver]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+            puts "flat: $driver drives no load"
+            continue
+        }
+    }
     lappend unannotated $driver
 }
 if {[llength $unannotated] > 0} {
     puts [join [lrange $unannotated 0 19] "\n"]
     flat_fail "[llength $unannotated] drivers without parasitics"
 }
-puts "parasitics: $count drivers unannotated (tie cells and unloaded ports), $partial partly"
+puts "parasitics: $count drivers unannotated (tie cells, unloaded ports and drivers), $partial partly"
 puts [format "flat %s %s: top %s, partition %s (%s), %d cells" $mode $corner \
     [file tail $top_netlist] [file tail $part_netlist] [file tail $part_spef] \
     [llength [get_cells -hierarchical *]]]

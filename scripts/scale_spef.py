@@ -3,7 +3,7 @@
 # scale_spef.py
 # Corner copy of a nominal SPEF
 # ============================================================================
-"""Scale every resistance and capacitance of a SPEF file by one factor."""
+"""Scale every capacitance of a SPEF file by one factor, resistances kept."""
 
 import argparse
 import sys
@@ -39,7 +39,8 @@ def scale(lines, factor):
                 raise ValueError("line %d: unparsed capacitance" % number)
             if section == "*RES" and len(fields) != 4:
                 raise ValueError("line %d: unparsed resistance" % number)
-            fields[-1] = scale_value(fields[-1], factor)
+            if section == "*CAP":
+                fields[-1] = scale_value(fields[-1], factor)
             yield " ".join(fields) + "\n"
         else:
             yield line
