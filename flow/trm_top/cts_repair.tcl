@@ -96,6 +96,29 @@ foreach inst [$block getInsts] {
     if {[string match port_buffer* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 puts "cts_repair: $port_buffers input ports buffered again"
+
+# A port's own buffer may have been placed beside its logic, far from the
+# pin, which left a buf_1 driving 1.2 mm to bist_fail[4]. Each buffer that
+# serves a port alone goes next to its pin, and repair sizes the wire
+# behind it.
+set core  [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set pin [$bterm getBBox]
+    set box [$inst getBBox]
+    set distance [expr {abs([$pin xMin] - [$box xMin]) + abs([$pin yMin] - [$box yMin])}]
+    if {$distance < 50 * $dbu} continue
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$box getDX])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$box getDY])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+puts "cts_repair: $moved port buffers moved to their pins"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
