@@ -172,3 +172,43 @@ The testbench runs were not run against designs without each fix, so their
 claim to fail without it rests on the models' broken variants and on the
 reasoning in each row. The mid-row commit of C4 is exercised, but a design
 without blanking was not built to show the run failing.
+
+2. Findings from layout
+=======================
+
+The sign-off runs of the routed top found three faults of the plan that the
+review had not. Each changed the plan, and the changes were not put through
+the review. They are listed in the following table, with the check of the
+sign-off command that covers each.
+
+===  ========================================  ========  ==============================  ==============================  =======
+ID   Failing case                              Severity  Fix                             Test or run                     Status
+===  ========================================  ========  ==============================  ==============================  =======
+L1   A net between the strips runs 3.3 mm      serious   The margins north and south of  Sign-off ``electrical``,        see
+     through the horizontal channel, where               the array keep rows for         slew and capacitance at every   README
+     no cell may stand. Extracted, its far               repeaters, one every 750 um on  corner and in both modes.
+     end switches in up to 5.24 ns against               every net between the strips
+     2.5 ns, and the east partitions'                    and to a test edge, and the
+     credit outputs drive 537 fF against                 north partitions are mirrored
+     300 fF.                                             so that their test edges face
+                                                         the north margin. Credit and
+                                                         BIST result outputs are sized
+                                                         for 0.75 pF.
+
+L2   The east partitions' clock crosses the    serious   The partition's feedthrough     Sign-off ``slack``, hold at     see
+     channels and arrives up to 0.13 ns                  inputs keep 0.2 ns of hold for  the fast corner in both modes.  README
+     after the west partitions' at the fast              a neighbour whose clock runs
+     corner, and the wires between                       late.
+     neighbours hold no cell, so three paths
+     from a west partition to its neighbour
+     miss hold by 0.019 ns.
+
+L3   ``scan_en`` has a 4.8 ns budget at        minor     Both test enables are held at   Sign-off ``slack``, setup in    see
+     103 MHz in functional timing and reaches            0 in functional timing, and     both modes.                     README
+     all four partitions and the top's scan              ``scan_en`` is timed in shift
+     flip-flops from the south edge, which               mode at the shift clock.
+     misses setup by 0.587 ns.
+===  ========================================  ========  ==============================  ==============================  =======
+
+A serious finding here is one that breaks a limit of the specification, and
+a minor one a budget that the mode does not need.

@@ -70,8 +70,9 @@ Ports                      Edge    Clock          Input     Output    Load    Dr
                            east
 ========================== ======= ============== ========= ========= ======= ==================
 
-``test_mode`` is held constant in each mode, and the reset pins are
-asynchronous (section 2). In shift mode every port has an input and output
+``scan_en`` and ``test_mode`` are held at 0 in functional mode, so their
+budget is not timed there, and ``scan_en`` is timed in shift mode. The
+reset pins are asynchronous (section 2). In shift mode every port has an input and output
 delay of 16 ns against the 40 ns clock. The stamp and pixel outputs are
 driven from registers.
 
@@ -111,8 +112,11 @@ SPEF            Extracted parasitics of the top and of ``trm_part``
 SDC             Constraints of the ``func`` and ``shift`` modes
 =============== ===================================================================
 
-The netlists instantiate only the released RM_IHPSG13_1P_1024x64_c2_bm_bist
-macro. The withdrawn 2048x64 shape appears in no view.
+The block's die is 3,590.88 x 1,992.06 um, and its core starts 4.80 um in
+from the west and east edges and 3.78 um from the south and north edges
+(Elver-TRM Specification, section 11). The netlists instantiate only the
+released RM_IHPSG13_1P_1024x64_c2_bm_bist macro. The withdrawn 2048x64
+shape appears in no view.
 
 6. Scan
 =======

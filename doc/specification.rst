@@ -455,15 +455,27 @@ ingress strip (decoder, integrator, router and sequencers) lies along the
 west edge, facing the scan converter. The 2x2 partition array fills the
 middle, and the egress strip (reorder buffer, FIFO and display serializer)
 lies along the east edge, facing the compositor. Scan and memory test pins
-are on the south edge.
+are on the south edge. The south row of partitions is placed R0 and the
+north row mirrored in y (MX), so that the test edge of every partition
+faces the margin on its own side of the array.
 
 The channels between partitions are 25 um wide, carry only routing, and hold
 placement blockages. The wide request and response buses never run along a
 channel. They cross the vertical channel only straight from a west
 partition's east edge to its neighbour's west edge, and the east partitions
 drive the egress strip directly, where the four 128-bit response buses
-converge on the reorder buffer. Narrow signals use the channels: credits,
-``wake``, memory test, scan, reset and the clock of the east partitions.
+converge on the reorder buffer. The narrow signals between the ingress
+strip and an east partition's west edge (credits, ``wake``, reset and the
+clock) run through the channels, about 1.7 mm, from drivers sized for that
+wire.
+
+Nets from one strip to the other, and nets to the partitions' test edges,
+run through the margins north and south of the array instead. Each margin
+is 37.80 um (south) or 39.48 um (north) deep and keeps three rows of
+repeaters, one every 750 um along a net, beyond a channel's width from the
+partitions. A net across the array is 3.3 mm long, and without a repeater
+its far end switches in up to 5.2 ns at the slow corner once extracted,
+against the library's limit of 2.5 ns.
 
 7.2 Partition
 -------------
@@ -487,22 +499,35 @@ ends. The south row is the north row mirrored in y.
 7.3 Sizes
 ---------
 
-The macro is 784.48 x 336.46 um. A partition's cells take about 0.25 mm2,
-which at 54% utilization needs about 0.46 mm2 of core area. Over the width
-of two macros this gives a band about 300 um tall. The derivation is summed
-up in the following table (estimates before synthesis).
+The macro is 784.48 x 336.46 um. The outlines follow from the synthesized
+netlists and the arrangement of section 7.1 at 54% utilization at the start
+of placement (section 7.4). A partition's core is two macro widths with a
+40.48 um channel between them, and two macro heights with the logic band
+between them, whose height sets the utilization. The top's core height is
+set by the partitions, the channel and the margins, and each strip is as
+wide as its cells need at 54% over that height, on the 0.48 um site. The
+derivation is given in the following table. The cell areas include the
+scan flip-flops and tie cells and leave out synthesis buffers.
 
-=================================== =================================== ===============
-Quantity                            Derivation                          Value
-=================================== =================================== ===============
-Partition width                     2 x 784.48 um, gap and margins      about 1,610 um
-Logic band height                   0.46 mm2 over about 1.57 mm         about 300 um
-Partition height                    2 x 336.46 um, band and halos       about 1,000 um
-Die width                           2 partitions, channel, strips       about 3.5 mm
-Die height                          2 partitions, channel, margins      about 2.1 mm
-=================================== =================================== ===============
+=================================== ================================================== =====================
+Quantity                            Derivation                                         Value
+=================================== ================================================== =====================
+Partition cells                     synthesized partition at the start of placement    207,413 um2
+Partition free core area            core less four macros and their keep-outs          384,187 um2
+Partition utilization               207,413 / 384,187                                  53.99%
+Partition core                      2 x 784.48 + 40.48 by 2 x 336.46 + 260.74 band     1,609.44 x 933.66 um
+Partition die                       core and 4.80 um, 3.78 um edges                    1,619.04 x 941.22 um
+Top core height                     37.80 + 2 x 941.22 + 24.78 + 39.48 (525 rows)      1,984.50 um
+Ingress strip                       65,100 um2 / 0.54 / 1,984.50 um                    60.96 um
+Egress strip                        248,700 um2 / 0.54 / 1,984.50 um                   232.32 um
+Top core width                      60.96 + 2 x 12.48 + 2 x 1,619.04 + 24.96 + 232.32  3,581.28 um
+Top die                             core and 4.80 um, 3.78 um edges                    3,590.88 x 1,992.06 um
+Top utilization                     309,290 um2 over the strips' free area             54.00%
+=================================== ================================================== =====================
 
-The final partition and die sizes will be derived from the first synthesis.
+The partition figures come from the floorplan check of the partition
+(``make check-floorplan``), and the top's from its placer at the start of
+global placement, with the margins still closed to cells.
 
 7.4 Utilization
 ---------------
@@ -510,7 +535,8 @@ The final partition and die sizes will be derived from the first synthesis.
 Utilization is the standard-cell area divided by the core area less the
 macros, their halos and the channels, taken at the start of placement. The
 same definition holds at both levels, where the top counts the partitions as
-macros. The starting target is 54% in the partitions and at the top.
+macros. The starting target is 54% in the partitions and at the top. The
+top's margins hold only repeaters, so they are counted with the halos.
 
 8. Power and budgets
 ====================
@@ -689,3 +715,21 @@ f. The minimum reset length is 3 cycles of the reset's own clock. Each reset
 
 g. Entry into memory test lets a running frame end first, so the compositor
    never sees a truncated frame.
+
+11. RTL freeze
+==============
+
+The RTL of both levels is frozen. Its die and core outlines at 54%
+utilization at the start of placement are given in the following table,
+from the derivation of section 7.3.
+
+=========== ========================= ===================================
+Level       Die                       Core
+=========== ========================= ===================================
+trm_part    1,619.04 x 941.22 um      4.80 3.78 1,614.24 937.44 um
+trm_top     3,590.88 x 1,992.06 um    4.80 3.78 3,586.08 1,988.28 um
+=========== ========================= ===================================
+
+A later change to the RTL needs a reason from a report, a review or a
+failing test, and is listed in this section with that reason.
+

@@ -503,6 +503,12 @@ random case for seed 2.
   backed by the arbiter, which grants nothing in test mode. A crossing timed
   into memory test does not reach the macros either way, so the guard alone
   is not tested.
+* The assertion at the bank wrapper that forbids a macro access next to a
+  change of ``A_BIST_EN`` is judged only where the edge before saw the
+  reset released. Before that rule, gate-level runs of the top's final
+  netlist failed it from a random start state at an edge inside reset. After
+  a reset in mid-run, a partition whose clock gate stops during the reset
+  while ``bist_mode`` was 1 could still fail it falsely; no run does this.
 * A frame request taken and then reset before its first beat is tested only
   within one display clock of the acceptance.
 * The race between an advance and a queued readout word (section 3.4) was
