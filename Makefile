@@ -47,12 +47,14 @@ cases:
 # ============================================================================
 # Both levels are built to GDS, ECOs included, and the sign-off command and
 # the project's own checks run on them. The partition's steps run beside the
-# top's layout once its views exist. Every step runs whatever another gave,
-# and the summary lists each step's result and each level's verdict.
+# top's layout once its views exist. The top's sign-off waits for the
+# partition's, whose verdict its LVS and level checks read. Every step runs
+# whatever another gave, and the summary lists each step's result and each
+# level's verdict.
 SIGNOFF_LOGS       := $(BUILD)/signoff/steps
 PART_SIGNOFF_STEPS := part-signoff part-scan part-scan-fails part-insertion part-insertion-fails \
                       check-part-routed check-part-routed-fails check-pin-pairs check-pin-pairs-fails check-shapes
-TOP_SIGNOFF_STEPS  := top-layout top-signoff top-scan top-scan-fails top-strips top-strips-fails \
+TOP_SIGNOFF_STEPS  := top-signoff top-scan top-scan-fails top-strips top-strips-fails \
                       top-channels top-channels-fails check-reset-x check-flat-timing check-clock-insertion \
                       check-standby-power check-standby-power-fails check-tm2-spacing
 RUN_STEPS           = MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS)
@@ -60,7 +62,8 @@ RUN_STEPS           = MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS)
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	$(RUN_STEPS) part-views
-	{ $(RUN_STEPS) $(PART_SIGNOFF_STEPS) & $(RUN_STEPS) $(TOP_SIGNOFF_STEPS); wait; }
+	{ $(RUN_STEPS) $(PART_SIGNOFF_STEPS) & $(RUN_STEPS) top-layout; wait; }
+	$(RUN_STEPS) $(TOP_SIGNOFF_STEPS)
 	@echo "== sign-off steps"; cat $(SIGNOFF_LOGS)/results
 	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/part-signoff.log $(SIGNOFF_LOGS)/top-signoff.log || echo "no sign-off verdict"
 	@! grep -q FAILED $(SIGNOFF_LOGS)/results
