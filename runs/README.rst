@@ -96,6 +96,9 @@ part-7   988e78f   5_1            +1.130     0.00     +0.101     56          not
 part-7   988e78f   final, signed  +1.110     0.00     +0.070     56          0        230,186
 part-8   988e78f   5_1            +1.154     0.00     +0.101     282         not run  not read
 part-8   988e78f   final, signed  +1.221     0.00     +0.041     282         0        231,741
+part-10  2993573   final, signed  +0.080     0.00     +0.040     not read    0        236,670
+part-11  a46fa9b   final, signed  +0.702     0.00     +0.039     not read    0        235,040
+part-12  2bb84b6   final, signed  +0.702     0.00     +0.039     194         0        235,040
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -108,6 +111,15 @@ Part-8 is part-7's flow with the request and response pins placed in rows,
 so that each net between neighbouring partitions crosses the top's
 vertical channel straight. Its sign-off run is open only on the mutant
 score.
+
+Part-10 to part-12 come from ``make signoff`` on clean checkouts. Part-10
+adds a 0.75 pF load on the credit and BIST result outputs and 0.2 ns of
+hold on the feedthrough inputs, and its sign-off run failed on five pins
+0.27 ns over the slew limit, on an internal net. Part-11 repairs with 20%
+slew and capacitance margins and passed every check but the record of its
+figures, since its setup slack, now set by the reset's recovery into the
+intensity table, fell from 1.221 to 0.702 ns. Part-12 is the same layout
+with the new figures recorded, and its whole run is SIGNOFF PASS.
 
 4. Top layout
 =============
@@ -130,6 +142,15 @@ top-10   e477eeb   3_6            +0.909     0.00       +0.228     not run     n
 top-10   e477eeb   final          -0.723     not read   -0.103     9,092       0        376,343
 top-11   b22e1ed   3_6            +1.133     0.00       +0.234     not run     not run  not read
 top-11   b22e1ed   final          -0.587     not read   -0.019     8,420       0        386,253
+top-12   2993573   final          not read   not read   not read   not read    not run  not read
+top-13   work tree 3_6            -6.064     -307.52    +0.228     not run     not run  not read
+top-14   work tree 3_6            -11.413    -329.18    +0.234     not run     not run  not read
+top-15   work tree final          -0.468     not read   +0.165     13,686      0        not read
+top-16   work tree final          +0.325     not read   +0.155     not read    0        not read
+top-17   work tree final          +0.209     not read   +0.129     13,208      0        not read
+top-18   work tree final          +0.527     not read   +0.161     not read    0        not read
+top-19   a46fa9b   final          +0.774     not read   +0.158     12,966      not run  not read
+top-20   2bb84b6   final          TOP20S     not read   TOP20H     TOP20O      TOP20D   TOP20A
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -137,9 +158,21 @@ run failed also on crossings and constraints, which top-10 mends. Top-10
 is top-9's flow on the partition views of part-8, and top-11 top-10's
 flow on the RTL of ``b22e1ed``.
 
+Top-13 to top-20 run the crossing nets through repeater rows in the
+margins (``trm_top_5.rst``). Top-12 is the old floorplan in the first
+clean ``make signoff`` run, stopped during its sign-off run once the new
+floorplan was ready. Top-13 to top-18 were built in one working build on
+the partition views of part-10 and judged by sign-off's slack, electrical
+and clock checks alone, and their DRC column counts the router's markers
+alone. Top-19 and top-20 come from ``make signoff`` on clean checkouts;
+top-19 failed one output buffer's capacitance limit
+(310 fF against 300 fF), which top-18 and top-20 mend, and its run was
+stopped before DRC ended.
+
 ============== ==================================================================
 Record         Decision
 ============== ==================================================================
 trm_top_3.rst  Fences and strip assignment keep every register in its strip
 trm_top_4.rst  East partitions clocked from the ingress side; ECO on the routes
+trm_top_5.rst  Repeater rows in the margins for the nets across the array
 ============== ==================================================================
