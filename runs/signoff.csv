@@ -23,16 +23,16 @@ trm_top,bench_readout_latency,8
 trm_top,bench_stamp_latency,7
 trm_top,bench_standby_end_ns,716547
 trm_top,bench_standby_start_ns,249971
-trm_top,cell_area_um2,386253
-trm_top,core_area_um2,6.962e+06
-trm_top,die_area_um2,7.00772e+06
-trm_top,excepted_endpoints,7635
+trm_top,cell_area_um2,365614
+trm_top,core_area_um2,7.10705e+06
+trm_top,die_area_um2,7.15325e+06
+trm_top,excepted_endpoints,424
 trm_top,exceptions,19
-trm_top,hold_slack_ns,-0.019402
+trm_top,hold_slack_ns,0.163412
 trm_top,max_delays_ns,65.092
 trm_top,period_ns,9.708
-trm_top,power_mw,47.2124
-trm_top,setup_slack_ns,-0.586533
-trm_top,synth_cells,10804
-trm_top,timed_endpoints,22563
-trm_top,wire_length_um,1.77565e+06
+trm_top,power_mw,46.9575
+trm_top,setup_slack_ns,0.250364
+trm_top,synth_cells,10803
+trm_top,timed_endpoints,22536
+trm_top,wire_length_um,1.90859e+06
