@@ -159,14 +159,15 @@ C4   A row is being read when a column commit  minor     Decision (d). The enter
 ===  ========================================  ========  ==============================  ==============================  =======
 
 The statuses come from these runs. Every testbench run named above passes on
-the RTL of commit ``8dd5a09`` and on the partition's netlists in its
-sign-off run part-9. The message and pipeline models pass in every design
-configuration, and their broken variants without the advance hold, the
-one-``oy`` frame rule, the stamp drain, the clear wait, the blanking,
-forwarding and the slot rule each fail (Elver-TRM Protocol Models, section
-5). The read path of R9 and the read-merge-write path of R10 meet timing in
-the routed partition with at least 1.221 ns of setup slack at the slow
-corner (run part-9).
+the RTL and on the synthesized and final netlists of both levels in the
+sign-off runs part-13 and top-21 (commit ``739a161``). The message and
+pipeline models pass in every design configuration, and their broken
+variants without the advance hold, the one-``oy`` frame rule, the stamp
+drain, the clear wait, the blanking, forwarding and the slot rule each fail
+(Elver-TRM Protocol Models, section 5). The read path of R9 and the
+read-merge-write path of R10 meet timing in the routed partition of run
+part-13, whose worst setup slack at the slow corner, 0.702 ns, is on the
+reset's recovery.
 
 The testbench runs were not run against designs without each fix, so their
 claim to fail without it rests on the models' broken variants and on the
@@ -184,8 +185,8 @@ sign-off command that covers each.
 ===  ========================================  ========  ==============================  ==============================  =======
 ID   Failing case                              Severity  Fix                             Test or run                     Status
 ===  ========================================  ========  ==============================  ==============================  =======
-L1   A net between the strips runs 3.3 mm      serious   The margins north and south of  Sign-off ``electrical``,        see
-     through the horizontal channel, where               the array keep rows for         slew and capacitance at every   README
+L1   A net between the strips runs 3.3 mm      serious   The margins north and south of  Sign-off ``electrical``,        passed
+     through the horizontal channel, where               the array keep rows for         slew and capacitance at every
      no cell may stand. Extracted, its far               repeaters, one every 750 um on  corner and in both modes.
      end switches in up to 5.24 ns against               every net between the strips
      2.5 ns, and the east partitions'                    and to a test edge, and the
@@ -195,20 +196,23 @@ L1   A net between the strips runs 3.3 mm      serious   The margins north and s
                                                          BIST result outputs are sized
                                                          for 0.75 pF.
 
-L2   The east partitions' clock crosses the    serious   The partition's feedthrough     Sign-off ``slack``, hold at     see
-     channels and arrives up to 0.13 ns                  inputs keep 0.2 ns of hold for  the fast corner in both modes.  README
+L2   The east partitions' clock crosses the    serious   The partition's feedthrough     Sign-off ``slack``, hold at     met
+     channels and arrives up to 0.13 ns                  inputs keep 0.2 ns of hold for  the fast corner in both modes.
      after the west partitions' at the fast              a neighbour whose clock runs
      corner, and the wires between                       late.
      neighbours hold no cell, so three paths
      from a west partition to its neighbour
      miss hold by 0.019 ns.
 
-L3   ``scan_en`` has a 4.8 ns budget at        minor     Both test enables are held at   Sign-off ``slack``, setup in    see
-     103 MHz in functional timing and reaches            0 in functional timing, and     both modes.                     README
+L3   ``scan_en`` has a 4.8 ns budget at        minor     Both test enables are held at   Sign-off ``slack``, setup in    met
+     103 MHz in functional timing and reaches            0 in functional timing, and     both modes.
      all four partitions and the top's scan              ``scan_en`` is timed in shift
      flip-flops from the south edge, which               mode at the shift clock.
      misses setup by 0.587 ns.
 ===  ========================================  ========  ==============================  ==============================  =======
 
 A serious finding here is one that breaks a limit of the specification, and
-a minor one a budget that the mode does not need.
+a minor one a budget that the mode does not need. The statuses come from
+the top's whole sign-off run top-21, repeated with ``--record`` on the same
+build (SIGNOFF PASS): no pin over its slew or capacitance limit at any
+corner, hold +0.163 ns and setup +0.250 ns.

@@ -99,6 +99,7 @@ part-8   988e78f   final, signed  +1.221     0.00     +0.041     282         0  
 part-10  2993573   final, signed  +0.080     0.00     +0.040     not read    0        236,670
 part-11  a46fa9b   final, signed  +0.702     0.00     +0.039     not read    0        235,040
 part-12  2bb84b6   final, signed  +0.702     0.00     +0.039     194         0        235,040
+part-13  739a161   final, signed  +0.702     0.00     +0.039     194         0        235,036
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -118,8 +119,9 @@ hold on the feedthrough inputs, and its sign-off run failed on five pins
 0.27 ns over the slew limit, on an internal net. Part-11 repairs with 20%
 slew and capacitance margins and passed every check but the record of its
 figures, since its setup slack, now set by the reset's recovery into the
-intensity table, fell from 1.221 to 0.702 ns. Part-12 is the same layout
-with the new figures recorded, and its whole run is SIGNOFF PASS.
+intensity table, fell from 1.221 to 0.702 ns. Part-12 and part-13 are the
+same layout with the new figures recorded, and their whole runs are SIGNOFF
+PASS.
 
 4. Top layout
 =============
@@ -150,7 +152,8 @@ top-16   work tree final          +0.325     not read   +0.155     not read    0
 top-17   work tree final          +0.209     not read   +0.129     13,208      0        not read
 top-18   work tree final          +0.527     not read   +0.161     not read    0        not read
 top-19   a46fa9b   final          +0.774     not read   +0.158     12,966      not run  not read
-top-20   2bb84b6   final          TOP20S     not read   TOP20H     TOP20O      TOP20D   TOP20A
+top-20   2bb84b6   final          +0.912     not read   +0.123     13,142      1        368,960
+top-21   739a161   final          +0.250     not read   +0.163     13,335      0        365,610
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -158,7 +161,7 @@ run failed also on crossings and constraints, which top-10 mends. Top-10
 is top-9's flow on the partition views of part-8, and top-11 top-10's
 flow on the RTL of ``b22e1ed``.
 
-Top-13 to top-20 run the crossing nets through repeater rows in the
+Top-13 to top-21 run the crossing nets through repeater rows in the
 margins (``trm_top_5.rst``). Top-12 is the old floorplan in the first
 clean ``make signoff`` run, stopped during its sign-off run once the new
 floorplan was ready. Top-13 to top-18 were built in one working build on
@@ -167,7 +170,13 @@ and clock checks alone, and their DRC column counts the router's markers
 alone. Top-19 and top-20 come from ``make signoff`` on clean checkouts;
 top-19 failed one output buffer's capacitance limit
 (310 fF against 300 fF), which top-18 and top-20 mend, and its run was
-stopped before DRC ended.
+stopped before DRC ended. Top-20's run found one TopMetal2 spacing fault
+(TM2.bR) between a strap of the grid and one that the grid builder adds
+over the north margin's rows, and its LVS and level checks ran before the
+partition's run had ended; top-21 mends both, and its whole run failed only
+the record of its figures, which still held top-11's. The same build's
+whole run with ``--record`` is SIGNOFF PASS (setup +0.250 ns, hold
++0.163 ns, IR drop 0.136%, 46.96 mW).
 
 ============== ==================================================================
 Record         Decision
