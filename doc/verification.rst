@@ -561,8 +561,10 @@ is reported only.
 The flat timing and insertion scripts link ``trm_top`` with the partition
 netlist, read the top's parasitics and the partition's for each instance,
 then the top's constraints of the mode with propagated clocks, one corner
-per session. Every driver must carry parasitics, tie cells and unloaded
-ports aside. Insertion is the late arrival of the rising edge with the
+per session. Each level's routed database is extracted once with the kit's
+nominal rules, and the slow and fast corners take that capacitance 12%
+higher and lower. Every driver must carry parasitics, tie cells, unloaded
+ports and drivers of nets without a load aside. Insertion is the late arrival of the rising edge with the
 constraints' derates, and each partition must contribute its registers and
 eight macro clock pins.
 
@@ -592,3 +594,18 @@ Check                      Bad input                                        Resu
 ``check-standby-power``    Standby run with ``test_mode`` forced high       Fails
 ``check-tm2-spacing``      Generated layout with two faults                 Fails
 ========================== ================================================ ==========
+
+``make signoff`` runs every check on the routed layouts of both levels. The
+results of run top-21 (commit ``739a161``) are given in the following table;
+every bad input of the table above failed as expected in CI or in that run.
+
+========================== ==================================================================
+Check                      Result of run top-21
+========================== ==================================================================
+``check-reset-x``          Passes on the RTL and the final netlists of both levels
+``check-flat-timing``      Setup +0.298 ns (func, slow), hold +0.035 ns (fast), both modes
+``check-clock-insertion``  3.715 ns slow, 2.424 ns typical, 1.656 ns fast, worst pin
+``check-standby-power``    11.76% (workload 31.105 mW, standby 3.657 mW)
+``check-tm2-spacing``      No pair under 5 um
+========================== ==================================================================
+

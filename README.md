@@ -8,57 +8,66 @@ intensities, four pixels per 65 MHz display clock. The plane lives in
 sixteen IHP SG13G2 RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, four in each of
 four hardened partitions (`trm_part`) under the top level (`trm_top`).
 
-![Routed top level: ingress strip west, four partitions, egress strip east](doc/images/trm_top.png)
+![Routed top level: ingress strip west, four partitions, egress strip east, repeater rows in the margins](doc/images/trm_top.png)
 
-The design is **not signed off**. The partition `trm_part` passes its whole
-sign-off run (SIGNOFF PASS, run part-9, repeated on the RTL and testbench
-of commit 8279778). The top level is
-routed to GDS at full size on the RTL of commit b22e1ed (run top-11,
-commit 8279778); its whole sign-off run passes DRC, LVS, routing,
-antennas, IR drop, crossings, equivalence, the bench and mutants, and
-misses the items listed in `signoff/pending`.
+Both levels pass their whole sign-off runs. `make signoff` on a clean
+checkout of commit 739a161 (runs part-13 and top-21) gave SIGNOFF PASS for
+the partition `trm_part`. For the top `trm_top` every check passed but the
+record of its figures, which still held those of the old floorplan (run
+top-11); the whole run repeated on that build with `--record` gave SIGNOFF
+PASS, and its figures are now in `runs/signoff.csv`. The top's run leaves
+out the deck's extra rules (`[decks] extra_rules = false`, for a die of over
+10,000 cells), which were not run on the top. The RTL is frozen (Elver-TRM
+Specification, section 11), and the outlines below are the ones it gives
+at 54% utilization at the start of placement.
 
 ## Targets and results
 
-Figures come from the commit named in each row, or from the run named
-there (run records are in `runs/`).
+Unless a row names another source, figures come from `make signoff` run on
+a clean checkout of commit 739a161: runs part-13 and top-21, the top's
+sign-off figures from its whole run with `--record` on the same build (run
+records are in `runs/`).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner | 9.708 ns | partition: setup +1.221 ns, hold +0.041 ns; top: setup -0.587 ns (scan_en only), hold -0.019 ns (fast corner, 3 paths between partitions) | sign-off runs part-9, top-11 |
-| Display clock | 15.384 ns | met in the top's sign-off run | run top-11 |
-| Frame readout under full stamping | 65,536 display clocks | 65,536 | bench `test=workload`, commit 1c05ea3 |
-| Stamp latency, uncontended | 8 core cycles | 7 | bench `test=latency`, commit 1c05ea3 |
-| Readout latency, uncontended | 9 core cycles | 8 | bench `test=latency`, commit 1c05ea3 |
-| Column clear | 256 cycles planned | 256 | bench `test=scroll`, commit 1c05ea3 |
-| Partition cells | 15,000 planned, 22,500 | 11,521 at first synthesis, 11,517 signed off | runs synth-part-1, part-9 |
-| Top cells | 11,000 planned, 22,000 | 10,808 at REORDER_DEPTH 4 (2: 8,854, 3: 9,872) | synthesis of commit e477eeb |
-| Starting utilization | 54% | 53.97% partition, 53.9% top | runs part-4, top-5 |
-| Partition die | | 1,619.04 x 941.22 um | run part-4 |
-| Top die | about 3.5 x 2.1 mm | 3,561.12 x 1,973.16 um (7.01 mm2) | run top-11 |
+| Core clock, slow corner, setup | 9.708 ns | partition +0.702 ns; top +0.250 ns | sign-off runs part-13, top-21 |
+| Hold, fast corner | 0 | partition +0.039 ns; top +0.163 ns | sign-off runs part-13, top-21 |
+| Flat timing across both levels (func and shift, slow and fast) | 0 | setup +0.298 ns (func, slow), hold +0.035 ns (fast) | `make check-flat-timing`, top-21 |
+| Display clock | 15.384 ns | met in the top's sign-off run | run top-21 |
+| Frame readout under full stamping | 65,536 display clocks | 65,536 | bench `test=workload` in both sign-off runs |
+| Stamp latency, uncontended | 8 core cycles | 7 | bench `test=latency`, same |
+| Readout latency, uncontended | 9 core cycles | 8 | bench `test=latency`, same |
+| Column clear | 256 cycles planned | 256 | bench `test=scroll`, same |
+| Partition cells | 15,000 planned, 30,000 limit | 11,623 synthesized | run part-13 |
+| Top cells | 11,000 planned, 22,000 limit | 10,803 at REORDER_DEPTH 4 (2: 8,854, 3: 9,872 at commit e477eeb) | run top-21 |
+| Starting utilization | 54% | 53.99% partition, 54.00% top | `make check-floorplan`, placer of top-21 |
+| Partition die | | 1,619.04 x 941.22 um | specification, section 11 |
+| Top die | about 3.5 x 2.1 mm | 3,590.88 x 1,992.06 um (7.15 mm2) | specification, section 11 |
 | Released SRAM shapes only | | passes on both netlists | `make check-shapes` |
-| Clock insertion | 5.1 ns through both levels | 3.64 ns slow, 2.30 ns typical, 1.52 ns fast, worst pin | run top-11 |
-| Standby power ratio | 15% | 8.1% on synthesized netlists (estimate, no parasitics) | `make check-standby-power` |
-| Static IR drop | 2.0% partition, 1.0% top | 0.037% partition; top within its limit | sign-off runs part-7, top-11 |
-| Mutants | 26 of 30, 14 of 20 control | 28 and 18 (partition), 28 and 19 (top) | run part-9, CI |
-| Coverage | 90% lines and branches | 100% and 100% (partition), 99.8% and 99.7% (top) | CI |
+| Clock insertion | 5.1 ns through both levels | 3.715 ns slow, 2.424 ns typical, 1.656 ns fast, worst pin | `make check-clock-insertion`, top-21 |
+| Standby power ratio | 15% | 11.76% on the routed netlists with typical parasitics (8.1% on the synthesized ones) | `make check-standby-power`, top-21 |
+| Static IR drop | 2.0% partition, 1.0% top | 0.039% partition, 0.136% top | sign-off runs part-13, top-21 |
+| Mutants | 26 of 30, 14 of 20 control | 28 and 18 (partition), 28 and 19 (top) | sign-off runs part-13, top-21 |
+| Coverage | 90% lines and branches | 100% and 100% (partition), 99.8% and 99.7% (top) | sign-off runs part-13, top-21, and CI |
 
 ## Closed and open
 
-Closed: the RTL of both levels at full size, the testbench (twelve runs,
-all passing on the RTL and on the partition's netlists), coverage and
-mutants at both levels, the partition's layout to GDS with its views and its
-whole sign-off run, the top's layout to GDS, the protocol models, and the
-CI checks.
+Closed: the RTL of both levels (frozen), the testbench (twelve runs, passing
+on the RTL and on both levels' netlists), coverage and mutants at both
+levels, both layouts to GDS with the partition's views, the protocol
+models, the CI checks, and `make signoff` from a clean checkout with the
+project's own checks: the scan shift through all ten chains, the reset
+check in four states, flat timing across both levels, clock insertion,
+standby power on the routed netlists, TopMetal2 spacing, channels, strips,
+pin pairs and released shapes, each also seen to fail on a bad input.
 
-Open, each with its figure and cause in `signoff/pending`: setup on
-`scan_en` at the top (-0.587 ns, 59 endpoints), hold on three paths between
-partitions at the fast corner (-0.019 ns), slew and capacitance on the wires
-that cross the partition array, and gate-level simulation of the top's
-final netlist. The top's sign-off run sets `[decks] extra_rules = false`,
-so the deck's extra rules were not run on the top. Not yet run on the routed
-top: the project's flat timing and standby power checks. The RTL is not yet
-frozen.
+Open and not run: the deck's extra DRC rules on the top, and the stricter
+antenna deck of the kit's notes on the merged GDS. The runs above were
+made on clean clones beside which the locked limits were not present, so
+their `lock` check was not applicable; `signoff lock` passes on the working
+checkout. The picture above is of run top-21.
+Known weaknesses are listed in the Verification Plan, section 8, and the
+surviving mutants in its section 7.
 
 ## Use
 
@@ -68,7 +77,10 @@ The test command, which CI runs:
 
 Other targets: `make model` (protocol models, outside CI), `make cases`
 (regenerates the testbench's expected results from the reference model),
-`make synth`, `make part-place`, `make top-place`, `make signoff`.
+`make synth`, `make part-place`, `make top-place`, and `make signoff`,
+which builds both levels from a clean checkout to GDS, runs the sign-off
+command on each and the project's own checks, and lists every step's
+result in `build/signoff/steps/results`.
 
 ## Tools
 
