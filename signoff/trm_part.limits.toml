@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at 54% starting utilization, declared at RTL freeze: 1,619.04 x 941.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 1523873

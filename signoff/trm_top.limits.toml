@@ -85,3 +85,8 @@ max = 8
 [[goal]]
 figure = "bench_max_readout_latency" # FIGURE readout_latency: word issue to FIFO input, uncontended
 max = 9
+
+# Outline at 54% starting utilization, declared at RTL freeze: 3,590.88 x 1,992.06 um
+[[goal]]
+figure = "die_area_um2"
+max = 7153249
