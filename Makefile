@@ -10,8 +10,9 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/trm_top.mk
 include flow/checks.mk
+include flow/views.mk
 
-.PHONY: all ci ci-checks ci-model ci-function ci-early model cases sim signoff clean
+.PHONY: all ci ci-checks ci-model ci-function ci-early model cases sim signoff views clean
 
 all: ci
 
@@ -64,6 +65,7 @@ signoff:
 	$(RUN_STEPS) part-views
 	{ $(RUN_STEPS) $(PART_SIGNOFF_STEPS) & $(RUN_STEPS) top-layout; wait; }
 	$(RUN_STEPS) $(TOP_SIGNOFF_STEPS)
+	$(RUN_STEPS) views
 	@echo "== sign-off steps"; cat $(SIGNOFF_LOGS)/results
 	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/part-signoff.log $(SIGNOFF_LOGS)/top-signoff.log || echo "no sign-off verdict"
 	@! grep -q FAILED $(SIGNOFF_LOGS)/results

@@ -98,25 +98,103 @@ not included in that figure.
 5. Hand-off views
 =================
 
-The Makefile builds every hand-off view from a clean checkout. None of them
-is kept in the repository.
+``make views`` writes the hand-off views of the block and of its partition
+from their final databases, into ``build/trm_top/handoff`` and
+``build/trm_part/handoff``. Every view is written by a make step from the
+committed scripts, and none is kept in the repository. A step runs again
+only when the content of one of its inputs changes.
 
-=============== ===================================================================
-View            Contents
-=============== ===================================================================
-GDS             Merged layout of the top with its partitions and macros
-LEF             Abstract with pins, obstructions and the TopMetal2 power stripes
-Liberty         Timing model of ``trm_top`` at the slow and fast corners
-Netlist         Gate-level Verilog of the top and of ``trm_part``
-SPEF            Extracted parasitics of the top and of ``trm_part``
-SDC             Constraints of the ``func`` and ``shift`` modes
-=============== ===================================================================
+The Liberty and SPEF views are given at the following corners. The kit's
+fast SRAM view is characterized at -55 C and stands in for -40 C.
+
+======== ======= ============= =========================
+Corner   Supply  Temperature   File name ends in
+======== ======= ============= =========================
+Slow     1.08 V  125 C         ``_slow``
+Typical  1.20 V  25 C          ``_typ``
+Fast     1.32 V  -40 C         ``_fast``
+======== ======= ============= =========================
+
+Each Liberty view is written in a router session of its own, with only that
+corner's libraries and SPEF loaded. With several corners in one session the
+fast view would take the slow corner's clock-to-output, which hides hold
+misses at the next level. The session reads the functional SDC without its
+``set_driving_cell`` lines, because the timing model would count the clock
+port's driver into every arc. The slow and fast SPEF take the nominal
+extraction's capacitance 12% higher and lower, with resistance unchanged.
+
+The block's views are listed in the following table. The GDS, the netlist,
+the SPEF and the SDC are copies of the files that the named checks read.
+
+========================= ========================= =========== =============== ==========================================
+View                      File                      Corner,     Written by      Checked by
+                                                    mode
+========================= ========================= =========== =============== ==========================================
+GDS                       ``trm_top.gds``           \-          ``top-layout``  ``top-signoff``, ``check-tm2-spacing``
+LEF abstract              ``trm_top.lef``           \-          ``views``       ``views-check`` (pins only)
+Liberty                   ``trm_top_<corner>.lib``  Each        ``views``       ``views-check`` (pins only)
+Netlist                   ``trm_top.v``             \-          ``top-layout``  ``top-scan``, ``check-flat-timing``,
+                                                                                ``check-reset-x``, ``check-standby-power``
+Netlist with supply pins  ``trm_top_pg.v``          \-          ``views``       Unchecked
+SPEF                      ``trm_top_<corner>.spef`` Each        ``top-spef``    ``check-flat-timing`` (slow, fast),
+                                                                                ``check-clock-insertion``,
+                                                                                ``check-standby-power`` (typical)
+SDC                       ``trm_top_<mode>.sdc``    ``func``,   Constraints     ``top-signoff``, ``check-flat-timing``
+                                                    ``shift``
+========================= ========================= =========== =============== ==========================================
+
+The partition's views are listed in the following table. Its LEF, Liberty,
+GDS and netlists are the files that ``part-views`` writes for the top's
+layout and sign-off, taken unchanged, so the chip sees the partition as the
+top does.
+
+========================= ========================== =========== =============== ==========================================
+View                      File                       Corner,     Written by      Checked by
+                                                     mode
+========================= ========================== =========== =============== ==========================================
+GDS                       ``trm_part.gds``           \-          ``part-layout`` ``part-signoff``, ``top-signoff`` (merged
+                                                                                 into the block), ``check-tm2-spacing``
+LEF abstract              ``trm_part.lef``           \-          ``part-views``  ``top-signoff``, ``check-pin-pairs``,
+                                                                                 ``views-check``
+Liberty                   ``trm_part_<corner>.lib``  Each        ``part-views``  ``top-signoff``, ``views-check`` (pins)
+Netlist                   ``trm_part.v``             \-          ``part-layout`` ``part-scan``, ``top-scan``,
+                                                                                 ``check-flat-timing``, ``check-reset-x``,
+                                                                                 ``check-standby-power``
+Netlist with supply pins  ``trm_part_pg.v``          \-          ``part-views``  Unchecked
+SPEF                      ``trm_part_<corner>.spef`` Each        ``part-spef``   ``check-flat-timing`` (slow, fast),
+                                                                                 ``check-clock-insertion``,
+                                                                                 ``check-standby-power`` (typical)
+SDC                       ``trm_part_<mode>.sdc``    ``func``,   Constraints     ``part-signoff``
+                                                     ``shift``
+========================= ========================== =========== =============== ==========================================
+
+``views-check`` reads each LEF abstract and its three Liberty views back
+into the router and compares their pin names and directions with the ports
+of the netlist. It also requires ``VDD`` and ``VSS`` as the LEF's only
+supply pins. ``views-check-fails`` renames one pin in copies of the block's
+LEF and of the partition's fast Liberty view, and each copy must fail the
+check. The timing arcs of the block's Liberty views are not compared with
+flat timing, and the partition's arcs only enter the top's sign-off. Flat
+timing reads the partition's netlist and SPEF, not its Liberty views. The
+netlists with supply pins hold the same instances as the others (antenna,
+fill and decap cells are left out of both) and are not checked.
 
 The block's die is 3,590.88 x 1,992.06 um, and its core starts 4.80 um in
 from the west and east edges and 3.78 um from the south and north edges
-(Elver-TRM Specification, section 11). The netlists instantiate only the
-released RM_IHPSG13_1P_1024x64_c2_bm_bist macro. The withdrawn 2048x64
-shape appears in no view.
+(Elver-TRM Specification, section 11). The LEF abstract carries the pins,
+obstructions on every layer and the TopMetal2 power stripes as ``VDD`` and
+``VSS``. The GDS is the top merged with its partitions and their SRAMs. The
+netlists instantiate only the released RM_IHPSG13_1P_1024x64_c2_bm_bist
+macro, and the withdrawn 2048x64 shape appears in no view.
+
+The Liberty views model functional mode, with ``scan_en`` and ``test_mode``
+held at 0. Shift-mode timing must be taken from the netlist, the SPEF and
+the ``shift`` SDC. The block's timing model leaves out path exceptions that
+carry ``-through`` or ``-to``, so its port checks can be tighter than the
+block's own timing. Both SDC files source the sign-off command's
+``sdc.tcl``, whose ``at_mean_arrival`` places each port budget at the
+layout's mean clock arrival. A chip flow without that file must give those
+budgets against the clock itself.
 
 6. Scan
 =======

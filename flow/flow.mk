@@ -258,32 +258,36 @@ part-layout: part-gds
 # ----------------------------------------------------------------------------
 # Partition hand-off views
 # ----------------------------------------------------------------------------
-# The top reads these paths: LEF, a Liberty view per corner, GDS, netlist,
-# SPEF and the functional SDC.
+# The top's layout and sign-off read these: LEF, a Liberty view per corner,
+# GDS and netlist. Each Liberty view is timed with its own corner's SPEF.
 PART_VIEWS    := $(BUILD)/trm_part/views
 PART_LIBS     := $(KIT_DIR)/ihp-sg13g2/lib
 PART_VIEW_RUN  = env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 STAGE_ODB=$(PART_RESULTS)/6_final.odb \
-                 STAGE_SPEF=$(PART_RESULTS)/6_final.spef VIEW_SDC=$(PART_VIEWS)/trm_part_views.sdc
+                 VIEW_SDC=$(PART_VIEWS)/trm_part_views.sdc
 PART_VIEW_SET := $(PART_VIEWS)/trm_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/trm_part_$(corner).lib) \
-                 $(PART_VIEWS)/trm_part.gds $(PART_VIEWS)/trm_part.v $(PART_VIEWS)/trm_part.spef
+                 $(PART_VIEWS)/trm_part.gds $(PART_VIEWS)/trm_part.v $(PART_VIEWS)/trm_part_pg.v
+
+# $(call view_sdc,SDC,OUT): the SDC without its set_driving_cell lines
+view_sdc = sed "/^set_driving_cell/d" $(1) > $(2) && \
+           if grep -n "^[^\#]*set_driving_cell" $(2); then echo "$(2): set_driving_cell left"; exit 1; fi
 
 .PHONY: part-views
-part-views: part-layout
+part-views: part-layout part-spef
 	$(STAGE) part-views $(PART_VIEWS)/.stamp \
-	    --in $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(PART_FINAL)/trm_part.gds $(PART_FINAL)/trm_part.v \
-	         constraints/trm_part_func.sdc flow/write_views.tcl \
+	    --in $(PART_RESULTS)/6_final.odb $(foreach corner,slow typ fast,$(PART_FINAL)/trm_part_$(corner).spef) \
+	         $(PART_FINAL)/trm_part.gds $(PART_FINAL)/trm_part.v constraints/trm_part_func.sdc flow/write_views.tcl \
+	         $(KIT_DIR)/MANIFEST.sha256 \
 	    --out $(PART_VIEW_SET) -- \
 	    sh -c 'mkdir -p $(PART_VIEWS) && \
-	        sed "/^set_driving_cell/d" constraints/trm_part_func.sdc > $(PART_VIEWS)/trm_part_views.sdc && \
+	        $(call view_sdc,constraints/trm_part_func.sdc,$(PART_VIEWS)/trm_part_views.sdc) && \
 	        for corner in slow typ fast; do \
-	            lef=$$([ $$corner = slow ] && echo VIEW_LEF=$(PART_VIEWS)/trm_part.lef); \
-	            $(PART_VIEW_RUN) VIEW_CORNER=$$corner VIEW_LIB=$(PART_VIEWS)/trm_part_$$corner.lib $$lef \
+	            once=$$([ $$corner = slow ] && echo VIEW_LEF=$(PART_VIEWS)/trm_part.lef VIEW_PG_NETLIST=$(PART_VIEWS)/trm_part_pg.v); \
+	            $(PART_VIEW_RUN) VIEW_CORNER=$$corner STAGE_SPEF=$(PART_FINAL)/trm_part_$$corner.spef \
+	                VIEW_LIB=$(PART_VIEWS)/trm_part_$$corner.lib $$once \
 	                $(PNR_SCRIPT_RUN) flow/write_views.tcl > $(PART_VIEWS)/$$corner.log 2>&1 \
 	            || { tail -20 $(PART_VIEWS)/$$corner.log; exit 1; }; \
 	        done && \
-	        cp $(PART_FINAL)/trm_part.gds $(PART_FINAL)/trm_part.v $(PART_VIEWS)/ && \
-	        cp $(PART_RESULTS)/6_final.spef $(PART_VIEWS)/trm_part.spef && \
-	        cp constraints/trm_part_func.sdc $(PART_VIEWS)/trm_part.sdc'
+	        cp $(PART_FINAL)/trm_part.gds $(PART_FINAL)/trm_part.v $(PART_VIEWS)/'
 
 # ----------------------------------------------------------------------------
 # Scan shift through both chains of the final netlist
