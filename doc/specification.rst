@@ -29,21 +29,43 @@ budgets, and test.
 ----------
 
 The design is hardened in two levels, whose names are used in the RTL, the
-flow and sign-off. The cell counts below are estimates made before synthesis.
+flow and sign-off. The following table gives the contents of each level and
+its standard cells. The planned counts are the estimates made before
+synthesis. The synthesized counts are the standard cells of each level's
+synthesized netlist, and the placed counts those of its final layout,
+buffers, repeaters, tie cells and antenna diodes included. Macros,
+partition instances and fill cells are counted apart, and the kit places no
+tap cells. The top's counts are its own, and the total adds four
+partitions. All counts are at ``REORDER_DEPTH`` 4, the value that the design
+uses (section 1.2) and the one nearest the plan.
 
-=========== ============ ========================================================== ===============
-Level       Module       Contents                                                   Cells
-=========== ============ ========================================================== ===============
-top         ``trm_top``  Packet decoder, offset integrator, stamp router,            11,000 own
+=========== ============ ========================================================== ========= ============ ========
+Level       Module       Contents                                                   Planned   Synthesized  Placed
+=========== ============ ========================================================== ========= ============ ========
+top         ``trm_top``  Packet decoder, offset integrator, stamp router,            11,000    10,803       18,630
                          scroll-clear sequencer, readout sequencer, reorder
                          buffer, asynchronous FIFO, display serializer, four
                          partitions
-partition   ``trm_part`` Three request queues, bank arbiter, read-merge-write       15,000 each
-                         pipeline with forwarding, age-to-intensity lookup,
+partition   ``trm_part`` Three request queues, bank arbiter, read-merge-write       15,000    11,623       15,579
+                         pipeline with forwarding, age-to-intensity lookup,         each      each         each
                          memory test collar, registered feedthroughs, four SRAM
                          wrappers
-total                                                                               71,000
-=========== ============ ========================================================== ===============
+total                                                                               71,000    57,295       80,946
+=========== ============ ========================================================== ========= ============ ========
+
+The design's size is 57,295 standard cells after synthesis and 80,946 in
+the final layout, with sixteen SRAM macros. The final layouts add 82,154
+fill cells in the top and 42,990 in each partition, and the placed counts
+include 2,079 antenna diodes in the top and 354 in each partition.
+
+The synthesized counts are those of runs part-13 and top-21 (commit
+``739a161``). The placed counts come from the final layout of run top-18,
+which was synthesized from the same RTL, and from the partition layout of
+the same build, whose standard-cell area of 235,036 um2 equals that of run
+part-13. Run top-21 has 365,610 um2 of standard cells in the top against
+365,429 um2 in run top-18, so its placed count of the top differs slightly.
+``scripts/count_cells.py`` makes every count of this section from a build's
+synthesized netlists and final DEFs.
 
 The partition instances are ``u_part0`` (north-west), ``u_part1``
 (north-east), ``u_part2`` (south-west) and ``u_part3`` (south-east). SRAMs,

@@ -1,0 +1,187 @@
+.. ===========================================================================
+.. figures.rst
+.. Standby power ratio and latencies with their runs
+.. ===========================================================================
+
+=========================================
+Elver-TRM Standby and Latency Figures
+=========================================
+
+Elver-TRM gates the clocks of its partitions and of the readout path, so
+that the block draws little power while no stamps and no frames arrive. In
+standby its standard-cell power must stay within 15% of full load
+(Elver-TRM Specification, section 8.3). Its two uncontended latencies, from
+a stamp to the macro write and from a readout word's issue to the
+asynchronous FIFO, are limited to 8 and 9 core cycles (Elver-TRM Interface
+Specification, section 7). This document defines these figures, describes
+how they are measured and gives their values in the release runs.
+
+1. Runs
+=======
+
+Every figure below comes from one ``make signoff`` run on a clean checkout
+of commit ``739a161``, which built both levels and made the runs in the
+following table.
+
+========= =========== ============ ==============================================================
+Run       Level       Commit       Content
+========= =========== ============ ==============================================================
+part-13   trm_part    ``739a161``  Partition layout and its sign-off run, SIGNOFF PASS
+top-21    trm_top     ``739a161``  Top layout, its sign-off run and the project's own checks,
+                                   ``check-standby-power`` among them
+========= =========== ============ ==============================================================
+
+The top's sign-off run was repeated on the same build with ``--record`` and
+gave SIGNOFF PASS. The run records give the rest of each run.
+
+2. Standby power
+================
+
+2.1 Definition
+--------------
+
+Standby is the state with no stamps and no frames, so that no stamp and no
+readout request reaches a partition, while configuration packets arrive and
+the offset integrator runs. The commits that the integrator starts clear a
+column and a row and wake the partitions for that time, and they are part
+of standby. Full load is the testbench's ``workload`` run. The figure is the
+standard-cell power, which is the total power less the power of the
+sixteen macros and of the pads, and the ratio is standby over full load.
+
+2.2 Stimulus and window
+-----------------------
+
+Standby power is averaged over a window of the testbench's ``standby`` run,
+whose steps are listed in the following table.
+
+=================== ============================================================================
+Step                Activity
+=================== ============================================================================
+Fill                16,384 stamps over the whole plane, then 4,000 idle cycles
+Set-up              Tick period written as 1,000 and taken as 16,384; velocity +65,535 in x
+                    and -65,535 in y (in 1/65,536 pixel per tick), so both axes cross at nearly
+                    every tick
+Window              24 intensity table writes, one every 2,000 cycles, with a trail length write
+                    beside every fourth; no stamp, no frame request
+End                 Velocities set to 0, one checked frame
+=================== ============================================================================
+
+The window runs from ``FIGURE standby_start_ns`` to ``FIGURE standby_end_ns``
+of the same simulation. Run top-21 recorded 249,971 ns and 716,547 ns for
+them from the testbench on the RTL. The 466,576 ns between them are 48,061
+core cycles, or 2.9 tick periods, so the window holds two or three commits
+of both axes with their clears.
+
+Full-load power is averaged over the whole ``workload`` run. That run holds
+three epochs of random stamps with their advances and expire sweeps, a frame
+read during 110,000 random stamps at one word per core cycle, a checked
+frame after the stamps stop, and the reset, plane clear and idle time around
+them. These lighter phases lower the full-load average, so the ratio is
+pessimistic.
+
+2.3 Analysis
+------------
+
+Both runs are simulated on the final netlists and read into a power
+analysis with the following set-up.
+
+=================== ============================================================================
+Item                Setting
+=================== ============================================================================
+Netlists            Final netlists of ``trm_top`` (run top-21) and ``trm_part`` (run part-13),
+                    linked as one design
+Parasitics          The top's typical SPEF, and the partition's typical SPEF read for each of
+                    ``u_part0`` to ``u_part3``; typical is the nominal extraction with the
+                    kit's rules, capacitance unscaled
+Corner              Typical: ``sg13g2_stdcell_typ_1p20V_25C`` and the SRAM's
+                    ``typ_1p20V_25C`` Liberty
+Constraints         Functional mode, clocks propagated
+Activity            Net dumps of the simulator's runs of the same netlists with the kit's cell
+                    models and the testbench's SRAM model, without timing; at least 99% of the
+                    pins must take their activity from the dump
+Left out            Power of the sixteen SRAMs (macro group) and the pad group
+=================== ============================================================================
+
+The pins of the macros still load the nets that drive them. The netlists are
+simulated without timing, so glitches are not counted.
+
+2.4 Result
+----------
+
+The figures of the check ``check-standby-power`` are given in the following
+table. They rest on the SRAM's typical Liberty model for the loads of its
+pins and on the testbench's behavioral SRAM model for the activity, so they
+are estimates.
+
+=================================== ============ ======== ========== ==========
+Figure                              Value        Limit    Run        Basis
+=================================== ============ ======== ========== ==========
+Standard-cell power, full load      31.105 mW             top-21     Estimate
+Standard-cell power, standby        3.657 mW              top-21     Estimate
+Standby ratio                       11.76%       15%      top-21     Estimate
+=================================== ============ ======== ========== ==========
+
+3. Latency
+==========
+
+3.1 End points
+--------------
+
+Both latencies are counted in ``clk_core`` edges without contention, between
+the end points in the following table. Their stages are listed in the
+Elver-TRM Specification, section 5. The longest cases pass a feedthrough,
+a stamp to ``u_part1`` or ``u_part3`` and a readout word from ``u_part0``
+or ``u_part2``.
+
+======== =========================================== ============================================
+Path     Start (edge 0)                              End
+======== =========================================== ============================================
+Stamp    Edge that samples ``stamp_valid`` and       Edge at which the macro samples the merged
+         ``stamp_ready`` high                        write
+Readout  Edge that loads the word into the readout   Edge that writes the word into the
+         issue register                              asynchronous FIFO
+======== =========================================== ============================================
+
+3.2 Measurement
+---------------
+
+The testbench's ``latency`` run measures both. After a calibration that
+gives every macro model its index, it sends one stamp into each of the
+sixteen macros, 16 cycles apart, so that no stamp meets another request.
+For each stamp it counts core periods from the edge that took the stamp
+word to the edge at which the macro model logs the write, and it checks the
+macro and address of that write. The figure is the largest of the sixteen,
+6 edges into ``u_part0`` and ``u_part2`` and 7 into ``u_part1`` and
+``u_part3``.
+
+The issue register and the FIFO write are inside the block, so the bench
+measures the part that it can see. It requests a frame with the display
+clock at 1 ns, so that the display side answers within one core cycle, and
+takes the macro read of the frame's first word (macro 0, address 0) from
+the macro model. The last core edge before ``pix_valid`` rises is taken as
+the FIFO write, and the three edges from issue to macro read (queue write,
+grant, macro read) are added. A slower display side would only make the
+figure larger. A stage added between the issue register and the partition
+would not be seen.
+
+3.3 Result
+----------
+
+The sign-off command runs the testbench on the RTL in both runs, and both
+recorded the figures in the following table. Their end points at the macro
+come from the testbench's behavioral SRAM model, so they are estimates.
+
+=================== ========== ======= ========================= ==========
+Figure              Measured   Limit   Runs                      Basis
+=================== ========== ======= ========================= ==========
+``stamp_latency``   7          8       part-13, top-21           Estimate
+``readout_latency`` 8          9       part-13, top-21           Estimate
+=================== ========== ======= ========================= ==========
+
+Each path keeps one cycle in hand.
+
+3.4 Internal cross-check
+------------------------
+
+A cross-check of both latencies at their internal end points is described
+in the Elver-TRM Verification Plan.
