@@ -168,9 +168,16 @@ check-shapes: synth part-defs
 	python3 scripts/check_shapes.py --expect 4 --netlist $(PART_SYNTH)/trm_part.v --def $(PART_DEF)/3_3_place_gp.def
 	python3 scripts/check_shapes.py --block trm_part --netlist $(TOP_SYNTH)/trm_top.v
 
+# The second copy names the instance with a dollar sign, as synthesis names
+# registers.
 check-shapes-fails:
 	scripts/expect_fail.sh "u_macro is a RM_IHPSG13_1P_2048x64_c2_bm_bist" \
 	    python3 scripts/check_shapes.py --netlist tests/cases/withdrawn_shape.v
+	mkdir -p $(BUILD)/checks/shapes
+	sed 's/ u_macro (/ u_macro$$0 (/' tests/cases/withdrawn_shape.v > $(BUILD)/checks/shapes/withdrawn_dollar.v
+	grep -q 'u_macro[$$]0 (' $(BUILD)/checks/shapes/withdrawn_dollar.v
+	scripts/expect_fail.sh 'u_macro$$0 is a RM_IHPSG13_1P_2048x64_c2_bm_bist' \
+	    python3 scripts/check_shapes.py --netlist $(BUILD)/checks/shapes/withdrawn_dollar.v
 
 # ============================================================================
 # Equivalence of the placed partition and its RTL

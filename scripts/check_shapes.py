@@ -23,10 +23,10 @@ def netlist_masters(path):
     """Masters of all instances in a structural Verilog netlist, and the modules it defines."""
     with open(path) as file:
         text = strip_comments(file.read())
-    defined = set(re.findall(r"\bmodule\s+(\w+)", text))
+    defined = set(re.findall(r"\bmodule\s+([A-Za-z_][\w$]*)", text))
     masters = {}
     for statement in text.split(";"):
-        match = re.match(r"\s*(\\?\S+)\s+(?:#\s*\(.*\)\s*)?(\\\S+|\w+)\s*\(", statement, re.S)
+        match = re.match(r"\s*(\\?\S+)\s+(?:#\s*\(.*\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement, re.S)
         if not match or match.group(1) in KEYWORDS:
             continue
         masters.setdefault(match.group(1), []).append(match.group(2))
