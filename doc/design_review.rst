@@ -216,3 +216,147 @@ a minor one a budget that the mode does not need. The statuses come from
 the top's whole sign-off run top-21, repeated with ``--record`` on the same
 build (SIGNOFF PASS): no pin over its slew or capacitance limit at any
 corner, hold +0.163 ns and setup +0.250 ns.
+
+3. Review of the changed architecture
+=====================================
+
+The changed architecture was reviewed by a reviewer with no part in the
+design, from the requirements, the Elver-TRM Specification and the Elver-TRM
+Interface Specification alone. The review worked concrete cases through
+them, was limited to about ten minutes and reported at most five serious
+faults. Each finding was then checked against the RTL and the testbench. The RTL is frozen, and every finding held as a
+fault of the documents rather than of the RTL, so every fix is a correction
+of the two specifications. The findings are listed in the following table.
+
+The status is "fixed in text" where the specifications now state what the
+RTL does, "open" where the failing case or a run needed to close the finding
+is not yet in the testbench, and "passed" only where a named run covers the
+case and passes. The runs named below are those of the sign-off runs part-13
+and top-21 (commit ``739a161``).
+
+===  ========================================  ========  ==============================  ==============================  =============
+ID   Failing case                              Severity  Fix                             Test or run                     Status
+===  ========================================  ========  ==============================  ==============================  =============
+S1   A request is accepted and the core        serious   Text. Decision (c) and          Not yet in the testbench.       open
+     acknowledges it at core edge ``t``.                 sections 3.5, 4 and 6 of the    ``test=reset_core`` asserts
+     ``rst_core_n`` is asserted at ``t + 6``,            Interface Specification now     the core reset at beat 20,000
+     before the first word reaches the FIFO.             say that a request is held      of a frame and 8 ns after an
+     The display side ends the frame with no             until the core acknowledges     accept, before the core
+     beat and no ``pix_sof``, and                        it, also across a core reset.   acknowledges the request, and
+     ``pix_frame_ready`` rises again after               An acknowledged frame that a    ``test=reset_both`` resets
+     the plane clear. The RTL does what                  core reset aborts may end with  both sides, which drops any
+     section 6 of the Interface Specification            no beat and no ``pix_sof``,     request.
+     says (any frame aborts), but decision               and the compositor must
+     (c) and sections 3.5 and 4 said the                 request again when
+     request is never lost and is served                 ``pix_frame_ready`` rises
+     after the clear, so a compositor built              after the clear.
+     on them waits for a frame that never
+     comes.
+
+S2   Epoch 10, trail length 12, and pixels P   serious   Text. Section 4 of the          ``test=epochs`` shows codes     fixed in text
+     (world row 0) and Q (world row 500) at              Interface Specification gives   hidden at trail length 0 again
+     age 7. The trail length is set to 4, so             the outcome as order free per   at 12 when no sweep or readout
+     both are shown empty, and the advance to            word. A pixel hidden by a       has written their words back,
+     epoch 11 starts a sweep under 4. When               shorter trail length is shown   and passes in run top-21. The
+     the sweep has passed P but not Q, the               again after the length is       testbench changes the trail
+     trail length is set back to 12. P was               raised unless a sweep or        length only between sweeps
+     written back as empty, but Q is shown at            readout request issued under    (Verification Plan, section
+     age 8, so swept and unswept rows differ.            the shorter length wrote its    6), so a change during a sweep
+     The documents gave no outcome for this.             word back as empty in between.  is not tested.
+
+S3   In standby with every clock gate closed,  serious   Text. Section 8.4 of the        ``test=standby`` sends row      fixed in text
+     the top loads a stamp for ``u_part1``               Interface Specification gives   clears and table writes to
+     into the ``thru_`` channel of                       the wake terms of every         ``u_part1`` and ``u_part3``
+     ``u_part0`` at edge ``t``. ``u_part0``              partition as the RTL sets       while the gates are closed
+     captures it at ``t + 1``, and                       them, and section 6.4 of the    between packets, and passes in
+     ``u_part1`` then needs ``wake``, for                Specification the reason for    run top-21. No assertion
+     which the documents gave no rule. A                 the east partitions' term.      checks that every request
+     model built from them drops the request,                                            meets an edge of the gated
+     its credit never returns and the next                                               clock.
+     commit waits for ever. The RTL holds
+     ``wake`` of ``u_part1`` and ``u_part3``
+     while any credit or reorder slot of that
+     partition is outstanding.
+
+S4   Standby counts sweeps and clears, but no  serious   Text. Section 8.3 of the        ``check-standby-power`` on      open
+     rate of epoch advances or crossings was             Specification gives the         ``test=standby`` in run
+     given. With advances back to back, each             standby workload of the         top-21, 11.76% against 15%,
+     partition runs 4,096 sweep requests at              testbench's ``standby`` run     for standby without advances.
+     one every second cycle without pause,               (minimum tick, 65,535/65,536    No power run exists at the
+     and standby power approaches the                    pixel per tick on both axes, a  worst-case advance rate, one
+     partitions' share of full load, far                 table write every 2,000         advance right after each
+     above 15%. The ratio of 5 to 8% was an              cycles, no advance), its        sweep.
+     estimate without a workload.                        measured ratio and the sweep
+                                                         duty per advance. The ratio at
+                                                         the worst-case advance rate is
+                                                         stated as not measured.
+
+M1   ``has_credit`` comes from the registered  minor     Text. Sections 2.2, 2.3, 3.6    ``FIGURE clear_cycles`` of      fixed in text
+     credit count, so the credit loop of                 and 4.1 of the Specification    ``test=scroll`` gives 256 for
+     ``u_part1`` and ``u_part3`` is five                 give the figures of the RTL.    word column 0, in the west
+     cycles, and their four maintenance                  Section 3.2 derives about 400   partitions. A clear of an odd
+     credits allow four requests in five                 cycles for the longest commit   ``w`` is not measured.
+     cycles. A column clear of an odd ``w``              sequence, against the bound of
+     takes about 320 cycles instead of 256,              1,500.
+     and the plane clear about 5,120 instead
+     of about 4,100.
+
+M2   Section 2.3 of the Specification gave     minor     Text. Both specifications give  None needed. The text now       fixed in text
+     the sweep the order A A B B, while the              the bank order and the grant    matches the RTL.
+     RTL sends each partition one sweep                  rule of the RTL, and so does
+     request every second cycle in bank order            the table of section 4 of the
+     0, 1, 2, 3. Section 3.4 of the                      Interface Specification.
+     Specification held an advance until the
+     sweep had written its last word, and the
+     Interface Specification until every
+     sweep request had been granted, which is
+     what the RTL does.
+
+M3   Blanking started "from the fourth cycle   minor     Text. Section 3.5 of the        ``test=scroll``, with commits   fixed in text
+     after the commit" with no commit edge               Interface Specification         in mid-row (row C4), passes in
+     defined, and a new stamp was said to be             defines ``C``, gives both       run top-21. The margin of five
+     read "at the earliest three cycles                  edges, covers both lines of a   cycles is not measured.
+     later". With forwarding, a readout                  two-axis commit and the tail
+     granted one cycle after the stamp                   of the previous row in the
+     returns the new code. Taking ``C`` as               reorder buffer, and states
+     the edge that changes the offset,                   which words may show the old
+     blanking starts with the FIFO write at              code or empty.
+     ``C + 5`` and such a word reaches the
+     FIFO at ``C + 10`` at the earliest.
+
+M4   Blanked pixels take a copy of intensity   minor     Text. Section 4 of the          Not in the testbench.           fixed in text
+     entry 0 that changes when the table                 Interface Specification gives
+     write is decoded. A word issued before a            the outcome as order free for
+     write to entry 0 and written to the FIFO            blanked pixels.
+     after it shows its blanked pixels with
+     the new value and its other pixels with
+     the old table, against "applies to words
+     issued after the write".
+
+M5   ``pix_frame_ready`` learns of             minor     Text. Sections 3.5, 4 and 5 of  The testbench checks            fixed in text
+     ``bist_en`` through two core edges and a            the Interface Specification     ``pix_frame_ready`` low from 8
+     two-stage display synchronizer, so a                give the window, its outcome    display clocks after
+     request can still be accepted about four            (the request is served before   ``bist_en`` rises
+     display clocks after ``bist_en`` rises,             the test or after the plane     (Verification Plan, section
+     where the text said none is. Entry waits            clear) and the unbounded        6), but ``test=bist`` places
+     for a running frame, so ``bist_ready``              entry, and sections 9.2 and 10  no request in the window.
+     has no upper bound while ``pix_ready``              (g) of the Specification the
+     is held low.                                        unbounded entry.
+===  ========================================  ========  ==============================  ==============================  =============
+
+The review also checked the following and found them sound:
+
+* The commit drain does not deadlock with a held advance.
+* The readout drain before an advance pauses issue for about 6 core cycles,
+  which the 16 reorder slots and the 4 FIFO entries cover without loss of
+  frame time.
+* The blanking margin, as given in M3.
+* The sweep pacing does not starve stamps. A stream of stamps to one bank
+  drops from one grant in two cycles to one in four.
+* The margins of 10 rows on each side, with 3 rows of repeaters beyond 25 um
+  of the partitions.
+* The outlines and the latency tables.
+
+Neither specification gave the depth of the asynchronous FIFO, which the RTL
+fixes at 4 entries. Section 3.5 of the Elver-TRM Specification now gives
+it.

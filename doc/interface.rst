@@ -246,21 +246,42 @@ first beat.
 A readout word is written back with its expired codes cleared, under the
 epoch and trail length in force when the word was issued.
 
-When a commit occurs, the pixels of the line that entered view are shown as
-intensity entry 0 in every word that belongs to a view row whose offset was
-taken before the commit and that leaves the reorder buffer from the fourth
-cycle after the commit on. A
-stamp routed with the new offset is written at the earliest six cycles after
-the commit and read at the earliest three cycles later, so no word that
-leaves before the blanking starts can hold it. For a column commit this is
-one pixel of one word of the row; for a row commit it is every remaining
-word of the row if the row in progress reads the entered world row.
+A commit changes the committed offset at one edge ``C`` of ``clk_core``,
+for both axes together when both cross at one tick. From the word written
+into the FIFO at edge ``C + 5`` on, the pixels of every line that entered
+view are shown as intensity entry 0 in every word of a view row whose offset
+was taken before ``C``. This includes the tail of the previous row that is
+still in the reorder buffer. For a column commit the blanked pixels are one
+pixel of one word of each such row. For a row commit they are every
+remaining word of a row that reads the entered world row.
 
-``pix_frame_ready`` is low from reset until the plane is clear, while a
-request is pending or a frame runs, and from ``bist_en`` until the plane is
-clear again after memory test. A request accepted before the display side
-has seen a core reset is held in the display domain and served once the
-plane is clear.
+A stamp routed with the new offset enters the router register at ``C + 1``
+at the earliest and is granted at ``C + 3`` (``C + 4`` in ``u_part1`` and
+``u_part3``). A readout of its word granted one cycle later still returns
+the new code through forwarding, and reaches the FIFO at ``C + 10`` at the
+earliest, so the blanking starts five cycles ahead of it. A word of such a
+row that leaves before ``C + 5`` shows the entered line's pixel as read,
+either with its old code or empty, because the line clear and the read are
+order free.
+
+``pix_frame_ready`` is low from reset until the plane is clear, and while
+a request is pending or a frame runs. An accepted request is pending in the
+display domain until the core acknowledges it, and a request that a core
+reset meets before the acknowledge is held and served once the plane is
+clear. Once acknowledged, the frame has started, and a core reset aborts it
+even before its first beat. It then ends with no beat and no ``pix_sof``,
+and ``pix_frame_ready`` rises again after the plane clear, which tells the
+compositor that no request is pending. The compositor must then request
+again. A core reset within about three display clocks after the acknowledge
+can give either outcome, and ``pix_frame_ready`` shows which, because it
+stays low for a held request until its frame has ended.
+
+The display side learns of ``bist_en`` through the core domain, so
+``pix_frame_ready`` falls within two core clocks and four display clocks
+after ``bist_en`` rises, and stays low until the plane is clear again after
+memory test. A request accepted in that window is served. Either the core
+starts it before memory-test entry, which then waits for its frame to end,
+or it is held through the test and served after the plane clear.
 
 The readout has priority over every other access, so that under stamping at
 one word per core cycle a frame leaves in 65,536 display clocks from its
@@ -283,22 +304,34 @@ Stamp and expire, one word         Order free; the displayed result is the same
 Clear and readout                  Per row offset, with the entered line blanked in the row in progress (section 3.5)
 Expire and readout, one word       Order free; both clear only expired codes
 Commit and frame                   Offset taken at the first word of each view row
-Epoch advance and sweep            Advance held until the sweep ends; stream waits
+Epoch advance and sweep            Advance held until every sweep request has been granted; stream waits
 Epoch advance and frame            Every readout word issued before the advance is granted before the epoch changes; words issued after it use the new epoch
 Trail length or table write, frame Applies to words issued after the write is decoded; a frame in progress may change at any word
+Table write to entry 0, blanking   Order free for blanked pixels (section 3.5). They take entry 0 as decoded when their word
+                                   enters the FIFO, so a word issued before the write may show its blanked pixels with the new
+                                   value and the others with the old table
+Trail length raised, stored codes  Order free per word. A pixel hidden by a shorter trail length is shown again after the length
+                                   is raised, unless a sweep or readout request issued under the shorter length wrote its word
+                                   back as empty in between. Which words a running sweep has passed depends on its position
 Memory test and stamps             ``stamp_ready`` falls at ``bist_en``; accepted stamps are written before test mode
-Memory test and frames             A running frame ends first; no request is accepted until the plane is clear after test
-Frame request and core reset       Request held in the display domain and served after the clear
+Memory test and frames             A running frame ends first, and memory-test entry waits for it without bound while
+                                   ``pix_ready`` is low. A request accepted before ``pix_frame_ready`` falls (section 3.5) is
+                                   served before the test or after the plane clear that ends it
+Frame request and core reset       A request not yet acknowledged is held in the display domain and served after the clear. An
+                                   acknowledged frame aborts, even before its first beat, and the compositor requests again
+                                   when ``pix_frame_ready`` rises
 ================================== =================================================================
 
 5. Memory test
 ==============
 
-When ``bist_en`` rises the block stops accepting stamps and frame requests,
-lets a running frame end, writes every accepted stamp and waits for every
-partition to drain. It then holds every macro's ``A_MEN`` and ``A_BIST_MEN``
-low for one cycle on each side of the change of ``A_BIST_EN``, clears the
-fail flags and raises ``bist_ready``.
+When ``bist_en`` rises the block stops accepting stamps and frame requests
+(section 3.5 gives the window of ``pix_frame_ready``), lets a running frame
+end, writes every accepted stamp and waits for every partition to drain. A
+running frame ends only as the compositor takes its beats, so this wait has
+no upper bound while ``pix_ready`` is held low. The block then holds every
+macro's ``A_MEN`` and ``A_BIST_MEN`` low for one cycle on each side of the
+change of ``A_BIST_EN``, clears the fail flags and raises ``bist_ready``.
 
 While ``bist_ready`` is high, each cycle's ``bist_men``, ``bist_wen``,
 ``bist_ren``, ``bist_addr`` and ``bist_data`` are applied to all sixteen
@@ -318,7 +351,7 @@ are accepted again.
 ================================ ================================================================
 Event                            Behaviour
 ================================ ================================================================
-``rst_core_n`` alone             Core registers, configuration, epoch and offset reset; any frame aborts; both sides of the FIFO flush; ``stamp_ready`` and ``pix_frame_ready`` low until the plane is clear; a pending frame request is kept
+``rst_core_n`` alone             Core registers, configuration, epoch and offset reset; any frame aborts, also one acknowledged but not yet begun; both sides of the FIFO flush; ``stamp_ready`` and ``pix_frame_ready`` low until the plane is clear; a pending frame request that the core has not acknowledged is kept
 ``rst_disp_n`` alone             Display registers reset; any frame aborts and a pending request is dropped; both sides of the FIFO flush; ``pix_valid`` and ``pix_frame_ready`` low until the core side has flushed; stamps, plane and configuration are unaffected
 Both                             All of the above
 ================================ ================================================================
@@ -330,7 +363,8 @@ first cycle after a reset ends is held by its source until then. A frame
 aborted by a display reset ends at once. A frame aborted by a core reset
 alone ends once the display side has seen the reset, within three display
 clocks; up to three beats already in the display domain can leave in that
-time, and none follows.
+time, and none follows. A frame that the core had acknowledged but not yet
+sent ends with no beat and no ``pix_sof`` (section 3.5).
 
 7. Latency
 ==========
@@ -430,14 +464,35 @@ which is the partition's response.
 8.4 Other partition ports
 -------------------------
 
-``wake`` opens the partition's root clock gate. The top holds it high in
-every cycle in which it presents a request to the partition, or through it to
-its east neighbour, and in the first cycle in which ``bist_en`` is high. The
-gate passes the edge that ends a cycle in which ``wake`` is high, so a request
-is captured when ``wake`` is high in the cycle of its valid bit. From then on
-the partition keeps its clock running on its own while any queue, pipeline
-stage, feedthrough or response register is occupied, while ``rsp_thru_valid``
-is high, and while memory test mode is on or changing.
+``wake`` opens the partition's root clock gate. The gate passes the edge
+that ends a cycle in which ``wake`` is high, so a request is captured when
+``wake`` is high in the cycle of its valid bit. The top drives ``wake`` from
+a register and holds it high in the cycles given in the following table. A
+credit is outstanding from the edge at which the top presents its request
+until the edge after its pulse arrives, and a reorder slot from the issue of
+its readout request until two edges after its word is written into the
+FIFO.
+
+========================== ======================================================
+Partition                  ``wake`` is high
+========================== ======================================================
+``u_part0``, ``u_part2``   In every cycle in which the top presents a request to
+                           the partition or through it to its east neighbour,
+                           and in every cycle after one in which a credit or
+                           reorder slot of the partition or of its east
+                           neighbour is outstanding
+``u_part1``, ``u_part3``   In every cycle after one in which a credit or reorder
+                           slot of the partition is outstanding
+All                        From the edge after the top first samples ``bist_en``
+                           high until its memory test exit sequence has ended
+========================== ======================================================
+
+An east partition's request reaches its inputs from the feedthrough one edge
+after the top presents it, when its credit is already outstanding, so
+``wake`` is high in the cycle of that valid bit. From then on the partition
+keeps its clock running on its own while any queue, pipeline stage,
+feedthrough or response register is occupied, while ``rsp_thru_valid`` is
+high, and while memory test mode is on or changing.
 ``bist_en`` selects memory test mode in the partition after the top's
 sequencing, and the other ``bist_`` inputs are the registered test strobes.
 ``bist_fail[3:0]`` are the partition's sticky flags.

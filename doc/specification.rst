@@ -146,8 +146,12 @@ Row        0 and 1 (even ``r``),  0 and 1 (``r[1]=0``),  32      16          8
            2 and 3 (odd ``r``)    2 and 3 (``r[1]=1``)
 ========== ====================== ====================== ======= =========== ========
 
-The two partitions of a clear work in parallel, so a column clear takes
-about 256 cycles and a row clear about 16, plus the pipeline.
+The two partitions of a clear work in parallel. A column clear of an even
+``w`` runs in the west partitions at one request per cycle and takes about
+256 cycles. One of an odd ``w`` runs in the east partitions, whose credit
+loop allows four maintenance requests in five cycles (section 4.1), and
+takes about 320. A row clear always involves one east partition and takes
+about 20 cycles. Each adds the pipeline.
 
 2.3 Bank order
 --------------
@@ -165,8 +169,13 @@ A A B B       A     A     B     B     A     A     1
 A B A B       A     B     idle  A     B     idle  2/3
 ============= ===== ===== ===== ===== ===== ===== ==================
 
-The scroll-clear sequencer sends clears and expire sweeps in the order
-A A B B. A column clear then takes 256 cycles per partition rather than 384.
+The scroll-clear sequencer sends line clears and the plane clear in the
+order A A B B. A column clear in the west partitions then takes 256 cycles
+rather than 384, and one in the east partitions the 320 cycles that their
+credit loop allows. The expire sweep is paced instead. It sends each
+partition one request every second cycle, in bank order 0, 1, 2, 3, so a
+bank sees one sweep request in eight cycles and two sweep requests never
+block each other under the slot rule.
 
 3. Operation
 ============
@@ -197,6 +206,25 @@ A commit sequence of two lines ends well within one tick, and a crossing that
 occurs during a commit waits for it. The exact rules are in section 3.2 of
 the Interface Specification.
 
+The Interface Specification bounds a commit sequence at 1,500 cycles. The
+longest one commits both axes with a column clear in the east partitions
+while a frame runs, and its steps are estimated in the following table.
+
+=================== ======================================================= ===========
+Step                Derivation                                              Cycles
+=================== ======================================================= ===========
+Stamp drain         8 stamps per partition to one bank, one grant in two    about 25
+                    cycles, plus the stamp latency
+Column clear        256 requests per partition, four in five cycles         320
+Row clear           16 requests per partition, four in five cycles          about 20
+Readout grants      One word in about 24 cycles per partition at the        about 20
+                    display rate, plus 4 queued
+Settle              Last grant, credit return and commit                    about 10
+Total                                                                       about 400
+=================== ======================================================= ===========
+
+The sequence therefore ends in less than a third of its bound.
+
 3.3 Stamp routing
 -----------------
 
@@ -221,9 +249,10 @@ empty. The sweep is skipped when a frame that started after the previous
 advance has completed and read every row under one ``oy``, because that frame
 has already visited every pixel. The sweep runs beside stamps and frames,
 leaves at least half of each partition's slots to stamps, and pauses during a
-commit. An advance decoded while a sweep runs is held until the sweep has
-written its last word, and the stream behind it waits. Every pixel is therefore visited in at least one of
-any two consecutive epochs.
+commit. An advance decoded while a sweep runs is held until every request of the
+sweep has been granted, and the stream behind it waits. A grant is enough,
+because grants to one word take effect in grant order. Every pixel is
+therefore visited in at least one of any two consecutive epochs.
 
 3.5 Frames
 ----------
@@ -235,7 +264,10 @@ shows a new line at the wrong edge. A view row is read as 32 world words, or
 33 when ``k = ox mod 16`` is not zero, and ``k`` travels with the row. Each
 partition returns a 128-bit intensity word, the reorder buffer puts the words
 back in issue order, and the asynchronous FIFO carries them into the display
-domain. The display serializer drops ``k`` leading and ``16 - k`` trailing
+domain. The reorder buffer holds ``REORDER_DEPTH`` words per partition, 16 in
+all at the value of 4. The FIFO holds 4 entries of 135 bits (the blanked intensity word, ``k``,
+and marks for the first row, the last row and the last word of a row), and
+its 3-bit Gray-coded pointers cross the domains through ``trm_sync``. The display serializer drops ``k`` leading and ``16 - k`` trailing
 pixels, so that every row is 512 pixels, and sends four pixels per beat.
 Readout requests have the highest priority in every partition, so a frame
 leaves at the display rate under full stamping. The frame rules are in
@@ -247,8 +279,10 @@ section 3.5 of the Interface Specification.
 SRAM contents are undefined after power-up and hold test patterns after
 memory test. After a core reset and after memory test, the scroll-clear
 sequencer therefore clears the whole plane before ``stamp_ready`` rises and
-before a frame is served. With one clear per partition and cycle this takes
-about 4,100 core cycles (estimated).
+before a frame is served. The plane clear sends 4,096
+requests to every partition together, so the east partitions' credit loop
+sets its pace at four requests in five cycles, and it takes about 5,120 core
+cycles.
 
 4. Partition pipeline
 =====================
@@ -266,13 +300,15 @@ also reserves a word in the partition's slice of the reorder buffer. The
 queue depths and request formats are given in section 8 of the Interface
 Specification.
 
-The credit loop of an east partition is four cycles long (top request
-register, feedthrough register, queue write, grant with its credit pulse).
-The top must therefore count a credit pulse in the cycle in which it arrives,
-and not register it first. With one more cycle in the loop the four-entry
-maintenance queue would limit ``u_part1`` and ``u_part3`` to four requests in
-five cycles, and a column clear in those partitions would take about 320
-cycles.
+The top counts each credit pulse into a register and sends a request only
+against the registered count. The credit loop of a west partition is then
+four cycles long (top request register, queue write, grant with its credit
+pulse, credit count), and that of an east partition five, because the
+feedthrough register in ``u_part0`` or ``u_part2`` adds one. The four
+maintenance credits of ``u_part1`` and ``u_part3`` therefore allow four
+requests in five cycles, which sets the clear times of sections 2.2 and 3.6.
+The eight stamp credits cover the longer loop, and readout requests and
+sweep requests come at lower rates than the loop allows.
 
 4.2 Arbiter and slot rule
 -------------------------
@@ -455,8 +491,16 @@ flip-flop of a 128-bit word, which saves about a third of the top's cells.
 
 The partition's root gate drives every register of the partition and both
 clocks of every macro. The top holds a partition awake while any request or
-response is queued for, in, or passing through it. A registered ``bist_en``
-wakes all four partitions, so memory test never runs on a stopped clock. The
+response is queued for, in, or passing through it. It raises ``wake`` of a
+west partition in the cycle in which it presents a request to that partition
+or through it to the east neighbour. An east partition receives its requests
+one edge later from the feedthrough, when the top no longer presents them,
+and its own busy state does not include an arriving request. The top
+therefore holds ``wake`` of ``u_part1`` and ``u_part3`` from the edge after
+it sends them a request until every credit and reorder slot of that
+partition has come back. The exact terms are given in section 8.4 of the
+Interface Specification. A registered ``bist_en`` wakes all four
+partitions, so memory test never runs on a stopped clock. The
 ``pix_frame`` capture, the reset synchronizers and the reset notifications
 between the domains stay on ungated clocks, so that a reset or a frame
 request in standby is always seen.
@@ -604,8 +648,37 @@ power must be at most 15% of full load. It is measured on the routed
 netlists with extracted parasitics at the typical corner, with the macros
 excluded. Clears and sweeps that the integrator and the packets start in
 standby wake the partitions for their duration and are part of the standby
-figure. The ratio is estimated at 5 to 8% before synthesis, and no power run
-exists yet.
+figure.
+
+The standby workload is that of the testbench's ``standby`` run, given in
+the following table.
+
+=================== ==========================================================
+Item                Value
+=================== ==========================================================
+Tick period         16,384 core cycles, the minimum
+Velocity            +65,535 in x and -65,535 in y (1/65,536 pixel per tick),
+                    so both axes cross at nearly every tick
+Packets             An intensity table write every 2,000 core cycles, with a
+                    trail length write beside every fourth
+Epoch advances      None
+Window              48,061 core cycles (2.9 tick periods)
+=================== ==========================================================
+
+Each tick's commit clears a column in two partitions (256 or 320 cycles)
+and a row in two (about 20 cycles), as section 2.2 gives, so the clears keep
+partitions awake for about 2% of the time. The ratio measured on this
+workload is 11.76% in run top-21 (Elver-TRM Standby and Latency Figures,
+section 2.4).
+
+The workload assumes no epoch advance, so the measured ratio contains no
+expire sweep. A sweep keeps all four partitions awake for about 8,200 core
+cycles (4,096 requests per partition, one every second cycle). Its share of
+standby time is therefore 8,200 cycles over the advance interval, below
+0.01% for advances one second or more apart. The worst case, an advance
+right after each sweep, keeps all four partitions busy throughout. Its ratio
+has not been measured, so the limit is shown only for standby without epoch
+advances, and the worst case remains open.
 
 8.4 Timing budgets
 ------------------
@@ -676,10 +749,11 @@ macros' test and functional clocks share the partition clock, and ``A_DLY`` is
 tied high. Because the SRAM allows no access in the cycle before or after its test
 enable changes, the block stops taking stamps and frame requests, lets a
 running frame end, drains every partition, and keeps every macro idle for one
-cycle on each side of the change before it raises ``bist_ready``. Exit
-follows the same order and ends with the plane clear of section 3.6. The
-strobe timing and the fail flags are given in section 5 of the Interface
-Specification.
+cycle on each side of the change before it raises ``bist_ready``. A
+running frame ends only as fast as the compositor takes its beats, so entry
+has no upper bound while ``pix_ready`` is held low. Exit follows the same
+order and ends with the plane clear of section 3.6. The strobe timing and
+the fail flags are given in section 5 of the Interface Specification.
 
 9.3 Verification
 ----------------
@@ -697,9 +771,10 @@ the Interface Specification, and compares every frame with the reference
 model. It prints ``FIGURE frame_clocks`` (display clocks from the first to the
 last beat of a frame under full stamping), ``FIGURE stamp_latency`` and
 ``FIGURE readout_latency`` (largest uncontended latencies in cycles), and
-``FIGURE clear_cycles`` (cycles per column clear). Its workload run gives the
-switching activity for the power figures. The tests and their checks are
-listed in the Elver-TRM Verification Plan.
+``FIGURE clear_cycles`` (cycles per column clear, taken on word column 0,
+which lies in the west partitions). Its workload run gives the switching
+activity for the power figures. The tests and their checks are listed in the
+Elver-TRM Verification Plan.
 
 10. Resolved design points
 ==========================
@@ -719,8 +794,12 @@ b. A commit drains only the stamps that have passed the router. Words waiting
 
 c. The frame request has a registered handshake, ``pix_frame_ready``. An
    accepted request is held in the display domain until the core domain
-   acknowledges it, also across a core reset, so a request is never lost or
-   served twice.
+   acknowledges it, also across a core reset, so it is never served twice.
+   Once acknowledged, the frame has started, and a core reset aborts it even
+   before its first beat, in which case it ends with no beat and no
+   ``pix_sof``. ``pix_frame_ready`` rises again after the plane clear, which
+   tells the compositor that no request is pending, and the compositor must
+   request again.
 
 d. When a commit occurs while a view row is being read, the pixels of the
    entered line in that row's later words are shown as intensity entry 0.
@@ -736,7 +815,8 @@ f. The minimum reset length is 3 cycles of the reset's own clock. Each reset
    any pipeline.
 
 g. Entry into memory test lets a running frame end first, so the compositor
-   never sees a truncated frame.
+   never sees a truncated frame. Entry therefore waits as long as the
+   compositor holds ``pix_ready`` low.
 
 11. RTL freeze
 ==============
