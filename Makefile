@@ -10,16 +10,22 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/trm_top.mk
 include flow/checks.mk
+include tb/bench.mk
 include flow/views.mk
 
-.PHONY: all ci ci-checks ci-model ci-function ci-early model cases sim signoff views clean
+.PHONY: all ci ci-bench ci-checks ci-model ci-function ci-early model cases sim signoff views clean
 
 all: ci
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: ci-model ci-function ci-flow ci-flow-fails equiv-part ci-early ci-checks
+ci: ci-model ci-function ci-bench ci-flow ci-flow-fails equiv-part ci-early ci-checks
+
+# Runs of the project's simulator beside the sign-off bench. The stamp wait
+# case is left out: it fails against the Protocol Models' bound, as the
+# Verification Plan lists.
+ci-bench: bench-latency bench-latency-fails bench-bist-reset bench-bist-reset-fails
 
 # Own checks that need no routed layout, and the bad-input tests of the rest
 ci-checks: check-reset-x check-reset-x-fails check-flat-timing-fails check-clock-insertion-fails check-tm2-spacing-fails
@@ -41,7 +47,7 @@ model:
 	$(MAKE) -C model
 
 cases:
-	$(PYTHON) model/gen_cases.py tests/cases
+	$(PYTHON) model/cases.py --out tests/cases
 
 # ============================================================================
 # Sign-off

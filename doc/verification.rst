@@ -34,6 +34,10 @@ Part                        Function
 ``tb/sg13g2_slgcp_1.sv``    Clock gate cell for the project's own simulations only; sign-off
                             uses the kit's model
 ``tb/trm_tb.f``             File list for both simulators
+``tb/trm_latency_monitor``  Latency monitor bound into ``trm_top``, outside the sign-off bench
+                            (section 4.1)
+``tb/bench.mk``             Make targets of the runs outside the sign-off bench
+``tb/latency_check.sh``     Comparison of the monitor's figures with the bench's
 ``model/plane.py``          Reference model of the plane and its self-test
 ``model/cases.py``          Generator of the programs and expected frames
 =========================== ==================================================================
@@ -176,7 +180,7 @@ Run                 Coverage
                     crossing, in turn at the entered column and beside it at the other edge; four
                     checked frames
 ``epochs``          30 advances at trail lengths 0, 6 and 12 (written as 15), some held behind a
-                    sweep, frames stopped; two frames with row commits followed by advances until the stamped codes
+                    sweep, frames stopped, a late stamp at trail lengths 0 and 12 (section 3.5); two frames with row commits followed by advances until the stamped codes
                     reach age 15; an advance held behind a sweep with a stamp behind it and a
                     crossing; six checked frames. Then the expiry check of section 3.1 and the
                     sweep check of section 3.2, with five more checked frames
@@ -197,13 +201,26 @@ Run                 Coverage
                     (``FIGURE standby_start_ns`` and ``standby_end_ns``); tick period below the minimum
 ``collide``         One word hit by stamps before and after a column commit, by an expire sweep and by
                     the readout; a request held while a frame runs. Then advances against queued
-                    readout words (section 3.4)
+                    readout words (section 3.4), a row commit behind a sweep, a table write
+                    between reads and ``pix_ready`` held across a column commit (section 3.5)
 ``random``          ``+seed=1``: sixteen random steps from the above (bursts, table and trail writes,
                     advances, velocities, frames with stalls, resets, memory test), all checked
 =================== ===================================================================================
 
-The random cases for seeds 2 and 3 are generated as well and pass, but are
-not among the sign-off runs.
+The random cases for seeds 2 and 3 are generated as well, but are not among
+the sign-off runs. Neither are ``stamp_wait`` (section 3.5), which fails on
+the current RTL, and ``bist_reset`` (section 8).
+
+Frames that run with no event during them use the fast display clock of
+section 1.3 where another frame of the same run is read at the display
+rate: the frames at the end of ``latency``, ``reset_disp``, ``reset_both``
+and ``standby``, the first and the last of ``scroll``, the unstalled frame
+of ``trim``, the frames after each exit from memory test in ``bist``, the
+first checked frame of ``reset_core``, and in ``epochs`` the frames that end
+the blocks at trail lengths 0 and 6 and the frame after the held advance.
+Their rows are checked as before. Only the start and length limits of
+section 1.3 are given up for these frames, and they stay checked in the
+other frames, at least one in each of these runs.
 
 3.1 Expiry and intensity
 ------------------------
@@ -294,6 +311,66 @@ model's access log on the current RTL and must be measured again when the
 readout timing changes. A wrong value does not make the case fail. It only
 moves the stamps away from the words read at the advance.
 
+3.5 Cases of the Protocol Models
+--------------------------------
+
+The bench cases of the Elver-TRM Protocol Models (section 5) that were
+missing are placed as follows.
+
+*late_stamp_replacing_frame* (``epochs``). Before the first advance of the
+block at trail length 0 and the second of the block at trail length 12, 24
+stamps into view row 0, word column 4, go to bank 0 of ``u_part0`` at one a
+cycle, followed by a stamp into word column 0 and the advance. A fast frame
+is then requested without the usual two dropped words, so it starts after
+the advance and reads word column 0 before the stamp is written. That frame
+replaces the next sweep. A run with the macro log of the RTL showed the
+frame reading the word about 50 cycles before the stamp's write, and the
+next advance starting no sweep, at both trail lengths. The generator keeps
+the codes that this sweep would clear in doubt, in case the frame starts
+too early. The frame at trail length 0 is checked and shows the stamp
+blank, and the later frames of the run, up to 18 advances on, show that no
+code returns.
+
+*stamp_after_clear_backlog* (``collide``). After the clean frame of section
+3.4, two advances start a sweep 2,000 cycles before a tick that raises
+``oy``. Stamps into all 32 words of view row 511, sent just after the tick,
+wait at the router for the commit. The held frame below shows every one.
+
+*table_write_between_reads* (``collide``). After an advance, sixteen view
+rows around row 12 are filled with codes at age 0, and entry 1 of the table
+is written while a fast frame reads row 12. The generator accepts a row read
+across the write when it shows the old entry up to some word and the new
+one from there on, in readout order. Whether the first response belongs to
+the word granted before the write is not visible at the ports, so a write
+that took effect one grant early would pass as well.
+
+*blank_rows_in_reorder_buffer* (``collide``). While ``ox`` rises, a fast
+frame is held with ``pix_ready`` low from beat 104 of view row 300 until
+1,700 cycles after the tick, so that the FIFO holds the end of row 300 and
+the reorder buffer words of rows 300 and 301. Stamps into view column 511
+of rows 296 to 307, sent just after the tick, land in the column that
+entered. A row read under the old offset that shows one at view column 0
+has no candidate. The bench does not see which words were in the reorder
+buffer at the commit.
+
+*stamp_wait_under_maintenance* (``stamp_wait``). After a crossing of ``oy``
+and a calibration, an advance starts a sweep and a fast frame is requested
+at once. Sixty-four stamps, one at a time and one per macro in turn, go to
+empty words, and each must be written within 16 edges of its acceptance:
+the uncontended 7 and the 9 cycles that decision 7 allows at the queue
+head. The macro log times each write. The run fails, with five stamps at 18
+to 22 edges. In ``u_part1`` the sweep and the readout were granted in turn
+at every cycle, and a stamp waited more than 11 cycles at the head. The
+Interface Specification (section 3.4) paces the sweep alone and states that
+readout is not paced against it, so the RTL follows the specification and
+not decision 7. The run stays in ``tests/cases`` and runs with ``make
+bench-stamp-wait``, outside the sign-off bench, until one of the two is
+changed.
+
+The bench commands added for these cases hold ``pix_ready`` low from a
+planned beat to a planned core cycle, and time the first macro write of a
+stamp against a limit.
+
 4. Figures
 ==========
 
@@ -322,6 +399,28 @@ before ``pix_valid`` rises is the FIFO write. A slower display side would
 only make the figure larger. The three edges from issue to macro read (queue
 write, grant, macro read, sections 8.1 and 8.3) are added, so a stage added
 before the partition would not be seen.
+
+4.1 Latency at internal end points
+----------------------------------
+
+``tb/trm_latency_monitor.sv`` is bound into ``trm_top`` and counts core
+edges from the edge that takes a stamp at the port to the edge of its macro
+write, and from the edge that loads the first readout word of a frame into
+the issue register to the edge of the first FIFO write. Because it reaches
+inside the design, it runs in the simulator and not in the sign-off bench.
+``make bench-latency`` runs ``latency`` with the monitor and passes only
+when both of its figures equal the bench's. ``make bench-latency-fails``
+applies ``tests/cases/bad_readout_stage.patch``, one more register between
+the issue register and the partitions, to a scratch copy of the RTL, and
+passes only when that check fails. The results are given in the following
+table.
+
+========================= ================= =================== ==================
+Target                    ``stamp_latency`` ``readout_latency`` Result
+========================= ================= =================== ==================
+``bench-latency``         7 (bench 7)       8 (bench 8)         Passes
+``bench-latency-fails``   7 (bench 7)       9 (bench 8)         Fails as required
+========================= ================= =================== ==================
 
 5. Review findings
 ==================
@@ -363,21 +462,25 @@ C4     ``scroll``       Echoes written at the entered column just after a commit
 The cases of the Elver-TRM Protocol Models (section 5) are covered as
 listed in the following table.
 
-================================ ============ ==========================================================
-Case                             Run          Status
-================================ ============ ==========================================================
-advance_stale_readout            ``collide``  Passes, but was not seen to fail on the RTL without the
-                                              fix (section 7)
-late_stamp_replacing_frame       none         Not yet added
-advance_during_sweep             ``epochs``   Partly, by the advances held behind a sweep
-row_commit_during_frame          ``epochs``   Partly, by two frames with row commits (finding C1)
-stamp_before_column_clear        ``scroll``   Partly, by the echoes held through each crossing
-stamp_after_clear_backlog        none         Not yet added
-blank_rows_in_reorder_buffer     none         Not yet added
-forwarding_back_to_back          ``collide``  Partly, by the stamps that hit one word
-table_write_between_reads        none         Not yet added
-stamp_wait_under_maintenance     none         Not yet added
-================================ ============ ==========================================================
+================================ ============== ==========================================================
+Case                             Run            Status
+================================ ============== ==========================================================
+advance_stale_readout            ``collide``    Passes, but was not seen to fail on the RTL without the
+                                                fix (section 7)
+late_stamp_replacing_frame       ``epochs``     Passes; the race was reached at both trail lengths
+                                                (section 3.5)
+advance_during_sweep             ``epochs``     Partly, by the advances held behind a sweep
+row_commit_during_frame          ``epochs``     Partly, by two frames with row commits (finding C1)
+stamp_before_column_clear        ``scroll``     Partly, by the echoes held through each crossing
+stamp_after_clear_backlog        ``collide``    Passes
+blank_rows_in_reorder_buffer     ``collide``    Passes; the contents of the reorder buffer at the commit
+                                                are not seen at the ports
+forwarding_back_to_back          ``collide``    Partly, by the stamps that hit one word
+table_write_between_reads        ``collide``    Passes; the grant order is not seen at the ports, so an
+                                                early table write would pass as well
+stamp_wait_under_maintenance     ``stamp_wait`` Fails, 22 edges against 16 (section 3.5); not a sign-off
+                                                run
+================================ ============== ==========================================================
 
 6. Interpretations
 ==================
@@ -401,6 +504,9 @@ reading.
   The cases place no advance near the end of a frame.
 * A crossing during memory test is committed, so the offset follows the
   integrator. The plane is cleared after the test in any case.
+* A core reset during memory test ends the test at once, without guard
+  cycles. The macro model does not judge the rule of ``A_BIST_EN`` across a
+  core reset.
 * The figure ``frame_clocks`` counts both the first and the last clock, so a
   frame at full rate gives 65,536.
 
@@ -417,25 +523,48 @@ following table, with the simulation time of the twelve runs on the RTL.
 ========= =============== ============ ===================== =========
 Level     Lines, branches All mutants  Control logic mutants Runs
 ========= =============== ============ ===================== =========
-trm_top   99.8%, 99.7%    28 of 30     19 of 20              31 s
-trm_part  100%, 100%      28 of 30     18 of 20              27 s
+trm_top   99.8%, 99.7%    28 of 30     19 of 20              33.9 s
+trm_part  100%, 100%      28 of 30     18 of 20              37.1 s
 ========= =============== ============ ===================== =========
 
 The checks of sections 3.1 to 3.3 catch four mutants of the partition that
 the runs missed before: bit 2 of the age in the expiry compare of one code,
 bit 3 of the trail length in the maintenance requests that ``u_part0`` and
 ``u_part2`` pass east, bit 2 of the test port address of one macro, and an
-expire term held on for every grant. The survivors are listed below.
-Entry 15 can never be shown. For the others no sequence at the ports was
-found that shows them.
+expire term held on for every grant.
 
-* ``trm_top``: the busy term of a partition's feedthrough, the top's wake
-  term and a router data register that is loaded without a stamp.
-* ``trm_part``: bit 7 of intensity entry 15, the macro access guard in
-  memory test (section 8), the reset of the stamp valid bit in the
-  feedthrough, and the maintenance valid term of the feedthrough's busy
-  signal. The last was tried with a column clear that passes through
-  ``u_part0`` and ``u_part2`` and is followed by an idle check.
+The survivors of ``signoff run signoff/trm_top.toml --only mutants`` on the
+runs before the cases of section 3.5 are given in the following table with
+the reason why no sequence at the ports shows them. The partition's
+survivors are those named by the run that gave the table above.
+
+========= ================================================ ==================================================
+Level     Survivor                                         Reason
+========= ================================================ ==================================================
+trm_top   13: ``u_part0.u_feedthru.busy`` without the      A request for ``u_part1`` wakes ``u_part0`` until
+          stamp, maintenance and readout valid terms       ``u_part1`` returns its credit, which is after the
+                                                           forwarded valid bit has fallen, so the gate stays
+                                                           open without the term
+trm_top   21: ``reads_outstanding[2]`` stuck at 0 in       ``u_part2`` is woken by the request itself, and its
+          ``u_wake.pending``                               queue head and credit pulse keep its clock running
+                                                           until the credit is returned
+trm_top   107: ``u_router.even_data`` loaded without       The data register is read only with its valid bit,
+          ``stamp_go``                                     which is loaded with ``stamp_go``
+trm_part  Bit 7 of intensity entry 15                      Entry 15 is never shown (section 3.1)
+trm_part  The macro access guard of memory test            The top drains every queue before ``bist_en``
+                                                           reaches the partitions and sends no request until
+                                                           the exit, and the arbiter grants nothing in test
+                                                           mode, so the guard never blocks an access
+trm_part  The reset of the feedthrough's stamp valid bit   While the bit is set the partition's clock gate is
+                                                           open, so it loads the reset valid bit of the
+                                                           router at the first edge inside the reset
+trm_part  The maintenance valid term of the                As for survivor 13; tried with a column clear that
+          feedthrough's busy signal                        passes through ``u_part0`` and ``u_part2``,
+                                                           followed by an idle check
+========= ================================================ ==================================================
+
+The mutation checks were not repeated with the cases of section 3.5 (see
+the run record below).
 
 The figures are given in the following table.
 
@@ -459,11 +588,38 @@ A copy of the macro model whose test port ignored address bit 2 in one macro
 set that macro's flag in the address march alone, with the parity reads
 turned off.
 
-With the case of section 3.4 in ``collide``, the twelve runs take between
+With the case of section 3.4 in ``collide``, the twelve runs took between
 27.8 s and 33.0 s of simulation at either level, as measured by the
-sign-off command on a lightly loaded machine. On a loaded
-machine the same runs took up to 40.6 s, so the limit of 40 s leaves no room
-for further cases at the current run lengths.
+sign-off command on a lightly loaded machine, and up to 40.6 s on a loaded
+one. The cases of section 3.5 were paid for with the fast frames of section
+3. The time of each run before and after, as measured by ``signoff run
+signoff/trm_top.toml --only design,bench,coverage`` and its partition
+counterpart on a machine with a load average of 5 to 26 from other jobs, is
+given in the following table. The figures of one run vary by up to 60%
+between the two levels, which run the same simulation, so only the totals
+compare.
+
+==================== ========== ========== =========== ==========
+Run                  Top before Top after  Part before Part after
+==================== ========== ========== =========== ==========
+``workload``         1.99 s     1.26 s     1.48 s      1.88 s
+``latency``          1.31 s     1.09 s     1.40 s      0.92 s
+``scroll``           3.56 s     2.95 s     2.57 s      2.55 s
+``epochs``           8.06 s     10.95 s    12.88 s     11.80 s
+``trim``             3.93 s     2.51 s     3.77 s      3.39 s
+``bist``             3.61 s     3.08 s     4.06 s      3.20 s
+``reset_core``       2.79 s     2.44 s     2.67 s      2.36 s
+``reset_disp``       1.99 s     1.52 s     1.21 s      1.01 s
+``reset_both``       1.66 s     1.27 s     1.22 s      1.47 s
+``standby``          1.19 s     0.69 s     1.11 s      0.80 s
+``collide``          3.76 s     2.95 s     3.58 s      3.78 s
+``random`` (seed 1)  3.55 s     3.37 s     3.44 s      3.96 s
+Total                37.4 s     33.9 s     39.4 s      37.1 s
+==================== ========== ========== =========== ==========
+
+The totals stay under the limit of 40 s, but the partition's total after
+the change was measured at a load average of 25 and leaves little room. A
+measurement on a lightly loaded machine is still to be made.
 
 The case of section 3.4 passes both on the RTL of the partition sign-off,
 in which an advance does not wait for the readout, and on the RTL in which
@@ -504,11 +660,21 @@ random case for seed 2.
   into memory test does not reach the macros either way, so the guard alone
   is not tested.
 * The assertion at the bank wrapper that forbids a macro access next to a
-  change of ``A_BIST_EN`` is judged only where the edge before saw the
-  reset released. Before that rule, gate-level runs of the top's final
-  netlist failed it from a random start state at an edge inside reset. After
-  a reset in mid-run, a partition whose clock gate stops during the reset
-  while ``bist_mode`` was 1 could still fail it falsely; no run does this.
+  change of ``A_BIST_EN`` checks pairs of edges of the partition's gated
+  clock, and a reset at any time between the two cancels the check. Its
+  earlier form compared the first edge after a reset with the last edge
+  before it, which a partition whose gate stops during the reset does not
+  separate. The case ``bist_reset`` reaches it: a core reset two edges after
+  a test read strobe, with ``bist_en`` dropped during the reset, then stamps
+  and a checked frame. ``make bench-bist-reset`` runs it in the project's
+  simulator, where the new form passes, and ``make bench-bist-reset-fails``
+  applies ``tests/cases/bad_bist_guard_reset.patch``, the earlier form, and
+  passes only when the assertion fails. The sign-off simulator checks the
+  reset of an assertion only at clock edges and fails the new form on this
+  case as well, so ``bist_reset`` is not a sign-off run. The new form has
+  not yet been seen to fail on a bad input: a copy of the RTL whose
+  partition raises ``func_ok`` as soon as ``bist_en`` falls passed every
+  check, because the top sends no request in the cycles around the exit.
 * A frame request taken and then reset before its first beat is tested only
   within one display clock of the acceptance.
 * The race between an advance and a queued readout word (section 3.4) was

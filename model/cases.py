@@ -42,7 +42,7 @@ OP_END, OP_SEND, OP_BURST, OP_WAIT, OP_UNTIL, OP_FRAME, OP_FRAME_WAIT = range(7)
 OP_READY_WAIT, OP_RESET, OP_CALIBRATE, OP_LAT_STAMP, OP_LAT_READ = range(7, 12)
 OP_BIST_ENTER, OP_BIST_MARCH, OP_BIST_EXIT, OP_FAULT, OP_EXPECT_FAIL = range(12, 17)
 OP_LOG_CLEAR, OP_CLEAR_FIG, OP_FIGURE_TIME, OP_DISP_PERIOD, OP_JOIN = range(17, 22)
-OP_STAMP_HOLD, OP_IDLE_CHECK, OP_BIST_WORDS = range(23, 26)
+OP_STAMP_HOLD, OP_IDLE_CHECK, OP_BIST_WORDS, OP_PIX_HOLD, OP_STAMP_WAIT, OP_BIST_RESET = range(23, 29)
 
 RESET_CORE, RESET_DISP, RESET_BOTH = 1, 2, 3
 TRIGGER_NOW, TRIGGER_BEAT, TRIGGER_ACCEPT = 0, 1, 2
@@ -84,9 +84,11 @@ class Frame:
         self.aborted = False
         self.bands = None
         self.fast = False
+        self.held = False
+        self.table_split = None
 
     def row_window(self, vrow):
-        if self.stall or self.fast or self.first[0] == -INFINITE:
+        if self.stall or self.fast or self.held or self.first[0] == -INFINITE:
             return (-INFINITE, INFINITE)
         return (self.first[0] + vrow * ROW_CYCLES - ROW_MARGIN,
                 self.first[1] + (vrow + 1) * ROW_CYCLES + ROW_MARGIN)
@@ -122,7 +124,17 @@ class Frame:
                 late = commit is not None and pixels != self.snapshots[commit][0].view_row(vrow, offset, column, row)
                 key = (self.snapshots[first][3], row_hash(pixels))
                 result[key] = result.get(key, True) and late
-        if len(result) > 15:
+                split = self.table_split
+                if split is not None and first < split <= last:
+                    # a row read across a table write: old entries up to a
+                    # word boundary in readout order, new ones after it
+                    if offset[0] % 16:
+                        raise PlanError("frame %d: table write with ox not a multiple of 16" % self.ident)
+                    old = self.snapshots[split - 1][0].view_row(vrow, offset, column, row)
+                    for boundary in range(16, SIZE, 16):
+                        key = (self.snapshots[first][3], row_hash(old[:boundary] + pixels[boundary:]))
+                        result[key] = result.get(key, True) and late
+        if len(result) > (40 if self.table_split is not None else 15):
             raise PlanError("frame %d row %d has %d candidates" % (self.ident, vrow, len(result)))
         if self.bands is not None and len(result) > 1:
             raise PlanError("frame %d row %d changes with a trail or table write" % (self.ident, vrow))
@@ -156,6 +168,8 @@ class Case:
         self.advanced = False
         self.group = None
         self.fence_needed = False
+        self.table_in_frame = False
+        self.maybe_sweep = False
 
     # --------------------------------------------------------------- time
 
@@ -267,6 +281,10 @@ class Case:
             if not frame.checked:
                 continue
             commits = frame.snapshots[-1][3] + (1 if kind == "commit" else 0)
+            if kind == "table":
+                if frame.table_split is not None:
+                    raise PlanError("%s: two table writes during frame %d" % (self.name, frame.ident))
+                frame.table_split = len(frame.snapshots)
             frame.snapshots.append((self.plane.copy(), low, high, commits,
                                     lines if kind == "commit" else None))
             if len(frame.snapshots) > 48:
@@ -324,9 +342,18 @@ class Case:
             high = max(high, self.sweep_until + 8)
         return high
 
-    def send(self, word, mark=False, after_tick=False):
-        """One stream word; 'after_tick' puts a stamp behind a crossing that surely came first."""
-        self.program.append(command(OP_SEND, word | (1 << 32 if mark else 0)))
+    def send(self, word, mark=False, after_tick=False, watch=None):
+        """One stream word; 'after_tick' puts a stamp behind a crossing that surely came first.
+
+        'watch' is (identity, address, nibble, limit) of a stamp whose write
+        the bench times against a limit in core edges.
+        """
+        if watch is None:
+            self.program.append(command(OP_SEND, word | (1 << 32 if mark else 0)))
+        else:
+            identity, address, nibble, limit = watch
+            self.program.append(command(OP_STAMP_WAIT, word | (identity << 32) | (address << 36)
+                                        | (nibble << 46) | (limit << 50)))
         if mark:
             if self.open:
                 raise PlanError("%s: tick period written while a frame may run" % self.name)
@@ -357,7 +384,7 @@ class Case:
             if pending:
                 self.run_ticks(pending[0][1] + 1)
         self.apply_word(word, low, high)
-        self.now = (low + 1, high + 1)
+        self.now = (low + 1, high + 1 + (64 if watch is not None else 0))
 
     def apply_word(self, word, low, high):
         kind = (word >> 30) & 3
@@ -365,13 +392,25 @@ class Case:
             raise PlanError("%s: word sent without a time base while a checked frame may run" % self.name)
         before = self.plane.copy() if self.open else None
         sweeps = not self.plane.clean_frame
+        doubtful = False
+        if kind == 1 and ((word >> 26) & 0xF) == model.REG_ADVANCE and self.maybe_sweep:
+            # a frame that may have started after the last advance may replace
+            # this sweep, so the codes it would clear stay in doubt
+            self.maybe_sweep = False
+            self.plane.clean_frame = True
+            sweeps = doubtful = True
         what = self.plane.word(word)
+        if doubtful:
+            self.plane.doubt_expired()
         if what == "advance" and sweeps:
             self.advanced = True
             if low is not None:
                 self.sweep_until = max(self.sweep_until, high) + SWEEP_MAX
         if what == "trail" and low is not None and any(frame.bands is not None for frame in self.open):
             self.event(low, high, "trail")
+            return
+        if what == "table" and low is not None and self.table_in_frame:
+            self.event(low, high, "table")
             return
         if what in ("advance", "trail", "table"):
             for frame in self.open:
@@ -749,7 +788,7 @@ def case_latency():
     case.program[-1] = command(OP_LAT_READ, frame.ident)
     case.frame_wait()
     case.program.append(command(OP_DISP_PERIOD, int(DISP_NS * 1000)))
-    case.frame()
+    case.frame(fast=True)
     case.program.append(command(OP_IDLE_CHECK, 2000))
     case.end()
     return case
@@ -776,7 +815,7 @@ def case_scroll():
         start_tick, end_tick = case.next_crossing()
         case.until(end_tick + COMMIT_MAX + 40)
     case.velocity(x=0, y=0)
-    case.frame()
+    case.frame(fast=True)
 
     # falling ox during a frame, echoes at the entered column and, in the
     # rows between, beside it at the other edge; the plane is one epoch older
@@ -807,7 +846,7 @@ def case_scroll():
     case.frame_wait()
     case.velocity(x=0, y=0)
     case.configure()
-    case.frame()
+    case.frame(fast=True)
     case.end()
     return case
 
@@ -828,10 +867,13 @@ def case_epochs():
         for step in range(8):
             case.burst(model.BURST_SPARSE, seed, 300)
             seed += 1
-            case.advance()
+            if (trail, step) in ((0, 0), (12, 1)):
+                late_stamp(case, 0x0001 << trail, checked=trail == 0)
+            else:
+                case.advance()
             if step % 4 == 3:
                 case.advance()
-        case.frame()
+        case.frame(fast=trail != 12)
 
     # a row commit during a frame: no code may come back at age 15 (C1),
     # which the last frame would show; the full plane stamped at the start
@@ -859,11 +901,59 @@ def case_epochs():
     case.send(stamp_word(100, 7, 0x0101), after_tick=True)
     case.wait_sweep()
     case.velocity(x=0)
-    case.frame()
+    case.frame(fast=True)
     expiry_bands(case)
     sweep_trails(case)
     case.end()
     return case
+
+
+# stamps into bank 0 of u_part0 ahead of the late stamp, one a cycle, which
+# fill its queue so that a frame started after the advance reads its word first
+LATE_AHEAD = 24
+
+
+def fast_frame_open(case, checked=True, at=16):
+    """Fast frame requested at cycle 'at' after a mark, left open for events."""
+    if at is not None:
+        case.fence()
+        case.program.append(command(OP_DISP_PERIOD, FAST_FRAME_PS))
+        case.mark()
+        case.until(at)
+    frame = case.frame(checked=checked, wait=False)
+    case.program[frame.command] &= ~(0xFFFFFF << 32)
+    frame.fast = True
+    frame.end = (frame.first[0] + FAST_FRAME_CYCLES, frame.first[1] + 2 * FAST_FRAME_CYCLES)
+    return frame
+
+
+def fast_frame_close(case):
+    case.frame_wait()
+    case.program.append(command(OP_DISP_PERIOD, int(DISP_NS * 1000)))
+
+
+def late_stamp(case, hits, checked):
+    """A stamp accepted in the cycle before an advance, into the first word that the next frame reads.
+
+    A burst into the same bank holds it in its queue, so the frame, which
+    is requested without a fence and starts after the advance, reads the
+    word before the stamp is written. That frame replaces the next sweep
+    although it missed the stamp, and the codes of that sweep stay in doubt
+    in case the frame started too early. The frames later in the run show
+    whether the code returns after 15 advances.
+    """
+    case.fence()
+    case.wait_sweep()
+    case.program.append(command(OP_DISP_PERIOD, FAST_FRAME_PS))
+    case.mark()
+    case.until(4)
+    case.burst(BURST_REPEAT, stamp_word(0, 4, hits), LATE_AHEAD)
+    case.send(stamp_word(0, 0, hits))
+    case.advance()
+    case.fence_needed = False
+    fast_frame_open(case, checked=checked, at=None)
+    fast_frame_close(case)
+    case.maybe_sweep = True
 
 
 # trail length of each band, in the order in which a frame reads them
@@ -997,7 +1087,7 @@ def case_trim():
     case.velocity(x=65535)
     case.run_to_offset([1, 0])
     case.velocity(x=0)
-    case.frame()
+    case.frame(fast=True)
     case.velocity(x=-65536)
     case.run_to_offset([511, 0])
     case.velocity(x=0)
@@ -1034,7 +1124,7 @@ def case_bist():
     case.plane.memory_test()
     case.mark()
     case.configure()
-    case.frame()
+    case.frame(fast=True)
 
     # one fault in each partition, entry during stamping and a crossing
     calibrate(case)
@@ -1062,7 +1152,7 @@ def case_bist():
     case.frame_wait()
     case.program.append(command(OP_BIST_EXIT, CLEAR_MAX))
     case.plane.memory_test()
-    case.frame()
+    case.frame(fast=True)
     bist_addresses(case)
     case.end()
     return case
@@ -1089,6 +1179,26 @@ def bist_addresses(case):
     case.program.append(command(OP_IDLE_CHECK, 2000))
 
 
+def case_bist_reset():
+    """A core reset just after a test strobe stops every partition clock with bist_mode high.
+    The partitions wake again for stamps after the clear."""
+    case = Case("bist_reset")
+    case.ready_wait()
+    case.program.append(command(OP_BIST_ENTER, 400000))
+    first = len(case.program)
+    case.reset(RESET_CORE)
+    case.program[first:] = [command(OP_BIST_RESET)]
+    case.ready_wait()
+    case.program.append(command(OP_IDLE_CHECK, 2000))
+    case.mark()
+    case.configure()
+    for identity in range(16):
+        case.send(identity_stamp(case, identity, rows_down=3)[0])
+    case.frame(fast=True)
+    case.end()
+    return case
+
+
 def parity_words(case):
     """Full words at the macro addresses of odd parity, the same pattern in every macro."""
     if case.plane.offset != [0, 0]:
@@ -1111,7 +1221,7 @@ def case_reset_core():
     case.frame_wait()
     case.mark()
     case.configure()
-    case.frame()
+    case.frame(fast=True)
 
     # a request taken just before a core reset is served after the clear
     held = case.frame(wait=False)
@@ -1133,7 +1243,7 @@ def case_reset_disp():
     case.join()
     case.frame_wait()
     case.ready_wait()
-    case.frame()
+    case.frame(fast=True)
 
     # a request taken just before a display reset is dropped
     case.frame(checked=False, wait=False)
@@ -1186,7 +1296,7 @@ def case_reset_both():
     case.mark()
     case.configure()
     case.burst(model.BURST_RANDOM, 43, 3000)
-    case.frame()
+    case.frame(fast=True)
     case.end()
     return case
 
@@ -1207,7 +1317,7 @@ def case_standby():
             case.send(trail_word(12))
     case.program.append(command(OP_FIGURE_TIME, 1))
     case.velocity(x=0, y=0)
-    case.frame()
+    case.frame(fast=True)
     case.end()
     return case
 
@@ -1239,6 +1349,9 @@ def case_collide():
     case.frame(wait=False, background=True)
     case.frame_wait()
     stale_readout(case)
+    clear_backlog(case)
+    table_between_reads(case)
+    blank_rows(case)
     case.end()
     return case
 
@@ -1251,6 +1364,13 @@ STALE_START = 638
 STALE_ROW_CYCLES = 37
 STALE_ATTEMPTS = 2
 STALE_RECENT = 12
+
+# core cycles per view row of a fast frame, and the row and cycle at which
+# the table write of the collide run meets the readout
+HOLD_ROW_CYCLES = 41
+HOLD_ROW = 300
+TABLE_ROW = 12
+TABLE_WRITE = 16 + 8 + TABLE_ROW * HOLD_ROW_CYCLES + 20
 
 
 def stale_word(time):
@@ -1298,6 +1418,92 @@ def stale_readout(case):
         case.frame_wait()
         case.program.append(command(OP_DISP_PERIOD, int(DISP_NS * 1000)))
         case.frame(fast=True)
+
+
+def clear_backlog(case):
+    """A row commit toward higher oy while a sweep fills the maintenance queues, with stamps
+    into the entered row that the router holds until the commit. Every stamp must show."""
+    case.advance()
+    case.velocity(y=65535)
+    start_tick, end_tick = case.next_crossing()
+    case.until(start_tick - 2000)
+    case.advance()
+    case.until(end_tick + 2)
+    case.begin_group()
+    for column in range(32):
+        case.send(stamp_word(511, column, 0x0101 << (column % 8)), after_tick=True)
+    case.end_group()
+    case.velocity(y=0)
+
+
+# Every stamp of the load case goes to a word that is empty, one per macro
+# in turn, and must be written within the uncontended 7 edges plus the 9
+# cycles that a stamp may wait at its queue head under the paced sweep and
+# readout (Protocol Models, decision 7).
+WAIT_ROUNDS = 4
+WAIT_LIMIT = 7 + 9
+
+
+def case_stamp_wait():
+    """Stamps timed against the sweep and a fast frame together."""
+    case = start("stamp_wait")
+    case.velocity(y=65535)
+    case.run_to_offset([0, 1])
+    case.velocity(y=0)
+    calibrate(case)
+    case.fence()
+    case.wait_sweep()
+    case.advance()
+    fast_frame_open(case, checked=False)
+    for round in range(WAIT_ROUNDS):
+        for identity in range(16):
+            word, address = identity_stamp(case, identity, rows_down=10 + 10 * round)
+            case.send(word, watch=(identity, address, 0, WAIT_LIMIT))
+    fast_frame_close(case)
+    case.frame(fast=True)
+    case.end()
+    return case
+
+
+def blank_rows(case):
+    """pix_ready held low near the end of a row, so that the reorder buffer holds words of two
+    rows, while ox rises. Stamps into view column 511 right after the commit land in the column
+    that entered, which the rows read under the old offset must show blank."""
+    case.velocity(x=65535)
+    case.fence()
+    case.program.append(command(OP_DISP_PERIOD, FAST_FRAME_PS))
+    case.mark()
+    start_tick, end_tick = case.next_crossing()
+    row = HOLD_ROW
+    case.until(start_tick - 600 - HOLD_ROW_CYCLES * row)
+    frame = fast_frame_open(case, at=None)
+    frame.held = True
+    release = end_tick + COMMIT_MAX + 200
+    case.program.append(command(OP_PIX_HOLD, (128 * row + 104) | (release << 32)))
+    frame.end = (frame.end[0], frame.end[1] + release)
+    case.until(end_tick + 2)
+    case.begin_group()
+    for vrow in range(row - 4, row + 8):
+        case.send(stamp_word(vrow, 31, 0x8000), after_tick=True)
+    case.end_group()
+    case.until(release)
+    fast_frame_close(case)
+    case.velocity(x=0)
+
+
+def table_between_reads(case):
+    """A table write of entry 1 while a fast frame reads a band of rows in which every pixel is
+    at age 0. A row read across the write shows the old entry up to a word and the new one after it."""
+    case.fence()
+    case.wait_sweep()
+    case.advance()
+    case.burst(model.BURST_FILL, 0, 32 * 16, rows=(TABLE_ROW - 8, 16), columns=(0, 32))
+    case.table_in_frame = True
+    fast_frame_open(case)
+    case.until(TABLE_WRITE)
+    case.send(table_word(1, TABLE[1] ^ 0xFF))
+    fast_frame_close(case)
+    case.table_in_frame = False
 
 
 def case_random(seed):
@@ -1390,6 +1596,8 @@ SCENARIOS = {
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),
     "random_3": lambda: case_random(3),
+    "stamp_wait": case_stamp_wait,
+    "bist_reset": case_bist_reset,
 }
 
 

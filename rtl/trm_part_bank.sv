@@ -91,11 +91,13 @@ module trm_part_bank (
 
     assign any_access = mem_enable || bist_men;
 
-    // Judged only where the edge before saw the reset released, because an
-    // edge inside reset samples a start state that the reset then clears.
+    // Each attempt spans two edges of the gated clock and is cancelled by a
+    // reset at any time between them. A partition whose gate stops during a
+    // reset has no edge inside it, and its next edge must not be compared
+    // with the last one before the reset.
     a_bist_guard : assert property (
         @(posedge clk) disable iff (!rst_n)
-        ($past(rst_n) && bist_mode != $past(bist_mode)) |-> (!any_access && !$past(any_access)));
+        1'b1 |=> (bist_mode == $past(bist_mode)) || (!any_access && !$past(any_access)));
 
     // no access lost to the guard
     a_no_lost_access : assert property (

@@ -71,6 +71,7 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
     logic sampled_test_mode = 1'b0;
     logic sampled_enable    = 1'b0;
     bit   sampled_valid     = 1'b0;
+    int unsigned sampled_resets = 0;
 
     always @(posedge A_CLK) begin
         logic enable;
@@ -90,14 +91,17 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
             $error("macro %0d: functional access while A_BIST_EN is high at %t", slot, $realtime);
         end
         // Judged only between two edges after reset has acted, because a
-        // random start state can show a change across the reset.
-        if (checks_on && sampled_valid && A_BIST_EN !== sampled_test_mode && (enable || sampled_enable)) begin
+        // random start state can show a change across the reset, and not
+        // across a core reset, which ends a memory test without guard cycles.
+        if (checks_on && sampled_valid && sampled_resets == core_resets
+            && A_BIST_EN !== sampled_test_mode && (enable || sampled_enable)) begin
             guard_errors++;
             $error("macro %0d: access next to an A_BIST_EN change at %t", slot, $realtime);
         end
         sampled_test_mode = A_BIST_EN;
         sampled_enable    = enable;
         sampled_valid     = checks_on;
+        sampled_resets    = core_resets;
     end
 
     // ------------------------------------------------------------------------

@@ -37,6 +37,9 @@ module trm_tb;
     localparam logic [7:0] OP_STAMP_HOLD  = 8'h17;
     localparam logic [7:0] OP_IDLE_CHECK  = 8'h18;
     localparam logic [7:0] OP_BIST_WORDS  = 8'h19;
+    localparam logic [7:0] OP_PIX_HOLD    = 8'h1A;
+    localparam logic [7:0] OP_STAMP_WAIT  = 8'h1B;
+    localparam logic [7:0] OP_BIST_RESET  = 8'h1C;
 
     localparam int PROGRAM_WORDS = 1 << 16;
     localparam int EXPECT_WORDS  = 1 << 18;
@@ -286,6 +289,11 @@ module trm_tb;
     bit          measure_first_valid = 1'b0;
     realtime     first_valid_ns = 0.0;
     bit          first_valid_seen = 1'b0;
+    bit          hold_armed = 1'b0;
+    bit          holding    = 1'b0;
+    bit          frame_held = 1'b0;
+    int          hold_beat  = 0;
+    longint unsigned hold_until = 0;
 
     function automatic logic [31:0] hash_step(input logic [31:0] value, input logic [31:0] beat);
         return (value ^ beat) * 32'h0100_0193;
@@ -349,6 +357,7 @@ module trm_tb;
         row_hash_value = 32'h811C_9DC5;
         first_beat_cycle = disp_cycle + 1;
         frame_checked  = 1'b0;
+        frame_held     = 1'b0;
         if (frame_id >= 0) begin
             table_entry = expect_words[1 + frame_id];
             if (table_entry[31:0] != 32'hFFFF_FFFF) begin
@@ -377,6 +386,20 @@ module trm_tb;
             pix_ready = ($urandom_range(99) >= stall_percent) ? 1'b1 : 1'b0;
         else
             pix_ready = 1'b1;
+
+        // pix_ready held low from a planned beat until a planned core cycle
+        if (hold_armed && frame_running && frame_beat >= hold_beat) begin
+            hold_armed = 1'b0;
+            holding    = 1'b1;
+            frame_held = 1'b1;
+            $display("pix_ready held low from beat %0d of frame %0d", frame_beat, frame_id);
+        end
+        if (holding) begin
+            if (next_edge() >= hold_until)
+                holding = 1'b0;
+            else
+                pix_ready = 1'b0;
+        end
         transfer = pix_valid === 1'b1 && pix_ready === 1'b1 && rst_disp_n === 1'b1;
         accept   = pix_frame === 1'b1 && pix_frame_ready === 1'b1 && rst_disp_n === 1'b1;
 
@@ -431,7 +454,7 @@ module trm_tb;
                 if (frame_beat == FRAME_BEATS) begin
                     frame_running = 1'b0;
                     finished_frames++;
-                    if (stall_percent == 0 && disp_period_ns > 15.0 &&
+                    if (stall_percent == 0 && !frame_held && disp_period_ns > 15.0 &&
                         last_beat_cycle - first_beat_cycle + 1 > FRAME_BEATS + 64)
                         fail($sformatf("frame %0d took %0d display clocks with pix_ready high", frame_id,
                                        last_beat_cycle - first_beat_cycle + 1));
@@ -527,6 +550,7 @@ module trm_tb;
         // assertion
         if (which[0]) begin
             stream_abort = 1'b1;
+            core_resets++;
             rst_core_n   = 1'b0;
             grace_until  = disp_cycle + 4;
         end
@@ -715,6 +739,38 @@ module trm_tb;
             stamp_latency_figure = edges;
     endtask
 
+    // Stamp under maintenance and readout load: edges from acceptance to the
+    // first write of the watched word that holds the stamped nibble.
+    int stamp_wait_largest = -1;
+
+    task automatic measure_stamp_wait(input logic [63:0] command);
+        realtime accept_time;
+        int      edges;
+        watch_identity = int'(command[35:32]);
+        watch_addr     = command[45:36];
+        watch_nibble   = int'(command[49:46]);
+        watch_seen     = 1'b0;
+        watch_armed    = 1'b1;
+        @(negedge clk_core);
+        put_word(command[31:0], 1'b0);
+        accept_time = last_accept_ns;
+        end_words();
+        for (int cycle = 0; cycle < 64 && !watch_seen; cycle++)
+            @(negedge clk_core);
+        watch_armed = 1'b0;
+        if (!watch_seen) begin
+            fail($sformatf("stamp to macro %0d address %0d not written within 64 cycles",
+                           command[35:32], command[45:36]));
+            return;
+        end
+        edges = $rtoi((watch_ns - accept_time) / core_period_ns + 0.5);
+        if (edges > int'(command[55:50]))
+            fail($sformatf("stamp to macro %0d written %0d core edges after acceptance, limit %0d",
+                           command[35:32], edges, command[55:50]));
+        if (edges > stamp_wait_largest)
+            stamp_wait_largest = edges;
+    endtask
+
     // The issue register and the FIFO write are inside the block. The bench
     // measures from the macro read of the first word of a frame to the last
     // core edge before pix_valid rises, with a display clock fast enough for
@@ -846,6 +902,30 @@ module trm_tb;
                 OP_LAT_STAMP: measure_stamp(word);
 
                 OP_LAT_READ: measure_readout(int'(word[15:0]));
+
+                OP_STAMP_WAIT: measure_stamp_wait(word);
+
+                // A test read strobe, then a core reset once the strobe has
+                // reached the macros, with bist_en dropped during the reset.
+                OP_BIST_RESET: begin
+                    bist_strobe(0, 1, 10'h000, 8'h00);
+                    repeat (2) @(negedge clk_core);
+                    stream_abort = 1'b1;
+                    core_resets++;
+                    rst_core_n   = 1'b0;
+                    bist_en      = 1'b0;
+                    grace_until  = disp_cycle + 4;
+                    abort_frame("core reset in memory test");
+                    repeat (3) @(negedge clk_core);
+                    rst_core_n   = 1'b1;
+                    stream_abort = 1'b0;
+                end
+
+                OP_PIX_HOLD: begin
+                    hold_beat  = int'(word[23:0]);
+                    hold_until = word[55:32];
+                    hold_armed = 1'b1;
+                end
 
                 OP_BIST_ENTER: begin
                     longint unsigned limit;
@@ -1053,6 +1133,10 @@ module trm_tb;
             $display("FIGURE readout_latency %0d", readout_latency_figure);
         if (clear_cycles_figure >= 0)
             $display("FIGURE clear_cycles %0d", clear_cycles_figure);
+        if (stamp_wait_largest >= 0)
+            $display("stamps under load written at most %0d core edges after acceptance", stamp_wait_largest);
+        if (hold_armed)
+            fail("planned pix_ready hold never started");
         $display("%0d frames checked or run, %0d aborted, %0d words accepted, %0d errors",
                  finished_frames, aborted_frames, accepted_words, errors);
         if (errors == 0)

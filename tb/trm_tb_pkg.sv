@@ -53,12 +53,21 @@ package trm_tb_pkg;
     logic [9:0]      test_access_addr  = '0;
 
     int unsigned     guard_errors = 0;
+    int unsigned     core_resets  = 0;
     int unsigned     test_write_errors = 0;
     bit              check_test_writes = 1'b0;
     bit              test_write_replicated = 1'b0;
     logic [7:0]      test_backgrounds [2] = '{8'h00, 8'hFF};
     int unsigned     lost_accesses = 0;
     int unsigned     pin_errors   = 0;
+
+    // first write of a watched word with its stamped nibble set
+    bit              watch_armed  = 1'b0;
+    int              watch_identity = 0;
+    logic [9:0]      watch_addr   = '0;
+    int              watch_nibble = 0;
+    bit              watch_seen   = 1'b0;
+    realtime         watch_ns     = 0.0;
 
     function automatic void clear_log();
         write_count     = 0;
@@ -84,6 +93,11 @@ package trm_tb_pkg;
         end
         if (has_data && calibrate && slot_identity[slot] < 0)
             slot_identity[slot] = int'(addr);
+        if (watch_armed && !watch_seen && slot_identity[slot] == watch_identity && addr == watch_addr
+            && word[4 * watch_nibble +: 4] != 4'h0) begin
+            watch_seen = 1'b1;
+            watch_ns   = now;
+        end
     endfunction
 
     function automatic void log_read(int slot, realtime now, logic [9:0] addr);
