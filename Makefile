@@ -63,7 +63,8 @@ PART_SIGNOFF_STEPS := part-signoff part-scan part-scan-fails part-insertion part
                       check-part-routed check-part-routed-fails check-pin-pairs check-pin-pairs-fails check-shapes
 TOP_SIGNOFF_STEPS  := top-signoff top-scan top-scan-fails top-strips top-strips-fails \
                       top-channels top-channels-fails check-reset-x check-flat-timing check-clock-insertion \
-                      check-standby-power check-standby-power-fails check-tm2-spacing
+                      check-standby-power check-standby-power-fails check-tm2-spacing check-scan-enable \
+                      check-scan-enable-fails
 RUN_STEPS           = MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS)
 
 signoff:

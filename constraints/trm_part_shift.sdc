@@ -16,7 +16,13 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
 # Test mode
 # ----------------------------------------------------------------------------
 # Shift enable and clock gate test enable are held high while the chains
-# shift, which also opens the root clock gate.
+# shift, which also opens the root clock gate. The enable's settle time
+# before a capture edge is therefore not timed at this level, and the
+# partition's timing view has no arc from scan_en. It is timed as data
+# across both levels instead, under the top's shift constraints, where
+# every path from the scan_en port to each scan flip-flop's enable must
+# meet setup at the slow corner and hold at the fast one (flat scan enable
+# check of the project's sign-off steps).
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -18,6 +18,8 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_disp}]
 # ----------------------------------------------------------------------------
 # The shift enable switches between shift and capture at the shift clock,
 # so it stays free and both inputs of every scan flip-flop are timed here.
+# Into the partitions, whose views carry no arc from scan_en, the flat scan
+# enable check times it with these constraints across both levels.
 # The clock gates' test enable is held high, which opens every gate.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -60,6 +62,12 @@ set_input_delay  {*}$disp -max 16.0 $disp_inputs
 set_input_delay  {*}$disp -min 0.0  $disp_inputs
 set_output_delay {*}$disp -max 16.0 $disp_outputs
 set_output_delay {*}$disp -min 0.0  $disp_outputs
+
+# The shift enable also reaches chain 9 in the display domain. It is timed
+# against that clock as well, since the hold check between the two shift
+# clocks is cut below.
+set_input_delay  {*}$disp -max 16.0 -add_delay [get_ports scan_en]
+set_input_delay  {*}$disp -min 0.0  -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -97,12 +97,13 @@ flat_sessions = failed=0; mkdir -p $(strip $(9)); \
             PART_NETLIST=$(strip $(6)) PART_SPEF=$$(echo $(strip $(7)) | sed s/CORNER/$$corner/) \
             FLAT_SDC=$$(echo $(strip $(8)) | sed s/MODE/$$mode/) REPORT=$$log.rpt $(10) \
             $(PNR_SCRIPT_RUN) $(1) > $$log.log 2>&1 || failed=1; \
-        grep -hE "^(parasitics: |flat |insertion |FLAT |CLOCK INSERTION )" $$log.log || { tail -5 $$log.log; failed=1; }; \
+        grep -hE "^(parasitics: |flat |insertion |scan enable |FLAT |CLOCK INSERTION |SCAN ENABLE )" $$log.log || { tail -5 $$log.log; failed=1; }; \
     done; done; exit $$failed
 
 FLAT_SDC_MODE := constraints/trm_top_MODE.sdc
 
-.PHONY: check-flat-timing check-flat-timing-fails check-clock-insertion check-clock-insertion-fails
+.PHONY: check-flat-timing check-flat-timing-fails check-clock-insertion check-clock-insertion-fails \
+        check-scan-enable check-scan-enable-fails
 check-flat-timing: kit part-spef top-spef
 	@$(call flat_sessions,scripts/flat_timing.tcl,func shift,slow fast,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
 	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/flat/final)
@@ -110,6 +111,19 @@ check-flat-timing: kit part-spef top-spef
 check-clock-insertion: kit part-spef top-spef
 	@$(call flat_sessions,scripts/flat_insertion.tcl,func,slow typ fast,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
 	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/insertion/final,LIMIT_NS=$(INSERTION_LIMIT))
+
+# The shift enable into every scan flip-flop of both levels, setup at the
+# slow corner and hold at the fast one. The bad input cuts one partition
+# flip-flop's enable path.
+check-scan-enable: kit part-spef top-spef
+	@$(call flat_sessions,scripts/flat_scan_enable.tcl,shift,slow fast,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
+	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/scan_enable/final)
+
+check-scan-enable-fails: kit part-spef top-spef
+	scripts/expect_fail.sh "scan enables have no max path from scan_en" \
+	    sh -c '$(call flat_sessions,scripts/flat_scan_enable.tcl,shift,slow,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
+	        $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/scan_enable/cut,\
+	        FAULT_SCRIPT=tests/cases/bad_scan_enable.tcl)'
 
 # A stand-in of both levels passes, and fails with a missing SPEF, with its
 # worst register slowed by 12 ns and against a limit of 0.1 ns.
@@ -217,3 +231,53 @@ check-tm2-spacing-fails:
 	$(PYTHON_EXE) tests/cases/bad_tm2_spacing.py $(CHECKS)/tm2/bad_tm2_spacing.gds
 	scripts/expect_fail.sh "2 TopMetal2 spacing violations" \
 	    $(TM2_CHECK) --gds $(CHECKS)/tm2/bad_tm2_spacing.gds
+
+# ============================================================================
+# The top's DRC with the kit's extra rules
+# ============================================================================
+# The top's sign-off configuration leaves the extra rules out. This run takes
+# a build-folder copy of it with the extra rules in and a longer patience,
+# and runs drc alone with its own report folder.
+DRC_EXTRA     := $(BUILD)/signoff/trm_top_drc_extra
+DRC_EXTRA_CFG := $(BUILD)/checks/drc_extra/trm_top_extra.toml
+DRC_EXTRA_JOBS ?= 8
+
+.PHONY: top-drc-extra
+top-drc-extra: top-layout
+	mkdir -p $(dir $(DRC_EXTRA_CFG))
+	grep -q '^extra_rules = false' signoff/trm_top.toml
+	sed -e 's/^extra_rules = false/extra_rules = true/' \
+	    -e 's/^design  = /name = "trm_top"\npatience = 6\ndesign  = /' signoff/trm_top.toml > $(DRC_EXTRA_CFG)
+	signoff run $(DRC_EXTRA_CFG) --only drc -j $(DRC_EXTRA_JOBS) --out $(DRC_EXTRA) -v
+
+# ============================================================================
+# Stricter antenna check of the merged top
+# ============================================================================
+# scripts/strict_antenna.py explains the change to the kit's deck; the copy
+# is written into the build folder at each run.
+STRICT_ANTENNA := $(PYTHON_EXE) scripts/strict_antenna.py --threads 4
+
+.PHONY: top-antenna-strict top-antenna-strict-fails
+top-antenna-strict: top-layout
+	$(STRICT_ANTENNA) --gds $(TOP_FINAL)/trm_top.gds --top trm_top --work $(CHECKS)/antenna_strict/trm_top
+
+# The generated layout holds a gate whose diode is joined only on Metal3 and
+# a plain long wire. The kit's deck must pass the first and flag the second,
+# and the strict check must flag the first. Markers sit on the gates, so each
+# case is found by its gate's position.
+ANTENNA_BAD      := $(CHECKS)/antenna_strict/bad
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DIODE    := polygon: (0.65,
+ANTENNA_PLAIN    := polygon: (260.65,
+
+top-antenna-strict-fails:
+	rm -rf $(ANTENNA_BAD)
+	$(PYTHON_EXE) tests/cases/bad_antenna.py $(ANTENNA_BAD)
+	klayout -b -r $(ANTENNA_KIT_DECK) -rd input=$(abspath $(ANTENNA_BAD))/antenna_case.gds -rd topcell=antenna_case \
+	    -rd threads=4 -rd report=$(abspath $(ANTENNA_BAD))/kit.lyrdb > $(ANTENNA_BAD)/kit.log 2>&1 \
+	    || { tail -5 $(ANTENNA_BAD)/kit.log; exit 1; }
+	grep -qF '$(ANTENNA_PLAIN)' $(ANTENNA_BAD)/kit.lyrdb
+	! grep -qF '$(ANTENNA_DIODE)' $(ANTENNA_BAD)/kit.lyrdb
+	scripts/expect_fail.sh "STRICT ANTENNA FAIL" \
+	    $(STRICT_ANTENNA) --gds $(ANTENNA_BAD)/antenna_case.gds --top antenna_case --work $(ANTENNA_BAD)/strict
+	grep -qF '$(ANTENNA_DIODE)' $(ANTENNA_BAD)/strict/antenna.lyrdb

@@ -8,17 +8,48 @@ source [file join [file dirname [info script]] flat_load.tcl]
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
-set setup [sta::worst_slack -max]
-set hold  [sta::worst_slack -min]
-foreach {name value} [list setup $setup hold $hold] {
-    if {![string is double -strict $value] || abs($value) > 1e6} {
-        flat_fail "no $name path was timed"
-    }
+# The port budgets count from the mean clock arrival at a level's registers,
+# and linked flat that mean takes in every partition register, about 0.9 ns
+# deeper than the top's own. Paths from and to ports are therefore judged by
+# each level's sign-off, and here only listed. The check covers paths
+# between registers and macros, across both levels.
+proc is_port {pin} {
+    expr {[string first "/" [get_full_name $pin]] < 0}
 }
-set setup_failing [sta::endpoint_violation_count max]
-set hold_failing  [sta::endpoint_violation_count min]
-set summary [format "flat %-5s %-4s setup %7.3f ns (%d failing)  hold %7.3f ns (%d failing)" \
-    $mode $corner $setup $setup_failing $hold $hold_failing]
+
+proc internal_slack {check} {
+    set worst ""
+    set failing 0
+    set ports ""
+    set paths [find_timing_paths -path_delay $check -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack]} {
+            flat_fail "a $check path has no slack"
+        }
+        if {[is_port [get_property $path startpoint]] || [is_port [get_property $path endpoint]]} {
+            if {$ports eq ""} {
+                set ports $slack
+            }
+            continue
+        }
+        if {$worst eq ""} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            incr failing
+        }
+    }
+    if {$worst eq ""} {
+        flat_fail "no $check path between registers among the [llength $paths] worst"
+    }
+    return [list $worst $failing [expr {$ports eq "" ? "none" : [format %.3f $ports]}]]
+}
+
+lassign [internal_slack max] setup setup_failing setup_ports
+lassign [internal_slack min] hold hold_failing hold_ports
+set summary [format "flat %-5s %-4s setup %7.3f ns (%d failing)  hold %7.3f ns (%d failing)  ports: setup %s, hold %s ns" \
+    $mode $corner $setup $setup_failing $hold $hold_failing $setup_ports $hold_ports]
 puts $summary
 
 set report [flat_env REPORT]
@@ -30,7 +61,7 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins}
 report_checks -path_delay min -group_path_count 10 -digits 3 >> $report
 
 if {$setup < 0 || $hold < 0} {
-    report_checks -path_delay [expr {$setup < 0 ? "max" : "min"}] -digits 3
+    report_checks -path_delay [expr {$setup < 0 ? "max" : "min"}] -from [all_registers -clock_pins] -digits 3
     flat_fail "negative slack in $mode at $corner"
 }
 puts "FLAT TIMING PASS: $mode $corner"
