@@ -269,6 +269,13 @@ top-picture: top-layout
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/routed_image.py -rd layout=$(abspath $(TOP_FINAL)/trm_top.gds) \
 	    -rd properties=$(KIT_DIR)/ihp-sg13g2/sg13g2.lyp -rd image=$(abspath doc/images/trm_top.png)
 
+# Global routing overflow of the top over its floorplan
+.PHONY: top-congestion-picture
+top-congestion-picture: top-layout
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/congestion_image.py \
+	    -rd report=$(TOP_WORK)/reports/ihp-sg13g2/trm_top/base/congestion.rpt \
+	    -rd floorplan=$(abspath $(TOP_FINAL)/trm_top.def) -rd image=$(abspath doc/images/trm_top_congestion.png)
+
 # ============================================================================
 # Sign-off of the routed top
 # ============================================================================

@@ -46,12 +46,47 @@ foreach {part offset} {u_part1 120.0 u_part3 -120.0} {
     set old [$pin getNet]
     $pin disconnect
     $pin connect $net
-    # A leaf buffer left with no load goes.
-    if {[llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy [driver_of $old]
-        odb::dbNet_destroy $old
-    }
     puts "east partitions: $part clocked from [$branch getName] by [$buffer getName]"
+}
+
+# The branch's driver was sized by the tree builder for its own subtree and
+# may be a 1x cell. With the two east drivers and their wire it then switched
+# in 0.35 ns and clocked an east partition 0.57 ns after its west neighbour
+# at the fast corner, which broke hold on the responses across the vertical
+# channel. A driver under 8x takes the 8x cell of its own kind, which keeps
+# its polarity.
+set branch_driver [driver_of $branch]
+set branch_master [[$branch_driver getMaster] getName]
+if {[regexp {^(sg13g2_(buf|inv))_([0-9]+)$} $branch_master -> family kind strength]} {
+    if {$strength < 8} {
+        $branch_driver swapMaster [[ord::get_db] findMaster ${family}_8]
+        puts "east partitions: [$branch_driver getName] $branch_master -> ${family}_8"
+    }
+} else {
+    error "east partitions: branch driver [$branch_driver getName] is a $branch_master"
+}
+
+# ----------------------------------------------------------------------------
+# Clock buffers without load
+# ----------------------------------------------------------------------------
+# The tree builder leaves a level-4 buffer of clk_core at the south margin
+# with no sink below it, and the east partitions' old leaf buffers lose
+# theirs above. Each clock buffer that drives nothing goes, and so does its
+# driver once that drives nothing either.
+set unloaded 1
+while {$unloaded > 0} {
+    set unloaded 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} { continue }
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} { continue }
+        set driver [[lindex $iterms 0] getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} { continue }
+        puts "clock buffers: [$driver getName] ([[$driver getMaster] getName]) drives nothing and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr unloaded
+    }
 }
 global_connect
 

@@ -18,14 +18,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 straps cross the whole die and are the block's supply pins.
 # They are 10 um wide with 20 um between neighbours, four times the
 # spacing that the kit's TM2.bR rule asks of lines over 5 um wide. The
-# strips' rails reach them through TopMetal1 stripes. The grid builder
-# adds a 5 um strap over each margin's rows, and an offset of 20 um left
-# the north one 4.28 um from a strap over 3.4 mm (TM2.bR); at 30 um every
-# pair of TopMetal2 lines is at least 9.78 um apart.
+# strips' rails reach them through TopMetal1 stripes.
+#
+# At an offset of 30 um the south margin holds a VSS strap only, and the
+# margin's TopMetal1 stubs of VDD, which the south partitions cut short,
+# would have no strap above them; the grid builder would then add one of
+# its own. A VDD strap at 9 to 19 um is therefore drawn here,
+# 9.78 um below the VSS strap. The north margin holds one strap of each
+# net already.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe  -grid top -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe  -grid top -layer TopMetal1 -width 2.2  -pitch 75.6 -offset 13.6
 add_pdn_stripe  -grid top -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 30.0
+add_pdn_stripe  -grid top -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 10.22 -number_of_straps 1 -nets VDD
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
