@@ -64,7 +64,7 @@ PART_SIGNOFF_STEPS := part-signoff part-scan part-scan-fails part-insertion part
 TOP_SIGNOFF_STEPS  := top-signoff top-scan top-scan-fails top-strips top-strips-fails \
                       top-channels top-channels-fails check-reset-x check-flat-timing check-clock-insertion \
                       check-standby-power check-standby-power-fails check-tm2-spacing check-scan-enable \
-                      check-scan-enable-fails
+                      check-scan-enable-fails check-shapes-top
 RUN_STEPS           = MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS)
 
 signoff:

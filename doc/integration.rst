@@ -243,8 +243,36 @@ served once the plane is clear. A display reset aborts a running frame
 without further beats and drops a pending request. The rules are given in
 section 1.3 and section 3.5 of the Interface Specification.
 
-9. Known limitations
-====================
+9. Technology setup
+===================
+
+The flow and sign-off read the kit through a copy made at run time by
+``scripts/make_kit.sh`` (``make kit``) into ``build/kit``, outside the
+repository, the installed PDK and the flow scripts. The copy takes the
+flow's ihp-sg13g2 platform and the PDK's sg13g2_sram library and removes
+every view of the withdrawn RM_IHPSG13_1P_2048x64_c2_bm_bist shape: its LEF,
+its Liberty views at the slow, typical and fast corners, its GDS, Verilog and
+CDL, and its datasheet. Lines that name the shape in the copy's text files
+are removed as well, so that no platform script can bring it back, and a
+binary file that names it stops the build. The copy also states the released
+macro's ``A_DOUT`` load limit in pF (0.064 pF). It is closed by a manifest of
+hashes and rebuilt only when a source file or the script changes. Its check
+fails when a file of the withdrawn shape, or a file that names it, is left,
+or when a file differs from the manifest, and ``make kit-fails`` shows it
+failing on a copy with the withdrawn LEF put back.
+
+The released-shapes check (``make check-shapes``) reads every instance of
+both levels' synthesized netlists and of the partition's placed DEF, and
+``make signoff`` repeats it on the routed partition's netlist and DEF. It
+fails on any master that is not a module of the netlist, a standard cell of
+the kit, the partition ``trm_part`` or the released
+RM_IHPSG13_1P_1024x64_c2_bm_bist, and it requires exactly four released
+macros in the partition. ``make check-shapes-fails`` shows it failing on a
+netlist with the withdrawn shape, also where the instance name carries a
+``$`` as synthesis writes register names.
+
+10. Known limitations
+=====================
 
 The following limitations are known.
 

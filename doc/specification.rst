@@ -625,6 +625,14 @@ more than 50 um, the two must be at least 5 um apart (the kit's rule
 TM2.bR). The rule holds for straps and rings as well as signals, and must be
 checked on the final layout.
 
+The top's TopMetal2 straps are 10 um wide and run east to west across the
+die, one of each net every 60 um from 30 um above the core's south edge, so
+that every two neighbours are 20 um apart. The south margin then lies under
+a VSS strap only, and its TopMetal1 stubs of VDD, which the south partitions
+cut short, need a strap of their own. One more VDD strap is therefore drawn
+at 9 to 19 um, 9.78 um from the VSS strap above it. The north margin lies
+under a strap of each net already.
+
 8.2 IR drop
 -----------
 

@@ -281,3 +281,21 @@ top-antenna-strict-fails:
 	scripts/expect_fail.sh "STRICT ANTENNA FAIL" \
 	    $(STRICT_ANTENNA) --gds $(ANTENNA_BAD)/antenna_case.gds --top antenna_case --work $(ANTENNA_BAD)/strict
 	grep -qF '$(ANTENNA_DIODE)' $(ANTENNA_BAD)/strict/antenna.lyrdb
+
+# ============================================================================
+# Worst end points of each level for the run records
+# ============================================================================
+# $(call worst_paths,TOP,NETLIST,SPEF,SDC,BLOCK_LIB,CORNER,CHECK)
+worst_paths = env PLATFORM_DIR=$(CHECK_PLATFORM) TOP=$(1) NETLIST=$(2) SPEF=$(3) SDC=$(4) BLOCK_LIB=$(5) \
+              CORNER=$(6) CHECK=$(7) COUNT=20 REPORT=$(CHECKS)/worst_paths/$(1)_$(6)_$(7).rpt \
+              $(PNR_SCRIPT_RUN) scripts/worst_paths.tcl > $(CHECKS)/worst_paths/$(1)_$(6)_$(7).log 2>&1 \
+              || { tail -5 $(CHECKS)/worst_paths/$(1)_$(6)_$(7).log; exit 1; }
+
+.PHONY: worst-paths
+worst-paths: part-spef top-spef part-views
+	mkdir -p $(CHECKS)/worst_paths
+	$(call worst_paths,trm_part,$(PART_FINAL)/trm_part.v,$(PART_FINAL)/trm_part_slow.spef,constraints/trm_part_func.sdc,,slow,max)
+	$(call worst_paths,trm_part,$(PART_FINAL)/trm_part.v,$(PART_FINAL)/trm_part_fast.spef,constraints/trm_part_func.sdc,,fast,min)
+	$(call worst_paths,trm_top,$(TOP_FINAL)/trm_top.v,$(TOP_FINAL)/trm_top_slow.spef,constraints/trm_top_func.sdc,$(PART_VIEWS)/trm_part_slow.lib,slow,max)
+	$(call worst_paths,trm_top,$(TOP_FINAL)/trm_top.v,$(TOP_FINAL)/trm_top_fast.spef,constraints/trm_top_func.sdc,$(PART_VIEWS)/trm_part_fast.lib,fast,min)
+	@head -q -n 21 $(CHECKS)/worst_paths/*.rpt

@@ -269,6 +269,11 @@ top-picture: top-layout
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/routed_image.py -rd layout=$(abspath $(TOP_FINAL)/trm_top.gds) \
 	    -rd properties=$(KIT_DIR)/ihp-sg13g2/sg13g2.lyp -rd image=$(abspath doc/images/trm_top.png)
 
+# Released shapes in the routed top, whose netlist holds only the partitions
+.PHONY: check-shapes-top
+check-shapes-top: top-layout
+	python3 scripts/check_shapes.py --block trm_part --netlist $(TOP_FINAL)/trm_top.v --def $(TOP_FINAL)/trm_top.def
+
 # Global routing overflow of the top over its floorplan
 .PHONY: top-congestion-picture
 top-congestion-picture: top-layout
