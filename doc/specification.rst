@@ -273,6 +273,45 @@ Readout requests have the highest priority in every partition, so a frame
 leaves at the display rate under full stamping. The frame rules are in
 section 3.5 of the Interface Specification.
 
+Readout requests are not paced against the expire sweep, the line clears or
+stamps. A readout word at the head of its queue is held back only by the
+slot rule (section 4.2). Two grants to its bank in the two cycles before it
+becomes eligible hold it for two cycles, and it is granted in the third,
+because its bank cannot be granted while it is held. The words of a view
+row reach a partition at most once in two cycles and alternate between two
+banks, so the delay does not grow along the row. When ``oy`` rises during a
+row with ``k`` not 0, the first word of the next row can follow the last
+word into the same partition one cycle later and then wait three cycles.
+This needs two free reorder slots in the partition at the row end, which a
+frame at the display rate does not leave. The following table gives the
+largest delay in core cycles, as bounded by the pipeline model (runs
+``pipeline_readout`` to ``pipeline_sweep_row`` of the Elver-TRM Protocol
+Models), and the resulting latency from issue to FIFO write.
+
+========================================= ============= ===== =======
+Traffic beside the readout                Case          Delay Latency
+========================================= ============= ===== =======
+None                                      any           0     8
+Expire sweep                              within a row  1     9
+Expire sweep                              row edge      2     10
+Sweep or clears, stamps and table writes  within a row  2     10
+Sweep or clears, stamps and table writes  row edge      3     11
+========================================= ============= ===== =======
+
+The latency limit of section 5 counts uncontended latency and still holds.
+Once the FIFO has filled, each word waits at least 22 core cycles in the
+reorder buffer before the FIFO takes it (measured in frames with stamps at
+one word per core cycle and a sweep), so a delay of three cycles never
+empties the FIFO during a frame. The first beat of a frame has far less
+margin. For ``k`` from 9 to 12 the second beat needs the second word one
+display clock (15.384 ns) after the first beat. Without contention the two
+words reach the FIFO 9.708 ns apart, but after a one-cycle delay they are
+19.416 ns apart, which left a display clock without a beat for about a
+quarter of the clock phases. The display serializer therefore holds the
+first beat of such a frame until the FIFO holds two words. The third word
+is then needed at least four beats (61.5 ns) after the first beat and
+reaches the FIFO at most three core cycles (29.1 ns) after the second.
+
 3.6 Plane clear
 ---------------
 
@@ -843,3 +882,18 @@ trm_top     3,590.88 x 1,992.06 um    4.80 3.78 3,586.08 1,988.28 um
 A later change to the RTL needs a reason from a report, a review or a
 failing test, and is listed in this section with that reason.
 
+
+The changes made since the freeze are listed in the following table.
+
+===================== ============================ ===========================================================
+File                  Change                       Reason
+===================== ============================ ===========================================================
+``trm_part_bank.sv``  Assertion ``a_bist_guard``   It judged an edge inside a reset, and a partition whose
+                      only, no logic               clock gate stops during a reset has no edge inside it
+                                                   (Elver-TRM Verification Plan, section 5)
+``trm_top_serializer  First beat of a frame that   The slot rule can hold the frame's second readout word
+.sv``                 starts 9 to 12 pixels into   back one or two core cycles behind a sweep request or a
+                      its word waits for the       stamp, which left a display clock without a beat, so that
+                      second word                  the frame took 65,537 clocks (section 3.5, found by the
+                                                   readout stall analysis of the pipeline model)
+===================== ============================ ===========================================================

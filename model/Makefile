@@ -22,8 +22,11 @@ DEADLOCK := FRAMES=false HALF_MASKS=false OTHER_STAMPS=false PX_LAST=0 MAINT_DEP
 DATA     := WAITS=false GAP=3
 ORDER    := DATA=false WAITS=false PACED=false STAMP_DEPTH=1 MAINT_DEPTH=1
 WAIT     := DATA=false
+READOUT  := DATA=false WAITS=false PACED=false READ_ALONE=true READ_DEPTH=4
+SWEEP    := $(READOUT) STAMPS=false TABLES=false MAINT_GAP=2 MAINT_BANK_GAP=8 MAINT_DEPTH=4
+DELAY    := "readout request granted within its delay bound"
 
-.PHONY: all check check-broken clean
+.PHONY: all check check-broken check-worst clean
 
 all: check
 
@@ -41,6 +44,10 @@ check:
 	$(RUN) pipeline_data     $(PIPELINE) pass $(DATA)     || status=1; \
 	$(RUN) pipeline_order    $(PIPELINE) pass $(ORDER)    || status=1; \
 	$(RUN) pipeline_wait     $(PIPELINE) pass $(WAIT)     || status=1; \
+	$(RUN) pipeline_readout     $(PIPELINE) pass $(READOUT) READ_DELAY=3              || status=1; \
+	$(RUN) pipeline_readout_row $(PIPELINE) pass $(READOUT) ROW_EDGE=false READ_DELAY=2 || status=1; \
+	$(RUN) pipeline_sweep       $(PIPELINE) pass $(SWEEP)   READ_DELAY=2              || status=1; \
+	$(RUN) pipeline_sweep_row   $(PIPELINE) pass $(SWEEP)   ROW_EDGE=false READ_DELAY=1 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -61,6 +68,19 @@ check-broken:
 	$(RUN) broken_no_slot       $(PIPELINE) "bank read and written at one edge"  $(DATA) VARIANT=2     || status=1; \
 	$(RUN) broken_table_early   $(PIPELINE) "response differs from grant order"  $(ORDER) VARIANT=3    || status=1; \
 	$(RUN) broken_half_slots    $(PIPELINE) "stamp head granted within its bound" $(WAIT) VARIANT=4 STAMP_BOUND=14 MAINT_BOUND=15 READ_BOUND=15 || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Worst readout delays, each of which must fail with a bound one lower
+# ----------------------------------------------------------------------------
+
+check-worst:
+	@rm -f $(BUILD)/summary.txt
+	@status=0; \
+	$(RUN) worst_readout     $(PIPELINE) $(DELAY) $(READOUT) READ_DELAY=2                || status=1; \
+	$(RUN) worst_readout_row $(PIPELINE) $(DELAY) $(READOUT) ROW_EDGE=false READ_DELAY=1 || status=1; \
+	$(RUN) worst_sweep       $(PIPELINE) $(DELAY) $(SWEEP)   READ_DELAY=1                || status=1; \
+	$(RUN) worst_sweep_row   $(PIPELINE) $(DELAY) $(SWEEP)   ROW_EDGE=false READ_DELAY=0 || status=1; \
 	exit $$status
 
 clean:

@@ -31,6 +31,17 @@ const
   READ_BOUND  : 2;
   WAIT_MAX    : 15;
 
+  -- pacing of the RTL: readout requests paced on their own, maintenance at
+  -- its own gaps (1 is unpaced), and the edges a readout entry may wait
+  -- beyond its earliest grant
+  READ_ALONE     : false;
+  ROW_EDGE       : true;
+  STAMPS         : true;
+  TABLES         : true;
+  MAINT_GAP      : 1;
+  MAINT_BANK_GAP : 1;
+  READ_DELAY     : 2;
+
   V_DESIGN     : 0;
   V_NO_FORWARD : 1;
   V_NO_SLOT    : 2;
@@ -96,6 +107,13 @@ var
   s_wait    : 0..WAIT_MAX;
   m_wait    : 0..WAIT_MAX;
   r_wait    : 0..WAIT_MAX;
+
+  -- pacing and readout ages under READ_ALONE
+  table_gap      : 0..GAP;
+  maint_gap      : 0..MAINT_GAP;
+  maint_bank_gap : array [0..1] of 0..MAINT_BANK_GAP;
+  edge_used      : boolean;
+  r_age          : array [0..READ_DEPTH-1] of 0..WAIT_MAX;
 
 -- ============================================================================
 -- Tables
@@ -202,6 +220,15 @@ begin
   s_wait := 0;
   m_wait := 0;
   r_wait := 0;
+  table_gap := 0;
+  maint_gap := 0;
+  for b: 0..1 do
+    maint_bank_gap[b] := 0;
+  endfor;
+  edge_used := false;
+  for i: 0..READ_DEPTH-1 do
+    r_age[i] := 0;
+  endfor;
 end;
 
 -- ============================================================================
@@ -282,9 +309,32 @@ begin
          & (cr = 0 | cr = 1 | cr = 3 | cr = 4 | cr = 6);
 end;
 
+-- A readout word goes to a partition at most once in two cycles, and the
+-- words of a row alternate between two banks. After an oy commit the first
+-- word of the next row can follow the last word of a row into the same
+-- partition a cycle later, to the same word or to a bank of another row,
+-- so one such request per path (ROW_EDGE) ignores the readout gaps.
+function read_paced(cr: 1..8): boolean;
+begin
+  if cr >= 5 then
+    return table_gap = 0;
+  endif;
+  return (gap = 0 & bank_gap[read_bank(cr)] = 0) | (ROW_EDGE & !edge_used);
+end;
+
+-- Only the bank of a request counts here, so word 0 is left out.
+function alone_ok(cs: 0..5; cm: 0..8; cr: 0..8): boolean;
+begin
+  return cs != 3 & cm != 2 & cr != 1
+         & (cs = 0 | STAMPS) & (cr < 5 | TABLES)
+         & (cm = 0 | (maint_gap = 0 & maint_bank_gap[maint_bank(cm)] = 0))
+         & (cr = 0 | read_paced(cr));
+end;
+
 ruleset cs: 0..5; cm: 0..8; cr: 0..8 do
 rule "clock edge"
   (DATA | data_free(cs, cm, cr)) &
+  (!READ_ALONE | alone_ok(cs, cm, cr)) &
   (cs = 0 | sn < STAMP_DEPTH)
   & (cm = 0 | mn < MAINT_DEPTH)
   & (cr = 0 | rn < READ_DEPTH)
@@ -306,6 +356,7 @@ var
   had_s   : boolean;
   had_m   : boolean;
   had_r   : boolean;
+  row_edge: boolean;
 begin
   before := mem;
   had_s := sn > 0;
@@ -389,9 +440,11 @@ begin
     for i: 0..READ_DEPTH-1 do
       if i < READ_DEPTH-1 then
         rq[i] := rq[i+1];
+        r_age[i] := r_age[i+1];
       endif;
     endfor;
     undefine rq[READ_DEPTH-1];
+    r_age[READ_DEPTH-1] := 0;
     rn := rn - 1;
   elsif m_elig then
     grant.valid := true;
@@ -438,6 +491,15 @@ begin
     r_wait := 0;
   endif;
 
+  -- edges waited by every readout entry left in its queue
+  if READ_ALONE then
+    for i: 0..READ_DEPTH-1 do
+      if i < rn & r_age[i] < WAIT_MAX then
+        r_age[i] := r_age[i] + 1;
+      endif;
+    endfor;
+  endif;
+
   -- grant-order reference
   if grant.valid then
     if grant.req.kind = K_TABLE then
@@ -466,21 +528,62 @@ begin
     rq[rn] := new_read(cr);
     rn := rn + 1;
   endif;
-  if cm != 0 | cr != 0 then
-    gap := GAP - 1;
-  elsif gap > 0 then
-    gap := gap - 1;
-  endif;
-  for b: 0..1 do
-    if bank_gap[b] > 0 then
-      bank_gap[b] := bank_gap[b] - 1;
+  if READ_ALONE then
+    row_edge := false;
+    if cr >= 1 & cr <= 4 then
+      row_edge := !(gap = 0 & bank_gap[read_bank(cr)] = 0);
     endif;
-  endfor;
-  if cm != 0 then
-    bank_gap[maint_bank(cm)] := BANK_GAP - 1;
-  endif;
-  if cr != 0 & cr < 5 then
-    bank_gap[read_bank(cr)] := BANK_GAP - 1;
+    if gap > 0 then
+      gap := gap - 1;
+    endif;
+    if table_gap > 0 then
+      table_gap := table_gap - 1;
+    endif;
+    if maint_gap > 0 then
+      maint_gap := maint_gap - 1;
+    endif;
+    for b: 0..1 do
+      if bank_gap[b] > 0 then
+        bank_gap[b] := bank_gap[b] - 1;
+      endif;
+      if maint_bank_gap[b] > 0 then
+        maint_bank_gap[b] := maint_bank_gap[b] - 1;
+      endif;
+    endfor;
+    if cm != 0 then
+      maint_gap := MAINT_GAP - 1;
+      maint_bank_gap[maint_bank(cm)] := MAINT_BANK_GAP - 1;
+    endif;
+    if cr >= 5 then
+      table_gap := GAP - 1;
+    elsif cr != 0 then
+      -- A row edge word starts the bank gaps of a new row.
+      if row_edge then
+        edge_used := true;
+        for b: 0..1 do
+          bank_gap[b] := 0;
+        endfor;
+      endif;
+      gap := GAP - 1;
+      bank_gap[read_bank(cr)] := BANK_GAP - 1;
+    endif;
+  else
+    if cm != 0 | cr != 0 then
+      gap := GAP - 1;
+    elsif gap > 0 then
+      gap := gap - 1;
+    endif;
+    for b: 0..1 do
+      if bank_gap[b] > 0 then
+        bank_gap[b] := bank_gap[b] - 1;
+      endif;
+    endfor;
+    if cm != 0 then
+      bank_gap[maint_bank(cm)] := BANK_GAP - 1;
+    endif;
+    if cr != 0 & cr < 5 then
+      bank_gap[read_bank(cr)] := BANK_GAP - 1;
+    endif;
   endif;
 
   g := grant;
@@ -505,3 +608,8 @@ invariant "maintenance head granted within its bound"
 
 invariant "readout head granted within its bound"
   r_wait <= READ_BOUND;
+
+invariant "readout request granted within its delay bound"
+  forall i: 0..READ_DEPTH-1 do
+    r_age[i] <= READ_DELAY
+  endforall;

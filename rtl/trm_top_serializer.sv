@@ -77,6 +77,7 @@ module trm_top_serializer (
     logic [3:0]   pixel;
     logic         need_next;
     logic         row_end;
+    logic         frame_wait;
     logic         load;
     logic [151:0] window;
     logic [31:0]  beat_data;
@@ -86,10 +87,16 @@ module trm_top_serializer (
     assign pixel     = row_start ? head_fine : position;
     assign need_next = (pixel > 4'd12);
     assign row_end   = (beat == 7'd127);
-    assign load      = link_up && frame_active && (!pix_valid || pix_ready)
-                    && (available != 3'd0) && (!need_next || (available > 3'd1));
-    assign window    = {next, head[127:0]};
-    assign beat_data = window[{1'b0, pixel, 3'b000} +: 32];
+
+    // A frame starting 9 to 12 pixels into its first word needs the second
+    // word one beat after the first. The slot rule can hold that word back
+    // a core cycle or two behind a sweep or a stamp, which left a display
+    // clock without a beat, so such a frame's first beat waits for both.
+    assign frame_wait = row_start && head_frame_first && (head_fine > 4'd8) && (available < 3'd2);
+    assign load       = link_up && frame_active && (!pix_valid || pix_ready) && !frame_wait
+                     && (available != 3'd0) && (!need_next || (available > 3'd1));
+    assign window     = {next, head[127:0]};
+    assign beat_data  = window[{1'b0, pixel, 3'b000} +: 32];
 
     // ------------------------------------------------------------------
     // read pointer and row position
