@@ -25,7 +25,7 @@ ci: ci-model ci-function ci-bench ci-flow ci-flow-fails equiv-part ci-early ci-c
 # Runs of the project's simulator beside the sign-off bench. The stamp wait
 # case is left out: it fails against the Protocol Models' bound, as the
 # Verification Plan lists.
-ci-bench: bench-latency bench-latency-fails bench-bist-reset bench-bist-reset-fails
+ci-bench: bench-latency bench-latency-fails bench-bist-reset bench-bist-reset-fails bench-frame-start-fails
 
 # Own checks that need no routed layout, and the bad-input tests of the rest
 ci-checks: check-reset-x check-reset-x-fails check-flat-timing-fails check-clock-insertion-fails check-tm2-spacing-fails

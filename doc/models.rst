@@ -23,7 +23,9 @@ compiled with ``cc -O2 -mcx16``.
 ``make model`` at the repository root runs ``make -C model``, which checks
 every configuration of section 4 and fails if one of them fails or runs past
 five minutes. ``make -C model check-broken`` checks the broken designs of
-section 5, each of which must give a counterexample. Generated models,
+section 5, each of which must give a counterexample, and ``make -C model
+check-worst`` checks that each readout delay bound of section 3.4 is the
+smallest that holds. Generated models,
 verifiers, logs and a one-line summary per run go to ``build/model``. The
 runs use 4 threads.
 
@@ -151,7 +153,41 @@ Data            Every read response equals the table, in grant order, at the val
 Order           With the pipeline empty the macro and the table equal their grant-order reference
 Ownership       No bank is read and written at the same edge
 Deadlock        A stamp head is granted within 9 edges, a maintenance head within 3 and a readout head within 2
+Deadlock        Under ``READ_ALONE``, every readout entry is granted within ``READ_DELAY`` edges of its earliest grant
 =============== ==================================================================
+
+3.4 Readout delay
+-----------------
+
+The constant ``READ_ALONE`` replaces the pacing of decision 7 with the pacing
+of the RTL, in which readout is not paced against the other traffic. A
+readout word reaches the partition at most once in two cycles, and the words
+of a row alternate between two banks, so each bank sees at most one in four
+cycles. Once per path (``ROW_EDGE``), a word may follow the one before it
+into the same partition a cycle later, as the first word of a row does after
+an ``oy`` commit. Maintenance requests keep their own gaps. The sweep sends
+at most one in two cycles to the partition and one in eight to a bank, and
+clears are not paced. Stamps are not paced, and table writes come at most
+one in two cycles. The readout queue holds 4 entries, and in the sweep runs
+the maintenance queue holds 4 as well.
+
+Every readout entry counts the edges that it waits beyond its earliest
+grant, and the invariant "readout request granted within its delay bound"
+holds that count to ``READ_DELAY``. The bounds found are given in the
+following table, in core cycles.
+
+============================================ ============ ========= ======================
+Traffic beside the readout                   Within a row Row edge  Runs
+============================================ ============ ========= ======================
+None                                         0            0         none needed
+Expire sweep alone                           1            2         ``pipeline_sweep_row``,
+                                                                    ``pipeline_sweep``
+Sweep or clears, stamps and table writes     2            3         ``pipeline_readout_row``,
+                                                                    ``pipeline_readout``
+============================================ ============ ========= ======================
+
+With no other traffic the readout word is the only request of its bank and
+is granted at its earliest edge.
 
 4. Results
 ==========
@@ -160,17 +196,35 @@ The runs below were made with ``make -C model check``, rumur 2025.02.02
 (the Debian package), 4 threads and a limit of 300 seconds each. The table
 gives each configuration, what it leaves out and the result.
 
-================= ========================================================== ====== ========== =========== =====
-Run               Configuration                                              Result States     Rules fired Time
-================= ========================================================== ====== ========== =========== =====
-messages_epochs   advances, sweeps, frames, y crossings; full-width stamps   pass   19,956,876 94,131,739  120 s
-messages_commit_x x crossings, frames, all stamp masks; no advances          pass   7,381,500  34,486,046  43 s
-messages_commit_y y crossings, frames, all stamp masks; no advances          pass   1,477,728  6,502,768   9 s
-messages_progress advances, sweeps, both axes, liveness; no frames           pass   3,163,464  12,599,774  47 s
-pipeline_data     all requests, one in three cycles                          pass   5,722,080  46,487,868  174 s
-pipeline_order    data-free requests, unpaced, stamp and maintenance depth 1 pass   510,068    7,157,620   26 s
-pipeline_wait     data-free requests, paced, wait counters                   pass   284,624    1,908,964   13 s
-================= ========================================================== ====== ========== =========== =====
+==================== ========================================================== ====== ========== =========== =====
+Run                  Configuration                                              Result States     Rules fired Time
+==================== ========================================================== ====== ========== =========== =====
+messages_epochs      advances, sweeps, frames, y crossings; full-width stamps   pass   19,956,876 94,131,739  120 s
+messages_commit_x    x crossings, frames, all stamp masks; no advances          pass   7,381,500  34,486,046  43 s
+messages_commit_y    y crossings, frames, all stamp masks; no advances          pass   1,477,728  6,502,768   9 s
+messages_progress    advances, sweeps, both axes, liveness; no frames           pass   3,163,464  12,599,774  47 s
+pipeline_data        all requests, one in three cycles                          pass   5,722,080  46,487,868  174 s
+pipeline_order       data-free requests, unpaced, stamp and maintenance depth 1 pass   510,068    7,157,620   26 s
+pipeline_wait        data-free requests, paced, wait counters                   pass   284,624    1,908,964   13 s
+pipeline_readout     RTL pacing, all traffic, delay 3                           pass   783,625    9,772,430   53 s
+pipeline_readout_row RTL pacing, all traffic, no row edge, delay 2              pass   244,528    2,876,663   16 s
+pipeline_sweep       RTL pacing, sweep alone, delay 2                           pass   10,988     28,104      0 s
+pipeline_sweep_row   RTL pacing, sweep alone, no row edge, delay 1              pass   2,127      4,967       1 s
+==================== ========================================================== ====== ========== =========== =====
+
+``make -C model check-worst`` runs each ``READ_ALONE`` configuration with
+its delay bound one lower, and each must fail. The results of that target
+are given in the following table. All four failed as required, so every
+bound of section 3.4 is reached in the model.
+
+================= ====================================== ===== ======= ====
+Run               Configuration                          Bound States  Time
+================= ====================================== ===== ======= ====
+worst_readout     all traffic                            2     506,047 23 s
+worst_readout_row all traffic, no row edge               1     62,980  1 s
+worst_sweep       sweep alone                            1     454     0 s
+worst_sweep_row   sweep alone, no row edge               0     77      0 s
+================= ====================================== ===== ======= ====
 
 Every configuration passes with the decisions of section 6. A message model
 with all traffic in one run, and with credits returned a message later than
@@ -348,6 +402,13 @@ replaced by a reference to a new paragraph in section 8.3:
     granted within 9 cycles, a maintenance head within 3 and a readout head
     within 2.
 
+The stamp bound of 9 cycles assumes that maintenance and readout are paced
+together. The RTL paces the sweep alone and does not pace readout against it
+(Elver-TRM Interface Specification, section 3.4), so the bound does not
+hold there. The bench case stamp_wait_under_maintenance fails against it
+(Elver-TRM Verification Plan, section 5), and the readout's own delay under
+the RTL's pacing is bounded in section 3.4 instead.
+
 The readout needs about one word in 25 cycles per partition. A sweep at one
 request in two cycles meets the bank limit only when consecutive requests go
 to different banks (A B C D), so the pair order A A B B is kept for clears.
@@ -394,3 +455,9 @@ or readout grants then meet back to back only from the queues. The unpaced
 run covers back-to-back non-stamp grants and table writes with the tracked
 word kept empty, and with one-entry stamp and maintenance queues. An
 unpaced run with full data did not finish in 300 seconds.
+
+The readout delay runs of section 3.4 have two banks instead of four, so
+every other request falls on the readout's bank or the one beside it, and
+their bounds are upper bounds for the design. The sweep-alone runs leave out
+table writes as well as stamps. A delay of 3 cycles is a bound of the model
+only and has not been seen in RTL runs.

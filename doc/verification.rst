@@ -112,8 +112,15 @@ Commit sequence, longest                   1,500 cycles Interface Specification,
 Expire sweep, longest                      14,000       Bench assumption; 8,195 cycles measured
 Frame request to first beat, longest       400 cycles   Checked for every request made while idle
 Readout ahead of the display, largest      4 rows       Bench assumption
-Frame with ``pix_ready`` high, longest     65,600 clks  Checked by the bench in every frame
+Frame with ``pix_ready`` high              65,536 clks  Interface Specification, section 3.5
 ========================================== ============ ==========================================
+
+A frame read at the display rate with ``pix_ready`` high must take exactly
+65,536 display clocks from its first beat to its last, both counted. The
+bench also fails the first display clock of such a frame that carries no
+beat, so that a frame ended early by a reset is judged up to that point.
+Both checks are left out for frames with ``pix_ready`` stalls or holds and
+while the display clock runs fast.
 
 1.4 Other checks
 ----------------
@@ -178,13 +185,14 @@ Run                 Coverage
                     commits and with rising and falling ``oy`` together with ``ox``, at the minimum
                     tick and the largest velocity, a sweep running; echoes held through each
                     crossing, in turn at the entered column and beside it at the other edge; four
-                    checked frames
+                    checked frames; 16 frame starts at ``k`` = 11 under stamps (section 3.6)
 ``epochs``          30 advances at trail lengths 0, 6 and 12 (written as 15), some held behind a
                     sweep, frames stopped, a late stamp at trail lengths 0 and 12 (section 3.5); two frames with row commits followed by advances until the stamped codes
                     reach age 15; an advance held behind a sweep with a stamp behind it and a
                     crossing; six checked frames. Then the expiry check of section 3.1 and the
                     sweep check of section 3.2, with five more checked frames
-``trim``            Frames at ``k`` = 0, 1 and 15, two with random ``pix_ready`` stalls (30% and 50%)
+``trim``            Frames at ``k`` = 0, 1 and 15, two with random ``pix_ready`` stalls (30% and 50%);
+                    16 frame starts at ``k`` = 12 under stamps (section 3.6)
 ``bist``            Memory test from the idle state after the plane clear with a stuck bit in every
                     macro; one fault in each partition, entry during stamping and a commit, exit with
                     a stamp waiting; entry while a frame runs; an empty plane after each exit. Then
@@ -371,6 +379,57 @@ The bench commands added for these cases hold ``pix_ready`` low from a
 planned beat to a planned core cycle, and time the first macro write of a
 stamp against a limit.
 
+3.6 Frame start under stamps
+----------------------------
+
+A frame whose rows start ``k`` = 9 to 12 pixels into their first word needs
+the second word one display clock after its first beat. The slot rule can
+hold that word back one or two core cycles behind a stamp or a sweep
+request to its bank. The display serializer therefore holds the first beat
+of such a frame until the FIFO holds two words. Without that hold the
+display side left one display clock without a beat, and the frame took
+65,537 display clocks instead of the 65,536 of the Interface Specification
+(section 3.5).
+
+Sixteen frame starts are made at ``ox`` = 507 (``k`` = 11) in ``scroll``,
+after the frame with five falling commits, and sixteen at ``ox`` = 508
+(``k`` = 12) at the end of ``trim``, with ``oy`` = 0 in both. The first word
+of view row 0 is then world word 31 and the second is world word 0, in bank
+0 of ``u_part0``. Before each start the tick period is written and 0 to 15
+idle core cycles pass, which moves the request across the phases of the
+display clock and the four-cycle turn of the slot rule. The bench then
+sends 400 stamps into view row 4, view word column 0, at one a core cycle,
+with only the pixels of world word 0 set, so that every stamp goes to the
+bank of the second word. The frame is requested at the first falling edge
+of the display clock after the stamps begin, and the display clock stays at
+15.384 ns. A display reset ends each frame after 256 beats, because a whole
+frame costs about 0.5 s of simulation and 32 of them would not fit the
+limit of 40 s on the runs. The frames are not compared with the model.
+
+The check of section 1.3 for a display clock without a beat covers the
+first two rows of each frame. ``make
+bench-frame-start-fails`` applies ``tests/cases/bad_frame_wait.patch``,
+which removes the hold from a scratch copy of the RTL, runs ``scroll`` and
+``trim`` in the project's simulator and passes only when both fail with
+that message. The results are given in the following table.
+
+============================ =================== =================== ===================
+RTL                          Simulator           ``scroll`` (k = 11) ``trim`` (k = 12)
+============================ =================== =================== ===================
+Without the hold             project's           5 of 16 starts fail 7 of 16 starts fail
+Without the hold             sign-off            5 of 16 starts fail 5 of 16 starts fail
+Current                      project's           passes              passes
+Current                      sign-off            passes              passes
+============================ =================== =================== ===================
+
+The sign-off simulator's figures for the RTL without the hold come from a
+build of the bench with the sign-off command's options, outside the
+sign-off command. In a scratch copy of ``trim`` whose first two starts at
+``k`` = 12 ran as whole frames, both frames took 65,537 display clocks on
+that RTL and failed the length check as well, and 65,536 on the current
+RTL. The case adds 0.22 ms of simulated time to ``scroll`` and 0.62 ms to
+``trim``, most of it the three ticks that take ``ox`` from 511 to 508.
+
 4. Figures
 ==========
 
@@ -523,8 +582,8 @@ following table, with the simulation time of the twelve runs on the RTL.
 ========= =============== ============ ===================== =========
 Level     Lines, branches All mutants  Control logic mutants Runs
 ========= =============== ============ ===================== =========
-trm_top   99.8%, 99.7%    28 of 30     19 of 20              33.9 s
-trm_part  100%, 100%      28 of 30     18 of 20              37.1 s
+trm_top   99.8%, 99.7%    28 of 30     19 of 20              32.6 s
+trm_part  100%, 100%      28 of 30     18 of 20              34.5 s
 ========= =============== ============ ===================== =========
 
 The checks of sections 3.1 to 3.3 catch four mutants of the partition that
@@ -564,7 +623,7 @@ trm_part  The maintenance valid term of the                As for survivor 13; t
 ========= ================================================ ==================================================
 
 The mutation checks were not repeated with the cases of section 3.5 (see
-the run record below).
+the run record below) or with the frame starts of section 3.6.
 
 The figures are given in the following table.
 
@@ -581,7 +640,8 @@ The stamp latency is 6 edges into ``u_part0`` and ``u_part2`` and 7 into
 ``u_part1`` and ``u_part3``. The checks were seen to fail on bad inputs: a
 changed row hash, a stuck bit in every macro in functional operation, an
 access in test mode in a stand-alone run of the macro model, a changed case
-file for ``--check``, and the seeded faults of the model's self-test. The
+file for ``--check``, the seeded faults of the model's self-test, and the RTL
+without the serializer's first-beat hold (section 3.6). The
 checks of section 3 failed on the four mutants named above, and the
 generator refused banded frames with a band pitch of 12 rows.
 A copy of the macro model whose test port ignored address bit 2 in one macro
@@ -592,34 +652,39 @@ With the case of section 3.4 in ``collide``, the twelve runs took between
 27.8 s and 33.0 s of simulation at either level, as measured by the
 sign-off command on a lightly loaded machine, and up to 40.6 s on a loaded
 one. The cases of section 3.5 were paid for with the fast frames of section
-3. The time of each run before and after, as measured by ``signoff run
+3, which brought the totals to 33.9 s at the top and 37.1 s at the
+partition level. The frame starts of section 3.6 add 0.84 ms to the 51.3 ms
+of simulated time of the twelve runs, about 0.6 s at those rates.
+
+The time of each run with the frame starts, as measured by ``signoff run
 signoff/trm_top.toml --only design,bench,coverage`` and its partition
-counterpart on a machine with a load average of 5 to 26 from other jobs, is
-given in the following table. The figures of one run vary by up to 60%
-between the two levels, which run the same simulation, so only the totals
-compare.
+counterpart on a machine with a load average of 7 to 13 from other jobs, is
+given in the following table with the figures before the change. The
+figures of one run vary by up to 60% between the two levels, which run the
+same simulation, so only the totals compare. A first run at the top at the
+same time took 41.9 s, 14.7 s of it in ``epochs``, which the change does
+not touch.
 
 ==================== ========== ========== =========== ==========
-Run                  Top before Top after  Part before Part after
+Run                  Top before Top now    Part before Part now
 ==================== ========== ========== =========== ==========
-``workload``         1.99 s     1.26 s     1.48 s      1.88 s
-``latency``          1.31 s     1.09 s     1.40 s      0.92 s
-``scroll``           3.56 s     2.95 s     2.57 s      2.55 s
-``epochs``           8.06 s     10.95 s    12.88 s     11.80 s
-``trim``             3.93 s     2.51 s     3.77 s      3.39 s
-``bist``             3.61 s     3.08 s     4.06 s      3.20 s
-``reset_core``       2.79 s     2.44 s     2.67 s      2.36 s
-``reset_disp``       1.99 s     1.52 s     1.21 s      1.01 s
-``reset_both``       1.66 s     1.27 s     1.22 s      1.47 s
-``standby``          1.19 s     0.69 s     1.11 s      0.80 s
-``collide``          3.76 s     2.95 s     3.58 s      3.78 s
-``random`` (seed 1)  3.55 s     3.37 s     3.44 s      3.96 s
-Total                37.4 s     33.9 s     39.4 s      37.1 s
+``workload``         1.26 s     1.25 s     1.88 s      1.94 s
+``latency``          1.09 s     1.01 s     0.92 s      0.75 s
+``scroll``           2.95 s     3.21 s     2.55 s      2.69 s
+``epochs``           10.95 s    7.91 s     11.80 s     12.11 s
+``trim``             2.51 s     3.16 s     3.39 s      2.58 s
+``bist``             3.08 s     3.28 s     3.20 s      3.22 s
+``reset_core``       2.44 s     2.28 s     2.36 s      1.61 s
+``reset_disp``       1.52 s     1.54 s     1.01 s      1.52 s
+``reset_both``       1.27 s     1.56 s     1.47 s      0.90 s
+``standby``          0.69 s     0.77 s     0.80 s      0.76 s
+``collide``          2.95 s     3.26 s     3.78 s      3.51 s
+``random`` (seed 1)  3.37 s     3.40 s     3.96 s      2.89 s
+Total                33.9 s     32.6 s     37.1 s      34.5 s
 ==================== ========== ========== =========== ==========
 
-The totals stay under the limit of 40 s, but the partition's total after
-the change was measured at a load average of 25 and leaves little room. A
-measurement on a lightly loaded machine is still to be made.
+Both totals stay under the limit of 40 s. The first run at the top shows
+that a loaded machine can still take them past it.
 
 The case of section 3.4 passes both on the RTL of the partition sign-off,
 in which an advance does not wait for the readout, and on the RTL in which
@@ -682,6 +747,9 @@ random case for seed 2.
   readout under a stale epoch.
 * The stamp rate under the workload is reported, not checked against a
   limit. The current RTL took 110,000 words in 110,000 core cycles.
+* The frame starts of section 3.6 are made at ``k`` = 11 and 12 only, with
+  stamps into the bank of the second word. Starts at ``k`` = 9 and 10, under
+  a sweep alone, and at the first row after an ``oy`` commit are not made.
 
 9. Implementation checks
 ========================

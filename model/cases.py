@@ -829,6 +829,8 @@ def case_scroll():
     for _ in range(5):
         edge_stamps(case, frame, case.next_crossing(), (0, 511))
     case.frame_wait()
+    case.velocity(x=0)
+    frame_starts(case)
 
     # both axes at once, rising then falling oy, with a sweep; entries 1 to
     # 15 are equal, so the advance changes no shown pixel
@@ -1092,8 +1094,47 @@ def case_trim():
     case.run_to_offset([511, 0])
     case.velocity(x=0)
     case.frame(stall=50)
+
+    # frames starting 12 pixels into their first word
+    case.velocity(x=-65536)
+    case.run_to_offset([508, 0])
+    case.velocity(x=0)
+    frame_starts(case)
     case.end()
     return case
+
+
+# The frame starts at each ox follow a mark after 0 to 15 idle cycles, which
+# moves the request across the display clock phases and the slot rule's
+# four-cycle turn. Each request is made at the display clock's first falling
+# edge after the stamps begin.
+START_PAUSES = range(16)
+START_STAMPS = 400
+START_BEATS = 256
+
+
+def frame_starts(case):
+    """Frames requested while stamps go at one a cycle to the bank of the second word of row 0.
+
+    A frame starting k = 9 to 12 pixels into its first word needs the second
+    word one display clock after its first beat, which the slot rule can hold
+    back behind the stamps. A late word shows as a display clock without a
+    beat at the start of the first row. A display reset ends each frame after
+    two rows, which saves the simulation of the rest.
+    """
+    ox, oy = case.plane.offset
+    if oy != 0 or not 9 <= ox % 16 <= 12:
+        raise PlanError("%s: frame starts need oy 0 and k from 9 to 12" % case.name)
+    hits = 0xFFFF & ~((1 << (16 - ox % 16)) - 1)
+    for pause in START_PAUSES:
+        case.ready_wait()
+        case.mark()
+        case.wait(pause)
+        case.burst(BURST_REPEAT, stamp_word(4, 0, hits), START_STAMPS, background=True)
+        case.frame(checked=False, wait=False)
+        case.reset(RESET_DISP, trigger=TRIGGER_BEAT, argument=START_BEATS)
+        case.join()
+    case.ready_wait()
 
 
 def bist_session(case, faults, expected, quick=False, background=0x00):

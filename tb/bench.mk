@@ -9,7 +9,8 @@ BENCH_OUT := $(BUILD)/bench
 scratch_rtl = rm -rf $(1) && mkdir -p $(1)/tests && cp -r rtl $(1)/ && \
     patch -s -d $(1) -p1 < $(2) && ln -s $(CURDIR)/tb $(1)/tb && ln -s $(CURDIR)/tests/cases $(1)/tests/cases
 
-.PHONY: bench-latency bench-latency-fails bench-stamp-wait bench-bist-reset bench-bist-reset-fails
+.PHONY: bench-latency bench-latency-fails bench-stamp-wait bench-bist-reset bench-bist-reset-fails \
+        bench-frame-start-fails
 
 # ============================================================================
 # Latency at internal end points
@@ -52,3 +53,17 @@ bench-bist-reset-fails:
 	$(call scratch_rtl,$(BENCH_OUT)/bist_reset_bad,tests/cases/bad_bist_guard_reset.patch)
 	cd $(BENCH_OUT)/bist_reset_bad && $(CURDIR)/scripts/expect_fail.sh "a_bist_guard" \
 	    $(BENCH_RUN) +test=bist_reset +period_ns=9.708
+
+# ============================================================================
+# Frame start under stamps
+# ============================================================================
+# The frame starts of scroll (k = 11) and trim (k = 12) must each leave a
+# display clock without a beat once the serializer's first beat no longer
+# waits for the second word. The simulator ends a failing bench with status
+# 0, so the run's last line decides.
+bench-frame-start-fails:
+	$(call scratch_rtl,$(BENCH_OUT)/frame_start_bad,tests/cases/bad_frame_wait.patch)
+	cd $(BENCH_OUT)/frame_start_bad && for run in scroll trim; do \
+	    $(CURDIR)/scripts/expect_fail.sh "has no beat 1 display clocks after its first" \
+	    sh -c "$(BENCH_RUN) +test=$$run +period_ns=9.708 > $$run.log 2>&1; cat $$run.log; grep -q '^BENCH PASS' $$run.log" \
+	    || exit 1; done

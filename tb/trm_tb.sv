@@ -292,6 +292,7 @@ module trm_tb;
     bit          hold_armed = 1'b0;
     bit          holding    = 1'b0;
     bit          frame_held = 1'b0;
+    bit          frame_gap  = 1'b0;
     int          hold_beat  = 0;
     longint unsigned hold_until = 0;
 
@@ -358,6 +359,7 @@ module trm_tb;
         first_beat_cycle = disp_cycle + 1;
         frame_checked  = 1'b0;
         frame_held     = 1'b0;
+        frame_gap      = 1'b0;
         if (frame_id >= 0) begin
             table_entry = expect_words[1 + frame_id];
             if (table_entry[31:0] != 32'hFFFF_FFFF) begin
@@ -425,6 +427,14 @@ module trm_tb;
             first_valid_ns   = $realtime - disp_period_ns / 2.0;
         end
 
+        // a display clock without a beat inside a frame read at full rate
+        if (frame_running && !transfer && pix_ready === 1'b1 && stall_percent == 0 && !frame_held &&
+            disp_period_ns > 15.0 && rst_disp_n === 1'b1 && rst_core_n === 1'b1 && !frame_gap) begin
+            frame_gap = 1'b1;
+            fail($sformatf("frame %0d has no beat %0d display clocks after its first, pix_ready high",
+                           frame_id, disp_cycle + 1 - first_beat_cycle));
+        end
+
         if (transfer) begin
             if (pix_sof === 1'b1) begin
                 if (frame_running)
@@ -455,7 +465,7 @@ module trm_tb;
                     frame_running = 1'b0;
                     finished_frames++;
                     if (stall_percent == 0 && !frame_held && disp_period_ns > 15.0 &&
-                        last_beat_cycle - first_beat_cycle + 1 > FRAME_BEATS + 64)
+                        last_beat_cycle - first_beat_cycle + 1 != FRAME_BEATS)
                         fail($sformatf("frame %0d took %0d display clocks with pix_ready high", frame_id,
                                        last_beat_cycle - first_beat_cycle + 1));
                     if (frame_clocks_figure < 0)
