@@ -5,34 +5,34 @@ trm_part,bench_readout_latency,8
 trm_part,bench_stamp_latency,7
 trm_part,bench_standby_end_ns,716547
 trm_part,bench_standby_start_ns,249971
-trm_part,cell_area_um2,231741
+trm_part,cell_area_um2,235036
 trm_part,core_area_um2,1.50267e+06
 trm_part,die_area_um2,1.52387e+06
 trm_part,excepted_endpoints,0
 trm_part,exceptions,2
 trm_part,hold_slack_ns,0.038804
 trm_part,period_ns,9.708
-trm_part,power_mw,9.71571
+trm_part,power_mw,9.66155
 trm_part,setup_slack_ns,0.7022
-trm_part,synth_cells,11517
+trm_part,synth_cells,11623
 trm_part,timed_endpoints,11238
-trm_part,wire_length_um,1.36232e+06
+trm_part,wire_length_um,1.36998e+06
 trm_top,bench_clear_cycles,256
 trm_top,bench_frame_clocks,65536
 trm_top,bench_readout_latency,8
 trm_top,bench_stamp_latency,7
 trm_top,bench_standby_end_ns,716547
 trm_top,bench_standby_start_ns,249971
-trm_top,cell_area_um2,365614
+trm_top,cell_area_um2,369171
 trm_top,core_area_um2,7.10705e+06
 trm_top,die_area_um2,7.15325e+06
-trm_top,excepted_endpoints,424
+trm_top,excepted_endpoints,7508
 trm_top,exceptions,19
-trm_top,hold_slack_ns,0.163412
+trm_top,hold_slack_ns,0.142904
 trm_top,max_delays_ns,65.092
 trm_top,period_ns,9.708
-trm_top,power_mw,46.9575
-trm_top,setup_slack_ns,0.250364
-trm_top,synth_cells,10803
+trm_top,power_mw,46.7901
+trm_top,setup_slack_ns,0.410094
+trm_top,synth_cells,10829
 trm_top,timed_endpoints,22536
-trm_top,wire_length_um,1.90859e+06
+trm_top,wire_length_um,1.92417e+06
