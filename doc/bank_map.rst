@@ -217,9 +217,9 @@ fails when a partition or a macro is missing from any of them.
        --top-netlist build/trm_top/final/trm_top.v \
        --part-netlist build/trm_part/final/trm_part.v
 
-The tables above were generated from the final layout of run top-18 and
-the partition layout of the same build. The places of the partitions and
-macros are fixed by the floorplan settings, which are the same at commit
-``739a161`` (runs part-13 and top-21), and they agree with the derivation
-of the Elver-TRM Specification, section 7.3. The die coordinates were also
-compared with the macro references in the top's merged GDS of run top-18.
+The tables above were generated from the final layouts of release 1.0
+(runs part-15 and top-25), and the command gives the same tables on them
+line for line. They agree with the derivation of the Elver-TRM
+Specification, section 7.3. The die coordinates were also compared with the
+macro references in the top's merged GDS of run top-18, whose floorplan
+settings are those of the release.

@@ -20,19 +20,18 @@ how they are measured and gives their values in the release runs.
 =======
 
 Every figure below comes from one ``make signoff`` run on a clean checkout
-of commit ``739a161``, which built both levels and made the runs in the
-following table.
+of release 1.0 (commit ``ea9470b``), beside the locked limits, which built
+both levels and made the runs in the following table.
 
 ========= =========== ============ ==============================================================
 Run       Level       Commit       Content
 ========= =========== ============ ==============================================================
-part-13   trm_part    ``739a161``  Partition layout and its sign-off run, SIGNOFF PASS
-top-21    trm_top     ``739a161``  Top layout, its sign-off run and the project's own checks,
-                                   ``check-standby-power`` among them
+part-15   trm_part    ``ea9470b``  Partition layout and its sign-off run, SIGNOFF PASS
+top-25    trm_top     ``ea9470b``  Top layout, its sign-off run, SIGNOFF PASS, and the project's
+                                   own checks, ``check-standby-power`` among them
 ========= =========== ============ ==============================================================
 
-The top's sign-off run was repeated on the same build with ``--record`` and
-gave SIGNOFF PASS. The run records give the rest of each run.
+The run records give the rest of each run.
 
 2. Standby power
 ================
@@ -67,7 +66,7 @@ End                 Velocities set to 0, one checked frame
 =================== ============================================================================
 
 The window runs from ``FIGURE standby_start_ns`` to ``FIGURE standby_end_ns``
-of the same simulation. Run top-21 recorded 249,971 ns and 716,547 ns for
+of the same simulation. Run top-25 recorded 249,971 ns and 716,547 ns for
 them from the testbench on the RTL. The 466,576 ns between them are 48,061
 core cycles, or 2.9 tick periods, so the window holds two or three commits
 of both axes with their clears.
@@ -88,7 +87,7 @@ analysis with the following set-up.
 =================== ============================================================================
 Item                Setting
 =================== ============================================================================
-Netlists            Final netlists of ``trm_top`` (run top-21) and ``trm_part`` (run part-13),
+Netlists            Final netlists of ``trm_top`` (run top-25) and ``trm_part`` (run part-15),
                     linked as one design
 Parasitics          The top's typical SPEF, and the partition's typical SPEF read for each of
                     ``u_part0`` to ``u_part3``; typical is the nominal extraction with the
@@ -116,9 +115,9 @@ are estimates.
 =================================== ============ ======== ========== ==========
 Figure                              Value        Limit    Run        Basis
 =================================== ============ ======== ========== ==========
-Standard-cell power, full load      31.105 mW             top-21     Estimate
-Standard-cell power, standby        3.657 mW              top-21     Estimate
-Standby ratio                       11.76%       15%      top-21     Estimate
+Standard-cell power, full load      30.915 mW             top-25     Estimate
+Standard-cell power, standby        3.519 mW              top-25     Estimate
+Standby ratio                       11.38%       15%      top-25     Estimate
 =================================== ============ ======== ========== ==========
 
 3. Latency
@@ -174,8 +173,8 @@ come from the testbench's behavioral SRAM model, so they are estimates.
 =================== ========== ======= ========================= ==========
 Figure              Measured   Limit   Runs                      Basis
 =================== ========== ======= ========================= ==========
-``stamp_latency``   7          8       part-13, top-21           Estimate
-``readout_latency`` 8          9       part-13, top-21           Estimate
+``stamp_latency``   7          8       part-15, top-25           Estimate
+``readout_latency`` 8          9       part-15, top-25           Estimate
 =================== ========== ======= ========================= ==========
 
 Each path keeps one cycle in hand.
@@ -183,5 +182,18 @@ Each path keeps one cycle in hand.
 3.4 Internal cross-check
 ------------------------
 
-A cross-check of both latencies at their internal end points is described
-in the Elver-TRM Verification Plan.
+A monitor bound into ``trm_top`` measures both latencies at the internal
+end points of the table above: the edge that accepts a stamp at the port
+to the edge at which its merged word is written into the macro, and the
+edge that loads a word into the readout issue register to the edge that
+writes it into the FIFO. It runs with the ``latency`` case in the project's
+simulator (``make bench-latency``, in CI) and requires its figures to equal
+the bench's. Both give 7 for the stamp and 8 for the readout. On a copy of
+the RTL with one more register between the issue register and the
+partitions, the bench still reads 8 and the monitor 9, and the check fails
+(``make bench-latency-fails``). The stage that the bench cannot see is
+therefore covered by the monitor.
+
+Under contention the readout word can wait up to three core cycles for its
+bank (Elver-TRM Specification, section 3.5), which the limits, counted
+without contention, do not cover.

@@ -42,7 +42,7 @@ uses (section 1.2) and the one nearest the plan.
 =========== ============ ========================================================== ========= ============ ========
 Level       Module       Contents                                                   Planned   Synthesized  Placed
 =========== ============ ========================================================== ========= ============ ========
-top         ``trm_top``  Packet decoder, offset integrator, stamp router,            11,000    10,803       18,630
+top         ``trm_top``  Packet decoder, offset integrator, stamp router,            11,000    10,829       19,522
                          scroll-clear sequencer, readout sequencer, reorder
                          buffer, asynchronous FIFO, display serializer, four
                          partitions
@@ -50,22 +50,19 @@ partition   ``trm_part`` Three request queues, bank arbiter, read-merge-write   
                          pipeline with forwarding, age-to-intensity lookup,         each      each         each
                          memory test collar, registered feedthroughs, four SRAM
                          wrappers
-total                                                                               71,000    57,295       80,946
+total                                                                               71,000    57,321       81,838
 =========== ============ ========================================================== ========= ============ ========
 
-The design's size is 57,295 standard cells after synthesis and 80,946 in
-the final layout, with sixteen SRAM macros. The final layouts add 82,154
+The design's size is 57,321 standard cells after synthesis and 81,838 in
+the final layout, with sixteen SRAM macros. The final layouts add 81,186
 fill cells in the top and 42,990 in each partition, and the placed counts
-include 2,079 antenna diodes in the top and 354 in each partition.
+include 2,075 antenna diodes in the top and 354 in each partition. The
+standard-cell area of the final layout is 369,171 um2 in the top and
+235,036 um2 in each partition.
 
-The synthesized counts are those of runs part-13 and top-21 (commit
-``739a161``). The placed counts come from the final layout of run top-18,
-which was synthesized from the same RTL, and from the partition layout of
-the same build, whose standard-cell area of 235,036 um2 equals that of run
-part-13. Run top-21 has 365,610 um2 of standard cells in the top against
-365,429 um2 in run top-18, so its placed count of the top differs slightly.
-``scripts/count_cells.py`` makes every count of this section from a build's
-synthesized netlists and final DEFs.
+The counts are those of release 1.0 (runs part-15 and top-25 of the run
+records). ``scripts/count_cells.py`` makes every count of this section from
+a build's synthesized netlists and final DEFs.
 
 The partition instances are ``u_part0`` (north-west), ``u_part1``
 (north-east), ``u_part2`` (south-west) and ``u_part3`` (south-east). SRAMs,
@@ -715,7 +712,7 @@ Window              48,061 core cycles (2.9 tick periods)
 Each tick's commit clears a column in two partitions (256 or 320 cycles)
 and a row in two (about 20 cycles), as section 2.2 gives, so the clears keep
 partitions awake for about 2% of the time. The ratio measured on this
-workload is 11.76% in run top-21 (Elver-TRM Standby and Latency Figures,
+workload is 11.38% in run top-25 (Elver-TRM Standby and Latency Figures,
 section 2.4).
 
 The workload assumes no epoch advance, so the measured ratio contains no

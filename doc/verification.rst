@@ -609,7 +609,8 @@ trm_top   21: ``reads_outstanding[2]`` stuck at 0 in       ``u_part2`` is woken 
                                                            until the credit is returned
 trm_top   107: ``u_router.even_data`` loaded without       The data register is read only with its valid bit,
           ``stamp_go``                                     which is loaded with ``stamp_go``
-trm_part  Bit 7 of intensity entry 15                      Entry 15 is never shown (section 3.1)
+trm_part  23: ``intensity_table[7]`` stuck at 0, which is  Entry 15 is never shown (section 3.1)
+          bit 7 of intensity entry 15
 trm_part  The macro access guard of memory test            The top drains every queue before ``bist_en``
                                                            reaches the partitions and sends no request until
                                                            the exit, and the arbiter grants nothing in test
@@ -622,8 +623,45 @@ trm_part  The maintenance valid term of the                As for survivor 13; t
                                                            followed by an idle check
 ========= ================================================ ==================================================
 
-The mutation checks were not repeated with the cases of section 3.5 (see
-the run record below) or with the frame starts of section 3.6.
+The sign-off command names a bit of the intensity table by its place in
+the 128-bit vector of the whole table, in which entry 0 takes bits 127 to 120
+and entry 15 bits 7 to 0. Survivor 23 of the release run,
+``u_pipe.u_lut.intensity_table[7]`` stuck at 0 (bit 7 of 8), is therefore
+bit 7 of entry 15 and not of entry 7. The mutated netlist confirms this, as
+its lookup and its write decode both select the byte with the inverted
+index. The mutants caught at ``intensity_table[21]`` and
+``intensity_table[28]`` are bits of entries 13 and 12 in the same way. The
+index of a shown pixel is at most the trail length plus 1, which is 13, so
+no case can show entry 15, and the cases were left unchanged for it.
+
+The model was run along the twelve sign-off runs to list the entries and
+bits shown in every row of a checked frame that has a single candidate. In
+each partition every bit of entries 0 to 13 is shown at 0 and at 1. Bit 7 of
+entry 7 is first shown set in view row 0 of the first banded frame of
+``epochs`` (section 3.1), where entry 7 is ``0xA1`` and is shown for age 6. A
+copy of the RTL in which only the lookup of ``u_part0`` reads bit 7 of entry
+7 as 0 failed ``epochs`` in the project's simulator, with 14 rows of that
+frame differing from the model, all of them even rows of the bands read at
+trail lengths 6 to 12. The same copy with bit 7 of entry 15 read as 0 passed.
+
+The partition's mutation check was repeated on the current cases, those of
+sections 3.5 and 3.6 included, with ``signoff run signoff/trm_part.toml
+--only mutants``. It drew the same mutants, caught 28 of 30 and 18 of the 20
+control logic mutants in 450 s, and left the four survivors of the table
+above, survivor 23 among them:
+
+.. code-block:: text
+
+   survivor 23 (all): rtl/trm_part_lut.sv:31: u_pipe.u_lut.intensity_table[7]
+   stuck at 0 (Yosys's $aldff, pin Q, bit 7 of 8)
+
+The whole sign-off runs of release 1.0 (runs part-15 and top-25 of the run
+records) repeated both levels' mutation checks on the same cases. They
+caught 28 of 30 and 18 of 20 at the partition level and 28 of 30 and 19 of
+20 at the top, and left the survivors of the table above. The design,
+bench and coverage checks were run again at both levels on a machine with a
+load average of 3 to 6 from other jobs, and the twelve runs took 32.3 s at
+the top and 31.0 s at the partition level.
 
 The figures are given in the following table.
 
@@ -827,19 +865,25 @@ Check                      Bad input                                        Resu
 ``check-clock-insertion``  Stand-in design against a limit of 0.1 ns        Fails
 ``check-standby-power``    Standby run with ``test_mode`` forced high       Fails
 ``check-tm2-spacing``      Generated layout with two faults                 Fails
+``check-scan-enable``      Shift enable cut from one partition scan         Fails
+                           flip-flop's enable
+``top-antenna-strict``     Generated gate behind a diode joined only on     Fails
+                           Metal3, which the kit's deck passes
 ========================== ================================================ ==========
 
 ``make signoff`` runs every check on the routed layouts of both levels. The
-results of run top-21 (commit ``739a161``) are given in the following table;
-every bad input of the table above failed as expected in CI or in that run.
+results of run top-25, ``make signoff`` on a clean checkout of release 1.0
+(commit ``ea9470b``), are given in the following table. Every bad input of
+the table above failed as expected in CI or in that run.
 
 ========================== ==================================================================
-Check                      Result of run top-21
+Check                      Result of run top-25
 ========================== ==================================================================
 ``check-reset-x``          Passes on the RTL and the final netlists of both levels
-``check-flat-timing``      Setup +0.298 ns (func, slow), hold +0.035 ns (fast), both modes
-``check-clock-insertion``  3.715 ns slow, 2.424 ns typical, 1.656 ns fast, worst pin
-``check-standby-power``    11.76% (workload 31.105 mW, standby 3.657 mW)
+``check-flat-timing``      Setup +0.363 ns (func, slow), hold +0.035 ns (fast), both modes
+``check-scan-enable``      10,694 scan enables reached, setup +16.694 ns, hold +0.224 ns
+``check-clock-insertion``  3.453 ns slow, 2.249 ns typical, 1.579 ns fast, worst pin
+``check-standby-power``    11.38% (workload 30.915 mW, standby 3.519 mW)
 ``check-tm2-spacing``      No pair under 5 um
 ========================== ==================================================================
 

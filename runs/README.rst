@@ -100,6 +100,8 @@ part-10  2993573   final, signed  +0.080     0.00     +0.040     not read    0  
 part-11  a46fa9b   final, signed  +0.702     0.00     +0.039     not read    0        235,040
 part-12  2bb84b6   final, signed  +0.702     0.00     +0.039     194         0        235,040
 part-13  739a161   final, signed  +0.702     0.00     +0.039     194         0        235,036
+part-14  d6c7ee0   final, signed  +0.702     0.00     +0.039     194         0        235,036
+part-15  ea9470b   final, signed  +0.702     0.00     +0.039     194         0        235,036
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -119,9 +121,14 @@ hold on the feedthrough inputs, and its sign-off run failed on five pins
 0.27 ns over the slew limit, on an internal net. Part-11 repairs with 20%
 slew and capacitance margins and passed every check but the record of its
 figures, since its setup slack, now set by the reset's recovery into the
-intensity table, fell from 1.221 to 0.702 ns. Part-12 and part-13 are the
-same layout with the new figures recorded, and their whole runs are SIGNOFF
-PASS.
+merge's nibble select, fell from 1.221 to 0.702 ns. Part-12 and part-13
+are the same layout with the new figures recorded, and their whole runs are
+SIGNOFF PASS.
+
+Part-14 and part-15 are the same layout again. Part-14 is the whole
+sign-off run of the working build of ``d6c7ee0`` and part-15 that of
+``make signoff`` on a clean checkout of release 1.0 (``ea9470b``), beside
+the locked limits, in which ``lock`` passed as well (``release_1.rst``).
 
 4. Top layout
 =============
@@ -154,6 +161,10 @@ top-18   work tree final          +0.527     not read   +0.161     not read    0
 top-19   a46fa9b   final          +0.774     not read   +0.158     12,966      not run  not read
 top-20   2bb84b6   final          +0.912     not read   +0.123     13,142      1        368,960
 top-21   739a161   final          +0.250     not read   +0.163     13,335      0        365,610
+top-22   d6c7ee0   final          +0.264     not read   -0.021     12,984      0        not read
+top-23   0672300   final          +0.409     not read   +0.159     13,093      0        not read
+top-24   aec5abf   final          +0.410     0.00       +0.143     13,005      0        369,171
+top-25   ea9470b   final, signed  +0.410     0.00       +0.143     13,005      0        369,171
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -178,10 +189,22 @@ the record of its figures, which still held top-11's. The same build's
 whole run with ``--record`` is SIGNOFF PASS (setup +0.250 ns, hold
 +0.163 ns, IR drop 0.136%, 46.96 mW).
 
+Top-22 to top-24 were built in one working build and judged by sign-off's
+slack and electrical checks, top-24 also by its figure-recording checks.
+Top-22 removes the unloaded clock buffers and draws the south margin's VDD
+strap, and failed hold across the vertical channel by 0.021 ns, which
+top-23 mends with a strong east clock branch. Top-24 adds the display
+serializer's ``frame_wait`` term. Top-25 is ``make signoff`` on a clean
+checkout of release 1.0, beside the locked limits, and its whole run is
+SIGNOFF PASS (``release_1.rst``).
+
 ============== ==================================================================
 Record         Decision
 ============== ==================================================================
 trm_top_3.rst  Fences and strip assignment keep every register in its strip
 trm_top_4.rst  East partitions clocked from the ingress side; ECO on the routes
 trm_top_5.rst  Repeater rows in the margins for the nets across the array
+release_1.rst  Closure for release 1.0: clock-tree and grid hygiene, the
+               serializer's frame start, worst paths, routing overflow, DRC
+               with the extra rules and the stricter antenna check
 ============== ==================================================================

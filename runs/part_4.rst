@@ -11,12 +11,12 @@ Run part-4: read data load limit
 =========
 
 In part-3, placement repair could not meet the load limit of any SRAM
-read data pin and put a buffer behind each of them:
+read data pin and put a buffer behind each of them. The repair left the
+limit unmet at all 256 read data pins, and the capacitance report showed
+each of them like this one:
 
 .. code-block:: text
 
-   [WARNING RSZ-9601] The capacitance limit, less the margin, is still not
-   met at 256 driver(s), such as u_bank0.u_sram.u_macro/A_DOUT[32].
    u_bank1.u_sram.u_macro/A_DOUT[4]        0.00    0.08   -0.08 (VIOLATED)
 
 2. Cause and fix

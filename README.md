@@ -10,64 +10,111 @@ four hardened partitions (`trm_part`) under the top level (`trm_top`).
 
 ![Routed top level: ingress strip west, four partitions, egress strip east, repeater rows in the margins](doc/images/trm_top.png)
 
-Both levels pass their whole sign-off runs. `make signoff` on a clean
-checkout of commit 739a161 (runs part-13 and top-21) gave SIGNOFF PASS for
-the partition `trm_part`. For the top `trm_top` every check passed but the
-record of its figures, which still held those of the old floorplan (run
-top-11); the whole run repeated on that build with `--record` gave SIGNOFF
-PASS, and its figures are now in `runs/signoff.csv`. The top's run leaves
-out the deck's extra rules (`[decks] extra_rules = false`, for a die of over
-10,000 cells), which were not run on the top. The RTL is frozen (Elver-TRM
-Specification, section 11), and the outlines below are the ones it gives
-at 54% utilization at the start of placement.
+## Release 1.0
+
+Release 1.0 is the commit that carries this section, of the frozen RTL
+(Elver-TRM Specification, section 11, which lists the two changes made
+after the freeze). Its layout and sign-off figures are those of runs part-15
+and top-25: `make signoff` on a clean checkout of commit ea9470b, beside the
+locked limits, built both levels in 73 minutes and gave SIGNOFF PASS at
+both levels in one run, `lock` and `record` included, and
+`signoff run --release` passed on the partition on that build. Of the
+project's own steps only one failed there: the bad input of the scan-enable
+check found no flip-flop to cut, because its pin pattern matched nothing.
+Release 1.0 differs from ea9470b in that fault script and in documents
+alone, and its own clean run is recorded in `runs/release_1.rst`. Later
+work goes through ECO scripts and patches on this release, so that it stays
+buildable.
 
 ## Targets and results
 
-Unless a row names another source, figures come from `make signoff` run on
-a clean checkout of commit 739a161: runs part-13 and top-21, the top's
-sign-off figures from its whole run with `--record` on the same build (run
-records are in `runs/`).
+Every figure comes from runs part-15 and top-25 unless its row names
+another run. The run records are in `runs/`.
 
-| Target | Limit | Result | Source |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 9.708 ns | partition +0.702 ns; top +0.250 ns | sign-off runs part-13, top-21 |
-| Hold, fast corner | 0 | partition +0.039 ns; top +0.163 ns | sign-off runs part-13, top-21 |
-| Flat timing across both levels (func and shift, slow and fast) | 0 | setup +0.298 ns (func, slow), hold +0.035 ns (fast) | `make check-flat-timing`, top-21 |
-| Display clock | 15.384 ns | met in the top's sign-off run | run top-21 |
-| Frame readout under full stamping | 65,536 display clocks | 65,536 | bench `test=workload` in both sign-off runs |
-| Stamp latency, uncontended | 8 core cycles | 7 | bench `test=latency`, same |
-| Readout latency, uncontended | 9 core cycles | 8 | bench `test=latency`, same |
-| Column clear | 256 cycles planned | 256 | bench `test=scroll`, same |
-| Partition cells | 15,000 planned, 30,000 limit | 11,623 synthesized | run part-13 |
-| Top cells | 11,000 planned, 22,000 limit | 10,803 at REORDER_DEPTH 4 (2: 8,854, 3: 9,872 at commit e477eeb) | run top-21 |
-| Starting utilization | 54% | 53.99% partition, 54.00% top | `make check-floorplan`, placer of top-21 |
-| Partition die | | 1,619.04 x 941.22 um | specification, section 11 |
-| Top die | about 3.5 x 2.1 mm | 3,590.88 x 1,992.06 um (7.15 mm2) | specification, section 11 |
-| Released SRAM shapes only | | passes on both netlists | `make check-shapes` |
-| Clock insertion | 5.1 ns through both levels | 3.715 ns slow, 2.424 ns typical, 1.656 ns fast, worst pin | `make check-clock-insertion`, top-21 |
-| Standby power ratio | 15% | 11.76% on the routed netlists with typical parasitics (8.1% on the synthesized ones) | `make check-standby-power`, top-21 |
-| Static IR drop | 2.0% partition, 1.0% top | 0.039% partition, 0.136% top | sign-off runs part-13, top-21 |
-| Mutants | 26 of 30, 14 of 20 control | 28 and 18 (partition), 28 and 19 (top) | sign-off runs part-13, top-21 |
-| Coverage | 90% lines and branches | 100% and 100% (partition), 99.8% and 99.7% (top) | sign-off runs part-13, top-21, and CI |
+| Core clock 103 MHz, slow corner, setup with 0.3 ns uncertainty and 5% OCV | 9.708 ns | partition +0.702 ns, top +0.410 ns | part-15, top-25 |
+| Hold at the fast corner, 50 ps uncertainty | 0 | partition +0.039 ns, top +0.143 ns | part-15, top-25 |
+| Flat timing across both levels, func and shift | 0 | setup +0.363 ns (func, slow), hold +0.035 ns (fast) | `check-flat-timing`, top-25 |
+| Display clock 65 MHz | 15.384 ns | met in the top's sign-off | top-25 |
+| Scan shift 25 MHz, own mode | 40 ns | met; `scan_en` into all 10,694 scan flip-flops: setup +16.694 ns, hold +0.224 ns | top-25, `check-scan-enable` |
+| Stamp input delay, west edge | 3.9 ns | met (port budget in sign-off) | top-25 |
+| Readout output delay, east edge | 7.7 ns | met (port budget in sign-off) | top-25 |
+| Frame under full stamping | 65,536 display clocks | 65,536 | bench `workload`, part-15, top-25 |
+| Stamp latency, uncontended | 8 core cycles | 7 | bench `latency`, part-15, top-25 |
+| Readout latency, uncontended | 9 core cycles | 8 (internal monitor agrees) | bench `latency`; `bench-latency` |
+| Standby standard-cell power | 15% of full load | 11.38% (30.915 mW full load, 3.519 mW standby) on the routed netlists, typical parasitics and corner, no epoch advance | `check-standby-power`, top-25 |
+| Clock insertion through both levels | 5.1 ns | 3.453 ns slow, 2.249 ns typical, 1.579 ns fast | `check-clock-insertion`, top-25 |
+| Starting utilization | 54% | 53.99% partition, 54.00% top | floorplan check, top placer |
+| Channels | at most 25 um, plain | 24.96 um vertical, 24.78 um horizontal, no cell | `top-channels`, top-25 |
+| Layers | partition signals Metal1 to Metal5, top to TopMetal1, TopMetal2 power | as required | sign-off `routing`, part-15, top-25 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | 0.039% partition, 0.132% top | part-15, top-25 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | `check-tm2-spacing`, top-25 |
+| Outline at RTL freeze | 1,619.04 x 941.22 um, 3,590.88 x 1,992.06 um | as locked (die-area goals met) | part-15, top-25 |
+| Cells | 30,000 partition, 22,000 top | 11,623 and 10,829 synthesized; 15,579 and 19,522 placed | part-15, top-25 |
+| Mutants | 85% all, 70% control | 28/30 and 18/20 partition, 28/30 and 19/20 top | part-15, top-25 |
+| Coverage | 90% lines and branches | 100%/100% partition, 99.8%/99.7% top | part-15, top-25 |
+| DRC, kit's deck | no marker | 0 at both levels | part-15, top-25 |
+| DRC, kit's extra rules on the top | no marker | front-end, back-end and well rules: 0; extra rules in `runs/release_1.rst`, section 8 | `top-drc-extra`, top-25 build |
+| Antennas, stricter deck on the merged top | ratio within the rule's limit | no marker | `top-antenna-strict`, top-25 build |
+| LVS | clean | 0 opens, 0 shorts at both levels | part-15, top-25 |
 
 ## Closed and open
 
-Closed: the RTL of both levels (frozen), the testbench (twelve runs, passing
-on the RTL and on both levels' netlists), coverage and mutants at both
-levels, both layouts to GDS with the partition's views, the protocol
-models, the CI checks, and `make signoff` from a clean checkout with the
-project's own checks: the scan shift through all ten chains, the reset
-check in four states, flat timing across both levels, clock insertion,
+Closed: the frozen RTL of both levels with its two listed changes, the
+testbench (twelve sign-off runs on the RTL and on both levels' routed
+netlists, with the protocol models' cases and the frame starts under
+contention), coverage and mutants at both levels, both layouts to GDS at
+the locked outlines, the hand-off views, and `make signoff` from a clean
+checkout beside the locked limits with every own check passing: scan shift
+through all ten chains, the scan enable into every scan flip-flop, the
+four-state reset check, flat timing across both levels, clock insertion,
 standby power on the routed netlists, TopMetal2 spacing, channels, strips,
-pin pairs and released shapes, each also seen to fail on a bad input.
+pin pairs and released shapes, each also seen to fail on a bad input. The
+top's DRC with the kit's extra rules and the stricter antenna check ran on
+the release build (`runs/release_1.rst`).
 
-Open and not run: the deck's extra DRC rules on the top, and the stricter
-antenna deck of the kit's notes on the merged GDS. The runs above were
-made on clean clones beside which the locked limits were not present, so
-their `lock` check was not applicable; `signoff lock` passes on the working
-checkout. The picture above is of run top-21.
-Known weaknesses are listed in the Verification Plan, section 8, and the
-surviving mutants in its section 7.
+Open, each with its reason in the document named:
+
+- Stamps waited up to 22 edges under the sweep and readout against the
+  Protocol Models' bound of 16 (decision 7), because the RTL does not pace
+  readout against maintenance; the case `stamp_wait` is kept as a failing
+  run outside the sign-off bench (Verification Plan, section 5).
+- A core reset between the core's acknowledge of a frame request and the
+  frame's first beat aborts the frame with no beat, as the Interface
+  Specification now states, and no bench run resets the core in that
+  window; no power run at the fastest epoch advance rate exists (Design
+  Review, section 3).
+- Four mutants of each level survive with the reasons given in the
+  Verification Plan, section 7. The new form of the memory-test guard
+  assertion has not been seen to fail on a bad input, and the sign-off
+  simulator fails it falsely on the case `bist_reset`, which therefore runs
+  only in the project's simulator.
+- Global routing of the top ends about 13,000 tracks over the derated
+  capacity, all in the ingress strip; the demand fits the raw tracks and
+  the detailed router ends with no violation (`runs/release_1.rst`,
+  section 4).
+
+The known weaknesses of the testbench are listed in the Verification Plan,
+section 8.
+
+## Hand-off
+
+`make views`, which `make signoff` also runs, writes each level's views into
+`build/trm_part/handoff` and `build/trm_top/handoff`: GDS (the top merged
+with the partitions and the macros), LEF abstract, Liberty at the slow,
+typical and fast corners, the final netlist with and without supply pins,
+SPEF at each corner and the SDC of the `func` and `shift` modes. The
+Integration Notes, section 5, list each view with its writer and its check.
+
+The documents for integration are in `doc/`: the Elver-TRM Specification
+(the plan, with its floorplan, clocking and budgets), the Interface
+Specification, the Integration Notes (clocks, resets, port timing, power,
+views, scan, memory test and the technology setup), the Bank Map (world
+pixel to partition, bank, macro address and `bist_fail` bit, and the place
+of every macro), the Standby and Latency Figures, the Design Review, the
+Verification Plan and the Protocol Models. The technology setup is
+`scripts/make_kit.sh` (`make kit`).
 
 ## Use
 
@@ -77,21 +124,18 @@ The test command, which CI runs:
 
 Other targets: `make model` (protocol models, outside CI), `make cases`
 (regenerates the testbench's expected results from the reference model),
-`make synth`, `make part-place`, `make top-place`, and `make signoff`,
-which builds both levels from a clean checkout to GDS, runs the sign-off
-command on each and the project's own checks, and lists every step's
-result in `build/signoff/steps/results`.
+`make synth`, `make part-place`, `make top-place`, `make views`, and
+`make signoff`, which builds both levels from a clean checkout to GDS, runs
+the sign-off command on each, the project's own checks and the views, and
+lists every step's result in `build/signoff/steps/results`. The top's DRC
+with the kit's extra rules and the stricter antenna check run apart, with
+`make top-drc-extra` and `make top-antenna-strict`.
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off),
-the IHP SG13G2 PDK, OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator,
-KLayout and rumur (for `make model`). The synthesis, layout, simulation
-and equivalence programs, their versions and which of them runs each step
-are given in `tools/` and its README.
-
-## Documents
-
-The folder `doc/` holds the Elver-TRM Specification, the Interface
-Specification, the Integration Notes, the Design Review, the Verification
-Plan and the Protocol Models.
+The installed `signoff` command is the project's sign-off, and only its
+SIGNOFF PASS counts as signed off. The project also needs the IHP SG13G2
+PDK, OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout and rumur
+(for `make model`). The synthesis, layout, simulation and equivalence
+programs, their versions and which of them runs each step are given in
+`tools/` and its README.
