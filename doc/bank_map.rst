@@ -218,7 +218,7 @@ fails when a partition or a macro is missing from any of them.
        --part-netlist build/trm_part/final/trm_part.v
 
 The tables above were generated from the final layouts of release 1.0
-(runs part-15 and top-25), and the command gives the same tables on them
+(runs part-16 and top-26), and the command gives the same tables on them
 line for line. They agree with the derivation of the Elver-TRM
 Specification, section 7.3. The die coordinates were also compared with the
 macro references in the top's merged GDS of run top-18, whose floorplan

@@ -20,14 +20,14 @@ how they are measured and gives their values in the release runs.
 =======
 
 Every figure below comes from one ``make signoff`` run on a clean checkout
-of release 1.0 (commit ``ea9470b``), beside the locked limits, which built
+of release 1.0 (commit ``250c23c``), beside the locked limits, which built
 both levels and made the runs in the following table.
 
 ========= =========== ============ ==============================================================
 Run       Level       Commit       Content
 ========= =========== ============ ==============================================================
-part-15   trm_part    ``ea9470b``  Partition layout and its sign-off run, SIGNOFF PASS
-top-25    trm_top     ``ea9470b``  Top layout, its sign-off run, SIGNOFF PASS, and the project's
+part-16   trm_part    ``250c23c``  Partition layout and its sign-off run, SIGNOFF PASS
+top-26    trm_top     ``250c23c``  Top layout, its sign-off run, SIGNOFF PASS, and the project's
                                    own checks, ``check-standby-power`` among them
 ========= =========== ============ ==============================================================
 
@@ -66,7 +66,7 @@ End                 Velocities set to 0, one checked frame
 =================== ============================================================================
 
 The window runs from ``FIGURE standby_start_ns`` to ``FIGURE standby_end_ns``
-of the same simulation. Run top-25 recorded 249,971 ns and 716,547 ns for
+of the same simulation. Run top-26 recorded 249,971 ns and 716,547 ns for
 them from the testbench on the RTL. The 466,576 ns between them are 48,061
 core cycles, or 2.9 tick periods, so the window holds two or three commits
 of both axes with their clears.
@@ -87,7 +87,7 @@ analysis with the following set-up.
 =================== ============================================================================
 Item                Setting
 =================== ============================================================================
-Netlists            Final netlists of ``trm_top`` (run top-25) and ``trm_part`` (run part-15),
+Netlists            Final netlists of ``trm_top`` (run top-26) and ``trm_part`` (run part-16),
                     linked as one design
 Parasitics          The top's typical SPEF, and the partition's typical SPEF read for each of
                     ``u_part0`` to ``u_part3``; typical is the nominal extraction with the
@@ -115,9 +115,9 @@ are estimates.
 =================================== ============ ======== ========== ==========
 Figure                              Value        Limit    Run        Basis
 =================================== ============ ======== ========== ==========
-Standard-cell power, full load      30.915 mW             top-25     Estimate
-Standard-cell power, standby        3.519 mW              top-25     Estimate
-Standby ratio                       11.38%       15%      top-25     Estimate
+Standard-cell power, full load      30.915 mW             top-26     Estimate
+Standard-cell power, standby        3.519 mW              top-26     Estimate
+Standby ratio                       11.38%       15%      top-26     Estimate
 =================================== ============ ======== ========== ==========
 
 3. Latency
@@ -173,8 +173,8 @@ come from the testbench's behavioral SRAM model, so they are estimates.
 =================== ========== ======= ========================= ==========
 Figure              Measured   Limit   Runs                      Basis
 =================== ========== ======= ========================= ==========
-``stamp_latency``   7          8       part-15, top-25           Estimate
-``readout_latency`` 8          9       part-15, top-25           Estimate
+``stamp_latency``   7          8       part-16, top-26           Estimate
+``readout_latency`` 8          9       part-16, top-26           Estimate
 =================== ========== ======= ========================= ==========
 
 Each path keeps one cycle in hand.

@@ -263,7 +263,9 @@ failing on a copy with the withdrawn LEF put back.
 
 The released-shapes check (``make check-shapes``) reads every instance of
 both levels' synthesized netlists and of the partition's placed DEF, and
-``make signoff`` repeats it on the routed partition's netlist and DEF. It
+``make signoff`` repeats it on the final netlists and DEFs of both levels
+(steps ``check-part-routed`` and ``check-shapes-top``, which passed in the
+clean run of release 1.0, runs part-16 and top-26). It
 fails on any master that is not a module of the netlist, a standard cell of
 the kit, the partition ``trm_part`` or the released
 RM_IHPSG13_1P_1024x64_c2_bm_bist, and it requires exactly four released

@@ -60,7 +60,7 @@ include 2,075 antenna diodes in the top and 354 in each partition. The
 standard-cell area of the final layout is 369,171 um2 in the top and
 235,036 um2 in each partition.
 
-The counts are those of release 1.0 (runs part-15 and top-25 of the run
+The counts are those of release 1.0 (runs part-16 and top-26 of the run
 records). ``scripts/count_cells.py`` makes every count of this section from
 a build's synthesized netlists and final DEFs.
 
@@ -712,7 +712,7 @@ Window              48,061 core cycles (2.9 tick periods)
 Each tick's commit clears a column in two partitions (256 or 320 cycles)
 and a row in two (about 20 cycles), as section 2.2 gives, so the clears keep
 partitions awake for about 2% of the time. The ratio measured on this
-workload is 11.38% in run top-25 (Elver-TRM Standby and Latency Figures,
+workload is 11.38% in run top-26 (Elver-TRM Standby and Latency Figures,
 section 2.4).
 
 The workload assumes no epoch advance, so the measured ratio contains no
@@ -882,15 +882,22 @@ failing test, and is listed in this section with that reason.
 
 The changes made since the freeze are listed in the following table.
 
-===================== ============================ ===========================================================
-File                  Change                       Reason
-===================== ============================ ===========================================================
-``trm_part_bank.sv``  Assertion ``a_bist_guard``   It judged an edge inside a reset, and a partition whose
-                      only, no logic               clock gate stops during a reset has no edge inside it
-                                                   (Elver-TRM Verification Plan, section 5)
-``trm_top_serializer  First beat of a frame that   The slot rule can hold the frame's second readout word
-.sv``                 starts 9 to 12 pixels into   back one or two core cycles behind a sweep request or a
-                      its word waits for the       stamp, which left a display clock without a beat, so that
-                      second word                  the frame took 65,537 clocks (section 3.5, found by the
-                                                   readout stall analysis of the pipeline model)
-===================== ============================ ===========================================================
+========================== ============================ ======================================================
+File                       Change                       Reason
+========================== ============================ ======================================================
+``trm_part_bank.sv``       Assertion ``a_bist_guard``   It judged an edge inside a reset, and a partition
+                           only, no logic               whose clock gate stops during a reset has no edge
+                                                        inside it (Elver-TRM Verification Plan, section 5)
+``trm_top_serializer.sv``  First beat of a frame that   The slot rule can hold the frame's second readout
+                           starts 9 to 12 pixels into   word back one or two core cycles behind a sweep
+                           its word waits for the       request or a stamp, which left a display clock
+                           second word                  without a beat, so that the frame took 65,537 clocks
+                                                        (section 3.5, found by the readout stall analysis of
+                                                        the pipeline model)
+========================== ============================ ======================================================
+
+Release 1.0 of this frozen RTL is commit ``250c23c``. ``make signoff`` on a
+clean checkout of it gives SIGNOFF PASS at both levels (runs part-16 and
+top-26). Later changes are made as ECO scripts and patches on the release,
+with their own sign-off configuration, so that the release itself stays
+buildable.

@@ -655,7 +655,7 @@ above, survivor 23 among them:
    survivor 23 (all): rtl/trm_part_lut.sv:31: u_pipe.u_lut.intensity_table[7]
    stuck at 0 (Yosys's $aldff, pin Q, bit 7 of 8)
 
-The whole sign-off runs of release 1.0 (runs part-15 and top-25 of the run
+The whole sign-off runs of release 1.0 (runs part-16 and top-26 of the run
 records) repeated both levels' mutation checks on the same cases. They
 caught 28 of 30 and 18 of 20 at the partition level and 28 of 30 and 19 of
 20 at the top, and left the survivors of the table above. The design,
@@ -872,12 +872,12 @@ Check                      Bad input                                        Resu
 ========================== ================================================ ==========
 
 ``make signoff`` runs every check on the routed layouts of both levels. The
-results of run top-25, ``make signoff`` on a clean checkout of release 1.0
-(commit ``ea9470b``), are given in the following table. Every bad input of
+results of run top-26, ``make signoff`` on a clean checkout of release 1.0
+(commit ``250c23c``), are given in the following table. Every bad input of
 the table above failed as expected in CI or in that run.
 
 ========================== ==================================================================
-Check                      Result of run top-25
+Check                      Result of run top-26
 ========================== ==================================================================
 ``check-reset-x``          Passes on the RTL and the final netlists of both levels
 ``check-flat-timing``      Setup +0.363 ns (func, slow), hold +0.035 ns (fast), both modes

@@ -102,6 +102,7 @@ part-12  2bb84b6   final, signed  +0.702     0.00     +0.039     194         0  
 part-13  739a161   final, signed  +0.702     0.00     +0.039     194         0        235,036
 part-14  d6c7ee0   final, signed  +0.702     0.00     +0.039     194         0        235,036
 part-15  ea9470b   final, signed  +0.702     0.00     +0.039     194         0        235,036
+part-16  250c23c   final, signed  +0.702     0.00     +0.039     194         0        235,036
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -126,9 +127,10 @@ are the same layout with the new figures recorded, and their whole runs are
 SIGNOFF PASS.
 
 Part-14 and part-15 are the same layout again. Part-14 is the whole
-sign-off run of the working build of ``d6c7ee0`` and part-15 that of
-``make signoff`` on a clean checkout of release 1.0 (``ea9470b``), beside
-the locked limits, in which ``lock`` passed as well (``release_1.rst``).
+sign-off run of the working build of ``d6c7ee0``, part-15 that of
+``make signoff`` on a clean checkout of ``ea9470b`` and part-16 that of
+release 1.0 (``250c23c``), both beside the locked limits, in which ``lock``
+passed as well (``release_1.rst``).
 
 4. Top layout
 =============
@@ -165,6 +167,7 @@ top-22   d6c7ee0   final          +0.264     not read   -0.021     12,984      0
 top-23   0672300   final          +0.409     not read   +0.159     13,093      0        not read
 top-24   aec5abf   final          +0.410     0.00       +0.143     13,005      0        369,171
 top-25   ea9470b   final, signed  +0.410     0.00       +0.143     13,005      0        369,171
+top-26   250c23c   final, signed  +0.410     0.00       +0.143     13,005      0        369,171
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -194,9 +197,11 @@ slack and electrical checks, top-24 also by its figure-recording checks.
 Top-22 removes the unloaded clock buffers and draws the south margin's VDD
 strap, and failed hold across the vertical channel by 0.021 ns, which
 top-23 mends with a strong east clock branch. Top-24 adds the display
-serializer's ``frame_wait`` term. Top-25 is ``make signoff`` on a clean
-checkout of release 1.0, beside the locked limits, and its whole run is
-SIGNOFF PASS (``release_1.rst``).
+serializer's ``frame_wait`` term. Top-25 and top-26 are ``make signoff`` on
+clean checkouts of ``ea9470b`` and of release 1.0 (``250c23c``), beside
+the locked limits, and both whole runs are SIGNOFF PASS; in top-25 one of
+the project's bad-input tests failed, which release 1.0 mends
+(``release_1.rst``).
 
 ============== ==================================================================
 Record         Decision

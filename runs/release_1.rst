@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. release_1.rst
-.. Closure runs part-14 to part-15 and top-22 to top-25, release 1.0
+.. Closure runs part-14 to part-16 and top-22 to top-26, release 1.0
 .. ===========================================================================
 
 ==============================================================
-Runs part-14 to part-15 and top-22 to top-25: release 1.0
+Runs part-14 to part-16 and top-22 to top-26: release 1.0
 ==============================================================
 
 1. Changes
@@ -46,7 +46,8 @@ Elver-TRM Specification, sections 3.5 and 11) and the shift constraints
 that time ``scan_en`` against ``clk_disp`` too. Part-14 is the partition's
 whole sign-off run on the same working build, whose partition layout is
 that of part-13. Part-15 and top-25 are ``make signoff`` on a clean
-checkout of the release commit, beside the locked limits.
+checkout of ``ea9470b``, and part-16 and top-26 on one of release 1.0
+(``250c23c``), both beside the locked limits.
 
 2. Results
 ==========
@@ -66,17 +67,24 @@ top-23   0672300   final         +0.409   0.00   +0.159   13,093    0        not
 top-24   aec5abf   final         +0.410   0.00   +0.143   13,005    0        369,171         layout 3.2 min
 top-25   ea9470b   final, signed +0.410   0.00   +0.143   13,005    0        369,171         layout 4.5 min,
                                                                                              sign-off 13 min
+part-16  250c23c   final, signed +0.702   0.00   +0.039   194       0        235,036         sign-off 17 min
+top-26   250c23c   final, signed +0.410   0.00   +0.143   13,005    0        369,171         layout 4.5 min,
+                                                                                             sign-off 11 min
 ======== ========= ============= ======== ====== ======== ========= ======== =============== =====================
 
-The DRC column of part-15 and top-25 counts the markers of the kit's deck in
-sign-off. Those of the other runs count the router's own check. The top's
+The DRC column of part-15, part-16, top-25 and top-26 counts the markers of
+the kit's deck in sign-off. Those of the other runs count the router's own check. The top's
 layout times cover the stages that each change started again, and top-25's
 covers its whole flow from synthesis. The whole ``make signoff`` of part-15 and top-25 took 73 minutes (4,385 s),
 and its one failed step is described in section 8.
 
-The whole runs part-15 and top-25 gave SIGNOFF PASS, with ``lock`` passing
-against the locked limits. The sign-off figures of the release are given in
-the following table.
+The whole runs part-15, top-25, part-16 and top-26 gave SIGNOFF PASS, with
+``lock`` passing against the locked limits. Release 1.0 builds the same
+layout as ``ea9470b``: the final DEFs and netlists of both levels are equal
+byte for byte, and the top's GDS equal in geometry (KLayout's layout
+comparison), and every sign-off figure of part-16 and top-26 equals that of
+part-15 and top-25 but the bench's simulation time. The sign-off figures of
+the release are given in the following table.
 
 =========================== ================ ================ =================
 Figure                      trm_part         trm_top          Limit
@@ -200,20 +208,30 @@ from the egress strip at the locked outline.
 
 ``make top-drc-extra`` runs the sign-off command's ``drc`` check alone, on
 a copy of the top's configuration with ``[decks] extra_rules = true`` and a
-patience of 6, with its own report folder. On the build of top-25 it was
-started with two cores at the end of the top's layout. Its front-end,
-back-end and well rules ended within 7 minutes with no marker, and the
-extra rules run as one process of the kit's full deck. Its result is given
-in section 8.
+patience of 6, with its own report folder. On the build of release 1.0
+(top-26) it ran 862 of the kit's rules, against 590 without the extra ones,
+with two cores in 46 minutes (2,769 s), and on that of top-25 in 54 minutes.
+Neither found a marker under any rule, in the front-end, back-end and well
+rules or in the extra rules, which run as one process of the kit's full
+deck. The release build's run gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2767 s
+           pass deck: ran 862 KLayout rules; markers in .../trm_top_drc_extra/drc
+   figures: drc_violations=0
+
+The partition's own sign-off runs its extra rules in every run (part-15).
 
 6. Stricter antenna check
 =========================
 
 ``make top-antenna-strict`` runs a copy of the kit's antenna deck, written
 into the build folder at run time, in which a diode counts only on the
-layers that already reach it. On the release build's merged GDS (run top-25) it ran for 16.6 minutes with
-three threads and found no marker, so no antenna ratio is over any rule's
-limit, and no diode or layer change was needed. The partition puts a diode
+layers that already reach it. On the merged GDS of release 1.0 (run top-26) it ran for 14.8 minutes with
+three threads, and on that of top-25 for 16.6 minutes. Neither found a
+marker, so no antenna ratio is over any rule's limit, and no diode or
+layer change was needed. The partition puts a diode
 on every input net inside its outline, and the top one beside every top
 gate that a partition drives, so each net across a partition's edge reaches
 a diode on its lowest layer. It was seen to fail on a
@@ -254,4 +272,23 @@ of all enables, and fails itself if there is none. On the build of top-25
 the check then fails as required (``1 of 10694 scan enables have no max
 path from scan_en``). Release 1.0 is ``ea9470b`` with that script and the
 documents changed.
+
+``make signoff`` on a clean checkout of release 1.0 (``250c23c``), beside
+the locked limits, then passed every one of its 29 steps in 65 minutes
+(3,873 s): the partition's views, both layouts, both sign-off runs
+(SIGNOFF PASS, part-16 and top-26), the project's own checks with their
+bad inputs, and the hand-off views. On that build, ``signoff run
+--release`` gave SIGNOFF PASS at the partition level in 19 minutes and at
+the top in 24 minutes, with nothing open. The step times were as follows.
+
+=================================== ========== =================================== ==========
+Step                                Time       Step                                Time
+=================================== ========== =================================== ==========
+part-views (partition to GDS)       54 s       top-layout (top to GDS)             267 s
+part-signoff                        994 s      top-signoff                         676 s
+part-scan and its bad input         61 s       top-scan and its bad input          209 s
+check-standby-power                 1,109 s    check-standby-power-fails           690 s
+check-flat-timing                   20 s       check-clock-insertion               9 s
+check-scan-enable and its bad input 13 s       views                               8 s
+=================================== ========== =================================== ==========
 

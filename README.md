@@ -12,52 +12,49 @@ four hardened partitions (`trm_part`) under the top level (`trm_top`).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section, of the frozen RTL
-(Elver-TRM Specification, section 11, which lists the two changes made
-after the freeze). Its layout and sign-off figures are those of runs part-15
-and top-25: `make signoff` on a clean checkout of commit ea9470b, beside the
-locked limits, built both levels in 73 minutes and gave SIGNOFF PASS at
-both levels in one run, `lock` and `record` included, and
-`signoff run --release` passed on the partition on that build. Of the
-project's own steps only one failed there: the bad input of the scan-enable
-check found no flip-flop to cut, because its pin pattern matched nothing.
-Release 1.0 differs from ea9470b in that fault script and in documents
-alone, and its own clean run is recorded in `runs/release_1.rst`. Later
-work goes through ECO scripts and patches on this release, so that it stays
-buildable.
+Release 1.0 is commit 250c23c, of the frozen RTL (Elver-TRM Specification,
+section 11, which lists the two changes made after the freeze).
+`make signoff` on a clean checkout of it, beside the locked limits, built
+both levels and gave SIGNOFF PASS at both levels in one run, `lock` and
+`record` included, with every one of the project's own steps passing and
+every hand-off view written (runs part-16 and top-26, 65 minutes).
+`signoff run --release` passed at both levels on that build, and the top's
+DRC with the kit's extra rules and the stricter antenna check found no
+marker on it. Later work goes through ECO scripts and patches on this
+release, so that it stays buildable.
 
 ## Targets and results
 
-Every figure comes from runs part-15 and top-25 unless its row names
-another run. The run records are in `runs/`.
+Every figure comes from runs part-16 and top-26 of release 1.0 (commit
+250c23c) unless its row names another run. The run records are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock 103 MHz, slow corner, setup with 0.3 ns uncertainty and 5% OCV | 9.708 ns | partition +0.702 ns, top +0.410 ns | part-15, top-25 |
-| Hold at the fast corner, 50 ps uncertainty | 0 | partition +0.039 ns, top +0.143 ns | part-15, top-25 |
-| Flat timing across both levels, func and shift | 0 | setup +0.363 ns (func, slow), hold +0.035 ns (fast) | `check-flat-timing`, top-25 |
-| Display clock 65 MHz | 15.384 ns | met in the top's sign-off | top-25 |
-| Scan shift 25 MHz, own mode | 40 ns | met; `scan_en` into all 10,694 scan flip-flops: setup +16.694 ns, hold +0.224 ns | top-25, `check-scan-enable` |
-| Stamp input delay, west edge | 3.9 ns | met (port budget in sign-off) | top-25 |
-| Readout output delay, east edge | 7.7 ns | met (port budget in sign-off) | top-25 |
-| Frame under full stamping | 65,536 display clocks | 65,536 | bench `workload`, part-15, top-25 |
-| Stamp latency, uncontended | 8 core cycles | 7 | bench `latency`, part-15, top-25 |
+| Core clock 103 MHz, slow corner, setup with 0.3 ns uncertainty and 5% OCV | 9.708 ns | partition +0.702 ns, top +0.410 ns | part-16, top-26 |
+| Hold at the fast corner, 50 ps uncertainty | 0 | partition +0.039 ns, top +0.143 ns | part-16, top-26 |
+| Flat timing across both levels, func and shift | 0 | setup +0.363 ns (func, slow), hold +0.035 ns (fast) | `check-flat-timing`, top-26 |
+| Display clock 65 MHz | 15.384 ns | met in the top's sign-off | top-26 |
+| Scan shift 25 MHz, own mode | 40 ns | met; `scan_en` into all 10,694 scan flip-flops: setup +16.694 ns, hold +0.224 ns | top-26, `check-scan-enable` |
+| Stamp input delay, west edge | 3.9 ns | met (port budget in sign-off) | top-26 |
+| Readout output delay, east edge | 7.7 ns | met (port budget in sign-off) | top-26 |
+| Frame under full stamping | 65,536 display clocks | 65,536 | bench `workload`, part-16, top-26 |
+| Stamp latency, uncontended | 8 core cycles | 7 | bench `latency`, part-16, top-26 |
 | Readout latency, uncontended | 9 core cycles | 8 (internal monitor agrees) | bench `latency`; `bench-latency` |
-| Standby standard-cell power | 15% of full load | 11.38% (30.915 mW full load, 3.519 mW standby) on the routed netlists, typical parasitics and corner, no epoch advance | `check-standby-power`, top-25 |
-| Clock insertion through both levels | 5.1 ns | 3.453 ns slow, 2.249 ns typical, 1.579 ns fast | `check-clock-insertion`, top-25 |
+| Standby standard-cell power | 15% of full load | 11.38% (30.915 mW full load, 3.519 mW standby) on the routed netlists, typical parasitics and corner, no epoch advance | `check-standby-power`, top-26 |
+| Clock insertion through both levels | 5.1 ns | 3.453 ns slow, 2.249 ns typical, 1.579 ns fast | `check-clock-insertion`, top-26 |
 | Starting utilization | 54% | 53.99% partition, 54.00% top | floorplan check, top placer |
-| Channels | at most 25 um, plain | 24.96 um vertical, 24.78 um horizontal, no cell | `top-channels`, top-25 |
-| Layers | partition signals Metal1 to Metal5, top to TopMetal1, TopMetal2 power | as required | sign-off `routing`, part-15, top-25 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | 0.039% partition, 0.132% top | part-15, top-25 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | `check-tm2-spacing`, top-25 |
-| Outline at RTL freeze | 1,619.04 x 941.22 um, 3,590.88 x 1,992.06 um | as locked (die-area goals met) | part-15, top-25 |
-| Cells | 30,000 partition, 22,000 top | 11,623 and 10,829 synthesized; 15,579 and 19,522 placed | part-15, top-25 |
-| Mutants | 85% all, 70% control | 28/30 and 18/20 partition, 28/30 and 19/20 top | part-15, top-25 |
-| Coverage | 90% lines and branches | 100%/100% partition, 99.8%/99.7% top | part-15, top-25 |
-| DRC, kit's deck | no marker | 0 at both levels | part-15, top-25 |
-| DRC, kit's extra rules on the top | no marker | front-end, back-end and well rules: 0; extra rules in `runs/release_1.rst`, section 8 | `top-drc-extra`, top-25 build |
-| Antennas, stricter deck on the merged top | ratio within the rule's limit | no marker | `top-antenna-strict`, top-25 build |
-| LVS | clean | 0 opens, 0 shorts at both levels | part-15, top-25 |
+| Channels | at most 25 um, plain | 24.96 um vertical, 24.78 um horizontal, no cell | `top-channels`, top-26 |
+| Layers | partition signals Metal1 to Metal5, top to TopMetal1, TopMetal2 power | as required | sign-off `routing`, part-16, top-26 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | 0.039% partition, 0.132% top | part-16, top-26 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | `check-tm2-spacing`, top-26 |
+| Outline at RTL freeze | 1,619.04 x 941.22 um, 3,590.88 x 1,992.06 um | as locked (die-area goals met) | part-16, top-26 |
+| Cells | 30,000 partition, 22,000 top | 11,623 and 10,829 synthesized; 15,579 and 19,522 placed | part-16, top-26 |
+| Mutants | 85% all, 70% control | 28/30 and 18/20 partition, 28/30 and 19/20 top | part-16, top-26 |
+| Coverage | 90% lines and branches | 100%/100% partition, 99.8%/99.7% top | part-16, top-26 |
+| DRC, kit's deck | no marker | 0 at both levels | part-16, top-26 |
+| DRC, kit's extra rules on the top | no marker | 0 markers, 862 rules, 46 min | `top-drc-extra`, top-26 build |
+| Antennas, stricter deck on the merged top | ratio within the rule's limit | no marker | `top-antenna-strict`, top-26 build |
+| LVS | clean | 0 opens, 0 shorts at both levels | part-16, top-26 |
 
 ## Closed and open
 
