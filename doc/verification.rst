@@ -860,9 +860,10 @@ Check                      Bad input                                        Resu
 ========================== ================================================ ==========
 ``check-reset-x``          RTL copy without the resets of ``bist_ready``    Fails
                            and the partition's fail flags
-``check-flat-timing``      Stand-in design with a missing parasitics file,  Fails
-                           and with its worst register slowed by 12 ns
-``check-clock-insertion``  Stand-in design against a limit of 0.1 ns        Fails
+``check-flat-timing``      Two-level test input (``tests/cases/flat_tiny``)  Fails
+                           with a missing parasitics file, and with its
+                           worst register slowed by 12 ns
+``check-clock-insertion``  The same test input against a limit of 0.1 ns    Fails
 ``check-standby-power``    Standby run with ``test_mode`` forced high       Fails
 ``check-tm2-spacing``      Generated layout with two faults                 Fails
 ``check-scan-enable``      Shift enable cut from one partition scan         Fails

@@ -125,9 +125,9 @@ check-scan-enable-fails: kit part-spef top-spef
 	        $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/scan_enable/cut,\
 	        FAULT_SCRIPT=tests/cases/bad_scan_enable.tcl)'
 
-# A stand-in of both levels passes, and fails with a missing SPEF, with its
+# A two-level test input passes, and fails with a missing SPEF, with its
 # worst register slowed by 12 ns and against a limit of 0.1 ns.
-TINY           := tests/flat_tiny
+TINY           := tests/cases/flat_tiny
 TINY_INSERTION := LIMIT_NS=$(INSERTION_LIMIT) MACROS_PER_PARTITION=0
 
 check-flat-timing-fails: kit

@@ -17,14 +17,14 @@ models=("$KIT_DIR/ihp-sg13g2/verilog/sg13g2_stdcell.v"
         "$KIT_DIR/ihp-sg13g2/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
         "$KIT_DIR/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 
-for file in "$@" "${models[@]}" tests/trm_reset_tb.sv; do
+for file in "$@" "${models[@]}" tb/trm_reset_tb.sv; do
     [ -f "$file" ] || { echo "reset_x: missing $file"; echo "RESET X FAIL: $bench did not run"; exit 1; }
 done
 
 # The kit's SRAM model starts with an unknown array. FUNCTIONAL selects its
 # model without timing checks, and -nospecify drops the cells' delays.
 mkdir -p "$(dirname "$log")"
-timeout 600 "$SIM_EXE" sim "$@" "${models[@]}" tests/trm_reset_tb.sv \
+timeout 600 "$SIM_EXE" sim "$@" "${models[@]}" tb/trm_reset_tb.sv \
     --top "$bench" -DFUNCTIONAL -nospecify --threads 2 > "$log" 2>&1
 status=$?
 

@@ -35,7 +35,7 @@ def need(path):
 def simulate(args, run, vcd, extra, bench_must_pass=True):
     log = os.path.join(args.out, f"{run}.sim.log")
     command = ([args.sim, "sim"] + args.bench + args.models + args.netlists
-               + ["tests/trm_activity_dump.sv", "tb/trm_tb.sv"]
+               + ["tb/trm_activity_dump.sv", "tb/trm_tb.sv"]
                + ["--top", "trm_tb", "--top", "trm_activity_dump", "-nospecify", "--threads", "2",
                   f"+test={run}", f"+activity_vcd={vcd}"] + extra)
     with open(log, "w") as handle:
@@ -134,7 +134,7 @@ def main():
         fail("--spef takes pairs of instance path and file")
     for path in args.netlists + args.models + args.bench + [args.sdc] + args.spef[1::2]:
         need(path)
-    need("tests/trm_activity_dump.sv")
+    need("tb/trm_activity_dump.sv")
     need("tb/trm_tb.sv")
     os.makedirs(args.out, exist_ok=True)
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # flat.sdc
-# Constraints of the stand-in design, both modes
+# Test input of the flat timing checks, both modes
 # ============================================================================
 
 create_clock -name clk_core -period 9.708 [get_ports clk_core]

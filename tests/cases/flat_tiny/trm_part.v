@@ -1,6 +1,6 @@
 // ============================================================================
 // trm_part.v
-// Partition stand-in for the flat timing checks
+// Test input of the flat timing checks, partition netlist
 // ============================================================================
 
 module trm_part (clk_core, rst_core_n, d, q);

@@ -1,6 +1,6 @@
 // ============================================================================
 // trm_top.v
-// Top stand-in with four partitions in a chain
+// Test input of the flat timing checks, top netlist
 // ============================================================================
 
 module trm_top (clk_core, rst_core_n, data_in, data_out);
