@@ -12,6 +12,7 @@ include flow/trm_top.mk
 include flow/checks.mk
 include tb/bench.mk
 include flow/views.mk
+include eco/eco.mk
 
 .PHONY: all ci ci-bench ci-checks ci-model ci-function ci-early model cases sim signoff views clean
 
@@ -34,11 +35,12 @@ ci-model:
 	$(PYTHON) model/plane.py --self-test
 	$(PYTHON) model/cases.py --check
 
-ci-function:
-	$(SIGNOFF) run signoff/trm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/trm_top_function
-	$(SIGNOFF) run signoff/trm_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/trm_part_function
+# Release 1.1's function, on its patched RTL copy
+ci-function: eco-src
+	$(SIGNOFF) run signoff/trm_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/trm_top_function
+	$(SIGNOFF) run signoff/trm_part_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/trm_part_function
 
-ci-early: early-part early-top
+ci-early: early-part early-top early-eco
 
 # ============================================================================
 # Models and testbench
@@ -52,29 +54,30 @@ cases:
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Both levels are built to GDS, ECOs included, and the sign-off command and
-# the project's own checks run on them. The partition's steps run beside the
-# top's layout once its views exist. The top's sign-off waits for the
-# partition's, whose verdict its LVS and level checks read. Every step runs
-# whatever another gave, and the summary lists each step's result and each
-# level's verdict.
+# Release 1.0's levels are built to GDS, then release 1.1's ECO on its
+# partition and the top's merge with it, and the sign-off command and the
+# project's own checks run on release 1.1. The partition's steps run beside
+# the top's layout once the ECO's views exist. The top's sign-off waits for
+# the partition's, whose verdict its LVS and level checks read. Every step
+# runs whatever another gave, and the summary lists each step's result and
+# each level's verdict.
 SIGNOFF_LOGS       := $(BUILD)/signoff/steps
-PART_SIGNOFF_STEPS := part-signoff part-scan part-scan-fails part-insertion part-insertion-fails \
+PART_SIGNOFF_STEPS := eco-signoff part-scan part-scan-fails part-insertion part-insertion-fails \
                       check-part-routed check-part-routed-fails check-pin-pairs check-pin-pairs-fails check-shapes
-TOP_SIGNOFF_STEPS  := top-signoff top-scan top-scan-fails top-strips top-strips-fails \
+TOP_SIGNOFF_STEPS  := eco-top-signoff top-scan top-scan-fails top-strips top-strips-fails \
                       top-channels top-channels-fails check-reset-x check-flat-timing check-clock-insertion \
                       check-standby-power check-standby-power-fails check-tm2-spacing check-scan-enable \
-                      check-scan-enable-fails check-shapes-top
+                      check-scan-enable-fails check-shapes-top check-release-1.0 check-release-1.0-fails
 RUN_STEPS           = MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS)
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
-	$(RUN_STEPS) part-views
-	{ $(RUN_STEPS) $(PART_SIGNOFF_STEPS) & $(RUN_STEPS) top-layout; wait; }
+	$(RUN_STEPS) part-views eco-views
+	{ $(RUN_STEPS) $(PART_SIGNOFF_STEPS) & $(RUN_STEPS) top-layout eco-top-layout; wait; }
 	$(RUN_STEPS) $(TOP_SIGNOFF_STEPS)
 	$(RUN_STEPS) views
 	@echo "== sign-off steps"; cat $(SIGNOFF_LOGS)/results
-	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/part-signoff.log $(SIGNOFF_LOGS)/top-signoff.log || echo "no sign-off verdict"
+	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/eco-signoff.log $(SIGNOFF_LOGS)/eco-top-signoff.log || echo "no sign-off verdict"
 	@! grep -q FAILED $(SIGNOFF_LOGS)/results
 
 clean:

@@ -214,9 +214,13 @@ started after the previous advance and read every row under one ``oy``.
 The sweep writes every expired code back as 0. It runs beside stamps and
 frames and pauses during a commit sequence. It sends each partition one
 request every second cycle, in bank order 0, 1, 2, 3, so that a bank gets
-at most one sweep request in any eight cycles and a stamp at the head of its
-queue is never held off for long. Readout requests are not paced against the
-sweep.
+at most one sweep request in any eight cycles. Readout requests are not
+paced against the sweep. A stamp is never held off by them for long,
+because a stamp at the head of its queue that is passed over once is
+granted before any further readout or maintenance request (section 8.3).
+From release 1.1 a stamp at the head of its queue is therefore granted
+within three cycles, and a stamp with no other stamp ahead of it is
+written to its macro at most 10 core cycles after its acceptance.
 
 An advance that is decoded while a sweep runs is held until every request of
 the sweep has been granted, and the stream behind it waits (``stamp_ready``
@@ -283,9 +287,10 @@ memory test. A request accepted in that window is served. Either the core
 starts it before memory-test entry, which then waits for its frame to end,
 or it is held through the test and served after the plane clear.
 
-The readout has priority over every other access, so that under stamping at
-one word per core cycle a frame leaves in 65,536 display clocks from its
-first to its last beat when ``pix_ready`` stays high.
+The readout has priority over maintenance and over stamps that have not
+waited (section 8.3), so that under stamping at one word per core cycle a
+frame leaves in 65,536 display clocks from its first to its last beat when
+``pix_ready`` stays high.
 
 4. Requests that meet on one resource
 =====================================
@@ -452,7 +457,13 @@ reorder buffer.
 
 The arbiter grants at most one queue head per cycle, readout first, then
 maintenance, then stamp. A head is eligible unless its bank was granted two
-cycles before. A grant loaded into the grant register at edge ``g`` reads
+cycles before. From release 1.1 a stamp head that was at the head and not
+granted at the previous edge makes the readout and maintenance heads
+ineligible until it is granted. Such a stamp can then be held only by the
+slot rule, for at most two more cycles, so a stamp head is granted at most
+three cycles after it reaches the head. A readout or maintenance head can
+wait for it, and the delays of the readout are given in section 3.5 of the
+Elver-TRM Specification. A grant loaded into the grant register at edge ``g`` reads
 the macro at ``g + 1``, registers the read word at ``g + 2`` and writes the
 merged word at ``g + 3``. In the merge cycle the read word is replaced by the
 word written at the previous edge when that write went to the same bank and

@@ -894,6 +894,12 @@ File                       Change                       Reason
                            second word                  without a beat, so that the frame took 65,537 clocks
                                                         (section 3.5, found by the readout stall analysis of
                                                         the pipeline model)
+``trm_part_arbiter.sv``    Register ``stamp_waited``:   The testbench case ``stamp_wait`` failed: under an
+(release 1.1, ECO)         a stamp head passed over     expire sweep and a fast frame, stamps waited up to
+                           at the last edge holds back  22 core cycles from acceptance to their macro write,
+                           readout and maintenance      against the 16 that the Protocol Models allow
+                           until it is granted          (decision 7). The arbiter served readout and
+                                                        maintenance first, and only the sweep was paced
 ========================== ============================ ======================================================
 
 Release 1.0 of this frozen RTL is commit ``250c23c``. ``make signoff`` on a
@@ -901,3 +907,11 @@ clean checkout of it gives SIGNOFF PASS at both levels (runs part-16 and
 top-26). Later changes are made as ECO scripts and patches on the release,
 with their own sign-off configuration, so that the release itself stays
 buildable.
+
+Release 1.1 changes the partition alone, by a functional ECO on release
+1.0's routed partition. The RTL change is a patch in ``eco/`` that make
+applies to a copy of the RTL, and ``eco/trm_part_eco.tcl`` adds the new
+register and three gates to the routed database without moving any cell
+of release 1.0. The top keeps release 1.0's routed layout and is signed off
+with the changed partition's views. ``make release-1.0`` still builds
+release 1.0 at both levels from this checkout.

@@ -192,12 +192,18 @@ equiv-part: part-gpl
 # ============================================================================
 # Early sign-off of both levels
 # ============================================================================
-.PHONY: early-part early-top
+.PHONY: early-part early-top early-eco
 early-part: part-defs
 	signoff run signoff/trm_part.toml --early $(PART_DEF)/3_3_place_gp.def --out $(BUILD)/signoff/early_trm_part
 
 early-top: synth-top
 	signoff run signoff/trm_top.toml --early $(TOP_SYNTH)/trm_top.v --out $(BUILD)/signoff/early_trm_top
+
+# Release 1.1's partition is routed only by make signoff, so its early run
+# takes the synthesized netlist of the patched RTL.
+early-eco: eco-synth synth-top
+	signoff run signoff/trm_part_eco.toml --early $(ECO_DIR)/synth/trm_part.v --out $(BUILD)/signoff/early_trm_part_eco
+	signoff run signoff/trm_top_eco.toml --early $(TOP_SYNTH)/trm_top.v --out $(BUILD)/signoff/early_trm_top_eco
 
 # ============================================================================
 # Continuous integration
@@ -218,6 +224,14 @@ equiv-part-fails: equiv-part
 # Partition back end: clock tree, routing, GDS
 # ============================================================================
 PART_FINAL       := $(BUILD)/trm_part/final
+
+# Release 1.1's partition (eco/eco.mk) and the top that merges it. The
+# checks of the routed levels below read these.
+ECO_DIR          := $(BUILD)/trm_part_eco
+ECO_FINAL        := $(ECO_DIR)/final
+ECO_VIEWS        := $(ECO_DIR)/views
+ECO_RESULTS      := $(PART_WORK)/results/ihp-sg13g2/trm_part/eco
+ECO_TOP_FINAL    := $(BUILD)/trm_top_eco/final
 PART_ROUTE_CORES ?= 4
 PART_BE_INPUTS    = $(PART_CONFIG) $(PART_HOOKS) $(KIT_DIR)/MANIFEST.sha256
 
@@ -297,7 +311,7 @@ part-views: part-layout part-spef
 	        cp $(PART_FINAL)/trm_part.gds $(PART_FINAL)/trm_part.v $(PART_VIEWS)/'
 
 # ----------------------------------------------------------------------------
-# Scan shift through both chains of the final netlist
+# Scan shift through both chains of release 1.1's final netlist
 # ----------------------------------------------------------------------------
 SCAN_SHIFT = python3 scripts/scan_shift.py --top trm_part \
              --liberty $(PART_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -306,15 +320,15 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --top trm_part \
              --clock clk_core --enable scan_en --enable test_mode --reset rst_core_n
 
 .PHONY: part-scan part-scan-fails
-part-scan: part-layout
-	$(SCAN_SHIFT) --netlist $(PART_FINAL)/trm_part.v --work $(BUILD)/trm_part/scan
+part-scan: eco-layout
+	$(SCAN_SHIFT) --netlist $(ECO_FINAL)/trm_part.v --work $(ECO_DIR)/scan
 
 # A netlist whose first scan flop has its scan enable tied low must fail.
-part-scan-fails: part-layout
-	mkdir -p $(BUILD)/trm_part/scan_fault
-	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(PART_FINAL)/trm_part.v > $(BUILD)/trm_part/scan_fault/trm_part.v
+part-scan-fails: eco-layout
+	mkdir -p $(ECO_DIR)/scan_fault
+	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(ECO_FINAL)/trm_part.v > $(ECO_DIR)/scan_fault/trm_part.v
 	scripts/expect_fail.sh "SCAN SHIFT FAILED" \
-	    $(SCAN_SHIFT) --netlist $(BUILD)/trm_part/scan_fault/trm_part.v --work $(BUILD)/trm_part/scan_fault/work
+	    $(SCAN_SHIFT) --netlist $(ECO_DIR)/scan_fault/trm_part.v --work $(ECO_DIR)/scan_fault/work
 
 # ----------------------------------------------------------------------------
 # Clock insertion delay at every corner
@@ -323,20 +337,20 @@ part-scan-fails: part-layout
 # its port to the partition's clk_core pin keeps the rest.
 PART_INSERTION_NS ?= 2.5
 part_insertion = env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 CORNER=$(1) LIMIT_NS=$(2) CLOCK=clk_core \
-                 STAGE_ODB=$(PART_RESULTS)/6_final.odb STAGE_SDC=constraints/trm_part_func.sdc \
-                 STAGE_SPEF=$(PART_RESULTS)/6_final.spef REPORT=$(BUILD)/trm_part/clock/insertion_$(1).rpt \
+                 STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_SDC=constraints/trm_part_func.sdc \
+                 STAGE_SPEF=$(ECO_RESULTS)/6_final.spef REPORT=$(ECO_DIR)/clock/insertion_$(1).rpt \
                  $(PNR_SCRIPT_RUN) scripts/clock_insertion.tcl
 
 .PHONY: part-insertion part-insertion-fails
-part-insertion: part-layout
-	mkdir -p $(BUILD)/trm_part/clock
+part-insertion: eco-layout
+	mkdir -p $(ECO_DIR)/clock
 	$(call part_insertion,slow,$(PART_INSERTION_NS)) | grep -E "^(slow|FAIL|CLOCK)"
 	$(call part_insertion,typ,$(PART_INSERTION_NS)) | grep -E "^(typ|FAIL|CLOCK)"
 	$(call part_insertion,fast,$(PART_INSERTION_NS)) | grep -E "^(fast|FAIL|CLOCK)"
 
 # A limit below the tree's own delay must fail.
-part-insertion-fails: part-layout
-	mkdir -p $(BUILD)/trm_part/clock
+part-insertion-fails: eco-layout
+	mkdir -p $(ECO_DIR)/clock
 	scripts/expect_fail.sh "exceeds 0.5 ns" $(call part_insertion,slow,0.5)
 
 # ============================================================================
@@ -345,17 +359,18 @@ part-insertion-fails: part-layout
 CHECK_CHANNELS = python3 scripts/check_channels.py $(addprefix --lef ,$(PART_LEFS))
 
 .PHONY: check-part-routed check-part-routed-fails
-check-part-routed: part-layout part-defs
-	$(CHECK_CHANNELS) --def $(PART_FINAL)/trm_part.def
-	python3 scripts/check_shapes.py --expect 4 --netlist $(PART_FINAL)/trm_part.v --def $(PART_FINAL)/trm_part.def
+check-part-routed: eco-layout part-defs
+	$(CHECK_CHANNELS) --def $(ECO_FINAL)/trm_part.def
+	python3 scripts/check_shapes.py --expect 4 --netlist $(ECO_SYNTH)/trm_part.v
+	python3 scripts/check_shapes.py --expect 4 --netlist $(ECO_FINAL)/trm_part.v --def $(ECO_FINAL)/trm_part.def
 	$(CHECK_FLOORPLAN) --placed-def $(PART_DEF)/3_3_place_gp.def
 
 # A cell moved into the channel between banks 1 and 3 must fail, and so must
 # a utilization target that the floorplan does not give.
-check-part-routed-fails: part-layout part-defs
+check-part-routed-fails: eco-layout part-defs
 	mkdir -p $(BUILD)/trm_part/check_fault
 	sed -E '0,/^( *- \S+ sg13g2_inv_1 .*\+ PLACED \( )-?[0-9]+ -?[0-9]+ \)/s//\1800000 100000 )/' \
-	    $(PART_FINAL)/trm_part.def > $(BUILD)/trm_part/check_fault/cell_in_channel.def
+	    $(ECO_FINAL)/trm_part.def > $(BUILD)/trm_part/check_fault/cell_in_channel.def
 	scripts/expect_fail.sh "cells in the channel" \
 	    $(CHECK_CHANNELS) --def $(BUILD)/trm_part/check_fault/cell_in_channel.def
 	sed 's/^export UTILIZATION_TARGET .*/export UTILIZATION_TARGET   = 60/' $(PART_CONFIG) > $(BUILD)/trm_part/check_fault/config.mk
@@ -371,14 +386,14 @@ CHECK_PIN_PAIRS = python3 scripts/check_pin_pairs.py --top rtl/trm_top.sv \
                   --neighbours u_part0:u_part1 --neighbours u_part2:u_part3
 
 .PHONY: check-pin-pairs check-pin-pairs-fails
-check-pin-pairs: part-views
-	$(CHECK_PIN_PAIRS) --lef $(PART_VIEWS)/trm_part.lef
+check-pin-pairs: eco-views
+	$(CHECK_PIN_PAIRS) --lef $(ECO_VIEWS)/trm_part.lef
 
 # An abstract with req_maint_data[5] moved up by two tracks must fail.
-check-pin-pairs-fails: part-views
+check-pin-pairs-fails: eco-views
 	mkdir -p $(BUILD)/trm_part/check_fault
 	awk '/PIN req_maint_data\[5\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.84; $$5 += 0.84; pin = 0 } { print }' \
-	    $(PART_VIEWS)/trm_part.lef > $(BUILD)/trm_part/check_fault/moved_pin.lef
+	    $(ECO_VIEWS)/trm_part.lef > $(BUILD)/trm_part/check_fault/moved_pin.lef
 	scripts/expect_fail.sh "is 0.840 um off fwd_maint_data[5]" \
 	    $(CHECK_PIN_PAIRS) --lef $(BUILD)/trm_part/check_fault/moved_pin.lef
 
@@ -386,8 +401,8 @@ check-pin-pairs-fails: part-views
 # Picture and sign-off of the routed partition
 # ============================================================================
 .PHONY: part-picture part-signoff
-part-picture: part-layout
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/routed_image.py -rd layout=$(abspath $(PART_FINAL)/trm_part.gds) \
+part-picture: eco-layout
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/routed_image.py -rd layout=$(abspath $(ECO_FINAL)/trm_part.gds) \
 	    -rd properties=$(KIT_DIR)/ihp-sg13g2/sg13g2.lyp -rd image=$(abspath doc/images/trm_part.png)
 
 part-signoff: part-layout

@@ -243,7 +243,7 @@ top-channels-fails: top-layout
 # Scan shift through all ten chains, partitions included
 # ----------------------------------------------------------------------------
 TOP_SCAN_SHIFT = python3 scripts/scan_shift_top.py --top trm_top --block trm_part --block-chains 2 \
-                 --block-netlist $(PART_VIEW_DIR)/trm_part.v \
+                 --block-netlist $(ECO_VIEWS)/trm_part.v \
                  --liberty $(PART_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
                  --macro-liberty $(PART_LIBS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
                  $(foreach chain,0 1 2 3 4 5 6 7 8 9,--chain 'scan_in[$(chain)]:scan_out[$(chain)]') \
@@ -251,11 +251,11 @@ TOP_SCAN_SHIFT = python3 scripts/scan_shift_top.py --top trm_top --block trm_par
                  --reset rst_core_n --reset rst_disp_n
 
 .PHONY: top-scan top-scan-fails
-top-scan: top-layout
+top-scan: top-layout eco-views
 	$(TOP_SCAN_SHIFT) --netlist $(TOP_FINAL)/trm_top.v --work $(BUILD)/trm_top/scan
 
 # A netlist whose first scan flop has its scan enable tied low must fail.
-top-scan-fails: top-layout
+top-scan-fails: top-layout eco-views
 	mkdir -p $(BUILD)/trm_top/scan_fault
 	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(TOP_FINAL)/trm_top.v > $(BUILD)/trm_top/scan_fault/trm_top.v
 	scripts/expect_fail.sh "SCAN SHIFT FAILED" \
@@ -265,8 +265,8 @@ top-scan-fails: top-layout
 # Picture of the routed top
 # ----------------------------------------------------------------------------
 .PHONY: top-picture
-top-picture: top-layout
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/routed_image.py -rd layout=$(abspath $(TOP_FINAL)/trm_top.gds) \
+top-picture: eco-top-layout
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/routed_image.py -rd layout=$(abspath $(ECO_TOP_FINAL)/trm_top.gds) \
 	    -rd properties=$(KIT_DIR)/ihp-sg13g2/sg13g2.lyp -rd image=$(abspath doc/images/trm_top.png)
 
 # Released shapes in the routed top, whose netlist holds only the partitions

@@ -15,28 +15,28 @@ views: views-part views-top views-check views-check-fails
 # ============================================================================
 # Partition
 # ============================================================================
-# The folder takes part-views' files as they are, so that the chip gets the
-# same views that the top's layout and sign-off read.
+# Release 1.1's views. The folder takes eco-views' files as they are, so
+# that the chip gets the same views that the top's sign-off reads.
 PART_HANDOFF_SET := $(addprefix $(PART_HANDOFF)/,trm_part.gds trm_part.lef trm_part.v trm_part_pg.v \
                     $(foreach corner,$(VIEW_CORNERS),trm_part_$(corner).lib trm_part_$(corner).spef) \
                     $(foreach mode,$(VIEW_MODES),trm_part_$(mode).sdc))
 
-views-part: part-views part-spef
+views-part: eco-views eco-spef
 	$(STAGE) views-part $(PART_HANDOFF)/.stamp \
-	    --in $(PART_VIEW_SET) $(foreach corner,$(VIEW_CORNERS),$(PART_FINAL)/trm_part_$(corner).spef) \
+	    --in $(ECO_VIEW_SET) $(foreach corner,$(VIEW_CORNERS),$(ECO_FINAL)/trm_part_$(corner).spef) \
 	         $(foreach mode,$(VIEW_MODES),constraints/trm_part_$(mode).sdc) \
 	    --out $(PART_HANDOFF_SET) -- \
 	    sh -c 'mkdir -p $(PART_HANDOFF) && \
-	        cp $(PART_VIEW_SET) $(PART_HANDOFF)/ && \
-	        cp $(foreach corner,$(VIEW_CORNERS),$(PART_FINAL)/trm_part_$(corner).spef) $(PART_HANDOFF)/ && \
+	        cp $(ECO_VIEW_SET) $(PART_HANDOFF)/ && \
+	        cp $(foreach corner,$(VIEW_CORNERS),$(ECO_FINAL)/trm_part_$(corner).spef) $(PART_HANDOFF)/ && \
 	        cp $(foreach mode,$(VIEW_MODES),constraints/trm_part_$(mode).sdc) $(PART_HANDOFF)/'
 
 # ============================================================================
 # Top
 # ============================================================================
-# One session a corner, each with its own SPEF and the partition's view of
-# the same corner. The slow session also writes the abstract and the netlist
-# with supply pins.
+# One session a corner, each with its own SPEF and release 1.1's partition
+# view of the same corner. The slow session also writes the abstract and the
+# netlist with supply pins. The GDS is release 1.1's merge.
 TOP_HANDOFF_SET := $(addprefix $(TOP_HANDOFF)/,trm_top.gds trm_top.lef trm_top.v trm_top_pg.v \
                    $(foreach corner,$(VIEW_CORNERS),trm_top_$(corner).lib trm_top_$(corner).spef) \
                    $(foreach mode,$(VIEW_MODES),trm_top_$(mode).sdc))
@@ -44,10 +44,10 @@ TOP_VIEW_LOGS   := $(TOP_HANDOFF)/logs
 TOP_VIEW_RUN     = env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 STAGE_ODB=$(TOP_RESULTS)/6_final.odb \
                    VIEW_SDC=$(TOP_VIEW_LOGS)/trm_top_views.sdc
 
-views-top: top-layout top-spef part-views
+views-top: eco-top-layout top-spef eco-views
 	$(STAGE) views-top $(TOP_HANDOFF)/.stamp \
-	    --in $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/trm_top.gds $(TOP_FINAL)/trm_top.v \
-	         $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/trm_top_$(corner).spef $(PART_VIEWS)/trm_part_$(corner).lib) \
+	    --in $(TOP_RESULTS)/6_final.odb $(ECO_TOP_FINAL)/trm_top.gds $(TOP_FINAL)/trm_top.v \
+	         $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/trm_top_$(corner).spef $(ECO_VIEWS)/trm_part_$(corner).lib) \
 	         $(foreach mode,$(VIEW_MODES),constraints/trm_top_$(mode).sdc) flow/write_views.tcl $(KIT_DIR)/MANIFEST.sha256 \
 	    --out $(TOP_HANDOFF_SET) -- \
 	    sh -c 'mkdir -p $(TOP_VIEW_LOGS) && \
@@ -55,11 +55,11 @@ views-top: top-layout top-spef part-views
 	        for corner in $(VIEW_CORNERS); do \
 	            once=$$([ $$corner = slow ] && echo VIEW_LEF=$(TOP_HANDOFF)/trm_top.lef VIEW_PG_NETLIST=$(TOP_HANDOFF)/trm_top_pg.v); \
 	            $(TOP_VIEW_RUN) VIEW_CORNER=$$corner STAGE_SPEF=$(TOP_FINAL)/trm_top_$$corner.spef \
-	                VIEW_BLOCK_LIBS=$(PART_VIEWS)/trm_part_$$corner.lib VIEW_LIB=$(TOP_HANDOFF)/trm_top_$$corner.lib $$once \
+	                VIEW_BLOCK_LIBS=$(ECO_VIEWS)/trm_part_$$corner.lib VIEW_LIB=$(TOP_HANDOFF)/trm_top_$$corner.lib $$once \
 	                $(PNR_SCRIPT_RUN) flow/write_views.tcl > $(TOP_VIEW_LOGS)/$$corner.log 2>&1 \
 	            || { tail -20 $(TOP_VIEW_LOGS)/$$corner.log; exit 1; }; \
 	        done && \
-	        cp $(TOP_FINAL)/trm_top.gds $(TOP_FINAL)/trm_top.v $(TOP_HANDOFF)/ && \
+	        cp $(ECO_TOP_FINAL)/trm_top.gds $(TOP_FINAL)/trm_top.v $(TOP_HANDOFF)/ && \
 	        cp $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/trm_top_$(corner).spef) $(TOP_HANDOFF)/ && \
 	        cp $(foreach mode,$(VIEW_MODES),constraints/trm_top_$(mode).sdc) $(TOP_HANDOFF)/'
 

@@ -1,0 +1,43 @@
+--- a/rtl/trm_part_arbiter.sv
++++ b/rtl/trm_part_arbiter.sv
+@@ -78,8 +78,13 @@
+     assign maint_blocked = read_stage_access && (read_stage_bank == maint_bank);
+     assign read_blocked  = read_stage_access && (read_stage_bank == read_bank);
+ 
+-    assign read_eligible  = read_valid && (read_table_write || !read_blocked);
+-    assign maint_eligible = maint_valid && !maint_blocked;
++    // A stamp head that was passed over at the last edge holds back readout
++    // and maintenance until it is granted, so that only the slot rule can
++    // delay it further (at most three cycles at the head in all).
++    logic stamp_waited;
++
++    assign read_eligible  = read_valid && !stamp_waited && (read_table_write || !read_blocked);
++    assign maint_eligible = maint_valid && !stamp_waited && !maint_blocked;
+     assign stamp_eligible = stamp_valid && !stamp_blocked;
+ 
+     assign read_pop  = grant_ok && read_eligible;
+@@ -145,7 +150,7 @@
+     end
+ 
+     // ------------------------------------------------------------------
+-    // grant and credit registers
++    // grant, credit and stamp wait registers
+     // ------------------------------------------------------------------
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+@@ -155,6 +160,7 @@
+             credit_stamp      <= 1'b0;
+             credit_maint      <= 1'b0;
+             credit_read       <= 1'b0;
++            stamp_waited      <= 1'b0;
+         end else begin
+             grant_valid       <= next_valid;
+             grant_access      <= next_access;
+@@ -162,6 +168,7 @@
+             credit_stamp      <= stamp_pop;
+             credit_maint      <= maint_pop;
+             credit_read       <= read_pop;
++            stamp_waited      <= stamp_valid && !stamp_pop;
+         end
+     end
+ 
