@@ -23,10 +23,12 @@ all: ci
 # ============================================================================
 ci: ci-model ci-function ci-bench ci-flow ci-flow-fails equiv-part ci-early ci-checks
 
-# Runs of the project's simulator beside the sign-off bench. The stamp wait
-# case is left out: it fails against the Protocol Models' bound, as the
-# Verification Plan lists.
-ci-bench: bench-latency bench-latency-fails bench-bist-reset bench-bist-reset-fails bench-frame-start-fails
+# Runs of the project's simulator beside the sign-off bench, with the bad
+# inputs of both releases' cases. Release 1.0 must still fail the stamp
+# wait case, and release 1.1 must pass it.
+ci-bench: bench-latency bench-latency-fails bench-bist-reset bench-bist-reset-fails bench-frame-start-fails \
+          bench-stamp-wait bench-stamp-wait-eco bench-stamp-wait-eco-fails bench-bist-reset-eco \
+          bench-bist-guard-fails bench-ack-reset-fails
 
 # Own checks that need no routed layout, and the bad-input tests of the rest
 ci-checks: check-reset-x check-reset-x-fails check-flat-timing-fails check-clock-insertion-fails check-tm2-spacing-fails
@@ -68,12 +70,13 @@ TOP_SIGNOFF_STEPS  := eco-top-signoff top-scan top-scan-fails top-strips top-str
                       top-channels top-channels-fails check-reset-x check-flat-timing check-clock-insertion \
                       check-standby-power check-standby-power-fails check-tm2-spacing check-scan-enable \
                       check-scan-enable-fails check-shapes-top check-release-1.0 check-release-1.0-fails
+SWEEP_STEPS        := check-standby-sweep check-standby-sweep-fails
 RUN_STEPS           = MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS)
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	$(RUN_STEPS) part-views eco-views
-	{ $(RUN_STEPS) $(PART_SIGNOFF_STEPS) & $(RUN_STEPS) top-layout eco-top-layout; wait; }
+	{ $(RUN_STEPS) $(PART_SIGNOFF_STEPS) & $(RUN_STEPS) top-layout eco-top-layout $(SWEEP_STEPS); wait; }
 	$(RUN_STEPS) $(TOP_SIGNOFF_STEPS)
 	$(RUN_STEPS) views
 	@echo "== sign-off steps"; cat $(SIGNOFF_LOGS)/results

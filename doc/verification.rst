@@ -110,6 +110,11 @@ Quantity                                   Value        Source
 Tick after a period write, latest          24 cycles    Bench assumption, checked by the frames
 Commit sequence, longest                   1,500 cycles Interface Specification, section 3.2
 Expire sweep, longest                      14,000       Bench assumption; 8,195 cycles measured
+                                                        alone; see below for a sweep under a hammer
+Stamp burst, latest                        2 per word   Bench assumption, plus 2,000 cycles (and
+                                                        1,500 for a burst across a commit)
+Burst repeating one word, latest           4 per word   Bench assumption (``HAMMER_CYCLES``); see
+                                                        section 3.7
 Frame request to first beat, longest       400 cycles   Checked for every request made while idle
 Readout ahead of the display, largest      4 rows       Bench assumption
 Frame with ``pix_ready`` high              65,536 clks  Interface Specification, section 3.5
@@ -147,6 +152,11 @@ Fail flags hold after ``bist_en`` falls                          5
 A mismatch sets its flag within six cycles, bit ``4p + b``       1.5, 5
 No macro access next to a change of ``A_BIST_EN``                5
 No beat of an aborted frame later than 4 display clocks          6
+A request acknowledged and then reset before its first beat      3.5, 4, 6
+aborts: no beat, no ``pix_sof``, ``pix_frame_ready`` high again
+after the plane clear, and the next request is served
+Stamps under load written within 16 edges of acceptance          Protocol Models,
+(``stamp_wait`` and ``latency_wait``)                            decision 7
 ================================================================ ============
 
 2. Reference model
@@ -170,7 +180,13 @@ into a scratch folder and fails when any file in ``tests/cases`` differs.
 3. Runs
 =======
 
-The bench has twelve runs. Each is listed with what it covers.
+The bench has twelve runs in each release. Release 1.0 (``design.json``,
+``designs/trm_part.json``) lists ``workload``, ``latency``, ``scroll``,
+``epochs``, ``trim``, ``bist``, ``reset_core``, ``reset_disp``,
+``reset_both``, ``standby``, ``collide`` and ``random`` (seed 1). Release
+1.1 (``designs/trm_top_eco.json``, ``designs/trm_part_eco.json``) lists the
+same runs with ``latency_wait`` in place of ``latency`` and
+``bist_and_reset`` in place of ``bist``. Each is listed with what it covers.
 
 =================== ===================================================================================
 Run                 Coverage
@@ -180,6 +196,8 @@ Run                 Coverage
                     frame after stamping stops, checked; the activity for power
 ``latency``         One stamp into each of the sixteen macros, uncontended (``FIGURE stamp_latency``);
                     first word of a frame (``FIGURE readout_latency``); two checked frames
+``latency_wait``    Release 1.1 only: ``latency``, then a core reset and the load case of
+                    ``stamp_wait`` (section 3.5), 64 stamps each timed against 16 edges
 ``scroll``          Full plane, column clear alone (``FIGURE clear_cycles``, 512 writes), crossings on
                     both axes in both directions, velocity -65,536; frames with five falling ``ox``
                     commits and with rising and falling ``oy`` together with ``ox``, at the minimum
@@ -197,8 +215,12 @@ Run                 Coverage
                     macro; one fault in each partition, entry during stamping and a commit, exit with
                     a stamp waiting; entry while a frame runs; an empty plane after each exit. Then
                     the address check of section 3.3
+``bist_and_reset``  Release 1.1 only: ``bist``, then the core reset in memory test of ``bist_reset``
+                    (section 8), which release 1.1's form of the guard assertion lets Verilator judge
 ``reset_core``      ``rst_core_n`` for 3 cycles mid-frame under stamping, with a stamp and a held
-                    request in the first cycle after it; a request taken just before a core reset
+                    request in the first cycle after it; a request taken just before a core reset;
+                    a core reset between the acknowledge of a request and its first beat (finding
+                    S1, section 3.8)
 ``reset_disp``      ``rst_disp_n`` for 3 cycles mid-frame under stamping, a request in the first
                     cycle after it; a request taken just before a display reset is dropped
 ``reset_both``      Both resets idle, in standby with the integrator running, in twelve frames at
@@ -208,7 +230,7 @@ Run                 Coverage
 ``standby``         No stamps or frames while packets arrive and both axes cross at every tick
                     (``FIGURE standby_start_ns`` and ``standby_end_ns``); tick period below the minimum
 ``collide``         One word hit by stamps before and after a column commit, by an expire sweep and by
-                    the readout; a request held while a frame runs. Then advances against queued
+                    the readout (section 3.7); a request held while a frame runs. Then advances against queued
                     readout words (section 3.4), a row commit behind a sweep, a table write
                     between reads and ``pix_ready`` held across a column commit (section 3.5)
 ``random``          ``+seed=1``: sixteen random steps from the above (bursts, table and trail writes,
@@ -217,7 +239,9 @@ Run                 Coverage
 
 The random cases for seeds 2 and 3 are generated as well, but are not among
 the sign-off runs. Neither are ``stamp_wait`` (section 3.5), which fails on
-the current RTL, and ``bist_reset`` (section 8).
+release 1.0's RTL and runs in release 1.1 as part of ``latency_wait``, and
+``bist_reset`` (section 8), which runs in release 1.1 as part of
+``bist_and_reset``.
 
 Frames that run with no event during them use the fast display clock of
 section 1.3 where another frame of the same run is read at the display
@@ -366,14 +390,32 @@ and a calibration, an advance starts a sweep and a fast frame is requested
 at once. Sixty-four stamps, one at a time and one per macro in turn, go to
 empty words, and each must be written within 16 edges of its acceptance:
 the uncontended 7 and the 9 cycles that decision 7 allows at the queue
-head. The macro log times each write. The run fails, with five stamps at 18
-to 22 edges. In ``u_part1`` the sweep and the readout were granted in turn
-at every cycle, and a stamp waited more than 11 cycles at the head. The
-Interface Specification (section 3.4) paces the sweep alone and states that
-readout is not paced against it, so the RTL follows the specification and
-not decision 7. The run stays in ``tests/cases`` and runs with ``make
-bench-stamp-wait``, outside the sign-off bench, until one of the two is
-changed.
+head. The bound stays at 16 edges. The macro log times each write. On
+release 1.0's RTL the run fails, with five stamps at 18 to 22 edges. In
+``u_part1`` the sweep and the readout were granted in turn at every cycle,
+and a stamp waited more than 11 cycles at the head. The Interface
+Specification (section 3.4) paces the sweep alone and states that readout
+is not paced against it, so that RTL follows the specification and not
+decision 7.
+
+Release 1.1 changes the arbiter (``eco/trm_part_arbiter.patch``): a stamp
+head that was passed over at the last edge holds back readout and
+maintenance until it is granted. The case passes on it with every stamp
+written within 9 edges. Its sign-off bench runs the case as the second part
+of ``latency_wait`` (``latency``, a core reset, which gives the load case an
+empty plane and a sweep at its advance, and the load case), in place of
+``latency``, so the count stays at twelve; release 1.0's lists keep
+``latency``. The targets are:
+
+============================== ============================================================== ===============
+Target                         Run                                                            Result
+============================== ============================================================== ===============
+``bench-stamp-wait``           ``stamp_wait`` on release 1.0's RTL (``rtl/``); passes only    22 edges, fails
+                               when the run fails with the stamp wait message                 as required
+``bench-stamp-wait-eco``       ``latency_wait`` on release 1.1's RTL                          9 edges, passes
+``bench-stamp-wait-eco-fails`` ``latency_wait`` on release 1.1's RTL with the arbitration     22 edges, fails
+                               of release 1.0 restored (``tests/cases/bad_stamp_wait.patch``) as required
+============================== ============================================================== ===============
 
 The bench commands added for these cases hold ``pix_ready`` low from a
 planned beat to a planned core cycle, and time the first macro write of a
@@ -429,6 +471,90 @@ sign-off command. In a scratch copy of ``trim`` whose first two starts at
 that RTL and failed the length check as well, and 65,536 on the current
 RTL. The case adds 0.22 ms of simulated time to ``scroll`` and 0.62 ms to
 ``trim``, most of it the three ticks that take ``ox`` from 511 to 508.
+
+3.7 One word under stamps, a sweep, a clear and the readout
+------------------------------------------------------------
+
+The first part of ``collide`` requests a frame, sets ``ox`` moving, and 8,000
+cycles before a crossing sends an advance, which starts a sweep, and then
+bursts of 1,000 and 6,000 stamps that repeat one word of the view row read at
+the crossing. The plan used to give a burst 2 cycles per word plus 2,000
+cycles (plus 1,500 for the commit), which the slot rule alone allows for
+stamps into one bank. Release 1.0 took 19,149 cycles for the 7,000 stamps
+(2.74 per stamp), 381 cycles inside the plan. Release 1.1 took 20,429 (2.92
+per stamp), and the bench failed the step after the bursts ("late for
+planned cycle 93450, now at 94349").
+
+The cause is the stamp wait rule of release 1.1. With the hammer at the head
+of the stamp queue of ``u_part2``, a grant to the maintenance or readout
+queue can only follow a stamp grant, and the cycle after it goes idle while
+the stamp head is held by the slot rule and holds back the other queues. The
+pattern is stamp, sweep, idle, so stamps and the sweep get about one grant
+in three cycles each. ``u_part2`` left 5,918 grant slots idle during the
+sweep with heads waiting, against 1,896 on release 1.0, its maintenance
+head waited up to 17 cycles (6 on release 1.0), and the sweep, which all
+partitions issue together, took 15,648 cycles from the advance instead of
+8,521. The commit took 328 cycles (324), the frame read at the display
+rate during the hammer took 65,536 display clocks and showed the model's
+rows, and no rule of the Interface Specification at the ports was broken:
+it gives no rate for stamps into one bank and no length for a sweep. The
+plan's timing assumption was wrong, not the design.
+
+The plan now gives a burst that repeats one word 4 cycles per word
+(``HAMMER_CYCLES`` in ``model/cases.py``). Under the rule of release 1.1 at
+most one grant to another queue falls between two stamp grants, and if it
+goes to the stamps' bank the slot rule holds the next stamp two more cycles,
+so a stamp is granted at least every fourth cycle while the stream keeps its
+queue filled; release 1.0 gives the stamps every slot that the sweep leaves.
+The longer window meets two crossings at one pixel per tick, which the
+generator refuses inside one group of stamps, so the velocity of this part
+is half a pixel per tick (``HAMMER_VELOCITY``), one crossing in two ticks.
+The crossing falls at the same cycle as before and the hammer still runs
+across its commit, for 10,800 (release 1.0) and 12,100 (release 1.1) cycles after it. The
+bench waits up to 14,000 cycles more than before, 0.14 ms of simulated time.
+Both releases pass the case in the project's simulator and in Verilator.
+
+The sweep of 15,648 cycles exceeds the plan's 14,000 of section 1.3. No step
+of ``collide`` is planned against the end of that sweep, and the other runs
+have no burst into one bank during a sweep, so the figure of 14,000 is kept
+for sweeps without such a burst.
+
+3.8 Core reset between acknowledge and first beat
+-------------------------------------------------
+
+Finding S1 of the Design Review: once the core has acknowledged a request, a
+core reset aborts the frame even before its first beat. The frame ends with
+no beat and no ``pix_sof``, ``pix_frame_ready`` rises again after the plane
+clear, and the compositor requests again (Interface Specification, sections
+3.5, 4 and 6). A core reset within about three display clocks after the
+acknowledge may give either outcome.
+
+``reset_core`` ends with this case. After 2,000 stamps a frame is requested,
+and the bench asserts ``rst_core_n`` 98 ns after the falling display edge at
+which it sees the request taken, which is 90 to 106 ns after the accept edge
+depending on how the simulator orders the two processes (105.7 ns in the
+project's simulator). The core acknowledged about 22 to 28 ns after the accept
+edge, the display side saw the acknowledge about 46 ns after it, and the
+first word reached the FIFO about 128 ns after it, as the project's
+simulator showed at this and at the other requests of the run. The reset
+therefore falls past the window of either outcome and before the first word
+is sent. The command tells the bench that the request was acknowledged. The
+bench then fails if a beat has already left, counts the request as aborted
+and no longer pending, and fails any frame that starts before the next
+request ("a frame started for a request that a core reset aborted after its
+acknowledge"). The ready wait that follows requires ``pix_frame_ready`` and
+``stamp_ready`` within 12,000 cycles, and the check of section 1.4 fails
+``pix_frame_ready`` high while a request is pending. A new request is then
+served and checked as a fast frame. The case passes on both releases.
+
+``make bench-ack-reset-fails`` writes the same program with
+``tests/cases/bad_ack_reset.py``, in which the reset falls at the accept
+edge, before the acknowledge, so the design holds the request and serves it
+after the clear, as the specification requires for a request not yet
+acknowledged. The bench, told that the request was acknowledged, fails with
+the message above, which shows that the case tells the two outcomes apart.
+The reset time rests on the measured times above, not on a signal at the
+ports; a change of the link's timing must be measured again.
 
 4. Figures
 ==========
@@ -510,6 +636,8 @@ C2     ``epochs``       A crossing while an advance is held; the stream must res
                         stamp behind the advance must land under the new offset and epoch
 C3     ``collide``,     Requests held during a frame or a core reset are served once; the frame
        ``reset_core``   count must equal the accepted requests
+S1     ``reset_core``   A core reset between the acknowledge and the first beat aborts the frame
+                        with no beat and no ``pix_sof``; a served frame fails (section 3.8)
 C4     ``scroll``       Echoes written at the entered column just after a commit must not show
                         at the opposite edge of the row in progress. Rows between them get an
                         echo beside the entered column, which is not blanked; the bench counts
@@ -537,8 +665,9 @@ blank_rows_in_reorder_buffer     ``collide``    Passes; the contents of the reor
 forwarding_back_to_back          ``collide``    Partly, by the stamps that hit one word
 table_write_between_reads        ``collide``    Passes; the grant order is not seen at the ports, so an
                                                 early table write would pass as well
-stamp_wait_under_maintenance     ``stamp_wait`` Fails, 22 edges against 16 (section 3.5); not a sign-off
-                                                run
+stamp_wait_under_maintenance     ``stamp_wait`` Fails on release 1.0, 22 edges against 16; passes on release
+                                                1.1 at 9 edges, in its sign-off run ``latency_wait``
+                                                (section 3.5)
 ================================ ============== ==========================================================
 
 6. Interpretations
@@ -744,6 +873,87 @@ had passed its end, although the bench can arrive earlier. It now waits from
 the earliest time, which adds one wait before a trail length write in the
 random case for seed 2.
 
+7.1 Release 1.1
+---------------
+
+The release 1.1 bench was measured with ``make eco-src && signoff run
+signoff/trm_top_eco.toml --only lock,design,bench`` and its partition
+counterpart, and release 1.0's lists again with ``signoff/trm_top.toml`` and
+``signoff/trm_part.toml``, each with its own ``--out``, one after the other,
+on the RTL and cases of this section. All twelve runs pass in each. The
+seconds are the CPU time of each run as Verilator reports it, whose sum is
+the figure ``rtl_simulation_s`` against the limit of 40 s; the runs of one
+configuration run side by side, so their wall times are longer.
+
+==================== ============= ============== ============= ==============
+Run                  1.1 top       1.1 partition  1.0 top       1.0 partition
+==================== ============= ============== ============= ==============
+``workload``         1.39 s        1.69 s         1.72 s        1.65 s
+``latency``          \-            \-             0.66 s        0.80 s
+``latency_wait``     1.95 s        1.59 s         \-            \-
+``scroll``           2.19 s        2.05 s         2.99 s        2.55 s
+``epochs``           9.45 s        13.12 s        9.11 s        9.01 s
+``trim``             2.32 s        2.89 s         3.79 s        3.00 s
+``bist``             \-            \-             3.34 s        1.98 s
+``bist_and_reset``   2.41 s        3.55 s         \-            \-
+``reset_core``       1.88 s        2.49 s         2.29 s        2.39 s
+``reset_disp``       1.05 s        0.96 s         1.26 s        1.55 s
+``reset_both``       1.25 s        0.98 s         1.26 s        1.63 s
+``standby``          0.64 s        0.75 s         0.43 s        0.81 s
+``collide``          3.01 s        3.75 s         3.02 s        3.70 s
+``random`` (seed 1)  2.32 s        2.74 s         2.21 s        3.63 s
+Total                29.8 s        36.6 s         32.1 s        32.7 s
+==================== ============= ============== ============= ==============
+
+The machine carried other jobs throughout, with a load average of 20 to 29
+during the runs of release 1.1, which is why ``epochs`` took 13.1 s at the
+partition level and 9.5 s at the top. Before ``bist_and_reset`` replaced
+``bist``, release 1.1's lists took 33.7 s at the top and 32.8 s at the
+partition level.
+
+As before, one run varies by up to 60% between configurations that run the
+same simulation, so only the totals compare. ``latency_wait`` adds about
+0.6 to 1.3 s to ``latency``, ``bist_and_reset`` about 0.3 s to ``bist``, and
+S1 (section 3.8) adds 0.2 ms of simulated time to ``reset_core``. The
+partition's total of 36.6 s leaves little room on a loaded machine.
+
+Coverage and the mutation check of release 1.1 at the top (``signoff run
+signoff/trm_top_eco.toml --only lock,design,bench,coverage,mutants``, with
+the final lists) gave 99.8% of lines and 99.7% of branches (885 of 887 and
+384 of 385; ``trm_top_bist.sv`` line 69 not reached), 28 of 30 mutants and
+18 of 20 control logic mutants caught, in 501 s, against the bars of 26 and
+14 (release 1.0: 28 of 30 and 19 of 20). The bench's runs took 29.6 s in
+that run. The survivors are 13 and 21 of the table of section 7, 108
+(``u_router.even_data`` loaded with ``stamp_go`` stuck at 1, survivor 107
+of release 1.0), and a new control survivor of the ECO:
+
+.. code-block:: text
+
+   survivor 97 (control): trm_part_arbiter.sv:155: u_part2.u_arbiter.stamp_waited
+   is never reset
+
+A core reset empties the partition's queues, so at the first edge of the
+partition's clock after a reset no head can be held back by a stale
+``stamp_waited``, and that edge loads it from the stamp head, which is
+empty. No sequence at the ports shows the lost reset.
+
+The bad inputs of release 1.1 and of the cases of this revision, with the
+time of each target in the project's simulator, are:
+
+============================== ==================================================== =======================
+Target                         Bad input or run                                     Result
+============================== ==================================================== =======================
+``bench-stamp-wait``           Release 1.0's RTL, ``stamp_wait``                    Fails as required, 4 s
+``bench-stamp-wait-eco``       Release 1.1's RTL, ``latency_wait``                  Passes, 7 s
+``bench-stamp-wait-eco-fails`` Release 1.1's RTL with ``bad_stamp_wait.patch``      Fails as required, 6 s
+``bench-bist-reset-eco``       Release 1.1's RTL, ``bist_reset``                    Passes, 3 s
+``bench-bist-guard-fails``     ``bad_bist_guard_access.patch`` on release 1.0's and Fails as required, 5 s
+                               1.1's RTL, ``bist_reset``
+``bench-ack-reset-fails``      ``reset_core`` from ``bad_ack_reset.py``             Fails as required, 10 s
+============================== ==================================================== =======================
+
+All of them are in ``ci-bench``.
+
 8. Not covered
 ==============
 
@@ -772,14 +982,53 @@ random case for seed 2.
   and a checked frame. ``make bench-bist-reset`` runs it in the project's
   simulator, where the new form passes, and ``make bench-bist-reset-fails``
   applies ``tests/cases/bad_bist_guard_reset.patch``, the earlier form, and
-  passes only when the assertion fails. The sign-off simulator checks the
-  reset of an assertion only at clock edges and fails the new form on this
-  case as well, so ``bist_reset`` is not a sign-off run. The new form has
-  not yet been seen to fail on a bad input: a copy of the RTL whose
-  partition raises ``func_ok`` as soon as ``bist_en`` falls passed every
-  check, because the top sends no request in the cycles around the exit.
-* A frame request taken and then reset before its first beat is tested only
-  within one display clock of the acceptance.
+  passes only when the assertion fails. The sign-off simulator (Verilator
+  5.046) takes the ``disable iff`` condition only at the assertion's clock
+  ticks. The partition's gate stops during the reset, so the attempt of the
+  last edge before the reset, which saw the test read reach the macro with
+  ``A_BIST_EN`` high, completes at the first edge after it, where the reset
+  has cleared ``bist_mode``, and fails (at 50,147 ns in ``u_part0``). The
+  project's simulator cancels the attempt when the reset falls, as the
+  language requires. Release 1.1 therefore takes the assertion from
+  ``eco/trm_part_bank_guard.patch``, which ``make eco-src`` applies after
+  the arbiter patch and which changes the assertion's text alone: it is
+  clocked on ``posedge (clk || !rst_n)``, so it also ticks when the reset
+  falls while the gated clock is low (Verilator rejects ``or`` in an
+  assertion's clocking event). In that form ``bist_reset`` passes in
+  Verilator, built with the sign-off command's options, and in the
+  project's simulator (``make bench-bist-reset-eco``), and release 1.1's
+  sign-off bench runs it after ``bist`` as ``bist_and_reset``, in place of
+  ``bist``. Release 1.0's RTL is frozen with the old text, so its lists keep
+  ``bist`` and it runs ``bist_reset`` in the project's simulator only
+  (``make bench-bist-reset``). A reset that falls while
+  the gated clock is high gives no extra tick; the partition's clock gate
+  stops low, which is the only case reached.
+  A design fault now makes the assertion fail in both forms:
+  ``tests/cases/bad_bist_guard_access.patch`` enables the macro in the
+  cycle in which the bank wrapper clears its fail flag, the cycle before
+  ``A_BIST_EN`` rises, and ``make bench-bist-guard-fails`` passes only when
+  ``a_bist_guard`` fails on ``bist_reset`` with it. Faults in the guard
+  cycles of ``trm_part_bist`` themselves (``func_ok`` raised as soon as
+  ``bist_en`` falls, ``bist_mode`` without its reset) still pass every
+  check, because the top sends no request or strobe in the cycles around a
+  change of ``A_BIST_EN``.
+* A frame request reset before its first beat is tested within one display
+  clock of the acceptance, before the acknowledge, and about 100 ns after it,
+  past the acknowledge (section 3.8). The window of about three display
+  clocks after the acknowledge, in which either outcome is allowed, is not
+  swept.
+* Release 1.1's stamp wait rule leaves grant slots idle: while a stamp head
+  that waited is itself held by the slot rule, it holds back readout and
+  maintenance heads that the slot rule would allow (section 3.7). At the
+  ports this only slows stamps into one bank and the sweep. The Interface
+  Specification (section 8.3) lets a readout head wait for such a stamp,
+  and the readout's delay table of the Specification (section 3.5) still
+  gives release 1.0's bounds; the bench does not measure the readout's
+  delay under load. The frames at the display rate, the frame starts of
+  section 3.6 and ``FIGURE readout_latency`` pass on release 1.1.
+* The plan's sweep length of 14,000 cycles does not hold for a sweep under a
+  burst into one bank on release 1.1 (15,648 cycles, section 3.7); no step
+  is planned on the end of such a sweep.
 * The race between an advance and a queued readout word (section 3.4) was
   not reached at the ports, so the bench would not see the advance issue
   readout under a stale epoch.

@@ -436,8 +436,12 @@ class Case:
             self.send(table_word(index, value))
         self.send(trail_word(trail))
 
-    def burst(self, kind, seed, count, rows=(0, 512), columns=(0, 32), background=False, ordered=True):
-        """Stamp burst made by the bench; an unordered one is applied after any crossing it meets."""
+    def burst(self, kind, seed, count, rows=(0, 512), columns=(0, 32), background=False, ordered=True,
+              per_word=2):
+        """Stamp burst made by the bench; an unordered one is applied after any crossing it meets.
+
+        'per_word' is the planned number of core cycles per word at the latest.
+        """
         first = command(OP_BURST, (kind << 36) | count | ((1 << 34) if background else 0))
         if kind == BURST_REPEAT:
             second = seed & 0xFFFFFFFF
@@ -453,7 +457,7 @@ class Case:
                 self.plane.word(word)
             return
         low = self.now[0]
-        high = self.now[1] + 2 * count + 2000 + (COMMIT_MAX if not ordered else 0)
+        high = self.now[1] + per_word * count + 2000 + (COMMIT_MAX if not ordered else 0)
         self.settle(low, high, ordered)
         if not ordered:
             self.run_ticks(high)
@@ -618,12 +622,17 @@ class Case:
     # -------------------------------------------------------------- other
 
     def reset(self, which, length=3, trigger=TRIGGER_NOW, argument=0, delay_ps=0,
-              stamp_after=0, frame_after=None, keep=(), core_clock_only=False):
-        """Reset; 'keep' lists requested frames that a core reset must not drop."""
+              stamp_after=0, frame_after=None, keep=(), core_clock_only=False, acknowledged=False):
+        """Reset; 'keep' lists requested frames that a core reset must not drop.
+
+        'acknowledged' tells the bench that the core has acknowledged the one
+        accepted request and that no beat has left, so the request aborts.
+        """
         ident = frame_after.ident if frame_after is not None else 0
         first = command(OP_RESET, which | (trigger << 4) | (length << 8)
                         | ((1 << 16) if stamp_after else 0) | ((1 << 17) if frame_after is not None else 0)
-                        | ((1 << 18) if core_clock_only else 0) | (delay_ps << 24) | (ident << 48))
+                        | ((1 << 18) if core_clock_only else 0) | ((1 << 19) if acknowledged else 0)
+                        | (delay_ps << 24) | (ident << 48))
         self.program += [first, (argument << 32) | (stamp_after & 0xFFFFFFFF)]
         for frame in list(self.open):
             if frame in keep:
@@ -775,8 +784,8 @@ def case_workload():
     return case
 
 
-def case_latency():
-    case = start("latency")
+def case_latency(name="latency", more=None):
+    case = start(name)
     calibrate(case)
     for identity in range(16):
         word, address = identity_stamp(case, identity, rows_down=5)
@@ -790,6 +799,8 @@ def case_latency():
     case.program.append(command(OP_DISP_PERIOD, int(DISP_NS * 1000)))
     case.frame(fast=True)
     case.program.append(command(OP_IDLE_CHECK, 2000))
+    if more is not None:
+        more(case)
     case.end()
     return case
 
@@ -1154,8 +1165,8 @@ def bist_session(case, faults, expected, quick=False, background=0x00):
     case.program.append(command(OP_FAULT, 1 << 12))
 
 
-def case_bist():
-    case = Case("bist")
+def case_bist(name="bist", more=None):
+    case = Case(name)
     case.ready_wait()
 
     # from the idle, gated state after the plane clear: every macro must be tested
@@ -1195,6 +1206,8 @@ def case_bist():
     case.plane.memory_test()
     case.frame(fast=True)
     bist_addresses(case)
+    if more is not None:
+        more(case)
     case.end()
     return case
 
@@ -1224,6 +1237,14 @@ def case_bist_reset():
     """A core reset just after a test strobe stops every partition clock with bist_mode high.
     The partitions wake again for stamps after the clear."""
     case = Case("bist_reset")
+    bist_reset_load(case)
+    case.end()
+    return case
+
+
+def bist_reset_load(case):
+    """The core reset in memory test of bist_reset. It follows the bist case in bist_and_reset
+    (release 1.1, whose guard assertion Verilator judges correctly on it)."""
     case.ready_wait()
     case.program.append(command(OP_BIST_ENTER, 400000))
     first = len(case.program)
@@ -1236,8 +1257,6 @@ def case_bist_reset():
     for identity in range(16):
         case.send(identity_stamp(case, identity, rows_down=3)[0])
     case.frame(fast=True)
-    case.end()
-    return case
 
 
 def parity_words(case):
@@ -1270,8 +1289,41 @@ def case_reset_core():
     case.ready_wait(stamps_only=True)
     case.frame_wait()
     case.program.append(command(OP_IDLE_CHECK, 2000))
+    acknowledged_reset(case)
     case.end()
     return case
+
+
+# Time from the falling display edge at which the bench sees a request taken
+# to the core reset of the Design Review's finding S1. The accept edge is
+# 7.7 ns after that falling edge, or 7.7 ns before it, as the simulator
+# orders the two processes. The core acknowledges about 22 ns after the
+# accept edge, the display side sees the acknowledge about 46 ns after it,
+# and the first word reaches the FIFO about 128 ns after it, so the reset
+# falls 90 to 106 ns after the accept edge: past the three display clocks
+# after the acknowledge in which either outcome is allowed (Interface
+# Specification, section 3.5), and before the first word is sent.
+ACK_RESET_PS = 98000
+
+
+def acknowledged_reset(case, delay_ps=None):
+    """A core reset between the acknowledge of a request and its first beat (finding S1).
+
+    The frame aborts with no beat and no pix_sof, pix_frame_ready rises after
+    the plane clear, and the compositor requests again, which is served.
+    """
+    if delay_ps is None:
+        delay_ps = ACK_RESET_PS
+    case.mark()
+    case.configure()
+    case.burst(model.BURST_RANDOM, 23, 2000)
+    case.frame(checked=False, wait=False)
+    case.reset(RESET_CORE, trigger=TRIGGER_ACCEPT, delay_ps=delay_ps, acknowledged=True)
+    case.ready_wait()
+    case.mark()
+    case.configure()
+    case.burst(model.BURST_RANDOM, 24, 2000)
+    case.frame(fast=True)
 
 
 def case_reset_disp():
@@ -1363,6 +1415,17 @@ def case_standby():
     return case
 
 
+# Core cycles per stamp, at the latest, of a burst that repeats one word while
+# a sweep and a frame run. The slot rule alone allows two; with the stamp wait
+# rule of release 1.1 a stamp head is granted at least every fourth cycle,
+# because the one grant to another queue between two stamps may go to the
+# stamps' bank. Release 1.0 took 2.74 and release 1.1 2.92 cycles per stamp.
+HAMMER_CYCLES = 4
+# Half a pixel per tick: one crossing in two ticks, so that the planned
+# window of the hammer (33,500 cycles) meets one commit.
+HAMMER_VELOCITY = 32768
+
+
 def case_collide():
     case = start("collide", trail=0)
     case.burst(model.BURST_FILL, 0, 16384)
@@ -1372,17 +1435,17 @@ def case_collide():
     # stamps, a column clear, a sweep and the readout on one word
     frame = case.frame(wait=False)
     case.until(frame.first[1] + 1000)
-    case.velocity(x=65535)
+    case.velocity(x=HAMMER_VELOCITY)
     start_tick, end_tick = case.next_crossing()
     vrow = row_at(frame, start_tick)
     hammer = stamp_word(vrow, 0, 0x7FFF)
     case.until(start_tick - 4000 - 2 * 1000 - 2000)
     case.advance()
     case.begin_group()
-    case.burst(BURST_REPEAT, hammer, 1000)
+    case.burst(BURST_REPEAT, hammer, 1000, per_word=HAMMER_CYCLES)
     case.end_group()
     case.begin_group()
-    case.burst(BURST_REPEAT, hammer, 6000, ordered=False)
+    case.burst(BURST_REPEAT, hammer, 6000, ordered=False, per_word=HAMMER_CYCLES)
     case.end_group()
     case.velocity(x=0)
 
@@ -1488,6 +1551,22 @@ WAIT_LIMIT = 7 + 9
 def case_stamp_wait():
     """Stamps timed against the sweep and a fast frame together."""
     case = start("stamp_wait")
+    stamp_wait_load(case)
+    case.end()
+    return case
+
+
+def stamp_wait_after_reset(case):
+    """The load case of stamp_wait after a core reset, which gives it an empty plane and a
+    sweep at its advance. It follows the latency case in latency_wait (release 1.1)."""
+    case.reset(RESET_CORE)
+    case.ready_wait()
+    case.mark()
+    case.configure()
+    stamp_wait_load(case)
+
+
+def stamp_wait_load(case):
     case.velocity(y=65535)
     case.run_to_offset([0, 1])
     case.velocity(y=0)
@@ -1502,8 +1581,6 @@ def case_stamp_wait():
             case.send(word, watch=(identity, address, 0, WAIT_LIMIT))
     fast_frame_close(case)
     case.frame(fast=True)
-    case.end()
-    return case
 
 
 def blank_rows(case):
@@ -1638,6 +1715,8 @@ SCENARIOS = {
     "random_2": lambda: case_random(2),
     "random_3": lambda: case_random(3),
     "stamp_wait": case_stamp_wait,
+    "latency_wait": lambda: case_latency("latency_wait", more=stamp_wait_after_reset),
+    "bist_and_reset": lambda: case_bist("bist_and_reset", more=bist_reset_load),
     "bist_reset": case_bist_reset,
 }
 
@@ -1673,6 +1752,41 @@ def main():
         print("stale or missing:", name)
     print("case files %s: %d of %d stale" % ("differ" if stale else "match", len(stale), 2 * len(names)))
     return 1 if stale else 0
+
+
+# ----------------------------------------------------------------------------
+# Standby with one expire sweep (check-standby-sweep)
+# ----------------------------------------------------------------------------
+
+def case_standby_sweep():
+    """The standby case's set-up, then a window that covers exactly one sweep.
+
+    The window opens before an advance and closes once a second advance,
+    held behind that advance's sweep, has been decoded: the second of the
+    two dropped words behind it is taken only then. The window lies between
+    two commits, and the stream waits behind the held advance as it does
+    with advances back to back. The second sweep ends before the frame.
+    """
+    case = start("standby_sweep")
+    case.mark(1000)
+    case.burst(model.BURST_FILL, 0, 16384)
+    case.program.append(command(OP_IDLE_CHECK, 4000))
+    case.velocity(x=65535, y=-65535)
+    case.until(case.now[1] + 100)
+    case.until_free(SWEEP_MAX)
+    case.program.append(command(OP_FIGURE_TIME, 0))
+    case.advance()
+    case.advance()
+    case.fence()
+    case.program.append(command(OP_FIGURE_TIME, 1))
+    case.wait_sweep()
+    case.velocity(x=0, y=0)
+    case.frame(fast=True)
+    case.end()
+    return case
+
+
+SCENARIOS["standby_sweep"] = case_standby_sweep
 
 
 if __name__ == "__main__":

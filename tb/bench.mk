@@ -9,8 +9,19 @@ BENCH_OUT := $(BUILD)/bench
 scratch_rtl = rm -rf $(1) && mkdir -p $(1)/tests && cp -r rtl $(1)/ && \
     patch -s -d $(1) -p1 < $(2) && ln -s $(CURDIR)/tb $(1)/tb && ln -s $(CURDIR)/tests/cases $(1)/tests/cases
 
-.PHONY: bench-latency bench-latency-fails bench-stamp-wait bench-bist-reset bench-bist-reset-fails \
-        bench-frame-start-fails
+# $(call scratch_eco_rtl,FOLDER,PATCH): the same beside a patched copy of release 1.1's RTL
+scratch_eco_rtl = rm -rf $(1) && mkdir -p $(1)/tests && cp -r $(ECO_SRC)/rtl $(1)/ && \
+    patch -s -d $(1) -p1 < $(2) && ln -s $(CURDIR)/tb $(1)/tb && ln -s $(CURDIR)/tests/cases $(1)/tests/cases
+
+# $(call bench_fails,MESSAGE,PLUSARGS): run in the current folder, passes only
+# when the run fails with MESSAGE. The simulator ends a failing bench with
+# status 0, so the run's last line decides.
+bench_fails = $(CURDIR)/scripts/expect_fail.sh $(1) \
+    sh -c "$(BENCH_RUN) $(2) > run.log 2>&1; cat run.log; grep -q '^BENCH PASS' run.log"
+
+.PHONY: bench-latency bench-latency-fails bench-stamp-wait bench-stamp-wait-eco bench-stamp-wait-eco-fails \
+        bench-bist-reset bench-bist-reset-fails bench-bist-reset-eco bench-bist-guard-fails \
+        bench-frame-start-fails bench-ack-reset-fails
 
 # ============================================================================
 # Latency at internal end points
@@ -31,12 +42,32 @@ bench-latency-fails:
 # ============================================================================
 # Stamp wait under sweep and readout
 # ============================================================================
-# Held to the bound of the Protocol Models (decision 7), which the RTL does
-# not meet, so this run is kept out of the sign-off bench.
+# Held to the bound of the Protocol Models (decision 7): 16 edges from
+# acceptance to macro write. Release 1.0's RTL (rtl/) does not meet it, and
+# this target shows that: it passes only when stamp_wait fails there with the
+# stamp wait message (22 edges). Release 1.1 runs the case in its sign-off
+# bench as part of latency_wait.
 bench-stamp-wait:
 	mkdir -p $(BENCH_OUT)/stamp_wait
-	$(BENCH_RUN) +test=stamp_wait +period_ns=9.708 > $(BENCH_OUT)/stamp_wait/run.log 2>&1; \
-	    tail -4 $(BENCH_OUT)/stamp_wait/run.log; grep -q "^BENCH PASS" $(BENCH_OUT)/stamp_wait/run.log
+	cd $(BENCH_OUT)/stamp_wait && rm -f tb tests rtl && mkdir -p tests && ln -s $(CURDIR)/rtl rtl && \
+	    ln -s $(CURDIR)/tb tb && ln -s $(CURDIR)/tests/cases tests/cases && \
+	    $(call bench_fails,"core edges after acceptance$(comma) limit 16",+test=stamp_wait +period_ns=9.708)
+
+# Release 1.1's RTL in the project's simulator: latency_wait passes.
+bench-stamp-wait-eco: eco-src
+	mkdir -p $(BENCH_OUT)/stamp_wait_eco
+	cd $(BENCH_OUT)/stamp_wait_eco && rm -f tb tests rtl && mkdir -p tests && ln -s $(CURDIR)/$(ECO_SRC)/rtl rtl && \
+	    ln -s $(CURDIR)/tb tb && ln -s $(CURDIR)/tests/cases tests/cases && \
+	    $(BENCH_RUN) +test=latency_wait +period_ns=9.708 > run.log 2>&1; \
+	    tail -4 run.log; grep -q "^BENCH PASS" run.log
+
+# Release 1.1's RTL with the arbitration of release 1.0 restored
+# (tests/cases/bad_stamp_wait.patch): the sign-off run latency_wait must fail
+# with the stamp wait message.
+bench-stamp-wait-eco-fails: eco-src
+	$(call scratch_eco_rtl,$(BENCH_OUT)/stamp_wait_eco_bad,tests/cases/bad_stamp_wait.patch)
+	cd $(BENCH_OUT)/stamp_wait_eco_bad && \
+	    $(call bench_fails,"core edges after acceptance$(comma) limit 16",+test=latency_wait +period_ns=9.708)
 
 # ============================================================================
 # Core reset in memory test
@@ -54,6 +85,27 @@ bench-bist-reset-fails:
 	cd $(BENCH_OUT)/bist_reset_bad && $(CURDIR)/scripts/expect_fail.sh "a_bist_guard" \
 	    $(BENCH_RUN) +test=bist_reset +period_ns=9.708
 
+# Release 1.1's form of the assertion (eco/trm_part_bank_guard.patch), which
+# Verilator also judges correctly, in the project's simulator.
+bench-bist-reset-eco: eco-src
+	mkdir -p $(BENCH_OUT)/bist_reset_eco
+	cd $(BENCH_OUT)/bist_reset_eco && rm -f tb tests rtl && mkdir -p tests && ln -s $(CURDIR)/$(ECO_SRC)/rtl rtl && \
+	    ln -s $(CURDIR)/tb tb && ln -s $(CURDIR)/tests/cases tests/cases && \
+	    $(BENCH_RUN) +test=bist_reset +period_ns=9.708 > run.log 2>&1; \
+	    tail -3 run.log; grep -q "^BENCH PASS" run.log
+
+# A design fault in the bank wrapper (tests/cases/bad_bist_guard_access.patch):
+# the macro is enabled in the cycle that clears the fail flag, which is the
+# cycle before A_BIST_EN rises. The assertion must fail on bist_reset, in its
+# current form (rtl/) and in release 1.1's form.
+bench-bist-guard-fails: eco-src
+	$(call scratch_rtl,$(BENCH_OUT)/bist_guard_bad,tests/cases/bad_bist_guard_access.patch)
+	cd $(BENCH_OUT)/bist_guard_bad && $(CURDIR)/scripts/expect_fail.sh "a_bist_guard" \
+	    $(BENCH_RUN) +test=bist_reset +period_ns=9.708
+	$(call scratch_eco_rtl,$(BENCH_OUT)/bist_guard_eco_bad,tests/cases/bad_bist_guard_access.patch)
+	cd $(BENCH_OUT)/bist_guard_eco_bad && $(CURDIR)/scripts/expect_fail.sh "a_bist_guard" \
+	    $(BENCH_RUN) +test=bist_reset +period_ns=9.708
+
 # ============================================================================
 # Frame start under stamps
 # ============================================================================
@@ -67,3 +119,17 @@ bench-frame-start-fails:
 	    $(CURDIR)/scripts/expect_fail.sh "has no beat 1 display clocks after its first" \
 	    sh -c "$(BENCH_RUN) +test=$$run +period_ns=9.708 > $$run.log 2>&1; cat $$run.log; grep -q '^BENCH PASS' $$run.log" \
 	    || exit 1; done
+
+# ============================================================================
+# Core reset between the acknowledge and the first beat (finding S1)
+# ============================================================================
+# reset_core ends with a core reset about 100 ns after a request is taken,
+# which the core has acknowledged and which has no beat yet: the frame must
+# abort. tests/cases/bad_ack_reset.py writes the same program with the reset
+# at the accept edge, before the acknowledge, so the request is held and
+# served, and the bench must fail on that frame.
+bench-ack-reset-fails:
+	rm -rf $(BENCH_OUT)/ack_reset_bad && mkdir -p $(BENCH_OUT)/ack_reset_bad/tests/cases
+	$(PYTHON) tests/cases/bad_ack_reset.py $(BENCH_OUT)/ack_reset_bad/tests/cases
+	cd $(BENCH_OUT)/ack_reset_bad && ln -s $(CURDIR)/rtl rtl && ln -s $(CURDIR)/tb tb && \
+	    $(call bench_fails,"a frame started for a request that a core reset aborted",+test=reset_core +period_ns=9.708)

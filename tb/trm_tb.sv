@@ -266,6 +266,8 @@ module trm_tb;
     int          finished_frames = 0;
     int          dropped_frames  = 0;
     int          aborted_frames  = 0;
+    int          aborted_requests = 0;
+    bit          request_aborted = 1'b0;
     bit          frame_running   = 1'b0;
     int          frame_id = 0;
     int          frame_beat = 0;
@@ -280,6 +282,7 @@ module trm_tb;
     longint unsigned last_beat_cycle = 0;
     longint unsigned first_beat_limit = 0;
     longint unsigned accept_disp_cycle = 0;
+    realtime     accept_disp_ns = 0.0;
     int          frame_clocks_figure = -1;
     int          stall_percent = 0;
     longint unsigned grace_until = 0;
@@ -346,7 +349,10 @@ module trm_tb;
         longint unsigned table_entry;
         started_frames++;
         if (frame_queue.size() == 0) begin
-            fail("a frame started without an accepted request");
+            if (request_aborted)
+                fail("a frame started for a request that a core reset aborted after its acknowledge");
+            else
+                fail("a frame started without an accepted request");
             frame_id = -1;
         end else
             frame_id = frame_queue.pop_front();
@@ -490,9 +496,11 @@ module trm_tb;
 
         // frame request handshake
         if (accept && request_active) begin
+            request_aborted = 1'b0;
             frame_queue.push_back(request_id);
             accepted_frames++;
             accept_disp_cycle = disp_cycle + 1;
+            accept_disp_ns    = $realtime + disp_period_ns / 2.0;
             request_active    = 1'b0;
         end
 
@@ -556,6 +564,24 @@ module trm_tb;
         end
         if (delay_ps != 0)
             #(real'(delay_ps) / 1000.0);
+
+        // A request that the core has acknowledged aborts with its frame, even
+        // before the first beat (Interface Specification, sections 3.5 and 6):
+        // no beat, no pix_sof, and pix_frame_ready rises after the plane clear.
+        if (first[19]) begin
+            if (frame_running)
+                fail($sformatf("core reset after beat %0d; planned between the acknowledge and the first beat",
+                               frame_beat));
+            else if (frame_queue.size() != 1 || request_active)
+                fail("core reset without exactly one accepted request");
+            else begin
+                $display("core reset %0.1f ns after the accept edge, before the first beat: request %0d aborts",
+                         $realtime - accept_disp_ns, frame_queue[0]);
+                aborted_requests += frame_queue.size();
+                frame_queue.delete();
+                request_aborted = 1'b1;
+            end
+        end
 
         // assertion
         if (which[0]) begin
@@ -1124,9 +1150,9 @@ module trm_tb;
 
         if (frame_running || frame_queue.size() != 0 || request_active)
             fail("frame still pending at the end of the program");
-        if (accepted_frames != started_frames + dropped_frames)
-            fail($sformatf("%0d frame requests accepted, %0d frames started, %0d dropped by a display reset",
-                           accepted_frames, started_frames, dropped_frames));
+        if (accepted_frames != started_frames + dropped_frames + aborted_requests)
+            fail($sformatf("%0d frame requests accepted, %0d frames started, %0d dropped by a display reset, %0d aborted before their first beat",
+                           accepted_frames, started_frames, dropped_frames, aborted_requests));
         if (guard_errors != 0)
             fail($sformatf("%0d macro accesses next to an A_BIST_EN change", guard_errors));
         if (lost_accesses != 0)
