@@ -278,18 +278,20 @@ S3   In standby with every clock gate closed,  serious   Text. Section 8.4 of th
      while any credit or reorder slot of that
      partition is outstanding.
 
-S4   Standby counts sweeps and clears, but no  serious   Text. Section 8.3 of the        ``check-standby-power`` on      open
-     rate of epoch advances or crossings was             Specification gives the         ``test=standby`` in run
-     given. With advances back to back, each             standby workload of the         top-21, 11.76% against 15%,
-     partition runs 4,096 sweep requests at              testbench's ``standby`` run     for standby without advances.
-     one every second cycle without pause,               (minimum tick, 65,535/65,536    No power run exists at the
-     and standby power approaches the                    pixel per tick on both axes, a  worst-case advance rate, one
-     partitions' share of full load, far                 table write every 2,000         advance right after each
-     above 15%. The ratio of 5 to 8% was an              cycles, no advance), its        sweep.
-     estimate without a workload.                        measured ratio and the sweep
-                                                         duty per advance. The ratio at
-                                                         the worst-case advance rate is
-                                                         stated as not measured.
+S4   Standby counts sweeps and clears, but no  serious   Text. Section 8.3 of the        ``check-standby-sweep`` on      limit met at
+     rate of epoch advances or crossings was             Specification gives the         ``test=standby_sweep``: one     the stated
+     given. With advances back to back, each             standby workload of the         sweep takes 2.534 uJ, so one    epoch period,
+     partition runs 4,096 sweep requests at              testbench's ``standby`` run     advance every 2.5 s gives       broken at the
+     one every second cycle without pause,               (minimum tick, 65,535/65,536    11.39%, and advances back to    fastest rate
+     and standby power approaches the                    pixel per tick on both axes, a  back give 114.3% against 15%
+     partitions' share of full load, far                 table write every 2,000         (release 1.0 netlists,
+     above 15%. The ratio of 5 to 8% was an              cycles, no advance), and the    Elver-TRM Standby and Latency
+     estimate without a workload.                        epoch period that standby       Figures, section 2.5). The
+                                                         assumes (2.5 s, one antenna     limit holds for advances at
+                                                         revolution). The ratio at the   least 2.27 ms apart.
+                                                         fastest advance rate is given
+                                                         beside it and breaks the
+                                                         limit.
 
 M1   ``has_credit`` comes from the registered  minor     Text. Sections 2.2, 2.3, 3.6    ``FIGURE clear_cycles`` of      fixed in text
      credit count, so the credit loop of                 and 4.1 of the Specification    ``test=scroll`` gives 256 for

@@ -32,6 +32,8 @@ top-26    trm_top     ``250c23c``  Top layout, its sign-off run, SIGNOFF PASS, a
 ========= =========== ============ ==============================================================
 
 The run records give the rest of each run.
+The figures of section 2.5 come from a later run of ``check-standby-sweep``
+on the release 1.0 netlists of these runs.
 
 2. Standby power
 ================
@@ -119,6 +121,84 @@ Standard-cell power, full load      30.915 mW             top-26     Estimate
 Standard-cell power, standby        3.519 mW              top-26     Estimate
 Standby ratio                       11.38%       15%      top-26     Estimate
 =================================== ============ ======== ========== ==========
+
+2.5 Expire sweeps
+-----------------
+
+The ``standby`` run holds no epoch advance. The Elver-TRM Specification,
+section 8.3, assumes one advance per scan of a marine radar antenna at
+24 rpm, every 2.5 s, and each advance starts an expire sweep that wakes all
+four partitions. The fastest rate that the block accepts is one advance per
+sweep, because an advance decoded while a sweep runs is held until every
+request of the sweep has been granted. The check ``check-standby-sweep``
+measures the energy of one sweep and gives standby at both rates.
+
+Its stimulus is the testbench's ``standby_sweep`` run. It repeats the fill
+and set-up of the ``standby`` run, then, between two commits, sends an
+advance, a second advance and two dropped words. The second advance is held
+behind the first one's sweep, and the second dropped word is taken only once
+it has been decoded. The window runs from ``FIGURE standby_start_ns``,
+before the first advance, to ``FIGURE standby_end_ns``, after the second
+dropped word, and so covers one sweep, as one period of advances back to
+back: the stream waits behind the held advance, so the window holds no
+packet and no commit. The netlist simulation gave 249,981 ns and 329,625 ns,
+8,204 core cycles (79.64 us). On the RTL the sweep kept the sequencer busy
+for 8,196 cycles and the held advance started the next sweep one cycle
+later. The check refuses a sweep window that does not hold exactly two
+advances or does not last between 8,192 and 16,383 core cycles.
+
+The check simulates the ``workload``, ``standby`` and ``standby_sweep``
+runs and analyses them as in section 2.3, on the same netlists, parasitics
+and corner as ``check-standby-power``: the routed netlists
+``build/trm_part/final/trm_part.v`` and ``build/trm_top/final/trm_top.v`` of
+release 1.0 with ``trm_top_typ.spef`` and ``trm_part_typ.spef`` beside
+them. Its full-load and standby figures equal those of run top-26. The
+energy of one sweep is the window's standard-cell power less standby power,
+times the window. Standby with one sweep per interval is standby power plus
+that energy over the interval, and with advances back to back the interval
+is the window. The figures are given in the following table.
+
+======================================== ======================== ======== ==========
+Figure                                   Value                    Limit    Basis
+======================================== ======================== ======== ==========
+Standard-cell power, full load           30.915 mW                         Estimate
+Standard-cell power, standby             3.519 mW, 11.38%         15%      Estimate
+Standard-cell power, sweep window        35.331 mW                         Estimate
+Sweep window                             8,204 core cycles,                Simulation
+                                         79.64 us
+Energy per sweep                         2.534 uJ                          Estimate
+Standby, one advance every 2.5 s         3.520 mW, 11.39%         15%      Estimate
+Standby, advances back to back           35.331 mW, 114.3%,       15%      Estimate
+                                         above the limit
+======================================== ======================== ======== ==========
+
+At the assumed epoch period a sweep adds 1 uW, and the ratio rises by less
+than 0.01 percentage point. With advances back to back the ratio is 114%,
+far above the 15% limit: the limit does not hold at the fastest rate that
+the block accepts. It holds for advances at least 2.27 ms (about 233,000
+core cycles, or 28 sweeps) apart. The sweep window draws more than the
+full-load average, because the sweep has every partition read and write a
+word every second cycle throughout, while the full-load run has lighter
+phases (section 2.2). The macros, left out of the figures, draw 10.2 mW in
+the sweep window against 2.0 mW at full load.
+
+The standby figure that the energy is taken against includes the commits'
+clears and the table writes, which the sweep window does not hold. Taken
+against a stretch of the ``standby`` run with neither (3.364 mW, 408.2 to
+424.9 us), the energy per sweep is 2.546 uJ, 0.5% more, which changes none
+of the ratios above. The filled plane's codes are one and two epochs old in
+this sweep, so it writes every word back unchanged; a sweep that empties
+expired pixels toggles more data nets.
+
+The check takes its netlists and SPEFs from ``POWER_NETLISTS`` and
+``POWER_SPEFS``, as ``check-standby-power`` does, and builds no layout. The
+figures above were made with both naming release 1.0's partition
+(``build/trm_part/final``); release 1.1, which changes only the partition's
+arbiter while no stamp competes with the sweep in standby, is measured by
+naming its partition instead. ``make check-standby-sweep`` took 21 minutes.
+``make check-standby-sweep-fails`` gives the check the ``standby`` run's
+window, which holds no advance, as the sweep window, and requires it to
+fail.
 
 3. Latency
 ==========

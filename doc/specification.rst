@@ -715,14 +715,19 @@ partitions awake for about 2% of the time. The ratio measured on this
 workload is 11.38% in run top-26 (Elver-TRM Standby and Latency Figures,
 section 2.4).
 
-The workload assumes no epoch advance, so the measured ratio contains no
-expire sweep. A sweep keeps all four partitions awake for about 8,200 core
-cycles (4,096 requests per partition, one every second cycle). Its share of
-standby time is therefore 8,200 cycles over the advance interval, below
-0.01% for advances one second or more apart. The worst case, an advance
-right after each sweep, keeps all four partitions busy throughout. Its ratio
-has not been measured, so the limit is shown only for standby without epoch
-advances, and the worst case remains open.
+An epoch is one scan of the radar. The specification assumes the antenna
+rotation of a usual marine radar, 24 rpm, and so an epoch period of 2.5 s:
+standby holds one epoch advance, with its expire sweep, every 2.5 s. A sweep
+keeps all four partitions awake for about 8,200 core cycles (4,096 requests
+per partition, one every second cycle), 0.003% of that period. The check
+``check-standby-sweep``, run on the routed netlists of release 1.0
+(``build/trm_part/final/trm_part.v`` and ``build/trm_top/final/trm_top.v``
+with their typical SPEFs), measures 2.534 uJ per sweep, so that standby with
+one advance every 2.5 s is 11.39% of full load, within the limit. The
+fastest rate that the block accepts is one advance per sweep. With advances
+back to back, standby is 114% of full load, far above the limit, which
+therefore holds only for advances at least 2.3 ms apart (Elver-TRM Standby
+and Latency Figures, section 2.5).
 
 8.4 Timing budgets
 ------------------

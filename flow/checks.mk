@@ -9,9 +9,10 @@ CHECK_PLATFORM := $(KIT_DIR)/ihp-sg13g2
 
 .PHONY: checks checks-fails checks-placed
 
-checks: check-reset-x check-flat-timing check-standby-power check-tm2-spacing check-clock-insertion
+checks: check-reset-x check-flat-timing check-standby-power check-standby-sweep check-tm2-spacing \
+        check-clock-insertion
 
-checks-fails: check-reset-x-fails check-flat-timing-fails check-standby-power-fails \
+checks-fails: check-reset-x-fails check-flat-timing-fails check-standby-power-fails check-standby-sweep-fails \
               check-tm2-spacing-fails check-clock-insertion-fails
 
 checks-placed: check-flat-timing-placed check-tm2-spacing-placed check-clock-insertion-placed
@@ -19,16 +20,16 @@ checks-placed: check-flat-timing-placed check-tm2-spacing-placed check-clock-ins
 # ============================================================================
 # Four-state reset simulation
 # ============================================================================
-# The netlist run takes each level's final netlist where it exists and its
-# synthesized netlist otherwise.
+# Release 1.1's RTL and netlists. The netlist run takes each level's final
+# netlist where it exists and its synthesized netlist otherwise.
 RESET_X              = env SIM_EXE=$(SIM_EXE) KIT_DIR=$(KIT_DIR) scripts/reset_x.sh
-RESET_X_PART_NETLIST ?= $(firstword $(wildcard $(PART_FINAL)/trm_part.v) $(PART_SYNTH)/trm_part.v)
+RESET_X_PART_NETLIST ?= $(firstword $(wildcard $(ECO_FINAL)/trm_part.v) $(ECO_DIR)/synth/trm_part.v)
 RESET_X_TOP_NETLIST  ?= $(firstword $(wildcard $(TOP_FINAL)/trm_top.v) $(TOP_SYNTH)/trm_top.v)
 
 .PHONY: check-reset-x check-reset-x-fails
-check-reset-x: kit synth
-	$(RESET_X) trm_reset_tb $(CHECKS)/reset_x/rtl_top.log $(TOP_RTL)
-	$(RESET_X) trm_part_reset_tb $(CHECKS)/reset_x/rtl_part.log $(PART_RTL)
+check-reset-x: kit synth eco-synth
+	$(RESET_X) trm_reset_tb $(CHECKS)/reset_x/rtl_top.log $(ECO_TOP_RTL)
+	$(RESET_X) trm_part_reset_tb $(CHECKS)/reset_x/rtl_part.log $(ECO_PART_RTL)
 	@echo "netlists: $(RESET_X_PART_NETLIST) $(RESET_X_TOP_NETLIST)"
 	$(RESET_X) trm_reset_tb $(CHECKS)/reset_x/netlist_top.log $(RESET_X_PART_NETLIST) $(RESET_X_TOP_NETLIST)
 	$(RESET_X) trm_part_reset_tb $(CHECKS)/reset_x/netlist_part.log $(RESET_X_PART_NETLIST)
@@ -79,12 +80,12 @@ top-spef: top-layout
 # ============================================================================
 # Flat timing and clock insertion across both levels
 # ============================================================================
-# Each level's final netlist with one SPEF per corner. One corner is timed
-# in each session.
+# Each level's final netlist with one SPEF per corner, release 1.1's
+# partition in release 1.0's top. One corner is timed in each session.
 FLAT_TOP_NETLIST  ?= $(TOP_FINAL)/trm_top.v
-FLAT_PART_NETLIST ?= $(PART_FINAL)/trm_part.v
+FLAT_PART_NETLIST ?= $(ECO_FINAL)/trm_part.v
 FLAT_TOP_SPEF     ?= $(TOP_FINAL)/trm_top_CORNER.spef
-FLAT_PART_SPEF    ?= $(PART_FINAL)/trm_part_CORNER.spef
+FLAT_PART_SPEF    ?= $(ECO_FINAL)/trm_part_CORNER.spef
 INSERTION_LIMIT   := 5.1
 
 # $(call flat_sessions,SCRIPT,MODES,CORNERS,TOP_NETLIST,TOP_SPEF,PART_NETLIST,PART_SPEF,SDC,LOG_DIR,ENV)
@@ -104,22 +105,22 @@ FLAT_SDC_MODE := constraints/trm_top_MODE.sdc
 
 .PHONY: check-flat-timing check-flat-timing-fails check-clock-insertion check-clock-insertion-fails \
         check-scan-enable check-scan-enable-fails
-check-flat-timing: kit part-spef top-spef
+check-flat-timing: kit eco-spef top-spef
 	@$(call flat_sessions,scripts/flat_timing.tcl,func shift,slow fast,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
 	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/flat/final)
 
-check-clock-insertion: kit part-spef top-spef
+check-clock-insertion: kit eco-spef top-spef
 	@$(call flat_sessions,scripts/flat_insertion.tcl,func,slow typ fast,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
 	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/insertion/final,LIMIT_NS=$(INSERTION_LIMIT))
 
 # The shift enable into every scan flip-flop of both levels, setup at the
 # slow corner and hold at the fast one. The bad input cuts one partition
 # flip-flop's enable path.
-check-scan-enable: kit part-spef top-spef
+check-scan-enable: kit eco-spef top-spef
 	@$(call flat_sessions,scripts/flat_scan_enable.tcl,shift,slow fast,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
 	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/scan_enable/final)
 
-check-scan-enable-fails: kit part-spef top-spef
+check-scan-enable-fails: kit eco-spef top-spef
 	scripts/expect_fail.sh "scan enables have no max path from scan_en" \
 	    sh -c '$(call flat_sessions,scripts/flat_scan_enable.tcl,shift,slow,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
 	        $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/scan_enable/cut,\
@@ -181,11 +182,12 @@ check-clock-insertion-placed: flat-placed-inputs
 # Standby power ratio
 # ============================================================================
 # Routed netlists with their typical SPEF where the top's final netlist
-# exists, the synthesized netlists without parasitics otherwise.
+# exists, the synthesized netlists without parasitics otherwise. The
+# partition is release 1.1's.
 ifneq ($(wildcard $(TOP_FINAL)/trm_top.v),)
 POWER_STAGE    ?= final
-POWER_NETLISTS ?= $(PART_FINAL)/trm_part.v $(TOP_FINAL)/trm_top.v
-POWER_SPEFS    ?= . $(TOP_FINAL)/trm_top_typ.spef $(foreach part,0 1 2 3,u_part$(part) $(PART_FINAL)/trm_part_typ.spef)
+POWER_NETLISTS ?= $(ECO_FINAL)/trm_part.v $(TOP_FINAL)/trm_top.v
+POWER_SPEFS    ?= . $(TOP_FINAL)/trm_top_typ.spef $(foreach part,0 1 2 3,u_part$(part) $(ECO_FINAL)/trm_part_typ.spef)
 else
 POWER_STAGE    ?= synthesized
 POWER_NETLISTS ?= $(PART_SYNTH)/trm_part.v $(TOP_SYNTH)/trm_top.v
@@ -199,7 +201,7 @@ STANDBY_POWER = /usr/bin/python3 scripts/standby_power.py --stage $(POWER_STAGE)
                 --sim '$(SIM_EXE)' --pnr '$(PNR_SCRIPT_RUN)'
 
 .PHONY: check-standby-power check-standby-power-fails
-check-standby-power: kit $(if $(filter synthesized,$(POWER_STAGE)),synth,part-spef top-spef)
+check-standby-power: kit $(if $(filter synthesized,$(POWER_STAGE)),synth,eco-spef top-spef)
 	$(STANDBY_POWER) --out $(CHECKS)/power/run
 
 # The standby run with every clock gate held open through test_mode must
@@ -210,6 +212,31 @@ check-standby-power-fails: kit
 	        --workload-vcd $(CHECKS)/power/run/workload.vcd
 
 # ============================================================================
+# Standby power with expire sweeps
+# ============================================================================
+# The window of the standby_sweep case covers one expire sweep, from an
+# advance to the decode of a second one held behind its sweep. The sweep's
+# energy is its window power over standby power times the window. Standby
+# with one sweep per epoch at the period that section 8.3 of the
+# Specification assumes must be within the limit; standby with advances back
+# to back is reported beside it. Netlists and parasitics are those of
+# check-standby-power, so POWER_NETLISTS and POWER_SPEFS point both at
+# another build.
+SWEEP_EPOCH_S ?= 2.5
+SWEEP_RUN     := $(CHECKS)/power_sweep/run
+
+.PHONY: check-standby-sweep check-standby-sweep-fails
+check-standby-sweep: kit $(if $(filter synthesized,$(POWER_STAGE)),synth,eco-spef top-spef)
+	$(STANDBY_POWER) --out $(SWEEP_RUN) --sweep-case standby_sweep --epoch-s $(SWEEP_EPOCH_S)
+
+# The standby case's window, which holds no sweep, must be refused as the
+# sweep window (with the dumps of the run above).
+check-standby-sweep-fails: kit
+	scripts/expect_fail.sh "standby_power: sweep window of standby holds 0 epoch advances" \
+	    $(STANDBY_POWER) --out $(CHECKS)/power_sweep/no_sweep --sweep-case standby \
+	        --epoch-s $(SWEEP_EPOCH_S) --reuse $(SWEEP_RUN)
+
+# ============================================================================
 # TopMetal2 spacing
 # ============================================================================
 TM2_CHECK = $(PYTHON_EXE) scripts/check_tm2_spacing.py
@@ -217,9 +244,9 @@ TM2_LEFS  = $(addprefix --lef ,$(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLA
               $(CHECK_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(ABSTRACT_DIR)/trm_part.lef)
 
 .PHONY: check-tm2-spacing check-tm2-spacing-fails check-tm2-spacing-placed
-check-tm2-spacing: part-layout top-layout
-	$(TM2_CHECK) --gds $(PART_FINAL)/trm_part.gds --report $(CHECKS)/tm2/trm_part.rpt
-	$(TM2_CHECK) --gds $(TOP_FINAL)/trm_top.gds --top trm_top --min-shapes 1 --report $(CHECKS)/tm2/trm_top.rpt
+check-tm2-spacing: eco-layout eco-top-layout
+	$(TM2_CHECK) --gds $(ECO_FINAL)/trm_part.gds --report $(CHECKS)/tm2/trm_part.rpt
+	$(TM2_CHECK) --gds $(ECO_TOP_FINAL)/trm_top.gds --top trm_top --min-shapes 1 --report $(CHECKS)/tm2/trm_top.rpt
 
 check-tm2-spacing-placed: kit
 	$(TM2_CHECK) --def $(TOP_PLACED)/trm_top_$(TOP_STAGE).def $(TM2_LEFS) --top trm_top --min-shapes 1 \
@@ -243,11 +270,11 @@ DRC_EXTRA_CFG := $(BUILD)/checks/drc_extra/trm_top_extra.toml
 DRC_EXTRA_JOBS ?= 8
 
 .PHONY: top-drc-extra
-top-drc-extra: top-layout
+top-drc-extra: eco-top-layout
 	mkdir -p $(dir $(DRC_EXTRA_CFG))
-	grep -q '^extra_rules = false' signoff/trm_top.toml
+	grep -q '^extra_rules = false' signoff/trm_top_eco.toml
 	sed -e 's/^extra_rules = false/extra_rules = true/' \
-	    -e 's/^design  = /name = "trm_top"\npatience = 6\ndesign  = /' signoff/trm_top.toml > $(DRC_EXTRA_CFG)
+	    -e 's/^design  = /name = "trm_top_eco"\npatience = 6\ndesign  = /' signoff/trm_top_eco.toml > $(DRC_EXTRA_CFG)
 	signoff run $(DRC_EXTRA_CFG) --only drc -j $(DRC_EXTRA_JOBS) --out $(DRC_EXTRA) -v
 
 # ============================================================================
@@ -258,8 +285,8 @@ top-drc-extra: top-layout
 STRICT_ANTENNA := $(PYTHON_EXE) scripts/strict_antenna.py --threads 4
 
 .PHONY: top-antenna-strict top-antenna-strict-fails
-top-antenna-strict: top-layout
-	$(STRICT_ANTENNA) --gds $(TOP_FINAL)/trm_top.gds --top trm_top --work $(CHECKS)/antenna_strict/trm_top
+top-antenna-strict: eco-top-layout
+	$(STRICT_ANTENNA) --gds $(ECO_TOP_FINAL)/trm_top.gds --top trm_top --work $(CHECKS)/antenna_strict/trm_top
 
 # The generated layout holds a gate whose diode is joined only on Metal3 and
 # a plain long wire. The kit's deck must pass the first and flag the second,
@@ -292,10 +319,10 @@ worst_paths = env PLATFORM_DIR=$(CHECK_PLATFORM) TOP=$(1) NETLIST=$(2) SPEF=$(3)
               || { tail -5 $(CHECKS)/worst_paths/$(1)_$(6)_$(7).log; exit 1; }
 
 .PHONY: worst-paths
-worst-paths: part-spef top-spef part-views
+worst-paths: eco-spef top-spef eco-views
 	mkdir -p $(CHECKS)/worst_paths
-	$(call worst_paths,trm_part,$(PART_FINAL)/trm_part.v,$(PART_FINAL)/trm_part_slow.spef,constraints/trm_part_func.sdc,,slow,max)
-	$(call worst_paths,trm_part,$(PART_FINAL)/trm_part.v,$(PART_FINAL)/trm_part_fast.spef,constraints/trm_part_func.sdc,,fast,min)
-	$(call worst_paths,trm_top,$(TOP_FINAL)/trm_top.v,$(TOP_FINAL)/trm_top_slow.spef,constraints/trm_top_func.sdc,$(PART_VIEWS)/trm_part_slow.lib,slow,max)
-	$(call worst_paths,trm_top,$(TOP_FINAL)/trm_top.v,$(TOP_FINAL)/trm_top_fast.spef,constraints/trm_top_func.sdc,$(PART_VIEWS)/trm_part_fast.lib,fast,min)
+	$(call worst_paths,trm_part,$(ECO_FINAL)/trm_part.v,$(ECO_FINAL)/trm_part_slow.spef,constraints/trm_part_func.sdc,,slow,max)
+	$(call worst_paths,trm_part,$(ECO_FINAL)/trm_part.v,$(ECO_FINAL)/trm_part_fast.spef,constraints/trm_part_func.sdc,,fast,min)
+	$(call worst_paths,trm_top,$(TOP_FINAL)/trm_top.v,$(TOP_FINAL)/trm_top_slow.spef,constraints/trm_top_func.sdc,$(ECO_VIEWS)/trm_part_slow.lib,slow,max)
+	$(call worst_paths,trm_top,$(TOP_FINAL)/trm_top.v,$(TOP_FINAL)/trm_top_fast.spef,constraints/trm_top_func.sdc,$(ECO_VIEWS)/trm_part_fast.lib,fast,min)
 	@head -q -n 21 $(CHECKS)/worst_paths/*.rpt
