@@ -216,8 +216,9 @@ frames and pauses during a commit sequence. It sends each partition one
 request every second cycle, in bank order 0, 1, 2, 3, so that a bank gets
 at most one sweep request in any eight cycles. Readout requests are not
 paced against the sweep. A stamp is never held off by them for long,
-because a stamp at the head of its queue that is passed over once is
-granted before any further readout or maintenance request (section 8.3).
+because a stamp at the head of its queue that is passed over once goes
+ahead of readout and maintenance requests as soon as the slot rule lets it
+(section 8.3).
 From release 1.1 a stamp at the head of its queue is therefore granted
 within three cycles, and a stamp with no other stamp ahead of it is
 written to its macro at most 10 core cycles after its acceptance.
@@ -458,12 +459,13 @@ reorder buffer.
 The arbiter grants at most one queue head per cycle, readout first, then
 maintenance, then stamp. A head is eligible unless its bank was granted two
 cycles before. From release 1.1 a stamp head that was at the head and not
-granted at the previous edge makes the readout and maintenance heads
-ineligible until it is granted. Such a stamp can then be held only by the
-slot rule, for at most two more cycles, so a stamp head is granted at most
-three cycles after it reaches the head. A readout or maintenance head can
-wait for it, and the delays of the readout are given in section 3.5 of the
-Elver-TRM Specification. A grant loaded into the grant register at edge ``g`` reads
+granted at the previous edge goes first whenever it is eligible, and the
+readout and maintenance heads then wait. Such a stamp can be held only by
+the slot rule, for at most two more cycles, so a stamp head is granted at
+most three cycles after it reaches the head. In a cycle in which the slot
+rule holds the stamp, the other heads are granted as before. The delays
+that this adds to the readout are given in section 3.5 of the Elver-TRM
+Specification. A grant loaded into the grant register at edge ``g`` reads
 the macro at ``g + 1``, registers the read word at ``g + 2`` and writes the
 merged word at ``g + 3``. In the merge cycle the read word is replaced by the
 word written at the previous edge when that write went to the same bank and

@@ -901,9 +901,9 @@ File                       Change                       Reason
                                                         the pipeline model)
 ``trm_part_arbiter.sv``    Register ``stamp_waited``:   The testbench case ``stamp_wait`` failed: under an
 (release 1.1, ECO)         a stamp head passed over     expire sweep and a fast frame, stamps waited up to
-                           at the last edge holds back  22 core cycles from acceptance to their macro write,
-                           readout and maintenance      against the 16 that the Protocol Models allow
-                           until it is granted          (decision 7). The arbiter served readout and
+                           at the last edge goes ahead  22 core cycles from acceptance to their macro write,
+                           of readout and maintenance   against the 16 that the Protocol Models allow
+                           whenever it is eligible      (decision 7). The arbiter served readout and
                                                         maintenance first, and only the sweep was paced
 ========================== ============================ ======================================================
 
@@ -916,7 +916,7 @@ buildable.
 Release 1.1 changes the partition alone, by a functional ECO on release
 1.0's routed partition. The RTL change is a patch in ``eco/`` that make
 applies to a copy of the RTL, and ``eco/trm_part_eco.tcl`` adds the new
-register and three gates to the routed database without moving any cell
+register and four gates to the routed database without moving any cell
 of release 1.0. The top keeps release 1.0's routed layout and is signed off
 with the changed partition's views. ``make release-1.0`` still builds
 release 1.0 at both levels from this checkout.

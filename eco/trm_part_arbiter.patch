@@ -1,22 +1,26 @@
 --- a/rtl/trm_part_arbiter.sv
 +++ b/rtl/trm_part_arbiter.sv
-@@ -78,8 +78,13 @@
+@@ -78,9 +78,17 @@
      assign maint_blocked = read_stage_access && (read_stage_bank == maint_bank);
      assign read_blocked  = read_stage_access && (read_stage_bank == read_bank);
  
 -    assign read_eligible  = read_valid && (read_table_write || !read_blocked);
 -    assign maint_eligible = maint_valid && !maint_blocked;
-+    // A stamp head that was passed over at the last edge holds back readout
-+    // and maintenance until it is granted, so that only the slot rule can
-+    // delay it further (at most three cycles at the head in all).
++    // A stamp head that was passed over at the last edge goes first as soon
++    // as the slot rule lets it, ahead of readout and maintenance. Only the
++    // slot rule can then hold it, so it is granted at most three cycles after
++    // it reaches the head.
 +    logic stamp_waited;
++    logic stamp_turn;
 +
-+    assign read_eligible  = read_valid && !stamp_waited && (read_table_write || !read_blocked);
-+    assign maint_eligible = maint_valid && !stamp_waited && !maint_blocked;
      assign stamp_eligible = stamp_valid && !stamp_blocked;
++    assign stamp_turn     = stamp_waited && stamp_eligible;
++    assign read_eligible  = read_valid && !stamp_turn && (read_table_write || !read_blocked);
++    assign maint_eligible = maint_valid && !stamp_turn && !maint_blocked;
  
      assign read_pop  = grant_ok && read_eligible;
-@@ -145,7 +150,7 @@
+     assign maint_pop = grant_ok && !read_eligible && maint_eligible;
+@@ -145,7 +153,7 @@
      end
  
      // ------------------------------------------------------------------
@@ -25,7 +29,7 @@
      // ------------------------------------------------------------------
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -155,6 +160,7 @@
+@@ -155,6 +163,7 @@
              credit_stamp      <= 1'b0;
              credit_maint      <= 1'b0;
              credit_read       <= 1'b0;
@@ -33,7 +37,7 @@
          end else begin
              grant_valid       <= next_valid;
              grant_access      <= next_access;
-@@ -162,6 +168,7 @@
+@@ -162,6 +171,7 @@
              credit_stamp      <= stamp_pop;
              credit_maint      <= maint_pop;
              credit_read       <= read_pop;

@@ -125,6 +125,16 @@ proc arbiter_loads {net} {
 set read_loads  [arbiter_loads $read_valid]
 set maint_loads [arbiter_loads $maint_valid]
 
+# The stamp head valid has one arbiter load, the gate that ANDs it with the
+# slot rule, so its output is the inverse of stamp_eligible.
+set stamp_loads [arbiter_loads $stamp_valid]
+if {[llength $stamp_loads] != 1} { error "[llength $stamp_loads] arbiter loads on the stamp head valid" }
+set eligible_gate [[lindex $stamp_loads 0] getInst]
+if {![string match sg13g2_nand2_* [[$eligible_gate getMaster] getName]]} {
+    error "the stamp head valid's arbiter load [$eligible_gate getName] is no 2-input NAND"
+}
+set stamp_ineligible [[$eligible_gate findITerm Y] getNet]
+
 # ----------------------------------------------------------------------------
 # Stamp wait register and the held head valids
 # ----------------------------------------------------------------------------
@@ -133,6 +143,7 @@ set nor_master  [$db findMaster sg13g2_nor2b_1]
 
 set waited      [odb::dbNet_create $block u_arbiter.stamp_waited]
 set waited_next [odb::dbNet_create $block u_arbiter.stamp_waited_next]
+set turn        [odb::dbNet_create $block u_arbiter.stamp_turn]
 set read_held   [odb::dbNet_create $block u_arbiter.read_valid_held]
 set maint_held  [odb::dbNet_create $block u_arbiter.maint_valid_held]
 
@@ -146,9 +157,15 @@ set flop [odb::dbInst_create $block $flop_master {u_arbiter.stamp_waited$_DFF_PN
 [$flop findITerm D] connect $waited_next
 [$flop findITerm Q] connect $waited
 
-# read_valid && !stamp_waited, and the same for maintenance
+# stamp_turn = stamp_waited && stamp_eligible
+set turn_gate [odb::dbInst_create $block $nor_master u_arbiter.stamp_turn_gate]
+[$turn_gate findITerm A]   connect $stamp_ineligible
+[$turn_gate findITerm B_N] connect $waited
+[$turn_gate findITerm Y]   connect $turn
+
+# read_valid && !stamp_turn, and the same for maintenance
 set read_gate [odb::dbInst_create $block $nor_master u_arbiter.read_valid_held_gate]
-[$read_gate findITerm A]   connect $waited
+[$read_gate findITerm A]   connect $turn
 [$read_gate findITerm B_N] connect $read_valid
 [$read_gate findITerm Y]   connect $read_held
 foreach iterm $read_loads {
@@ -157,14 +174,14 @@ foreach iterm $read_loads {
 }
 
 set maint_gate [odb::dbInst_create $block $nor_master u_arbiter.maint_valid_held_gate]
-[$maint_gate findITerm A]   connect $waited
+[$maint_gate findITerm A]   connect $turn
 [$maint_gate findITerm B_N] connect $maint_valid
 [$maint_gate findITerm Y]   connect $maint_held
 foreach iterm $maint_loads {
     $iterm disconnect
     $iterm connect $maint_held
 }
-note "[llength $read_loads] readout and [llength $maint_loads] maintenance loads held by stamp_waited"
+note "[llength $read_loads] readout and [llength $maint_loads] maintenance loads held by stamp_turn"
 
 # ----------------------------------------------------------------------------
 # Reset, scan and clock of the new register
@@ -210,6 +227,7 @@ proc place_near {inst} {
 
 place_near $flop
 place_near $next_gate
+place_near $turn_gate
 place_near $read_gate
 place_near $maint_gate
 
@@ -247,7 +265,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Legalisation of the new cells alone
 # ----------------------------------------------------------------------------
-set new_insts [list $flop $next_gate $read_gate $maint_gate]
+set new_insts [list $flop $next_gate $turn_gate $read_gate $maint_gate]
 foreach inst [$block getInsts] {
     if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
