@@ -14,7 +14,7 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": ["+test=workload", "+test=latency_wait", "+test=scroll", "+test=epochs",
-                 "+test=trim", "+test=bist_and_reset", "+test=reset_core", "+test=reset_disp",
+                 "+test=trim", "+test=bist", "+test=reset_core", "+test=reset_disp",
                  "+test=reset_both", "+test=standby", "+test=collide", "+test=random +seed=1"]
   },
   "spec": "doc/specification.rst",

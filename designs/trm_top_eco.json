@@ -45,7 +45,7 @@
       "+test=scroll",
       "+test=epochs",
       "+test=trim",
-      "+test=bist_and_reset",
+      "+test=bist",
       "+test=reset_core",
       "+test=reset_disp",
       "+test=reset_both",

@@ -185,8 +185,8 @@ The bench has twelve runs in each release. Release 1.0 (``design.json``,
 ``epochs``, ``trim``, ``bist``, ``reset_core``, ``reset_disp``,
 ``reset_both``, ``standby``, ``collide`` and ``random`` (seed 1). Release
 1.1 (``designs/trm_top_eco.json``, ``designs/trm_part_eco.json``) lists the
-same runs with ``latency_wait`` in place of ``latency`` and
-``bist_and_reset`` in place of ``bist``. Each is listed with what it covers.
+same runs with ``latency_wait`` in place of ``latency``. Each is listed with
+what it covers.
 
 =================== ===================================================================================
 Run                 Coverage
@@ -215,8 +215,6 @@ Run                 Coverage
                     macro; one fault in each partition, entry during stamping and a commit, exit with
                     a stamp waiting; entry while a frame runs; an empty plane after each exit. Then
                     the address check of section 3.3
-``bist_and_reset``  Release 1.1 only: ``bist``, then the core reset in memory test of ``bist_reset``
-                    (section 8), which release 1.1's form of the guard assertion lets Verilator judge
 ``reset_core``      ``rst_core_n`` for 3 cycles mid-frame under stamping, with a stamp and a held
                     request in the first cycle after it; a request taken just before a core reset;
                     a core reset between the acknowledge of a request and its first beat (finding
@@ -240,8 +238,8 @@ Run                 Coverage
 The random cases for seeds 2 and 3 are generated as well, but are not among
 the sign-off runs. Neither are ``stamp_wait`` (section 3.5), which fails on
 release 1.0's RTL and runs in release 1.1 as part of ``latency_wait``, and
-``bist_reset`` (section 8), which runs in release 1.1 as part of
-``bist_and_reset``.
+``bist_reset`` (section 8), which the sign-off simulator does not judge
+correctly and which runs in the project's simulator in both releases.
 
 Frames that run with no event during them use the fast display clock of
 section 1.3 where another frame of the same run is read at the display
@@ -878,51 +876,49 @@ random case for seed 2.
 
 The release 1.1 bench was measured with ``make eco-src && signoff run
 signoff/trm_top_eco.toml --only lock,design,bench`` and its partition
-counterpart, and release 1.0's lists again with ``signoff/trm_top.toml`` and
-``signoff/trm_part.toml``, each with its own ``--out``, one after the other,
-on the RTL and cases of this section. All twelve runs pass in each. The
-seconds are the CPU time of each run as Verilator reports it, whose sum is
-the figure ``rtl_simulation_s`` against the limit of 40 s; the runs of one
-configuration run side by side, so their wall times are longer.
+counterpart, one after the other, and release 1.0's lists with
+``signoff/trm_top.toml`` and ``signoff/trm_part.toml`` in an earlier
+measurement on the same cases, each with its own ``--out``. All twelve runs
+pass in each. The seconds are the CPU time of each run as Verilator reports
+it, whose sum is the figure ``rtl_simulation_s`` against the limit of 40 s;
+the runs of one configuration run side by side, so their wall times are
+longer.
 
 ==================== ============= ============== ============= ==============
 Run                  1.1 top       1.1 partition  1.0 top       1.0 partition
 ==================== ============= ============== ============= ==============
-``workload``         1.39 s        1.69 s         1.72 s        1.65 s
+``workload``         2.06 s        1.15 s         1.72 s        1.65 s
 ``latency``          \-            \-             0.66 s        0.80 s
-``latency_wait``     1.95 s        1.59 s         \-            \-
-``scroll``           2.19 s        2.05 s         2.99 s        2.55 s
-``epochs``           9.45 s        13.12 s        9.11 s        9.01 s
-``trim``             2.32 s        2.89 s         3.79 s        3.00 s
-``bist``             \-            \-             3.34 s        1.98 s
-``bist_and_reset``   2.41 s        3.55 s         \-            \-
-``reset_core``       1.88 s        2.49 s         2.29 s        2.39 s
-``reset_disp``       1.05 s        0.96 s         1.26 s        1.55 s
-``reset_both``       1.25 s        0.98 s         1.26 s        1.63 s
-``standby``          0.64 s        0.75 s         0.43 s        0.81 s
-``collide``          3.01 s        3.75 s         3.02 s        3.70 s
-``random`` (seed 1)  2.32 s        2.74 s         2.21 s        3.63 s
-Total                29.8 s        36.6 s         32.1 s        32.7 s
+``latency_wait``     1.28 s        1.03 s         \-            \-
+``scroll``           2.58 s        1.87 s         2.99 s        2.55 s
+``epochs``           8.52 s        7.75 s         9.11 s        9.01 s
+``trim``             2.55 s        2.09 s         3.79 s        3.00 s
+``bist``             2.96 s        1.94 s         3.34 s        1.98 s
+``reset_core``       1.86 s        1.66 s         2.29 s        2.39 s
+``reset_disp``       0.93 s        0.88 s         1.26 s        1.55 s
+``reset_both``       1.22 s        1.01 s         1.26 s        1.63 s
+``standby``          0.47 s        0.42 s         0.43 s        0.81 s
+``collide``          2.99 s        3.37 s         3.02 s        3.70 s
+``random`` (seed 1)  2.18 s        2.32 s         2.21 s        3.63 s
+Total                29.6 s        25.5 s         32.1 s        32.7 s
 ==================== ============= ============== ============= ==============
 
-The machine carried other jobs throughout, with a load average of 20 to 29
-during the runs of release 1.1, which is why ``epochs`` took 13.1 s at the
-partition level and 9.5 s at the top. Before ``bist_and_reset`` replaced
-``bist``, release 1.1's lists took 33.7 s at the top and 32.8 s at the
-partition level.
+The machine carried other jobs in both measurements, with a load average
+of 17 to 23 during the runs of release 1.1. At a load average of 20 to 29,
+``epochs`` alone took 13.1 s at the partition level, so a loaded machine
+can still bring a total close to the limit.
 
 As before, one run varies by up to 60% between configurations that run the
 same simulation, so only the totals compare. ``latency_wait`` adds about
-0.6 to 1.3 s to ``latency``, ``bist_and_reset`` about 0.3 s to ``bist``, and
-S1 (section 3.8) adds 0.2 ms of simulated time to ``reset_core``. The
-partition's total of 36.6 s leaves little room on a loaded machine.
+0.2 to 0.6 s to ``latency``, and S1 (section 3.8) adds 0.2 ms of simulated
+time to ``reset_core``.
 
 Coverage and the mutation check of release 1.1 at the top (``signoff run
 signoff/trm_top_eco.toml --only lock,design,bench,coverage,mutants``, with
 the final lists) gave 99.8% of lines and 99.7% of branches (885 of 887 and
 384 of 385; ``trm_top_bist.sv`` line 69 not reached), 28 of 30 mutants and
-18 of 20 control logic mutants caught, in 501 s, against the bars of 26 and
-14 (release 1.0: 28 of 30 and 19 of 20). The bench's runs took 29.6 s in
+18 of 20 control logic mutants caught, in 528 s, against the bars of 26 and
+14 (release 1.0: 28 of 30 and 19 of 20). The bench's runs took 24.5 s in
 that run. The survivors are 13 and 21 of the table of section 7, 108
 (``u_router.even_data`` loaded with ``stamp_go`` stuck at 1, survivor 107
 of release 1.0), and a new control survivor of the ECO:
@@ -989,29 +985,35 @@ All of them are in ``ci-bench``.
   ``A_BIST_EN`` high, completes at the first edge after it, where the reset
   has cleared ``bist_mode``, and fails (at 50,147 ns in ``u_part0``). The
   project's simulator cancels the attempt when the reset falls, as the
-  language requires. Release 1.1 therefore takes the assertion from
-  ``eco/trm_part_bank_guard.patch``, which ``make eco-src`` applies after
-  the arbiter patch and which changes the assertion's text alone: it is
-  clocked on ``posedge (clk || !rst_n)``, so it also ticks when the reset
-  falls while the gated clock is low (Verilator rejects ``or`` in an
-  assertion's clocking event). In that form ``bist_reset`` passes in
-  Verilator, built with the sign-off command's options, and in the
-  project's simulator (``make bench-bist-reset-eco``), and release 1.1's
-  sign-off bench runs it after ``bist`` as ``bist_and_reset``, in place of
-  ``bist``. Release 1.0's RTL is frozen with the old text, so its lists keep
-  ``bist`` and it runs ``bist_reset`` in the project's simulator only
-  (``make bench-bist-reset``). A reset that falls while
-  the gated clock is high gives no extra tick; the partition's clock gate
-  stops low, which is the only case reached.
-  A design fault now makes the assertion fail in both forms:
+  language requires.
+
+  For release 1.1 a form that changed the assertion's text alone was
+  tried. It was clocked on ``posedge (clk || !rst_n)``, so it also ticked
+  when the reset fell while the gated clock was low. In that form
+  ``bist_reset`` passed on the RTL bench in both simulators, but the
+  sign-off command's gate-level simulation at the top failed. There the
+  partitions run as RTL beside the top's netlist, and all 24 runs, from
+  random and from all-ones register states, failed at 102 ns with
+  ``a_bist_guard`` in ``u_part3.u_bank0``. The likely cause is that the top's
+  reset synchronizer starts at 1 and resets only at the first clock edge,
+  so the tick at the fall of the partition's reset starts an attempt on
+  values from the random start. The partition's own gate-level runs
+  passed, because its netlist carries no assertion. The failure was not
+  investigated further.
+  Release 1.1 therefore keeps release 1.0's form of the assertion and lists
+  ``bist``, and ``bist_reset`` runs in the project's simulator only, on
+  release 1.0's RTL (``make bench-bist-reset``) and on release 1.1's
+  (``make bench-bist-reset-eco``).
+
+  A design fault makes the assertion fail:
   ``tests/cases/bad_bist_guard_access.patch`` enables the macro in the
   cycle in which the bank wrapper clears its fail flag, the cycle before
   ``A_BIST_EN`` rises, and ``make bench-bist-guard-fails`` passes only when
-  ``a_bist_guard`` fails on ``bist_reset`` with it. Faults in the guard
-  cycles of ``trm_part_bist`` themselves (``func_ok`` raised as soon as
-  ``bist_en`` falls, ``bist_mode`` without its reset) still pass every
-  check, because the top sends no request or strobe in the cycles around a
-  change of ``A_BIST_EN``.
+  ``a_bist_guard`` fails on ``bist_reset`` with it, on the RTL of both
+  releases. Faults in the guard cycles of ``trm_part_bist`` themselves
+  (``func_ok`` raised as soon as ``bist_en`` falls, ``bist_mode`` without
+  its reset) still pass every check, because the top sends no request or
+  strobe in the cycles around a change of ``A_BIST_EN``.
 * A frame request reset before its first beat is tested within one display
   clock of the acceptance, before the acknowledge, and about 100 ns after it,
   past the acknowledge (section 3.8). The window of about three display

@@ -1165,8 +1165,8 @@ def bist_session(case, faults, expected, quick=False, background=0x00):
     case.program.append(command(OP_FAULT, 1 << 12))
 
 
-def case_bist(name="bist", more=None):
-    case = Case(name)
+def case_bist():
+    case = Case("bist")
     case.ready_wait()
 
     # from the idle, gated state after the plane clear: every macro must be tested
@@ -1206,8 +1206,6 @@ def case_bist(name="bist", more=None):
     case.plane.memory_test()
     case.frame(fast=True)
     bist_addresses(case)
-    if more is not None:
-        more(case)
     case.end()
     return case
 
@@ -1237,14 +1235,6 @@ def case_bist_reset():
     """A core reset just after a test strobe stops every partition clock with bist_mode high.
     The partitions wake again for stamps after the clear."""
     case = Case("bist_reset")
-    bist_reset_load(case)
-    case.end()
-    return case
-
-
-def bist_reset_load(case):
-    """The core reset in memory test of bist_reset. It follows the bist case in bist_and_reset
-    (release 1.1, whose guard assertion Verilator judges correctly on it)."""
     case.ready_wait()
     case.program.append(command(OP_BIST_ENTER, 400000))
     first = len(case.program)
@@ -1257,6 +1247,8 @@ def bist_reset_load(case):
     for identity in range(16):
         case.send(identity_stamp(case, identity, rows_down=3)[0])
     case.frame(fast=True)
+    case.end()
+    return case
 
 
 def parity_words(case):
@@ -1716,7 +1708,6 @@ SCENARIOS = {
     "random_3": lambda: case_random(3),
     "stamp_wait": case_stamp_wait,
     "latency_wait": lambda: case_latency("latency_wait", more=stamp_wait_after_reset),
-    "bist_and_reset": lambda: case_bist("bist_and_reset", more=bist_reset_load),
     "bist_reset": case_bist_reset,
 }
 

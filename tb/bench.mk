@@ -13,6 +13,10 @@ scratch_rtl = rm -rf $(1) && mkdir -p $(1)/tests && cp -r rtl $(1)/ && \
 scratch_eco_rtl = rm -rf $(1) && mkdir -p $(1)/tests && cp -r $(ECO_SRC)/rtl $(1)/ && \
     patch -s -d $(1) -p1 < $(2) && ln -s $(CURDIR)/tb $(1)/tb && ln -s $(CURDIR)/tests/cases $(1)/tests/cases
 
+# $(call bench_dir,FOLDER,RTL): an empty run folder with the bench beside RTL
+bench_dir = rm -rf $(1) && mkdir -p $(1)/tests && ln -s $(2) $(1)/rtl && \
+    ln -s $(CURDIR)/tb $(1)/tb && ln -s $(CURDIR)/tests/cases $(1)/tests/cases
+
 # $(call bench_fails,MESSAGE,PLUSARGS): run in the current folder, passes only
 # when the run fails with MESSAGE. The simulator ends a failing bench with
 # status 0, so the run's last line decides.
@@ -48,17 +52,14 @@ bench-latency-fails:
 # stamp wait message (22 edges). Release 1.1 runs the case in its sign-off
 # bench as part of latency_wait.
 bench-stamp-wait:
-	mkdir -p $(BENCH_OUT)/stamp_wait
-	cd $(BENCH_OUT)/stamp_wait && rm -f tb tests rtl && mkdir -p tests && ln -s $(CURDIR)/rtl rtl && \
-	    ln -s $(CURDIR)/tb tb && ln -s $(CURDIR)/tests/cases tests/cases && \
+	$(call bench_dir,$(BENCH_OUT)/stamp_wait,$(CURDIR)/rtl)
+	cd $(BENCH_OUT)/stamp_wait && \
 	    $(call bench_fails,"core edges after acceptance$(comma) limit 16",+test=stamp_wait +period_ns=9.708)
 
 # Release 1.1's RTL in the project's simulator: latency_wait passes.
 bench-stamp-wait-eco: eco-src
-	mkdir -p $(BENCH_OUT)/stamp_wait_eco
-	cd $(BENCH_OUT)/stamp_wait_eco && rm -f tb tests rtl && mkdir -p tests && ln -s $(CURDIR)/$(ECO_SRC)/rtl rtl && \
-	    ln -s $(CURDIR)/tb tb && ln -s $(CURDIR)/tests/cases tests/cases && \
-	    $(BENCH_RUN) +test=latency_wait +period_ns=9.708 > run.log 2>&1; \
+	$(call bench_dir,$(BENCH_OUT)/stamp_wait_eco,$(CURDIR)/$(ECO_SRC)/rtl)
+	cd $(BENCH_OUT)/stamp_wait_eco && $(BENCH_RUN) +test=latency_wait +period_ns=9.708 > run.log 2>&1; \
 	    tail -4 run.log; grep -q "^BENCH PASS" run.log
 
 # Release 1.1's RTL with the arbitration of release 1.0 restored
@@ -74,7 +75,8 @@ bench-stamp-wait-eco-fails: eco-src
 # ============================================================================
 # The guard assertion of the bank wrapper relies on its reset cancelling an
 # attempt between two edges, which the sign-off simulator does not do, so
-# this case runs in the project's simulator. Its earlier form must fail here.
+# both releases run this case in the project's simulator only. The earlier
+# form of the assertion must fail here.
 bench-bist-reset:
 	mkdir -p $(BENCH_OUT)/bist_reset
 	$(BENCH_RUN) +test=bist_reset +period_ns=9.708 > $(BENCH_OUT)/bist_reset/run.log 2>&1; \
@@ -85,19 +87,16 @@ bench-bist-reset-fails:
 	cd $(BENCH_OUT)/bist_reset_bad && $(CURDIR)/scripts/expect_fail.sh "a_bist_guard" \
 	    $(BENCH_RUN) +test=bist_reset +period_ns=9.708
 
-# Release 1.1's form of the assertion (eco/trm_part_bank_guard.patch), which
-# Verilator also judges correctly, in the project's simulator.
+# Release 1.1's RTL in the project's simulator: bist_reset passes.
 bench-bist-reset-eco: eco-src
-	mkdir -p $(BENCH_OUT)/bist_reset_eco
-	cd $(BENCH_OUT)/bist_reset_eco && rm -f tb tests rtl && mkdir -p tests && ln -s $(CURDIR)/$(ECO_SRC)/rtl rtl && \
-	    ln -s $(CURDIR)/tb tb && ln -s $(CURDIR)/tests/cases tests/cases && \
-	    $(BENCH_RUN) +test=bist_reset +period_ns=9.708 > run.log 2>&1; \
+	$(call bench_dir,$(BENCH_OUT)/bist_reset_eco,$(CURDIR)/$(ECO_SRC)/rtl)
+	cd $(BENCH_OUT)/bist_reset_eco && $(BENCH_RUN) +test=bist_reset +period_ns=9.708 > run.log 2>&1; \
 	    tail -3 run.log; grep -q "^BENCH PASS" run.log
 
 # A design fault in the bank wrapper (tests/cases/bad_bist_guard_access.patch):
 # the macro is enabled in the cycle that clears the fail flag, which is the
-# cycle before A_BIST_EN rises. The assertion must fail on bist_reset, in its
-# current form (rtl/) and in release 1.1's form.
+# cycle before A_BIST_EN rises. The assertion must fail on bist_reset, on
+# release 1.0's RTL (rtl/) and on release 1.1's.
 bench-bist-guard-fails: eco-src
 	$(call scratch_rtl,$(BENCH_OUT)/bist_guard_bad,tests/cases/bad_bist_guard_access.patch)
 	cd $(BENCH_OUT)/bist_guard_bad && $(CURDIR)/scripts/expect_fail.sh "a_bist_guard" \
