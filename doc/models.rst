@@ -25,7 +25,8 @@ every configuration of section 4 and fails if one of them fails or runs past
 five minutes. ``make -C model check-broken`` checks the broken designs of
 section 5, each of which must give a counterexample, and ``make -C model
 check-worst`` checks that each readout delay bound of section 3.4 is the
-smallest that holds. Generated models,
+smallest that holds. ``make -C model check-turn`` checks the arbiter of
+release 1.1 (section 3.5). Generated models,
 verifiers, logs and a one-line summary per run go to ``build/model``. The
 runs use 4 threads.
 
@@ -156,6 +157,15 @@ Deadlock        A stamp head is granted within 9 edges, a maintenance head withi
 Deadlock        Under ``READ_ALONE``, every readout entry is granted within ``READ_DELAY`` edges of its earliest grant
 =============== ==================================================================
 
+The three head wait bounds are ``STAMP_BOUND``, ``MAINT_BOUND`` and
+``READ_BOUND``, and each counter stops at ``WAIT_MAX`` (15), the counter
+limit. The constant ``WAITS`` turns the counters on, and ``STAMP_WAITS``,
+``MAINT_WAITS`` and ``READ_WAITS`` (all true by default) each leave one of
+them out. A head wait run with one counter only is much smaller than one
+with all three. ``READ_AGES`` (true by default) turns off the readout
+entry ages of ``READ_ALONE``, so a head wait run under the RTL's pacing
+does not carry them.
+
 3.4 Readout delay
 -----------------
 
@@ -189,12 +199,58 @@ Sweep or clears, stamps and table writes     2            3         ``pipeline_r
 With no other traffic the readout word is the only request of its bank and
 is granted at its earliest edge.
 
+The stamp head wait under the RTL's pacing is checked in the configuration
+``STAMP`` of ``model/Makefile``: ``READ_ALONE`` with stamps and readout
+words (row edge included), and the sweep at one request in two cycles to
+the partition. The sweep's bank order 0, 1, 2, 3 falls on the model's two
+banks as 0, 1, 0, 1, so each model bank gets at most one request in four
+cycles (``MAINT_BANK_GAP=4``), which allows every order of the
+``MAINT_BANK_GAP=8`` setting of the sweep runs as well. Only the stamp
+counter runs, with no readout ages. The run leaves out table writes and
+clears (section 7).
+
+3.5 Release 1.1 arbiter
+-----------------------
+
+The constant ``STAMP_TURN`` (false by default, so the runs of release 1.0
+are unchanged) models the arbiter of release 1.1. A register
+``stamp_waited`` is set at an edge at which the stamp head was valid and not
+granted, and cleared otherwise. When it is set and the stamp head is itself
+eligible (its bank was not granted two cycles before), the readout head
+(readout words and table writes) and the maintenance head are not eligible,
+so the stamp is granted. When the slot rule holds the stamp, the other heads
+are granted as in release 1.0. The following table gives the rule as
+modelled.
+
+================== =====================================================================
+Signal             Rule
+================== =====================================================================
+``stamp_turn``     ``stamp_waited && stamp_eligible``
+``read_eligible``  ``read_valid && !stamp_turn && (table write || !read_blocked)``
+``maint_eligible`` ``maint_valid && !stamp_turn && !maint_blocked``
+``stamp_waited``   ``stamp_valid && !stamp_pop`` at every edge, 0 at reset
+================== =====================================================================
+
+The release 1.1 runs under the RTL's pacing (``READ_ALONE``) send the sweep
+at one request in two cycles to the partition in bank order, which falls on
+the model's two banks as one request in four cycles to each
+(``MAINT_GAP=2``, ``MAINT_BANK_GAP=4``). The constant ``COMMIT_CLEARS``
+separates clears from the sweep in the runs with stamps. Clears are then
+sent only while no stamp is queued and none arrives, and no stamp is sent
+while a clear is queued, as in a commit sequence. Clears are not paced, and
+the sweep keeps its own gaps (expires to words 1 and 2). The properties are
+those of section 3.3. The bounds found with the rule are given in section 6,
+decision 7.
+
 4. Results
 ==========
 
-The runs below were made with ``make -C model check``, rumur 2025.02.02
-(the Debian package), 4 threads and a limit of 300 seconds each. The table
-gives each configuration, what it leaves out and the result.
+The runs below were made with ``make -C model check`` and, for the rows
+``turn_*`` (the arbiter of release 1.1, section 3.5), ``make -C model
+check-turn``, with rumur 2025.02.02 (the Debian package), 4 threads and a
+limit of 300 seconds each. The table gives each configuration, what it
+leaves out and the result. ``turn_readout_row`` must fail, and did.
+``make -C model check-turn`` took 551 seconds of wall time.
 
 ==================== ========================================================== ====== ========== =========== =====
 Run                  Configuration                                              Result States     Rules fired Time
@@ -210,23 +266,38 @@ pipeline_readout     RTL pacing, all traffic, delay 3                           
 pipeline_readout_row RTL pacing, all traffic, no row edge, delay 2              pass   244,528    2,876,663   16 s
 pipeline_sweep       RTL pacing, sweep alone, delay 2                           pass   10,988     28,104      0 s
 pipeline_sweep_row   RTL pacing, sweep alone, no row edge, delay 1              pass   2,127      4,967       1 s
+turn_data            as pipeline_data, stamp and maintenance depth 1            pass   1,116,116  5,906,652   26 s
+turn_order           as pipeline_order                                          pass   1,006,038  12,155,342  56 s
+turn_wait            as pipeline_wait, stamp counter only, stamp bound 3        pass   2,967,412  18,525,584  140 s
+turn_stamp           RTL pacing, bank-order sweep, commit clears, bound 3       pass   3,563,630  34,212,980  229 s
+turn_readout_row     as turn_stamp, readout ages, no row edge or tables, 8      fail   1,306,209  7,758,268   71 s
+turn_sweep           RTL pacing, bank-order sweep alone, delay 3                pass   61,798     203,182     3 s
+turn_sweep_row       RTL pacing, bank-order sweep alone, no row edge, delay 2   pass   17,689     51,673      1 s
 ==================== ========================================================== ====== ========== =========== =====
 
 ``make -C model check-worst`` runs each ``READ_ALONE`` configuration with
-its delay bound one lower, and each must fail. The results of that target
-are given in the following table. All four failed as required, so every
-bound of section 3.4 is reached in the model.
+its delay bound one lower, and each must fail, and does the same for the
+stamp bound of release 1.1. The results of that target are given in the
+following table. All eight failed as required, so every bound of section
+3.4, and the stamp bound and sweep-alone delays of release 1.1, are reached
+in the model.
 
-================= ====================================== ===== ======= ====
-Run               Configuration                          Bound States  Time
-================= ====================================== ===== ======= ====
-worst_readout     all traffic                            2     506,047 23 s
-worst_readout_row all traffic, no row edge               1     62,980  1 s
-worst_sweep       sweep alone                            1     454     0 s
-worst_sweep_row   sweep alone, no row edge               0     77      0 s
-================= ====================================== ===== ======= ====
+==================== ================================================== ===== ======= ====
+Run                  Configuration                                      Bound States  Time
+==================== ================================================== ===== ======= ====
+worst_readout        all traffic                                        2     417,537 13 s
+worst_readout_row    all traffic, no row edge                           1     10,667  0 s
+worst_sweep          sweep alone                                        1     291     0 s
+worst_sweep_row      sweep alone, no row edge                           0     108     0 s
+worst_turn_stamp     release 1.1, stamp head under RTL pacing           2     189,602 1 s
+worst_turn_wait      release 1.1, stamp head under paced traffic        2     25,756  0 s
+worst_turn_sweep     release 1.1, bank-order sweep alone                2     11,438  0 s
+worst_turn_sweep_row release 1.1, bank-order sweep alone, no row edge   1     1,630   0 s
+==================== ================================================== ===== ======= ====
 
-Every configuration passes with the decisions of section 6. A message model
+Every configuration passes with the decisions of section 6, except
+``turn_readout_row``, which shows that the readout delay exceeds 8 cycles
+under the arbiter of release 1.1 (section 6, decision 7). A message model
 with all traffic in one run, and with credits returned a message later than
 the grant, ran past 300 million states in 30 minutes without finishing. The
 model is therefore split as above, and x and y crossings never meet a frame
@@ -254,6 +325,7 @@ broken_no_forward    no forwarding                                merge misses a
 broken_no_slot       no slot rule                                 bank read and written at one edge             522        0 s
 broken_table_early   table written at g + 1                       response differs from grant order             91,484     1 s
 broken_half_slots    half of the slots, no bank limit             stamp head granted within its bound           280,680    8 s
+broken_stamp_alone   release 1.0 arbiter under the RTL's pacing   stamp head granted within its bound (14)      526,230    26 s
 ==================== ============================================ ============================================= ========== ====
 
 The states are those explored until the counterexample was found, which
@@ -409,6 +481,63 @@ hold there. The bench case stamp_wait_under_maintenance fails against it
 (Elver-TRM Verification Plan, section 5), and the readout's own delay under
 the RTL's pacing is bounded in section 3.4 instead.
 
+*Release 1.0 under the RTL's pacing.* The stamp head wait has no bound.
+``broken_stamp_alone`` (configuration ``STAMP`` of section 3.4, arbiter of
+release 1.0) reaches the counter limit of 15 cycles. In its trace a readout
+word and a sweep request to the stamp's bank are granted in two consecutive
+cycles of every four, and the slot rule holds the stamp in the two cycles
+between, so the pattern can repeat for ever with only half of the cycles
+granted. The sweep's bank gap of 8 of the sweep runs reaches the limit as
+well. The bench case reaches long waits the other way, with the sweep and
+the readout granted in turn at every cycle.
+
+*Release 1.1* (``STAMP_TURN``, section 3.5). A stamp head is granted within
+3 cycles, under the pacing of this decision (``turn_wait``) and under the
+RTL's pacing with table writes, clears between stamps and the sweep in bank
+order (``turn_stamp``). Both fail with a bound of 2 (``worst_turn_wait``,
+``worst_turn_stamp``). The acceptance bar of 9 cycles at the head holds.
+The following table gives the largest head waits and readout delays found,
+in cycles, with the runs that show them.
+
+=========================== ===== =========== ======= ====== ======== ==================================================
+Arbiter and pacing          Stamp Maintenance Readout Within Row edge Runs
+                            head  head        head    a row
+=========================== ===== =========== ======= ====== ======== ==================================================
+1.0, this decision          9     3           2       \-     \-       pipeline_wait
+1.0, RTL                    none  \-          \-      2      3        broken_stamp_alone; section 3.4
+1.1, this decision          3     open        open    \-     \-       turn_wait, worst_turn_wait
+1.1, RTL                    3     none        open    open   open     turn_stamp, worst_turn_stamp, turn_readout_row
+1.1, RTL, sweep alone       \-    \-          \-      2      3        turn_sweep_row, turn_sweep, worst_turn_sweep*
+=========================== ===== =========== ======= ====== ======== ==================================================
+
+A stamp that the slot rule holds still sets ``stamp_waited``, so it goes
+ahead of a readout word that has waited longer as soon as its bank is free.
+Stamps to both banks, each held by the slot rule behind a sweep request or
+an earlier stamp, can take such a turn every few cycles, and the readout
+queue then serves its words more slowly than they arrive. Under the RTL's
+pacing the readout delay within a row exceeds 8 cycles
+(``turn_readout_row``, without table writes and with clears only between
+stamps), and the run with a bound of 14 did not finish in 300 seconds, so
+the delay is open above 8. The row edge and table writes only add paths, so
+the row edge delay is at least as large and open as well.
+
+A maintenance head under the RTL's pacing reaches the counter limit of 15
+(configuration of ``turn_stamp`` with the maintenance counter alone, bound
+14, 5,661,197 states in 276 seconds). Its trace needs no stamp. Readout
+words and table writes, each at one in two cycles, take every grant but
+those in which the slot rule holds the maintenance head as well, so the
+wait comes from table writes beside readout and is not caused by the rule.
+This run is not part of a make target.
+
+The sweep-alone runs have no stamps, so the rule has no effect there. Their
+delays (2 and 3) are larger than those of section 3.4 (1 and 2) only
+because the sweep is sent in bank order on the model's two banks (one
+request in four cycles to each) instead of the sweep runs' bank gap of 8.
+
+Release 1.1 therefore meets the stamp bar, but under the RTL's pacing the
+model gives no readout delay bound of 8 cycles or less, and section 3.4
+gives no readout delay bound for release 1.1.
+
 The readout needs about one word in 25 cycles per partition. A sweep at one
 request in two cycles meets the bank limit only when consecutive requests go
 to different banks (A B C D), so the pair order A A B B is kept for clears.
@@ -461,3 +590,15 @@ every other request falls on the readout's bank or the one beside it, and
 their bounds are upper bounds for the design. The sweep-alone runs leave out
 table writes as well as stamps. A delay of 3 cycles is a bound of the model
 only and has not been seen in RTL runs.
+
+The stamp head wait runs under the RTL's pacing (``STAMP``) leave out
+table writes and clears, have queues of 2 and count the stamp head alone;
+with table writes, or with readout queues of 4, they did not finish in 300
+seconds. Clears come only during a commit sequence, when no stamp is
+queued. The release 1.1 runs cut further. ``turn_data`` has stamp and
+maintenance queues of 1, ``turn_wait`` counts the stamp head alone, and
+``turn_stamp`` has readout queues of 2. ``turn_readout_row`` leaves out
+table writes and the row edge, and with a bound of 14 it did not finish in
+300 seconds. The maintenance and readout head waits of release 1.1 under
+the pacing of decision 7, and the readout head wait under the RTL's pacing,
+were not run with the rule of section 3.5 and are open.

@@ -24,9 +24,21 @@ ORDER    := DATA=false WAITS=false PACED=false STAMP_DEPTH=1 MAINT_DEPTH=1
 WAIT     := DATA=false
 READOUT  := DATA=false WAITS=false PACED=false READ_ALONE=true READ_DEPTH=4
 SWEEP    := $(READOUT) STAMPS=false TABLES=false MAINT_GAP=2 MAINT_BANK_GAP=8 MAINT_DEPTH=4
+STAMP    := DATA=false PACED=false READ_ALONE=true READ_AGES=false MAINT_WAITS=false READ_WAITS=false TABLES=false MAINT_GAP=2 MAINT_BANK_GAP=4
 DELAY    := "readout request granted within its delay bound"
+SWAIT    := "stamp head granted within its bound"
+MWAIT    := "maintenance head granted within its bound"
+RWAIT    := "readout head granted within its bound"
 
-.PHONY: all check check-broken check-worst clean
+# release 1.1 arbiter under the RTL's pacing, with the sweep in bank order and
+# clears only between stamps
+TURN         := STAMP_TURN=true
+RTL          := DATA=false PACED=false READ_ALONE=true MAINT_GAP=2 MAINT_BANK_GAP=4 $(TURN)
+TURN_HEAD    := $(RTL) COMMIT_CLEARS=true READ_AGES=false
+TURN_READOUT := $(RTL) COMMIT_CLEARS=true WAITS=false READ_DEPTH=4
+TURN_SWEEP   := $(RTL) WAITS=false READ_DEPTH=4 STAMPS=false TABLES=false MAINT_DEPTH=4
+
+.PHONY: all check check-broken check-worst check-turn clean
 
 all: check
 
@@ -68,6 +80,7 @@ check-broken:
 	$(RUN) broken_no_slot       $(PIPELINE) "bank read and written at one edge"  $(DATA) VARIANT=2     || status=1; \
 	$(RUN) broken_table_early   $(PIPELINE) "response differs from grant order"  $(ORDER) VARIANT=3    || status=1; \
 	$(RUN) broken_half_slots    $(PIPELINE) "stamp head granted within its bound" $(WAIT) VARIANT=4 STAMP_BOUND=14 MAINT_BOUND=15 READ_BOUND=15 || status=1; \
+	$(RUN) broken_stamp_alone   $(PIPELINE) $(SWAIT)                              $(STAMP) STAMP_BOUND=14 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -81,6 +94,26 @@ check-worst:
 	$(RUN) worst_readout_row $(PIPELINE) $(DELAY) $(READOUT) ROW_EDGE=false READ_DELAY=1 || status=1; \
 	$(RUN) worst_sweep       $(PIPELINE) $(DELAY) $(SWEEP)   READ_DELAY=1                || status=1; \
 	$(RUN) worst_sweep_row   $(PIPELINE) $(DELAY) $(SWEEP)   ROW_EDGE=false READ_DELAY=0 || status=1; \
+	$(RUN) worst_turn_stamp     $(PIPELINE) $(SWAIT) $(TURN_HEAD) MAINT_WAITS=false READ_WAITS=false STAMP_BOUND=2 || status=1; \
+	$(RUN) worst_turn_wait      $(PIPELINE) $(SWAIT) $(WAIT) $(TURN) MAINT_WAITS=false READ_WAITS=false STAMP_BOUND=2 || status=1; \
+	$(RUN) worst_turn_sweep     $(PIPELINE) $(DELAY) $(TURN_SWEEP) READ_DELAY=2                         || status=1; \
+	$(RUN) worst_turn_sweep_row $(PIPELINE) $(DELAY) $(TURN_SWEEP) ROW_EDGE=false READ_DELAY=1 || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.1 arbiter (STAMP_TURN)
+# ----------------------------------------------------------------------------
+
+check-turn:
+	@rm -f $(BUILD)/summary.txt
+	@status=0; \
+	$(RUN) turn_data        $(PIPELINE) pass $(DATA)  $(TURN) STAMP_DEPTH=1 MAINT_DEPTH=1 || status=1; \
+	$(RUN) turn_order       $(PIPELINE) pass $(ORDER) $(TURN) || status=1; \
+	$(RUN) turn_wait        $(PIPELINE) pass $(WAIT)  $(TURN) MAINT_WAITS=false READ_WAITS=false STAMP_BOUND=3 || status=1; \
+	$(RUN) turn_stamp       $(PIPELINE) pass $(TURN_HEAD) MAINT_WAITS=false READ_WAITS=false STAMP_BOUND=3 || status=1; \
+	$(RUN) turn_readout_row $(PIPELINE) $(DELAY) $(TURN_READOUT) ROW_EDGE=false TABLES=false READ_DELAY=8 || status=1; \
+	$(RUN) turn_sweep       $(PIPELINE) pass $(TURN_SWEEP) READ_DELAY=3 || status=1; \
+	$(RUN) turn_sweep_row   $(PIPELINE) pass $(TURN_SWEEP) ROW_EDGE=false READ_DELAY=2 || status=1; \
 	exit $$status
 
 clean:

@@ -13,9 +13,13 @@
 const
   VARIANT     : 0;
 
-  -- data-free requests and wait counters for the wait bounds
+  -- data-free requests and wait counters for the wait bounds; under WAITS
+  -- each counter can be left out on its own
   DATA        : true;
   WAITS       : true;
+  STAMP_WAITS : true;
+  MAINT_WAITS : true;
+  READ_WAITS  : true;
 
   STAMP_DEPTH : 2;
   MAINT_DEPTH : 2;
@@ -41,6 +45,19 @@ const
   MAINT_GAP      : 1;
   MAINT_BANK_GAP : 1;
   READ_DELAY     : 2;
+
+  -- readout entry ages under READ_ALONE (off in the head wait runs, which
+  -- check the wait counters of WAITS instead)
+  READ_AGES      : true;
+
+  -- clears come only in a commit sequence, so never beside a queued stamp,
+  -- and are not paced; the sweep's expires keep MAINT_GAP and MAINT_BANK_GAP
+  COMMIT_CLEARS  : false;
+
+  -- release 1.1 arbiter: a stamp head that was not granted at the last edge
+  -- goes ahead of readout and maintenance whenever it is eligible itself
+  -- (stamp_turn = stamp_waited && stamp_eligible)
+  STAMP_TURN     : false;
 
   V_DESIGN     : 0;
   V_NO_FORWARD : 1;
@@ -114,6 +131,9 @@ var
   maint_bank_gap : array [0..1] of 0..MAINT_BANK_GAP;
   edge_used      : boolean;
   r_age          : array [0..READ_DEPTH-1] of 0..WAIT_MAX;
+
+  -- release 1.1: the stamp head was valid and not granted at the last edge
+  stamp_waited   : boolean;
 
 -- ============================================================================
 -- Tables
@@ -226,6 +246,7 @@ begin
     maint_bank_gap[b] := 0;
   endfor;
   edge_used := false;
+  stamp_waited := false;
   for i: 0..READ_DEPTH-1 do
     r_age[i] := 0;
   endfor;
@@ -305,7 +326,7 @@ end;
 
 function data_free(cs: 0..5; cm: 0..8; cr: 0..8): boolean;
 begin
-  return (cs = 0 | cs >= 3) & (cm = 0 | (cm >= 2 & cm <= 4))
+  return (cs = 0 | cs >= 3) & (cm = 0 | (cm >= 2 & cm <= 4) | (COMMIT_CLEARS & cm >= 7))
          & (cr = 0 | cr = 1 | cr = 3 | cr = 4 | cr = 6);
 end;
 
@@ -322,12 +343,43 @@ begin
   return (gap = 0 & bank_gap[read_bank(cr)] = 0) | (ROW_EDGE & !edge_used);
 end;
 
+function commit_clear(cm: 0..8): boolean;
+begin
+  return COMMIT_CLEARS & cm >= 1 & cm <= 4;
+end;
+
+function clear_queued(): boolean;
+begin
+  for i: 0..MAINT_DEPTH-1 do
+    if i < mn then
+      if mq[i].kind = K_CLEAR then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A commit sequence sends its clears once every stamp has been granted, and
+-- the router resumes only when they have all been granted.
+function commit_ok(cs: 0..5; cm: 0..8): boolean;
+begin
+  if !COMMIT_CLEARS then
+    return true;
+  endif;
+  if commit_clear(cm) & (sn > 0 | cs != 0) then
+    return false;
+  endif;
+  return cs = 0 | !clear_queued();
+end;
+
 -- Only the bank of a request counts here, so word 0 is left out.
 function alone_ok(cs: 0..5; cm: 0..8; cr: 0..8): boolean;
 begin
   return cs != 3 & cm != 2 & cr != 1
          & (cs = 0 | STAMPS) & (cr < 5 | TABLES)
-         & (cm = 0 | (maint_gap = 0 & maint_bank_gap[maint_bank(cm)] = 0))
+         & (cm = 0 | commit_clear(cm) | (maint_gap = 0 & maint_bank_gap[maint_bank(cm)] = 0))
+         & commit_ok(cs, cm)
          & (cr = 0 | read_paced(cr));
 end;
 
@@ -418,7 +470,8 @@ begin
     endif;
   endif;
 
-  -- arbiter: readout, then maintenance, then stamp
+  -- arbiter: readout, then maintenance, then stamp; under STAMP_TURN an
+  -- eligible stamp head passed over at the last edge goes first
   undefine grant;
   grant.valid := false;
   r_elig := rn > 0;
@@ -432,6 +485,10 @@ begin
   s_elig := sn > 0;
   if s_elig then
     s_elig := eligible(sq[0]);
+  endif;
+  if STAMP_TURN & stamp_waited & s_elig then
+    r_elig := false;
+    m_elig := false;
   endif;
 
   if r_elig then
@@ -468,22 +525,25 @@ begin
     sn := sn - 1;
   endif;
 
+  -- stamp_waited <= stamp_valid && !stamp_pop
+  stamp_waited := STAMP_TURN & had_s & !(grant.valid & grant.req.kind = K_STAMP);
+
   -- waiting heads, counted in edges without a grant
-  if WAITS & had_s & !(grant.valid & grant.req.kind = K_STAMP) then
+  if WAITS & STAMP_WAITS & had_s & !(grant.valid & grant.req.kind = K_STAMP) then
     if s_wait < WAIT_MAX then
       s_wait := s_wait + 1;
     endif;
   else
     s_wait := 0;
   endif;
-  if WAITS & had_m & !(grant.valid & (grant.req.kind = K_CLEAR | grant.req.kind = K_EXPIRE)) then
+  if WAITS & MAINT_WAITS & had_m & !(grant.valid & (grant.req.kind = K_CLEAR | grant.req.kind = K_EXPIRE)) then
     if m_wait < WAIT_MAX then
       m_wait := m_wait + 1;
     endif;
   else
     m_wait := 0;
   endif;
-  if WAITS & had_r & !(grant.valid & (grant.req.kind = K_READ | grant.req.kind = K_TABLE)) then
+  if WAITS & READ_WAITS & had_r & !(grant.valid & (grant.req.kind = K_READ | grant.req.kind = K_TABLE)) then
     if r_wait < WAIT_MAX then
       r_wait := r_wait + 1;
     endif;
@@ -492,7 +552,7 @@ begin
   endif;
 
   -- edges waited by every readout entry left in its queue
-  if READ_ALONE then
+  if READ_ALONE & READ_AGES then
     for i: 0..READ_DEPTH-1 do
       if i < rn & r_age[i] < WAIT_MAX then
         r_age[i] := r_age[i] + 1;
@@ -550,7 +610,7 @@ begin
         maint_bank_gap[b] := maint_bank_gap[b] - 1;
       endif;
     endfor;
-    if cm != 0 then
+    if cm != 0 & !commit_clear(cm) then
       maint_gap := MAINT_GAP - 1;
       maint_bank_gap[maint_bank(cm)] := MAINT_BANK_GAP - 1;
     endif;
