@@ -17,6 +17,25 @@ trm_part,setup_slack_ns,0.7022
 trm_part,synth_cells,11623
 trm_part,timed_endpoints,11238
 trm_part,wire_length_um,1.36998e+06
+trm_part_eco,bench_clear_cycles,256
+trm_part_eco,bench_frame_clocks,65536
+trm_part_eco,bench_readout_latency,8
+trm_part_eco,bench_stamp_latency,7
+trm_part_eco,bench_stamp_wait,9
+trm_part_eco,bench_standby_end_ns,716547
+trm_part_eco,bench_standby_start_ns,249971
+trm_part_eco,cell_area_um2,235135
+trm_part_eco,core_area_um2,1.50267e+06
+trm_part_eco,die_area_um2,1.52387e+06
+trm_part_eco,excepted_endpoints,0
+trm_part_eco,exceptions,2
+trm_part_eco,hold_slack_ns,0.039143
+trm_part_eco,period_ns,9.708
+trm_part_eco,power_mw,9.66667
+trm_part_eco,setup_slack_ns,0.7022
+trm_part_eco,synth_cells,11552
+trm_part_eco,timed_endpoints,11245
+trm_part_eco,wire_length_um,1.37043e+06
 trm_top,bench_clear_cycles,256
 trm_top,bench_frame_clocks,65536
 trm_top,bench_readout_latency,8
@@ -36,3 +55,23 @@ trm_top,setup_slack_ns,0.410094
 trm_top,synth_cells,10829
 trm_top,timed_endpoints,22536
 trm_top,wire_length_um,1.92417e+06
+trm_top_eco,bench_clear_cycles,256
+trm_top_eco,bench_frame_clocks,65536
+trm_top_eco,bench_readout_latency,8
+trm_top_eco,bench_stamp_latency,7
+trm_top_eco,bench_stamp_wait,9
+trm_top_eco,bench_standby_end_ns,716547
+trm_top_eco,bench_standby_start_ns,249971
+trm_top_eco,cell_area_um2,369171
+trm_top_eco,core_area_um2,7.10705e+06
+trm_top_eco,die_area_um2,7.15325e+06
+trm_top_eco,excepted_endpoints,7508
+trm_top_eco,exceptions,19
+trm_top_eco,hold_slack_ns,0.142904
+trm_top_eco,max_delays_ns,65.092
+trm_top_eco,period_ns,9.708
+trm_top_eco,power_mw,46.8089
+trm_top_eco,setup_slack_ns,0.410094
+trm_top_eco,synth_cells,10829
+trm_top_eco,timed_endpoints,22536
+trm_top_eco,wire_length_um,1.92417e+06

@@ -74,3 +74,21 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 start  = "build/trm_part/final/trm_part.def"
 keep   = ["pins", "outline", "placement"]
 reason = "release 1.1 mends the stamp wait by a functional ECO on release 1.0's routed partition"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+# Stamps under a sweep and a fast frame, acceptance to macro write: the
+# uncontended 7 cycles and 9 at the head of the queue (Protocol Models,
+# decision 7). The ECO adds cells and moves or removes none.
+[[goal]]
+figure = "bench_max_stamp_wait"
+max    = 16
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0

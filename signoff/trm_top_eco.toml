@@ -92,3 +92,13 @@ reason = "FIFO entries written in the core domain and read by the serializer onl
 start  = "build/trm_top/final/trm_top.def"
 keep   = ["netlist", "placement", "clock_tree", "pins", "outline"]
 reason = "release 1.1 changes only the partition, so the top keeps release 1.0's routed layout"
+
+# ----------------------------------------------------------------------------
+# Target of the ECO
+# ----------------------------------------------------------------------------
+# Stamps under a sweep and a fast frame, acceptance to macro write: the
+# uncontended 7 cycles and 9 at the head of the queue (Protocol Models,
+# decision 7).
+[[goal]]
+figure = "bench_max_stamp_wait"
+max    = 16

@@ -1169,8 +1169,10 @@ module trm_tb;
             $display("FIGURE readout_latency %0d", readout_latency_figure);
         if (clear_cycles_figure >= 0)
             $display("FIGURE clear_cycles %0d", clear_cycles_figure);
-        if (stamp_wait_largest >= 0)
+        if (stamp_wait_largest >= 0) begin
             $display("stamps under load written at most %0d core edges after acceptance", stamp_wait_largest);
+            $display("FIGURE stamp_wait %0d", stamp_wait_largest);
+        end
         if (hold_armed)
             fail("planned pix_ready hold never started");
         $display("%0d frames checked or run, %0d aborted, %0d words accepted, %0d errors",
