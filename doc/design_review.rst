@@ -362,3 +362,63 @@ The review also checked the following and found them sound:
 Neither specification gave the depth of the asynchronous FIFO, which the RTL
 fixes at 4 entries. Section 3.5 of the Elver-TRM Specification now gives
 it.
+
+4. Review of release 1.1's ECO
+==============================
+
+Release 1.1's change to the partition's arbiter (Elver-TRM Specification,
+section 11) was reviewed by a reviewer with no part in it, from the
+requirements, both specifications, the RTL patch and the ECO script. The
+review worked concrete cases through ordinary traffic, a sweep with a frame
+and a commit, resets and memory test, and the budgets, was limited to about
+ten minutes and reported one serious fault. The findings are listed in the
+following table.
+
+===  ========================================  ========  ==============================  ==============================  =============
+ID   Failing case                              Severity  Fix                             Test or run                     Status
+===  ========================================  ========  ==============================  ==============================  =============
+R1   The first form of the rule held readout   serious   The rule holds readout and      ``turn_stamp`` passes at 3      fixed for
+     and maintenance while ``stamp_waited``              maintenance only while the      and fails at 2, and the bench   idle slots;
+     was set, also while the slot rule held              waiting stamp is eligible       case ``latency_wait`` gives 9   readout delay
+     the stamp. A maintenance grant to bank 0            (``stamp_turn``). The stamp's   edges (part-17, top-27). With   under stamps
+     passes over a stamp to bank 0, which is             bound stays three cycles, and   the sweep alone the readout     open above 8
+     granted next, and a second maintenance              a cycle in which the slot rule  delay is 2 and 3
+     grant to bank 1 passes over the next                holds the stamp is left to the  (``turn_sweep_row``,
+     stamp; that stamp is then blocked for               other heads.                    ``turn_sweep``). With stamps
+     two cycles, in which nothing is granted,                                            the model finds no readout
+     and a readout head to bank 0 waits 6                                                delay bound of 8 or less
+     cycles (release 1.0: 2). The last of                                                (``turn_readout_row``), so
+     four readout words at a frame start                                                 the frame-start margin of
+     waited 13, beyond the delays of section                                             section 3.5 of the
+     3.5 of the Specification and the margins                                            Specification rests on the
+     derived from them.                                                                  testbench's 32 frame starts
+                                                                                         under contention.
+
+R2   ``make -C model check`` ran the pipeline  minor     The model's constant for the    ``make -C model check-turn``    passed
+     model with release 1.0's arbiter only,              rule (``STAMP_TURN``) is set    runs release 1.1's
+     so release 1.1's arbiter was not model              in release 1.1's runs.          configurations (551 s), and
+     checked.                                                                            ``check-worst`` its bounds.
+
+R3   The ECO script keeps on the register's    minor     None needed for release 1.0's   ``rtl`` and ``equiv`` of the    passed
+     output every load whose fan-out reaches             netlist, whose arbiter loads    partition's sign-off prove the
+     the clock gate. A cell shared by the                are direct. The equivalence     ECO's netlist equal to the
+     busy term and the arbiter would be left             checks would fail on such a     patched RTL.
+     ungated, which only the equivalence                 netlist.
+     checks would show.
+
+R4   With the first form, a sweep under a      minor     The second form leaves no       ``collide`` passes on release   fixed
+     burst of stamps into one bank took                  slot idle that another head     1.1 with its plan of 4 cycles
+     15,648 cycles, and section 8.3 of the               could take.                     per repeated stamp.
+     Specification gives about 8,200.
+===  ========================================  ========  ==============================  ==============================  =============
+
+The review found no fault in these cases: without contention
+``stamp_waited`` stays 0, so the latencies stay 7 and 8; clears start only
+after the commit has drained every stamp, so ``stamp_waited`` is 0 through
+every clear and the commit sequence keeps its estimate of about 400 cycles;
+a core reset clears the register with the queues, and with
+``stamp_waited`` set the stamp head is still valid, so the partition's
+clock gate never stops with it set; the new register's setup slack is
+3.95 ns and its scan paths hold by 0.186 ns or more; and the three gates of
+the first form computed the patched logic, with the busy term of the clock
+enable left on the queues' own outputs.

@@ -98,11 +98,14 @@ not included in that figure.
 5. Hand-off views
 =================
 
-``make views`` writes the hand-off views of the block and of its partition
-from their final databases, into ``build/trm_top/handoff`` and
-``build/trm_part/handoff``. Every view is written by a make step from the
+``make views`` writes the hand-off views of release 1.1 of the block and of
+its partition from their final databases, into ``build/trm_top/handoff`` and
+``build/trm_part/handoff``. The partition is release 1.1's ECO on release
+1.0's routed partition, and the block is release 1.0's routed top with that
+partition merged into its GDS. Every view is written by a make step from the
 committed scripts, and none is kept in the repository. A step runs again
-only when the content of one of its inputs changes.
+only when the content of one of its inputs changes. ``make release-1.0``
+builds release 1.0's layouts of both levels.
 
 The Liberty and SPEF views are given at the following corners. The kit's
 fast SRAM view is characterized at -55 C and stands in for -40 C.
@@ -130,7 +133,8 @@ the SPEF and the SDC are copies of the files that the named checks read.
 View                      File                      Corner,     Written by      Checked by
                                                     mode
 ========================= ========================= =========== =============== ==========================================
-GDS                       ``trm_top.gds``           \-          ``top-layout``  ``top-signoff``, ``check-tm2-spacing``
+GDS                       ``trm_top.gds``           \-          ``eco-top-      ``eco-top-signoff``, ``check-tm2-spacing``
+                                                                layout``
 LEF abstract              ``trm_top.lef``           \-          ``views``       ``views-check`` (pins only)
 Liberty                   ``trm_top_<corner>.lib``  Each        ``views``       ``views-check`` (pins only)
 Netlist                   ``trm_top.v``             \-          ``top-layout``  ``top-scan``, ``check-flat-timing``,
@@ -139,32 +143,34 @@ Netlist with supply pins  ``trm_top_pg.v``          \-          ``views``       
 SPEF                      ``trm_top_<corner>.spef`` Each        ``top-spef``    ``check-flat-timing`` (slow, fast),
                                                                                 ``check-clock-insertion``,
                                                                                 ``check-standby-power`` (typical)
-SDC                       ``trm_top_<mode>.sdc``    ``func``,   Constraints     ``top-signoff``, ``check-flat-timing``
+SDC                       ``trm_top_<mode>.sdc``    ``func``,   Constraints     ``eco-top-signoff``, ``check-flat-timing``
                                                     ``shift``
 ========================= ========================= =========== =============== ==========================================
 
 The partition's views are listed in the following table. Its LEF, Liberty,
-GDS and netlists are the files that ``part-views`` writes for the top's
-layout and sign-off, taken unchanged, so the chip sees the partition as the
-top does.
+GDS and netlists are the files that ``eco-views`` writes for the top's
+sign-off, taken unchanged, so the chip sees the partition as the top's
+sign-off does. The top's own layout was made with release 1.0's views of the
+partition, whose pins and outline the ECO keeps.
 
 ========================= ========================== =========== =============== ==========================================
 View                      File                       Corner,     Written by      Checked by
                                                      mode
 ========================= ========================== =========== =============== ==========================================
-GDS                       ``trm_part.gds``           \-          ``part-layout`` ``part-signoff``, ``top-signoff`` (merged
-                                                                                 into the block), ``check-tm2-spacing``
-LEF abstract              ``trm_part.lef``           \-          ``part-views``  ``top-signoff``, ``check-pin-pairs``,
+GDS                       ``trm_part.gds``           \-          ``eco-layout``  ``eco-signoff``, ``eco-top-signoff``
+                                                                                 (merged into the block),
+                                                                                 ``check-tm2-spacing``
+LEF abstract              ``trm_part.lef``           \-          ``eco-views``   ``eco-top-signoff``, ``check-pin-pairs``,
                                                                                  ``views-check``
-Liberty                   ``trm_part_<corner>.lib``  Each        ``part-views``  ``top-signoff``, ``views-check`` (pins)
-Netlist                   ``trm_part.v``             \-          ``part-layout`` ``part-scan``, ``top-scan``,
+Liberty                   ``trm_part_<corner>.lib``  Each        ``eco-views``   ``eco-top-signoff``, ``views-check`` (pins)
+Netlist                   ``trm_part.v``             \-          ``eco-layout``  ``part-scan``, ``top-scan``,
                                                                                  ``check-flat-timing``, ``check-reset-x``,
                                                                                  ``check-standby-power``
-Netlist with supply pins  ``trm_part_pg.v``          \-          ``part-views``  Unchecked
-SPEF                      ``trm_part_<corner>.spef`` Each        ``part-spef``   ``check-flat-timing`` (slow, fast),
+Netlist with supply pins  ``trm_part_pg.v``          \-          ``eco-views``   Unchecked
+SPEF                      ``trm_part_<corner>.spef`` Each        ``eco-spef``    ``check-flat-timing`` (slow, fast),
                                                                                  ``check-clock-insertion``,
                                                                                  ``check-standby-power`` (typical)
-SDC                       ``trm_part_<mode>.sdc``    ``func``,   Constraints     ``part-signoff``
+SDC                       ``trm_part_<mode>.sdc``    ``func``,   Constraints     ``eco-signoff``
                                                      ``shift``
 ========================= ========================== =========== =============== ==========================================
 

@@ -61,8 +61,12 @@ standard-cell area of the final layout is 369,171 um2 in the top and
 235,036 um2 in each partition.
 
 The counts are those of release 1.0 (runs part-16 and top-26 of the run
-records). ``scripts/count_cells.py`` makes every count of this section from
-a build's synthesized netlists and final DEFs.
+records). Release 1.1 adds five cells to each partition by its ECO (section
+11), which gives 15,584 placed cells in each partition, 81,858 in all, and
+42,964 fill cells in each partition. Synthesis of release 1.1's partition
+RTL, which serves only as the reference of its equivalence check, gives
+11,552 cells. ``scripts/count_cells.py`` makes every count of this section
+from a build's synthesized netlists and final DEFs.
 
 The partition instances are ``u_part0`` (north-west), ``u_part1``
 (north-east), ``u_part2`` (south-west) and ``u_part3`` (south-east). SRAMs,
@@ -266,9 +270,10 @@ all at the value of 4. The FIFO holds 4 entries of 135 bits (the blanked intensi
 and marks for the first row, the last row and the last word of a row), and
 its 3-bit Gray-coded pointers cross the domains through ``trm_sync``. The display serializer drops ``k`` leading and ``16 - k`` trailing
 pixels, so that every row is 512 pixels, and sends four pixels per beat.
-Readout requests have the highest priority in every partition, so a frame
-leaves at the display rate under full stamping. The frame rules are in
-section 3.5 of the Interface Specification.
+Readout requests have priority over maintenance and over stamps that have
+not yet waited in every partition, so a frame leaves at the display rate
+under full stamping. The frame rules are in section 3.5 of the Interface
+Specification.
 
 Readout requests are not paced against the expire sweep, the line clears or
 stamps. A readout word at the head of its queue is held back only by the
@@ -280,27 +285,40 @@ banks, so the delay does not grow along the row. When ``oy`` rises during a
 row with ``k`` not 0, the first word of the next row can follow the last
 word into the same partition one cycle later and then wait three cycles.
 This needs two free reorder slots in the partition at the row end, which a
-frame at the display rate does not leave. The following table gives the
-largest delay in core cycles, as bounded by the pipeline model (runs
-``pipeline_readout`` to ``pipeline_sweep_row`` of the Elver-TRM Protocol
-Models), and the resulting latency from issue to FIFO write.
+frame at the display rate does not leave.
 
-========================================= ============= ===== =======
-Traffic beside the readout                Case          Delay Latency
-========================================= ============= ===== =======
-None                                      any           0     8
-Expire sweep                              within a row  1     9
-Expire sweep                              row edge      2     10
-Sweep or clears, stamps and table writes  within a row  2     10
-Sweep or clears, stamps and table writes  row edge      3     11
-========================================= ============= ===== =======
+From release 1.1 a stamp that was passed over goes ahead of the readout
+whenever the slot rule lets it (section 4.2 and the Interface
+Specification, section 8.3), so a readout word can also wait for such
+stamps. The following table gives the largest delay in core cycles, as
+bounded by the pipeline model (Elver-TRM Protocol Models, sections 3.4 and
+3.5), and the resulting latency from issue to FIFO write. The model's sweep
+runs of release 1.1 send the sweep in bank order, which its two banks see
+as one request in four cycles each, so their bounds are one cycle higher
+than the release 1.0 runs with a gap of eight. With stamps beside the
+readout, release 1.1 has no bound of 8 cycles or less in the model, and a
+run with a bound of 14 did not finish in 300 seconds.
+
+========================================= ============= ============= ============= =============
+Traffic beside the readout                Case          Delay, 1.0    Delay, 1.1    Latency, 1.1
+========================================= ============= ============= ============= =============
+None                                      any           0             0             8
+Expire sweep                              within a row  1             2             10
+Expire sweep                              row edge      2             3             11
+Sweep or clears, stamps and table writes  within a row  2             over 8, open  over 16
+Sweep or clears, stamps and table writes  row edge      3             open          open
+========================================= ============= ============= ============= =============
 
 The latency limit of section 5 counts uncontended latency and still holds.
 Once the FIFO has filled, each word waits at least 22 core cycles in the
 reorder buffer before the FIFO takes it (measured in frames with stamps at
 one word per core cycle and a sweep), so a delay of three cycles never
 empties the FIFO during a frame. The first beat of a frame has far less
-margin. For ``k`` from 9 to 12 the second beat needs the second word one
+margin. The derivation below holds for release 1.0's delays. For release
+1.1 with stamps beside the readout it has no delay bound to start from,
+and the frame time rests on the testbench alone, in which every frame and
+every one of the 32 frame starts under contention keeps 65,536 display
+clocks. For ``k`` from 9 to 12 the second beat needs the second word one
 display clock (15.384 ns) after the first beat. Without contention the two
 words reach the FIFO 9.708 ns apart, but after a one-cycle delay they are
 19.416 ns apart, which left a display clock without a beat for about a
@@ -356,6 +374,14 @@ would read, which is the only port conflict of a single-port macro in this
 schedule. Each bank therefore takes two operations in four cycles, and the
 partition one per cycle when requests are spread over banks. An intensity
 table write accesses no bank and is always eligible.
+
+From release 1.1 the arbiter keeps a register ``stamp_waited``, set when
+the stamp head was valid at an edge and not granted. While it is set and
+the stamp head is eligible (``stamp_turn``), the readout and maintenance
+heads are not. A stamp at the head can then be held only by the slot rule,
+for at most two more cycles, so it is granted at most three cycles after it
+reaches the head, whatever the other queues hold (Elver-TRM Protocol
+Models, section 3.5). In release 1.0 the stamp had no such bound.
 
 4.3 Read-merge-write schedule
 -----------------------------

@@ -913,25 +913,22 @@ same simulation, so only the totals compare. ``latency_wait`` adds about
 0.2 to 0.6 s to ``latency``, and S1 (section 3.8) adds 0.2 ms of simulated
 time to ``reset_core``.
 
-Coverage and the mutation check of release 1.1 at the top (``signoff run
-signoff/trm_top_eco.toml --only lock,design,bench,coverage,mutants``, with
-the final lists) gave 99.8% of lines and 99.7% of branches (885 of 887 and
-384 of 385; ``trm_top_bist.sv`` line 69 not reached), 28 of 30 mutants and
-18 of 20 control logic mutants caught, in 528 s, against the bars of 26 and
-14 (release 1.0: 28 of 30 and 19 of 20). The bench's runs took 24.5 s in
-that run. The survivors are 13 and 21 of the table of section 7, 108
-(``u_router.even_data`` loaded with ``stamp_go`` stuck at 1, survivor 107
-of release 1.0), and a new control survivor of the ECO:
-
-.. code-block:: text
-
-   survivor 97 (control): trm_part_arbiter.sv:155: u_part2.u_arbiter.stamp_waited
-   is never reset
-
-A core reset empties the partition's queues, so at the first edge of the
-partition's clock after a reset no head can be held back by a stale
-``stamp_waited``, and that edge loads it from the stamp head, which is
-empty. No sequence at the ports shows the lost reset.
+The whole sign-off runs of release 1.1 (part-17 and top-27, with the rule
+as released) gave 100% of lines and branches at the partition and 99.8% and
+99.7% at the top (885 of 887 and 384 of 385; ``trm_top_bist.sv`` line 69
+not reached), and caught 28 of 30 mutants and 18 of 20 control logic
+mutants at the partition and 28 of 30 and 19 of 20 at the top, against the
+bars of 26 and 14, as release 1.0 did. The partition's survivors are those
+of the table of section 7 (numbered 20, 23, 90 and 109 in part-17). The
+top's are 13 and 21 of that table and 111 (``u_router.even_data`` loaded
+with ``stamp_go`` stuck at 1, survivor 107 of release 1.0). An earlier run
+of the mutation check on the first form of the rule left one more control
+survivor at the top, ``u_part2.u_arbiter.stamp_waited`` never reset, which
+part-17 and top-27 did not draw. A core reset empties the partition's
+queues, so at the first edge of the partition's clock after a reset no
+head can be held back by a stale ``stamp_waited``, and that edge loads it
+from the stamp head, which is empty. No sequence at the ports shows that
+lost reset.
 
 The bad inputs of release 1.1 and of the cases of this revision, with the
 time of each target in the project's simulator, are:

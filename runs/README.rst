@@ -103,6 +103,7 @@ part-13  739a161   final, signed  +0.702     0.00     +0.039     194         0  
 part-14  d6c7ee0   final, signed  +0.702     0.00     +0.039     194         0        235,036
 part-15  ea9470b   final, signed  +0.702     0.00     +0.039     194         0        235,036
 part-16  250c23c   final, signed  +0.702     0.00     +0.039     194         0        235,036
+part-17  working   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -168,6 +169,7 @@ top-23   0672300   final          +0.409     not read   +0.159     13,093      0
 top-24   aec5abf   final          +0.410     0.00       +0.143     13,005      0        369,171
 top-25   ea9470b   final, signed  +0.410     0.00       +0.143     13,005      0        369,171
 top-26   250c23c   final, signed  +0.410     0.00       +0.143     13,005      0        369,171
+top-27   working   final, open    +0.410     0.00       +0.143     13,005      0        369,171
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -203,13 +205,21 @@ the locked limits, and both whole runs are SIGNOFF PASS; in top-25 one of
 the project's bad-input tests failed, which release 1.0 mends
 (``release_1.rst``).
 
-============== ==================================================================
-Record         Decision
-============== ==================================================================
-trm_top_3.rst  Fences and strip assignment keep every register in its strip
-trm_top_4.rst  East partitions clocked from the ingress side; ECO on the routes
-trm_top_5.rst  Repeater rows in the margins for the nets across the array
-release_1.rst  Closure for release 1.0: clock-tree and grid hygiene, the
-               serializer's frame start, worst paths, routing overflow, DRC
-               with the extra rules and the stricter antenna check
-============== ==================================================================
+Part-17 is release 1.1's functional ECO on release 1.0's routed partition,
+and top-27 release 1.0's routed top with that partition merged in, both
+judged by whole sign-off runs with ``--record`` on the working build. The
+partition run is SIGNOFF PASS, and the top's is OPEN on ``frozen`` alone,
+which cannot judge a layout equal to its start (``release_1_1.rst``).
+
+================ ==================================================================
+Record           Decision
+================ ==================================================================
+trm_top_3.rst    Fences and strip assignment keep every register in its strip
+trm_top_4.rst    East partitions clocked from the ingress side; ECO on the routes
+trm_top_5.rst    Repeater rows in the margins for the nets across the array
+release_1.rst    Closure for release 1.0: clock-tree and grid hygiene, the
+                 serializer's frame start, worst paths, routing overflow, DRC
+                 with the extra rules and the stricter antenna check
+release_1_1.rst  Release 1.1: the stamp wait mended by a functional ECO on
+                 release 1.0's routed partition, and the top kept as it was
+================ ==================================================================

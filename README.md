@@ -10,83 +10,101 @@ four hardened partitions (`trm_part`) under the top level (`trm_top`).
 
 ![Routed top level: ingress strip west, four partitions, egress strip east, repeater rows in the margins](doc/images/trm_top.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 250c23c, of the frozen RTL (Elver-TRM Specification,
-section 11, which lists the two changes made after the freeze).
-`make signoff` on a clean checkout of it, beside the locked limits, built
-both levels and gave SIGNOFF PASS at both levels in one run, `lock` and
-`record` included, with every one of the project's own steps passing and
-every hand-off view written (runs part-16 and top-26, 65 minutes).
-`signoff run --release` passed at both levels on that build, and the top's
-DRC with the kit's extra rules and the stricter antenna check found no
-marker on it. Later work goes through ECO scripts and patches on this
-release, so that it stays buildable.
+Release 1.1 mends release 1.0's one functional miss. Under an expire sweep
+and a fast frame, stamps waited up to 22 core cycles from acceptance to
+their macro write, against the 16 that the Protocol Models allow, because
+the partition's arbiter served readout and maintenance ahead of stamps and
+only the sweep was paced. In release 1.1 a stamp that was passed over goes
+first whenever the slot rule lets it, so it is granted at most three cycles
+after it reaches the head of its queue. The change was made as a functional
+ECO on release 1.0's routed partition (`eco/`): five cells added, none
+moved or removed, fourteen nets routed again, with pins, outline and
+placement frozen against release 1.0. The top keeps release 1.0's routed
+layout and is signed off with the changed partition's views and GDS.
+Release 1.0 (commit 250c23c) stays buildable from this checkout with
+`make release-1.0`, and `make signoff` builds it, then the ECO.
+
+The Elver-TRM Specification, section 11, lists the change and its reason,
+and `runs/release_1_1.rst` records the ECO and its runs.
 
 ## Targets and results
 
-Every figure comes from runs part-16 and top-26 of release 1.0 (commit
-250c23c) unless its row names another run. The run records are in `runs/`.
+Every figure comes from the whole sign-off runs part-17 and top-27 of
+release 1.1 unless its row names another run. The run records are in
+`runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock 103 MHz, slow corner, setup with 0.3 ns uncertainty and 5% OCV | 9.708 ns | partition +0.702 ns, top +0.410 ns | part-16, top-26 |
-| Hold at the fast corner, 50 ps uncertainty | 0 | partition +0.039 ns, top +0.143 ns | part-16, top-26 |
+| Size | about 71,000 placed instances, sixteen 1024x64 SRAMs | 81,858 placed standard cells (15,584 in each partition, 19,522 in the top, antenna diodes included, fill cells apart), 57,321 synthesized in release 1.0 (11,623 in each partition, 10,829 in the top), sixteen RM_IHPSG13_1P_1024x64_c2_bm_bist, reorder depth 4 | part-17, top-27; `scripts/count_cells.py` |
+| Core clock 103 MHz, slow corner, setup with 0.3 ns uncertainty and 5% OCV | 9.708 ns | partition +0.702 ns, top +0.410 ns | part-17, top-27 |
+| Hold at the fast corner, 50 ps uncertainty | 0 | partition +0.039 ns, top +0.143 ns | part-17, top-27 |
 | Flat timing across both levels, func and shift | 0 | setup +0.363 ns (func, slow), hold +0.035 ns (fast) | `check-flat-timing`, top-26 |
-| Display clock 65 MHz | 15.384 ns | met in the top's sign-off | top-26 |
+| Display clock 65 MHz | 15.384 ns | met in the top's sign-off | top-27 |
 | Scan shift 25 MHz, own mode | 40 ns | met; `scan_en` into all 10,694 scan flip-flops: setup +16.694 ns, hold +0.224 ns | top-26, `check-scan-enable` |
-| Stamp input delay, west edge | 3.9 ns | met (port budget in sign-off) | top-26 |
-| Readout output delay, east edge | 7.7 ns | met (port budget in sign-off) | top-26 |
-| Frame under full stamping | 65,536 display clocks | 65,536 | bench `workload`, part-16, top-26 |
-| Stamp latency, uncontended | 8 core cycles | 7 | bench `latency`, part-16, top-26 |
-| Readout latency, uncontended | 9 core cycles | 8 (internal monitor agrees) | bench `latency`; `bench-latency` |
-| Standby standard-cell power | 15% of full load | 11.38% (30.915 mW full load, 3.519 mW standby) on the routed netlists, typical parasitics and corner, no epoch advance | `check-standby-power`, top-26 |
+| Stamp input delay, west edge | 3.9 ns | met (port budget in sign-off) | top-27 |
+| Readout output delay, east edge | 7.7 ns | met (port budget in sign-off) | top-27 |
+| Frame under full stamping | 65,536 display clocks | 65,536 | bench `workload`, part-17, top-27 |
+| Stamp latency, uncontended | 8 core cycles | 7 | bench `latency_wait`, part-17, top-27 |
+| Readout latency, uncontended | 9 core cycles | 8 (internal monitor agrees) | bench `latency_wait`; `bench-latency` |
+| Stamp wait under a sweep and a fast frame | 16 core cycles (Protocol Models, decision 7) | 9 (release 1.0: 22); stamp head wait at most 3 in the pipeline model | bench `latency_wait`, part-17, top-27; `make -C model check-turn` |
+| Standby standard-cell power | 15% of full load | 11.38% without epoch advances; 11.39% with one advance every 2.5 s; 114.3% with advances back to back, far above the limit (release 1.0 netlists) | `check-standby-power`, top-26; `check-standby-sweep` |
 | Clock insertion through both levels | 5.1 ns | 3.453 ns slow, 2.249 ns typical, 1.579 ns fast | `check-clock-insertion`, top-26 |
 | Starting utilization | 54% | 53.99% partition, 54.00% top | floorplan check, top placer |
 | Channels | at most 25 um, plain | 24.96 um vertical, 24.78 um horizontal, no cell | `top-channels`, top-26 |
-| Layers | partition signals Metal1 to Metal5, top to TopMetal1, TopMetal2 power | as required | sign-off `routing`, part-16, top-26 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | 0.039% partition, 0.132% top | part-16, top-26 |
+| Layers | partition signals Metal1 to Metal5, top to TopMetal1, TopMetal2 power | as required | sign-off `routing`, part-17, top-27 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | 0.039% partition, 0.132% top | part-17, top-27 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | `check-tm2-spacing`, top-26 |
-| Outline at RTL freeze | 1,619.04 x 941.22 um, 3,590.88 x 1,992.06 um | as locked (die-area goals met) | part-16, top-26 |
-| Cells | 30,000 partition, 22,000 top | 11,623 and 10,829 synthesized; 15,579 and 19,522 placed | part-16, top-26 |
-| Mutants | 85% all, 70% control | 28/30 and 18/20 partition, 28/30 and 19/20 top | part-16, top-26 |
-| Coverage | 90% lines and branches | 100%/100% partition, 99.8%/99.7% top | part-16, top-26 |
-| DRC, kit's deck | no marker | 0 at both levels | part-16, top-26 |
+| Outline at RTL freeze | 1,619.04 x 941.22 um, 3,590.88 x 1,992.06 um | as locked (die-area goals met) | part-17, top-27 |
+| Cells | 30,000 partition, 22,000 top | 11,552 and 10,829 synthesized; 15,584 and 19,522 placed | part-17, top-27 |
+| Mutants | 85% all, 70% control | 28/30 and 18/20 partition, 28/30 and 19/20 top | part-17, top-27 |
+| Coverage | 90% lines and branches | 100%/100% partition, 99.8%/99.7% top | part-17, top-27 |
+| ECO | pins, outline and placement of release 1.0 | 0 changes; 5 cells added, 0 removed, 0 moved, 35 nets routed again | sign-off `frozen`, part-17 |
+| DRC, kit's deck | no marker | 0 at both levels | part-17, top-27 |
 | DRC, kit's extra rules on the top | no marker | 0 markers, 862 rules, 46 min | `top-drc-extra`, top-26 build |
 | Antennas, stricter deck on the merged top | ratio within the rule's limit | no marker | `top-antenna-strict`, top-26 build |
-| LVS | clean | 0 opens, 0 shorts at both levels | part-16, top-26 |
+| LVS | clean | 0 opens, 0 shorts at both levels | part-17, top-27 |
+
+Rows that name top-26 or part-16 come from release 1.0's run and have not
+been repeated on release 1.1 in this table's runs.
 
 ## Closed and open
 
-Closed: the frozen RTL of both levels with its two listed changes, the
-testbench (twelve sign-off runs on the RTL and on both levels' routed
-netlists, with the protocol models' cases and the frame starts under
-contention), coverage and mutants at both levels, both layouts to GDS at
-the locked outlines, the hand-off views, and `make signoff` from a clean
-checkout beside the locked limits with every own check passing: scan shift
-through all ten chains, the scan enable into every scan flip-flop, the
-four-state reset check, flat timing across both levels, clock insertion,
-standby power on the routed netlists, TopMetal2 spacing, channels, strips,
-pin pairs and released shapes, each also seen to fail on a bad input. The
-top's DRC with the kit's extra rules and the stricter antenna check ran on
-the release build (`runs/release_1.rst`).
+Closed: the stamp wait, by the ECO of release 1.1, with the case
+`stamp_wait` in the sign-off bench (as `latency_wait`) at 9 edges against
+16, and a planted fault that restores release 1.0's arbitration failing it;
+the partition's sign-off of release 1.1 (SIGNOFF PASS, part-17), with the
+equivalence and RTL proofs of the ECO's netlist and `frozen` passing on
+pins, outline and placement; a bench case that resets the core between a
+frame's acknowledge and its first beat (`reset_core`); the memory-test
+guard assertion seen to fail on a planted bank-wrapper fault; the energy
+of one expire sweep and standby at the stated epoch period and back to
+back; and every earlier item of release 1.0.
 
 Open, each with its reason in the document named:
 
-- Stamps waited up to 22 edges under the sweep and readout against the
-  Protocol Models' bound of 16 (decision 7), because the RTL does not pace
-  readout against maintenance; the case `stamp_wait` is kept as a failing
-  run outside the sign-off bench (Verification Plan, section 5).
-- A core reset between the core's acknowledge of a frame request and the
-  frame's first beat aborts the frame with no beat, as the Interface
-  Specification now states, and no bench run resets the core in that
-  window; no power run at the fastest epoch advance rate exists (Design
-  Review, section 3).
-- Four mutants of each level survive with the reasons given in the
-  Verification Plan, section 7. The new form of the memory-test guard
-  assertion has not been seen to fail on a bad input, and the sign-off
-  simulator fails it falsely on the case `bist_reset`, which therefore runs
-  only in the project's simulator.
+- The top's sign-off of release 1.1 is SIGNOFF OPEN on `frozen` alone
+  (top-27). The top keeps release 1.0's routed layout byte for byte, and
+  the sign-off command stops on a start whose content equals the final
+  layout. `signoff/pending` lists the row as a fault of the command, and
+  `check-release-1.0` stands in: both levels' DEFs and netlists, rebuilt
+  from this checkout, equal release 1.0's release run (`runs/release_1_1.rst`).
+  For the same reason `signoff run --release` cannot pass at the top.
+- With stamps beside the readout, the pipeline model finds no readout delay
+  bound of 8 cycles or less for release 1.1, and a run with a bound of 14
+  did not finish, so the frame-start margin of the Specification, section
+  3.5, rests on the testbench's frame starts under contention (Design
+  Review, section 4, R1).
+- Standby with epoch advances back to back draws 114.3% of full load, far
+  above the 15% limit, which holds for advances at least 2.27 ms apart
+  (Standby and Latency Figures, section 2.5).
+- The case `bist_reset` runs in the project's simulator only, because the
+  sign-off simulator fails the guard assertion falsely on it, and a form of
+  the assertion that it judges correctly failed the top's gate-level runs
+  (Verification Plan, section 8).
+- Four mutants of the partition and three of the top survive, with the
+  reasons given in the Verification Plan, section 7.
 - Global routing of the top ends about 13,000 tracks over the derated
   capacity, all in the ingress strip; the demand fits the raw tracks and
   the detailed router ends with no violation (`runs/release_1.rst`,
@@ -97,12 +115,13 @@ section 8.
 
 ## Hand-off
 
-`make views`, which `make signoff` also runs, writes each level's views into
-`build/trm_part/handoff` and `build/trm_top/handoff`: GDS (the top merged
-with the partitions and the macros), LEF abstract, Liberty at the slow,
-typical and fast corners, the final netlist with and without supply pins,
-SPEF at each corner and the SDC of the `func` and `shift` modes. The
-Integration Notes, section 5, list each view with its writer and its check.
+`make views`, which `make signoff` also runs, writes release 1.1's views of
+each level into `build/trm_part/handoff` and `build/trm_top/handoff`: GDS
+(the top merged with the partitions and the macros), LEF abstract, Liberty
+at the slow, typical and fast corners, the final netlist with and without
+supply pins, SPEF at each corner and the SDC of the `func` and `shift`
+modes. The Integration Notes, section 5, list each view with its writer and
+its check.
 
 The documents for integration are in `doc/`: the Elver-TRM Specification
 (the plan, with its floorplan, clocking and budgets), the Interface
@@ -119,13 +138,16 @@ The test command, which CI runs:
 
     make ci
 
-Other targets: `make model` (protocol models, outside CI), `make cases`
-(regenerates the testbench's expected results from the reference model),
-`make synth`, `make part-place`, `make top-place`, `make views`, and
-`make signoff`, which builds both levels from a clean checkout to GDS, runs
-the sign-off command on each, the project's own checks and the views, and
-lists every step's result in `build/signoff/steps/results`. The top's DRC
-with the kit's extra rules and the stricter antenna check run apart, with
+Other targets: `make model` and `make -C model check-turn` (protocol
+models, outside CI), `make cases` (regenerates the testbench's expected
+results from the reference model), `make synth`, `make part-place`,
+`make top-place`, `make release-1.0` (release 1.0 at both levels),
+`make eco-layout` (release 1.1's ECO on it), `make views`, and
+`make signoff`, which builds release 1.0 from a clean checkout to GDS, then
+the ECO and the top's merge, runs the sign-off command on each level of
+release 1.1, the project's own checks and the views, and lists every
+step's result in `build/signoff/steps/results`. The top's DRC with the
+kit's extra rules and the stricter antenna check run apart, with
 `make top-drc-extra` and `make top-antenna-strict`.
 
 ## Tools
