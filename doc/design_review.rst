@@ -237,20 +237,20 @@ and top-21 (commit ``739a161``).
 ===  ========================================  ========  ==============================  ==============================  =============
 ID   Failing case                              Severity  Fix                             Test or run                     Status
 ===  ========================================  ========  ==============================  ==============================  =============
-S1   A request is accepted and the core        serious   Text. Decision (c) and          Not yet in the testbench.       open
-     acknowledges it at core edge ``t``.                 sections 3.5, 4 and 6 of the    ``test=reset_core`` asserts
-     ``rst_core_n`` is asserted at ``t + 6``,            Interface Specification now     the core reset at beat 20,000
-     before the first word reaches the FIFO.             say that a request is held      of a frame and 8 ns after an
-     The display side ends the frame with no             until the core acknowledges     accept, before the core
-     beat and no ``pix_sof``, and                        it, also across a core reset.   acknowledges the request, and
-     ``pix_frame_ready`` rises again after               An acknowledged frame that a    ``test=reset_both`` resets
-     the plane clear. The RTL does what                  core reset aborts may end with  both sides, which drops any
-     section 6 of the Interface Specification            no beat and no ``pix_sof``,     request.
-     says (any frame aborts), but decision               and the compositor must
-     (c) and sections 3.5 and 4 said the                 request again when
-     request is never lost and is served                 ``pix_frame_ready`` rises
-     after the clear, so a compositor built              after the clear.
-     on them waits for a frame that never
+S1   A request is accepted and the core        serious   Text. Decision (c) and          ``test=reset_core`` ends with   passed
+     acknowledges it at core edge ``t``.                 sections 3.5, 4 and 6 of the    a core reset about 100 ns
+     ``rst_core_n`` is asserted at ``t + 6``,            Interface Specification now     after a request is taken,
+     before the first word reaches the FIFO.             say that a request is held      after the acknowledge and
+     The display side ends the frame with no             until the core acknowledges     before the first beat, and
+     beat and no ``pix_sof``, and                        it, also across a core reset.   checks that the frame ends
+     ``pix_frame_ready`` rises again after               An acknowledged frame that a    with no beat and no
+     the plane clear. The RTL does what                  core reset aborts may end with  ``pix_sof`` and that the next
+     section 6 of the Interface Specification            no beat and no ``pix_sof``,     request is served (runs
+     says (any frame aborts), but decision               and the compositor must         part-17 and top-27, both
+     (c) and sections 3.5 and 4 said the                 request again when              releases).
+     request is never lost and is served                 ``pix_frame_ready`` rises       ``bench-ack-reset-fails``
+     after the clear, so a compositor built              after the clear.                moves the reset before the
+     on them waits for a frame that never                                                acknowledge and fails.
      comes.
 
 S2   Epoch 10, trail length 12, and pixels P   serious   Text. Section 4 of the          ``test=epochs`` shows codes     fixed in text
@@ -280,13 +280,13 @@ S3   In standby with every clock gate closed,  serious   Text. Section 8.4 of th
 
 S4   Standby counts sweeps and clears, but no  serious   Text. Section 8.3 of the        ``check-standby-sweep`` on      limit met at
      rate of epoch advances or crossings was             Specification gives the         ``test=standby_sweep``: one     the stated
-     given. With advances back to back, each             standby workload of the         sweep takes 2.534 uJ, so one    epoch period,
+     given. With advances back to back, each             standby workload of the         sweep takes 2.535 uJ, so one    epoch period,
      partition runs 4,096 sweep requests at              testbench's ``standby`` run     advance every 2.5 s gives       broken at the
-     one every second cycle without pause,               (minimum tick, 65,535/65,536    11.39%, and advances back to    fastest rate
+     one every second cycle without pause,               (minimum tick, 65,535/65,536    11.38%, and advances back to    fastest rate
      and standby power approaches the                    pixel per tick on both axes, a  back give 114.3% against 15%
-     partitions' share of full load, far                 table write every 2,000         (release 1.0 netlists,
-     above 15%. The ratio of 5 to 8% was an              cycles, no advance), and the    Elver-TRM Standby and Latency
-     estimate without a workload.                        epoch period that standby       Figures, section 2.5). The
+     partitions' share of full load, far                 table write every 2,000         (run top-28, Elver-TRM
+     above 15%. The ratio of 5 to 8% was an              cycles, no advance), and the    Standby and Latency Figures,
+     estimate without a workload.                        epoch period that standby       section 2.5). The
                                                          assumes (2.5 s, one antenna     limit holds for advances at
                                                          revolution). The ratio at the   least 2.27 ms apart.
                                                          fastest advance rate is given

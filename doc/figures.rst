@@ -19,9 +19,11 @@ how they are measured and gives their values in the release runs.
 1. Runs
 =======
 
-Every figure below comes from one ``make signoff`` run on a clean checkout
-of release 1.0 (commit ``250c23c``), beside the locked limits, which built
-both levels and made the runs in the following table.
+Every figure below comes from a ``make signoff`` run on a clean checkout
+beside the locked limits, which built both levels and made the runs in the
+following table: release 1.0 (commit ``250c23c``) and release 1.1 (commit
+``37ec9e3``), whose partition carries the ECO of section 11 of the
+Elver-TRM Specification.
 
 ========= =========== ============ ==============================================================
 Run       Level       Commit       Content
@@ -29,11 +31,16 @@ Run       Level       Commit       Content
 part-16   trm_part    ``250c23c``  Partition layout and its sign-off run, SIGNOFF PASS
 top-26    trm_top     ``250c23c``  Top layout, its sign-off run, SIGNOFF PASS, and the project's
                                    own checks, ``check-standby-power`` among them
+part-18   trm_part    ``37ec9e3``  Release 1.1's partition ECO and its sign-off run, SIGNOFF PASS
+top-28    trm_top     ``37ec9e3``  Release 1.0's top with that partition, its sign-off run
+                                   (SIGNOFF OPEN on ``frozen`` alone) and the project's own
+                                   checks, ``check-standby-sweep`` among them
 ========= =========== ============ ==============================================================
 
 The run records give the rest of each run.
-The figures of section 2.5 come from a later run of ``check-standby-sweep``
-on the release 1.0 netlists of these runs.
+The figures of section 2.5 come from run top-28, release 1.1's ``make
+signoff`` on a clean checkout of ``37ec9e3``, whose partition is release
+1.0's with the ECO of five cells (Elver-TRM Specification, section 11).
 
 2. Standby power
 ================
@@ -120,6 +127,9 @@ Figure                              Value        Limit    Run        Basis
 Standard-cell power, full load      30.915 mW             top-26     Estimate
 Standard-cell power, standby        3.519 mW              top-26     Estimate
 Standby ratio                       11.38%       15%      top-26     Estimate
+Standard-cell power, full load      30.927 mW             top-28     Estimate
+Standard-cell power, standby        3.520 mW              top-28     Estimate
+Standby ratio                       11.38%       15%      top-28     Estimate
 =================================== ============ ======== ========== ==========
 
 2.5 Expire sweeps
@@ -150,9 +160,12 @@ advances or does not last between 8,192 and 16,383 core cycles.
 The check simulates the ``workload``, ``standby`` and ``standby_sweep``
 runs and analyses them as in section 2.3, on the same netlists, parasitics
 and corner as ``check-standby-power``: the routed netlists
-``build/trm_part/final/trm_part.v`` and ``build/trm_top/final/trm_top.v`` of
-release 1.0 with ``trm_top_typ.spef`` and ``trm_part_typ.spef`` beside
-them. Its full-load and standby figures equal those of run top-26. The
+``build/trm_part_eco/final/trm_part.v`` of release 1.1 and
+``build/trm_top/final/trm_top.v`` with ``trm_part_typ.spef`` and
+``trm_top_typ.spef`` beside them. Its full-load and standby figures equal
+those of ``check-standby-power`` in the same run. On release 1.0's netlists
+the check gave 2.534 uJ a sweep and the same ratios to within 0.02
+percentage point. The
 energy of one sweep is the window's standard-cell power less standby power,
 times the window. Standby with one sweep per interval is standby power plus
 that energy over the interval, and with advances back to back the interval
@@ -161,14 +174,14 @@ is the window. The figures are given in the following table.
 ======================================== ======================== ======== ==========
 Figure                                   Value                    Limit    Basis
 ======================================== ======================== ======== ==========
-Standard-cell power, full load           30.915 mW                         Estimate
-Standard-cell power, standby             3.519 mW, 11.38%         15%      Estimate
-Standard-cell power, sweep window        35.331 mW                         Estimate
+Standard-cell power, full load           30.927 mW                         Estimate
+Standard-cell power, standby             3.520 mW, 11.38%         15%      Estimate
+Standard-cell power, sweep window        35.353 mW                         Estimate
 Sweep window                             8,204 core cycles,                Simulation
                                          79.64 us
-Energy per sweep                         2.534 uJ                          Estimate
-Standby, one advance every 2.5 s         3.520 mW, 11.39%         15%      Estimate
-Standby, advances back to back           35.331 mW, 114.3%,       15%      Estimate
+Energy per sweep                         2.535 uJ                          Estimate
+Standby, one advance every 2.5 s         3.521 mW, 11.38%         15%      Estimate
+Standby, advances back to back           35.353 mW, 114.3%,       15%      Estimate
                                          above the limit
 ======================================== ======================== ======== ==========
 
@@ -253,8 +266,10 @@ come from the testbench's behavioral SRAM model, so they are estimates.
 =================== ========== ======= ========================= ==========
 Figure              Measured   Limit   Runs                      Basis
 =================== ========== ======= ========================= ==========
-``stamp_latency``   7          8       part-16, top-26           Estimate
-``readout_latency`` 8          9       part-16, top-26           Estimate
+``stamp_latency``   7          8       part-16, top-26,          Estimate
+                                       part-18, top-28
+``readout_latency`` 8          9       part-16, top-26,          Estimate
+                                       part-18, top-28
 =================== ========== ======= ========================= ==========
 
 Each path keeps one cycle in hand.

@@ -738,18 +738,19 @@ Window              48,061 core cycles (2.9 tick periods)
 Each tick's commit clears a column in two partitions (256 or 320 cycles)
 and a row in two (about 20 cycles), as section 2.2 gives, so the clears keep
 partitions awake for about 2% of the time. The ratio measured on this
-workload is 11.38% in run top-26 (Elver-TRM Standby and Latency Figures,
-section 2.4).
+workload is 11.38% in run top-26 and in release 1.1's run top-28
+(Elver-TRM Standby and Latency Figures, section 2.4).
 
 An epoch is one scan of the radar. The specification assumes the antenna
 rotation of a usual marine radar, 24 rpm, and so an epoch period of 2.5 s:
 standby holds one epoch advance, with its expire sweep, every 2.5 s. A sweep
 keeps all four partitions awake for about 8,200 core cycles (4,096 requests
 per partition, one every second cycle), 0.003% of that period. The check
-``check-standby-sweep``, run on the routed netlists of release 1.0
-(``build/trm_part/final/trm_part.v`` and ``build/trm_top/final/trm_top.v``
-with their typical SPEFs), measures 2.534 uJ per sweep, so that standby with
-one advance every 2.5 s is 11.39% of full load, within the limit. The
+``check-standby-sweep``, run on the routed netlists of release 1.1
+(``build/trm_part_eco/final/trm_part.v`` and ``build/trm_top/final/trm_top.v``
+with their typical SPEFs, run top-28), measures 2.535 uJ per sweep, so that
+standby with one advance every 2.5 s is 11.38% of full load, within the
+limit. The
 fastest rate that the block accepts is one advance per sweep. With advances
 back to back, standby is 114% of full load, far above the limit, which
 therefore holds only for advances at least 2.3 ms apart (Elver-TRM Standby
@@ -946,3 +947,9 @@ register and four gates to the routed database without moving any cell
 of release 1.0. The top keeps release 1.0's routed layout and is signed off
 with the changed partition's views. ``make release-1.0`` still builds
 release 1.0 at both levels from this checkout.
+
+Release 1.1 is commit ``37ec9e3``. ``make signoff`` on a clean checkout of
+it gives SIGNOFF PASS for the partition (run part-18) and SIGNOFF OPEN for
+the top (run top-28), open on ``frozen`` alone: the top keeps release 1.0's
+routed layout byte for byte, and the sign-off command does not judge a
+layout that equals its start. ``check-release-1.0`` stands in for it.

@@ -104,6 +104,7 @@ part-14  d6c7ee0   final, signed  +0.702     0.00     +0.039     194         0  
 part-15  ea9470b   final, signed  +0.702     0.00     +0.039     194         0        235,036
 part-16  250c23c   final, signed  +0.702     0.00     +0.039     194         0        235,036
 part-17  working   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
+part-18  37ec9e3   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -170,6 +171,7 @@ top-24   aec5abf   final          +0.410     0.00       +0.143     13,005      0
 top-25   ea9470b   final, signed  +0.410     0.00       +0.143     13,005      0        369,171
 top-26   250c23c   final, signed  +0.410     0.00       +0.143     13,005      0        369,171
 top-27   working   final, open    +0.410     0.00       +0.143     13,005      0        369,171
+top-28   37ec9e3   final, open    +0.410     0.00       +0.143     13,005      0        369,171
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -210,6 +212,9 @@ and top-27 release 1.0's routed top with that partition merged in, both
 judged by whole sign-off runs with ``--record`` on the working build. The
 partition run is SIGNOFF PASS, and the top's is OPEN on ``frozen`` alone,
 which cannot judge a layout equal to its start (``release_1_1.rst``).
+Part-18 and top-28 are ``make signoff`` on a clean checkout of release 1.1
+(``37ec9e3``), beside the locked limits, with the same verdicts and
+figures, and every one of the 35 steps passing.
 
 ================ ==================================================================
 Record           Decision

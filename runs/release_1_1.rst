@@ -168,3 +168,57 @@ passes on pins, outline and placement against release 1.0's partition.
 
 Sign-off counts 35 nets routed again where the script counts 14, since it
 also counts nets whose wires the router moved beside the touched ones.
+
+6. Release run
+==============
+
+Part-18 and top-28 are ``make signoff`` on a clean checkout of release 1.1
+(``37ec9e3``) beside the locked limits. It built release 1.0 at both levels,
+the ECO and the top's merge, and all 35 steps passed in 77 minutes. The
+partition gave SIGNOFF PASS with ``lock``, ``record`` and ``frozen``
+passing, and the top SIGNOFF OPEN on ``frozen`` alone, as in top-27. Every
+figure equals part-17's and top-27's but the bench's simulation time, and
+the partition's DEF and netlist equal the working build's byte for byte.
+
+.. code-block:: text
+
+    SIGNOFF PASS trm_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN trm_top_eco (not signed off): 31 passed; open: frozen; not applicable: rebuilt, faults
+
+The project's own checks of that run read release 1.1's partition. The
+following table gives their figures.
+
+=================================== ============================================ ========
+Check                               Result                                       Limit
+=================================== ============================================ ========
+``check-release-1.0``               both levels' DEFs, netlists and the          equal
+                                    partition's LEF equal release 1.0's
+``check-flat-timing``               setup +0.363 ns (func, slow), hold +0.035    0
+                                    ns (fast)
+``check-clock-insertion``           3.453 ns slow, 1.579 ns fast                 5.1 ns
+``check-scan-enable``               10,698 enables, setup +16.694 ns, hold       0
+                                    +0.225 ns
+``check-standby-power``             11.38% (3.520 of 30.927 mW)                  15%
+``check-standby-sweep``             2.535 uJ a sweep; 11.38% with one advance    15%
+                                    every 2.5 s; 114.3% back to back
+``part-scan``, ``top-scan``         every chain shifts                           \-
+=================================== ============================================ ========
+
+``signoff run --release`` on that build gave SIGNOFF PASS for the
+partition and SIGNOFF FAIL for the top, whose release bars allow no open
+item, on ``frozen`` alone. The top's DRC with the kit's extra rules
+(``make top-drc-extra``, two cores) ran 862 rules with no marker in 49
+minutes, and the stricter antenna check found no marker in 15.5 minutes,
+both on the working build of release 1.1, whose DEFs and netlists equal the
+release run's.
+
+7. Open
+=======
+
+* The top's ``frozen`` (section 5), so the top is not signed off and its
+  ``--release`` run fails.
+* The readout delay with stamps beside the readout has no bound of 8 cycles
+  or less in the model (section 4), so the frame-start margin of the
+  Specification, section 3.5, rests on the testbench.
+* Standby with epoch advances back to back draws 114.3% of full load.
+* ``bist_reset`` runs in the project's simulator only (section 2).

@@ -26,55 +26,65 @@ layout and is signed off with the changed partition's views and GDS.
 Release 1.0 (commit 250c23c) stays buildable from this checkout with
 `make release-1.0`, and `make signoff` builds it, then the ECO.
 
+Release 1.1 is commit 37ec9e3. `make signoff` on a clean checkout of it,
+beside the locked limits, built release 1.0 and the ECO and gave SIGNOFF
+PASS for the partition (run part-18, `lock`, `record` and `frozen`
+included) and SIGNOFF OPEN for the top (run top-28), open on `frozen`
+alone, which the sign-off command cannot judge on a layout equal to its
+start (see below). All 35 steps passed, the project's own checks among
+them, in 77 minutes. `signoff run --release` passed for the partition and
+failed at the top on `frozen` alone.
+
 The Elver-TRM Specification, section 11, lists the change and its reason,
 and `runs/release_1_1.rst` records the ECO and its runs.
 
 ## Targets and results
 
-Every figure comes from the whole sign-off runs part-17 and top-27 of
-release 1.1 unless its row names another run. The run records are in
-`runs/`.
+Every figure comes from the whole sign-off runs part-18 and top-28 of
+release 1.1 (`make signoff` on a clean checkout of 37ec9e3) unless its row
+names another run. The run records are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Size | about 71,000 placed instances, sixteen 1024x64 SRAMs | 81,858 placed standard cells (15,584 in each partition, 19,522 in the top, antenna diodes included, fill cells apart), 57,321 synthesized in release 1.0 (11,623 in each partition, 10,829 in the top), sixteen RM_IHPSG13_1P_1024x64_c2_bm_bist, reorder depth 4 | part-17, top-27; `scripts/count_cells.py` |
-| Core clock 103 MHz, slow corner, setup with 0.3 ns uncertainty and 5% OCV | 9.708 ns | partition +0.702 ns, top +0.410 ns | part-17, top-27 |
-| Hold at the fast corner, 50 ps uncertainty | 0 | partition +0.039 ns, top +0.143 ns | part-17, top-27 |
-| Flat timing across both levels, func and shift | 0 | setup +0.363 ns (func, slow), hold +0.035 ns (fast) | `check-flat-timing`, top-26 |
-| Display clock 65 MHz | 15.384 ns | met in the top's sign-off | top-27 |
-| Scan shift 25 MHz, own mode | 40 ns | met; `scan_en` into all 10,694 scan flip-flops: setup +16.694 ns, hold +0.224 ns | top-26, `check-scan-enable` |
-| Stamp input delay, west edge | 3.9 ns | met (port budget in sign-off) | top-27 |
-| Readout output delay, east edge | 7.7 ns | met (port budget in sign-off) | top-27 |
-| Frame under full stamping | 65,536 display clocks | 65,536 | bench `workload`, part-17, top-27 |
-| Stamp latency, uncontended | 8 core cycles | 7 | bench `latency_wait`, part-17, top-27 |
+| Size | about 71,000 placed instances, sixteen 1024x64 SRAMs | 81,858 placed standard cells (15,584 in each partition, 19,522 in the top, antenna diodes included, fill cells apart), 57,321 synthesized in release 1.0 (11,623 in each partition, 10,829 in the top), sixteen RM_IHPSG13_1P_1024x64_c2_bm_bist, reorder depth 4 | part-18, top-28; `scripts/count_cells.py` |
+| Core clock 103 MHz, slow corner, setup with 0.3 ns uncertainty and 5% OCV | 9.708 ns | partition +0.702 ns, top +0.410 ns | part-18, top-28 |
+| Hold at the fast corner, 50 ps uncertainty | 0 | partition +0.039 ns, top +0.143 ns | part-18, top-28 |
+| Flat timing across both levels, func and shift | 0 | setup +0.363 ns (func, slow), hold +0.035 ns (fast) | `check-flat-timing`, top-28 |
+| Display clock 65 MHz | 15.384 ns | met in the top's sign-off | top-28 |
+| Scan shift 25 MHz, own mode | 40 ns | met; `scan_en` into all 10,698 scan flip-flops: setup +16.694 ns, hold +0.225 ns | top-28, `check-scan-enable` |
+| Stamp input delay, west edge | 3.9 ns | met (port budget in sign-off) | top-28 |
+| Readout output delay, east edge | 7.7 ns | met (port budget in sign-off) | top-28 |
+| Frame under full stamping | 65,536 display clocks | 65,536 | bench `workload`, part-18, top-28 |
+| Stamp latency, uncontended | 8 core cycles | 7 | bench `latency_wait`, part-18, top-28 |
 | Readout latency, uncontended | 9 core cycles | 8 (internal monitor agrees) | bench `latency_wait`; `bench-latency` |
-| Stamp wait under a sweep and a fast frame | 16 core cycles (Protocol Models, decision 7) | 9 (release 1.0: 22); stamp head wait at most 3 in the pipeline model | bench `latency_wait`, part-17, top-27; `make -C model check-turn` |
-| Standby standard-cell power | 15% of full load | 11.38% without epoch advances; 11.39% with one advance every 2.5 s; 114.3% with advances back to back, far above the limit (release 1.0 netlists) | `check-standby-power`, top-26; `check-standby-sweep` |
-| Clock insertion through both levels | 5.1 ns | 3.453 ns slow, 2.249 ns typical, 1.579 ns fast | `check-clock-insertion`, top-26 |
+| Stamp wait under a sweep and a fast frame | 16 core cycles (Protocol Models, decision 7) | 9 (release 1.0: 22); stamp head wait at most 3 in the pipeline model | bench `latency_wait`, part-18, top-28; `make -C model check-turn` |
+| Standby standard-cell power | 15% of full load | 11.38% without epoch advances (30.927 mW full load, 3.520 mW standby); 11.38% with one advance every 2.5 s (2.535 uJ a sweep); 114.3% with advances back to back, far above the limit | `check-standby-power`, `check-standby-sweep`, top-28 |
+| Clock insertion through both levels | 5.1 ns | 3.453 ns slow, 2.249 ns typical, 1.579 ns fast | `check-clock-insertion`, top-28 |
 | Starting utilization | 54% | 53.99% partition, 54.00% top | floorplan check, top placer |
-| Channels | at most 25 um, plain | 24.96 um vertical, 24.78 um horizontal, no cell | `top-channels`, top-26 |
-| Layers | partition signals Metal1 to Metal5, top to TopMetal1, TopMetal2 power | as required | sign-off `routing`, part-17, top-27 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | 0.039% partition, 0.132% top | part-17, top-27 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | `check-tm2-spacing`, top-26 |
-| Outline at RTL freeze | 1,619.04 x 941.22 um, 3,590.88 x 1,992.06 um | as locked (die-area goals met) | part-17, top-27 |
-| Cells | 30,000 partition, 22,000 top | 11,552 and 10,829 synthesized; 15,584 and 19,522 placed | part-17, top-27 |
-| Mutants | 85% all, 70% control | 28/30 and 18/20 partition, 28/30 and 19/20 top | part-17, top-27 |
-| Coverage | 90% lines and branches | 100%/100% partition, 99.8%/99.7% top | part-17, top-27 |
-| ECO | pins, outline and placement of release 1.0 | 0 changes; 5 cells added, 0 removed, 0 moved, 35 nets routed again | sign-off `frozen`, part-17 |
-| DRC, kit's deck | no marker | 0 at both levels | part-17, top-27 |
-| DRC, kit's extra rules on the top | no marker | 0 markers, 862 rules, 46 min | `top-drc-extra`, top-26 build |
-| Antennas, stricter deck on the merged top | ratio within the rule's limit | no marker | `top-antenna-strict`, top-26 build |
-| LVS | clean | 0 opens, 0 shorts at both levels | part-17, top-27 |
+| Channels | at most 25 um, plain | 24.96 um vertical, 24.78 um horizontal, no cell | `top-channels`, top-28 |
+| Layers | partition signals Metal1 to Metal5, top to TopMetal1, TopMetal2 power | as required | sign-off `routing`, part-18, top-28 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | 0.039% partition, 0.132% top | part-18, top-28 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | `check-tm2-spacing`, top-28 |
+| Outline at RTL freeze | 1,619.04 x 941.22 um, 3,590.88 x 1,992.06 um | as locked (die-area goals met) | part-18, top-28 |
+| Cells | 30,000 partition, 22,000 top | 11,552 and 10,829 synthesized; 15,584 and 19,522 placed | part-18, top-28 |
+| Mutants | 85% all, 70% control | 28/30 and 18/20 partition, 28/30 and 19/20 top | part-18, top-28 |
+| Coverage | 90% lines and branches | 100%/100% partition, 99.8%/99.7% top | part-18, top-28 |
+| ECO | pins, outline and placement of release 1.0 | 0 changes; 5 cells added, 0 removed, 0 moved, 35 nets routed again | sign-off `frozen`, part-18 |
+| DRC, kit's deck | no marker | 0 at both levels | part-18, top-28 |
+| DRC, kit's extra rules on the top | no marker | 0 markers, 862 rules, 49 min | `top-drc-extra`, release 1.1 working build |
+| Antennas, stricter deck on the merged top | ratio within the rule's limit | no marker, 15.5 min | `top-antenna-strict`, release 1.1 working build |
+| LVS | clean | 0 opens, 0 shorts at both levels | part-18, top-28 |
 
-Rows that name top-26 or part-16 come from release 1.0's run and have not
-been repeated on release 1.1 in this table's runs.
+The extra DRC rules and the stricter antenna check ran on the working build
+of release 1.1, whose DEFs and netlists of both levels equal those of the
+release run byte for byte.
 
 ## Closed and open
 
 Closed: the stamp wait, by the ECO of release 1.1, with the case
 `stamp_wait` in the sign-off bench (as `latency_wait`) at 9 edges against
 16, and a planted fault that restores release 1.0's arbitration failing it;
-the partition's sign-off of release 1.1 (SIGNOFF PASS, part-17), with the
+the partition's sign-off of release 1.1 (SIGNOFF PASS, part-18), with the
 equivalence and RTL proofs of the ECO's netlist and `frozen` passing on
 pins, outline and placement; a bench case that resets the core between a
 frame's acknowledge and its first beat (`reset_core`); the memory-test
@@ -85,7 +95,7 @@ back; and every earlier item of release 1.0.
 Open, each with its reason in the document named:
 
 - The top's sign-off of release 1.1 is SIGNOFF OPEN on `frozen` alone
-  (top-27). The top keeps release 1.0's routed layout byte for byte, and
+  (top-28). The top keeps release 1.0's routed layout byte for byte, and
   the sign-off command stops on a start whose content equals the final
   layout. `signoff/pending` lists the row as a fault of the command, and
   `check-release-1.0` stands in: both levels' DEFs and netlists, rebuilt
