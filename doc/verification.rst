@@ -110,7 +110,7 @@ Quantity                                   Value        Source
 Tick after a period write, latest          24 cycles    Bench assumption, checked by the frames
 Commit sequence, longest                   1,500 cycles Interface Specification, section 3.2
 Expire sweep, longest                      14,000       Bench assumption; 8,195 cycles measured
-                                                        alone; see below for a sweep under a hammer
+                                                        alone; see section 3.7 under a hammer
 Stamp burst, latest                        2 per word   Bench assumption, plus 2,000 cycles (and
                                                         1,500 for a burst across a commit)
 Burst repeating one word, latest           4 per word   Bench assumption (``HAMMER_CYCLES``); see
@@ -396,10 +396,12 @@ Specification (section 3.4) paces the sweep alone and states that readout
 is not paced against it, so that RTL follows the specification and not
 decision 7.
 
-Release 1.1 changes the arbiter (``eco/trm_part_arbiter.patch``): a stamp
-head that was passed over at the last edge holds back readout and
-maintenance until it is granted. The case passes on it with every stamp
-written within 9 edges. Its sign-off bench runs the case as the second part
+Release 1.1 changes the arbiter (``eco/trm_part_arbiter.patch``). A stamp
+head that was passed over at the last edge is granted ahead of readout and
+maintenance as soon as the slot rule allows it. In a cycle in which the slot
+rule holds that stamp, the other heads are granted as in release 1.0
+(section 3.7). The case passes on it with every stamp written within 9
+edges. Its sign-off bench runs the case as the second part
 of ``latency_wait`` (``latency``, a core reset, which gives the load case an
 empty plane and a sweep at its advance, and the load case), in place of
 ``latency``, so the count stays at twelve; release 1.0's lists keep
@@ -476,46 +478,71 @@ RTL. The case adds 0.22 ms of simulated time to ``scroll`` and 0.62 ms to
 The first part of ``collide`` requests a frame, sets ``ox`` moving, and 8,000
 cycles before a crossing sends an advance, which starts a sweep, and then
 bursts of 1,000 and 6,000 stamps that repeat one word of the view row read at
-the crossing. The plan used to give a burst 2 cycles per word plus 2,000
-cycles (plus 1,500 for the commit), which the slot rule alone allows for
-stamps into one bank. Release 1.0 took 19,149 cycles for the 7,000 stamps
-(2.74 per stamp), 381 cycles inside the plan. Release 1.1 took 20,429 (2.92
-per stamp), and the bench failed the step after the bursts ("late for
-planned cycle 93450, now at 94349").
+the crossing. The word lies in ``u_part2``, whose stamp queue stays full
+while the partition also serves the sweep and the readout. The plan used to
+give a burst 2 cycles per word plus 2,000 cycles (plus 1,500 for the
+commit), which the slot rule alone allows for stamps into one bank.
 
-The cause is the stamp wait rule of release 1.1. With the hammer at the head
-of the stamp queue of ``u_part2``, a grant to the maintenance or readout
-queue can only follow a stamp grant, and the cycle after it goes idle while
-the stamp head is held by the slot rule and holds back the other queues. The
-pattern is stamp, sweep, idle, so stamps and the sweep get about one grant
-in three cycles each. ``u_part2`` left 5,918 grant slots idle during the
-sweep with heads waiting, against 1,896 on release 1.0, its maintenance
-head waited up to 17 cycles (6 on release 1.0), and the sweep, which all
-partitions issue together, took 15,648 cycles from the advance instead of
-8,521. The commit took 328 cycles (324), the frame read at the display
-rate during the hammer took 65,536 display clocks and showed the model's
-rows, and no rule of the Interface Specification at the ports was broken:
-it gives no rate for stamps into one bank and no length for a sweep. The
-plan's timing assumption was wrong, not the design.
+Under the arbiter of release 1.1 a stamp head that was passed over at the
+last edge takes the next grant that the slot rule allows. The readout and
+maintenance heads are ineligible only in a cycle in which that stamp is
+itself eligible (``stamp_turn``). While the slot rule holds the stamp, they
+are granted as in release 1.0, so the rule by itself never leaves a grant
+slot idle.
+
+The figures in the following table were taken in the project's simulator at
+a core period of 9.708 ns, with monitors added to a scratch copy of the
+bench. The hammer is counted from the advance at the port to the bench's
+next step after the bursts, the sweep from the advance to the fall of
+``sweep_busy``, and the commit from the start of the commit sequence to its
+return to idle. An idle slot is a cycle of the sweep in which ``u_part2``
+granted nothing while a head waited. The head waits are the longest runs of
+cycles in which a head of ``u_part2`` was valid and not granted.
+
+============================================================== =========== ===========
+Quantity                                                       Release 1.0 Release 1.1
+============================================================== =========== ===========
+7,000 hammer stamps, cycles                                    19,149      18,128
+Cycles per stamp                                               2.74        2.59
+Longest gap between two stamp grants of ``u_part2`` while its  14          4
+stamp head stayed valid, cycles
+Idle grant slots of ``u_part2`` during the sweep               1,896       1,497
+Longest wait of the stamp head during the sweep, cycles        13          3
+Longest wait of the maintenance head during the sweep, cycles  6           10
+Longest wait of the readout head during the sweep, cycles      2           3
+Sweep from the advance, cycles                                 8,521       8,636
+Commit, cycles                                                 324         326
+Hammer after the end of the commit, cycles (rounded)           10,800      9,800
+============================================================== =========== ===========
+
+On release 1.1 the waiting stamp takes slots that release 1.0 gives to the
+sweep, so the hammer ends sooner and the maintenance head waits longer. In
+each of the 1,497 idle slots the slot rule held every head that waited. The
+sweep, which all partitions issue together, stays inside the 14,000 cycles
+of section 1.3. The frame read at the display rate during the hammer took
+65,536 display clocks and showed the model's rows, and no rule of the
+Interface Specification at the ports was broken.
 
 The plan now gives a burst that repeats one word 4 cycles per word
-(``HAMMER_CYCLES`` in ``model/cases.py``). Under the rule of release 1.1 at
-most one grant to another queue falls between two stamp grants, and if it
-goes to the stamps' bank the slot rule holds the next stamp two more cycles,
-so a stamp is granted at least every fourth cycle while the stream keeps its
-queue filled; release 1.0 gives the stamps every slot that the sweep leaves.
+(``HAMMER_CYCLES`` in ``model/cases.py``), which release 1.1 guarantees
+while the stream keeps the stamp queue filled. In the cycle after a stamp
+grant the next stamp has not yet waited, so one grant can go to another
+queue ahead of it. If that grant goes to the stamps' bank, the slot rule
+holds the next stamp for the two cycles after it, and grants to other banks
+in those cycles do not delay it. By the fourth cycle after the last stamp
+grant the stamp has waited and is eligible, and it is then granted. Release
+1.0 gives readout and maintenance every slot they can take and has no such
+bound, but it meets the plan in this case. The first form of the rule, which the Elver-TRM Design
+Review (section 4, finding R1) found to leave slots idle, gave 2.92 cycles a
+stamp and a sweep of 15,648 cycles.
+
 The longer window meets two crossings at one pixel per tick, which the
 generator refuses inside one group of stamps, so the velocity of this part
 is half a pixel per tick (``HAMMER_VELOCITY``), one crossing in two ticks.
 The crossing falls at the same cycle as before and the hammer still runs
-across its commit, for 10,800 (release 1.0) and 12,100 (release 1.1) cycles after it. The
-bench waits up to 14,000 cycles more than before, 0.14 ms of simulated time.
-Both releases pass the case in the project's simulator and in Verilator.
-
-The sweep of 15,648 cycles exceeds the plan's 14,000 of section 1.3. No step
-of ``collide`` is planned against the end of that sweep, and the other runs
-have no burst into one bank during a sweep, so the figure of 14,000 is kept
-for sweeps without such a burst.
+across its commit. The bench waits up to 14,000 cycles more than before,
+0.14 ms of simulated time. Both releases pass the case in the project's
+simulator and in Verilator.
 
 3.8 Core reset between acknowledge and first beat
 -------------------------------------------------
@@ -1016,18 +1043,18 @@ All of them are in ``ci-bench``.
   past the acknowledge (section 3.8). The window of about three display
   clocks after the acknowledge, in which either outcome is allowed, is not
   swept.
-* Release 1.1's stamp wait rule leaves grant slots idle: while a stamp head
-  that waited is itself held by the slot rule, it holds back readout and
-  maintenance heads that the slot rule would allow (section 3.7). At the
-  ports this only slows stamps into one bank and the sweep. The Interface
-  Specification (section 8.3) lets a readout head wait for such a stamp,
-  and the readout's delay table of the Specification (section 3.5) still
-  gives release 1.0's bounds; the bench does not measure the readout's
-  delay under load. The frames at the display rate, the frame starts of
-  section 3.6 and ``FIGURE readout_latency`` pass on release 1.1.
-* The plan's sweep length of 14,000 cycles does not hold for a sweep under a
-  burst into one bank on release 1.1 (15,648 cycles, section 3.7); no step
-  is planned on the end of such a sweep.
+* Under release 1.1's arbiter a readout word can also wait for stamps that
+  were passed over (Interface Specification, section 8.3). The Elver-TRM
+  Specification (section 3.5) gives release 1.1's readout delays, which are
+  bounded with the sweep alone and have no bound of 8 cycles or less in the
+  model with stamps beside the readout. The bench does not measure the
+  readout's delay under load. The scratch monitors of section 3.7 give it
+  only for the readout head of ``u_part2`` in ``collide``. The frames at
+  the display rate, the frame starts of section 3.6 and ``FIGURE
+  readout_latency`` pass on release 1.1.
+* The gap of at most 4 cycles between stamp grants (section 3.7) is not
+  checked by the bench, which judges only the end of each burst against its
+  plan.
 * The race between an advance and a queued readout word (section 3.4) was
   not reached at the ports, so the bench would not see the advance issue
   readout under a stale epoch.

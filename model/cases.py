@@ -1408,10 +1408,11 @@ def case_standby():
 
 
 # Core cycles per stamp, at the latest, of a burst that repeats one word while
-# a sweep and a frame run. The slot rule alone allows two; with the stamp wait
-# rule of release 1.1 a stamp head is granted at least every fourth cycle,
-# because the one grant to another queue between two stamps may go to the
-# stamps' bank. Release 1.0 took 2.74 and release 1.1 2.92 cycles per stamp.
+# a sweep and a frame run. The slot rule alone allows two. With the stamp wait
+# rule of release 1.1 a stamp is granted at least every fourth cycle: another
+# queue can win the cycle after a stamp grant, and if that grant goes to the
+# stamps' bank the slot rule holds the next stamp two cycles more. Release 1.0
+# took 2.74 and release 1.1 2.59 cycles per stamp.
 HAMMER_CYCLES = 4
 # Half a pixel per tick: one crossing in two ticks, so that the planned
 # window of the hammer (33,500 cycles) meets one commit.
