@@ -408,8 +408,10 @@ R3   The ECO script keeps on the register's    minor     None needed for release
 
 R4   With the first form, a sweep under a      minor     The second form leaves no       ``collide`` passes on release   fixed
      burst of stamps into one bank took                  slot idle that another head     1.1 with its plan of 4 cycles
-     15,648 cycles, and section 8.3 of the               could take.                     per repeated stamp.
-     Specification gives about 8,200.
+     15,648 cycles, and section 8.3 of the               could take.                     per repeated stamp; its sweep
+     Specification gives about 8,200.                                                    takes 8,636 cycles (release
+                                                                                         1.0: 8,521; Verification
+                                                                                         Plan, section 3.7).
 ===  ========================================  ========  ==============================  ==============================  =============
 
 The review found no fault in these cases: without contention
