@@ -28,7 +28,7 @@ ci: ci-model ci-function ci-bench ci-flow ci-flow-fails equiv-part ci-early ci-c
 # wait case, and release 1.1 must pass it.
 ci-bench: bench-latency bench-latency-fails bench-bist-reset bench-bist-reset-fails bench-frame-start-fails \
           bench-stamp-wait bench-stamp-wait-eco bench-stamp-wait-eco-fails bench-bist-reset-eco \
-          bench-bist-guard-fails bench-ack-reset-fails
+          bench-bist-guard-fails bench-ack-reset-fails bench-readout-delay bench-readout-delay-fails
 
 # Own checks that need no routed layout, and the bad-input tests of the rest
 ci-checks: check-reset-x check-reset-x-fails check-flat-timing-fails check-clock-insertion-fails check-tm2-spacing-fails

@@ -381,18 +381,18 @@ R1   The first form of the rule held readout   serious   The rule holds readout 
      and maintenance while ``stamp_waited``              maintenance only while the      and fails at 2, and the bench   idle slots;
      was set, also while the slot rule held              waiting stamp is eligible       case ``latency_wait`` gives 9   readout delay
      the stamp. A maintenance grant to bank 0            (``stamp_turn``). The stamp's   edges (part-17, top-27). With   under stamps
-     passes over a stamp to bank 0, which is             bound stays three cycles, and   the sweep alone the readout     open above 8
-     granted next, and a second maintenance              a cycle in which the slot rule  delay is 2 and 3
+     passes over a stamp to bank 0, which is             bound stays three cycles, and   the sweep alone the readout     unbounded in
+     granted next, and a second maintenance              a cycle in which the slot rule  delay is 2 and 3                the model
      grant to bank 1 passes over the next                holds the stamp is left to the  (``turn_sweep_row``,
      stamp; that stamp is then blocked for               other heads.                    ``turn_sweep``). With stamps
      two cycles, in which nothing is granted,                                            the model finds no readout
-     and a readout head to bank 0 waits 6                                                delay bound of 8 or less
-     cycles (release 1.0: 2). The last of                                                (``turn_readout_row``), so
+     and a readout head to bank 0 waits 6                                                delay bound
+     cycles (release 1.0: 2). The last of                                                (``turn_readout_limit``), so
      four readout words at a frame start                                                 the frame-start margin of
      waited 13, beyond the delays of section                                             section 3.5 of the
      3.5 of the Specification and the margins                                            Specification rests on the
-     derived from them.                                                                  testbench's 32 frame starts
-                                                                                         under contention.
+     derived from them.                                                                  testbench: largest delay 3
+                                                                                         (``bench-readout-delay``).
 
 R2   ``make -C model check`` ran the pipeline  minor     The model's constant for the    ``make -C model check-turn``    passed
      model with release 1.0's arbiter only,              rule (``STAMP_TURN``) is set    runs release 1.1's

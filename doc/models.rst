@@ -242,6 +242,43 @@ the sweep keeps its own gaps (expires to words 1 and 2). The properties are
 those of section 3.3. The bounds found with the rule are given in section 6,
 decision 7.
 
+The readout delay runs of release 1.1 start from the configuration
+``TURN_READOUT`` of ``model/Makefile`` without table writes and the row
+edge (``turn_readout_row``). It fails at every bound tried from 2 to 11,
+and at 12 and 13 it did not finish in 300 seconds. Two cuts make it
+smaller. ``TURN_MAINT`` holds one maintenance request in the queue instead
+of two, and ``TURN_SINGLE`` holds one stamp as well. A queue that holds
+fewer entries only takes choices away from the top, so a counterexample of
+a cut is also one of the full configuration, but a bound of a cut is not a
+bound of the full configuration. The runs are given in the following
+table, with the queue entries, the bound tried and the result. A run that
+did not finish in 300 seconds is open.
+
+=================== ============= =================== ======== ===== ====== ========= =====
+Run                 Stamp entries Maintenance entries Row edge Bound Result States    Time
+=================== ============= =================== ======== ===== ====== ========= =====
+turn_readout_row    2             2                   no       9     fails  2,015,647 111 s
+turn_readout_row    2             2                   no       10    fails  3,280,793 187 s
+turn_readout_row    2             2                   no       11    fails  3,452,062 200 s
+turn_readout_row    2             2                   no       12    open   \-        300 s
+turn_readout_row    2             2                   no       13    open   \-        301 s
+turn_readout_limit  2             1                   no       14    fails  3,660,259 195 s
+turn_readout_single 1             1                   no       12    fails  689,039   40 s
+turn_readout_single 1             1                   no       13    fails  1,256,993 71 s
+turn_readout_single 1             1                   no       14    passes 1,601,941 98 s
+\-                  1             2                   no       14    passes 4,410,377 243 s
+\-                  1             1                   yes      14    fails  4,843,480 290 s
+\-                  2             1                   no       23    open   \-        300 s
+=================== ============= =================== ======== ===== ====== ========= =====
+
+Each age counter stops at ``WAIT_MAX`` (15), so a bound of 14 is the
+largest that a run can check, and ``turn_readout_limit`` shows that the
+delay reaches the counter limit. The last three runs are not part of a
+make target. With the row edge, single entries reach the counter limit as
+well, in a run too close to the time limit for a target. The last run
+raises the counter limit to 24 (``WAIT_MAX=24``) to find where the delay of
+``turn_readout_limit`` stops.
+
 4. Results
 ==========
 
@@ -249,8 +286,9 @@ The runs below were made with ``make -C model check`` and, for the rows
 ``turn_*`` (the arbiter of release 1.1, section 3.5), ``make -C model
 check-turn``, with rumur 2025.02.02 (the Debian package), 4 threads and a
 limit of 300 seconds each. The table gives each configuration, what it
-leaves out and the result. ``turn_readout_row`` must fail, and did.
-``make -C model check-turn`` took 551 seconds of wall time.
+leaves out and the result. ``turn_readout_row`` and ``turn_readout_limit``
+must fail, and did. ``make -C model check-turn`` took 903 seconds of wall
+time.
 
 ==================== ========================================================== ====== ========== =========== =====
 Run                  Configuration                                              Result States     Rules fired Time
@@ -271,6 +309,8 @@ turn_order           as pipeline_order                                          
 turn_wait            as pipeline_wait, stamp counter only, stamp bound 3        pass   2,967,412  18,525,584  140 s
 turn_stamp           RTL pacing, bank-order sweep, commit clears, bound 3       pass   3,563,630  34,212,980  229 s
 turn_readout_row     as turn_stamp, readout ages, no row edge or tables, 8      fail   1,306,209  7,758,268   71 s
+turn_readout_limit   as turn_readout_row, maintenance depth 1, 14               fail   3,782,215  21,921,780  215 s
+turn_readout_single  as turn_readout_limit, stamp depth 1, 14                   pass   1,601,941  7,585,595   96 s
 turn_sweep           RTL pacing, bank-order sweep alone, delay 3                pass   61,798     203,182     3 s
 turn_sweep_row       RTL pacing, bank-order sweep alone, no row edge, delay 2   pass   17,689     51,673      1 s
 ==================== ========================================================== ====== ========== =========== =====
@@ -278,26 +318,28 @@ turn_sweep_row       RTL pacing, bank-order sweep alone, no row edge, delay 2   
 ``make -C model check-worst`` runs each ``READ_ALONE`` configuration with
 its delay bound one lower, and each must fail, and does the same for the
 stamp bound of release 1.1. The results of that target are given in the
-following table. All eight failed as required, so every bound of section
-3.4, and the stamp bound and sweep-alone delays of release 1.1, are reached
-in the model.
+following table. All nine failed as required, so every bound of section
+3.4, and the stamp bound, the sweep-alone delays and the delay with one
+stamp and one maintenance entry of release 1.1, are reached in the model.
 
-==================== ================================================== ===== ======= ====
-Run                  Configuration                                      Bound States  Time
-==================== ================================================== ===== ======= ====
-worst_readout        all traffic                                        2     417,537 13 s
-worst_readout_row    all traffic, no row edge                           1     10,667  0 s
-worst_sweep          sweep alone                                        1     291     0 s
-worst_sweep_row      sweep alone, no row edge                           0     108     0 s
-worst_turn_stamp     release 1.1, stamp head under RTL pacing           2     189,602 1 s
-worst_turn_wait      release 1.1, stamp head under paced traffic        2     25,756  0 s
-worst_turn_sweep     release 1.1, bank-order sweep alone                2     11,438  0 s
-worst_turn_sweep_row release 1.1, bank-order sweep alone, no row edge   1     1,630   0 s
-==================== ================================================== ===== ======= ====
+========================= ================================================== ===== ========= ====
+Run                       Configuration                                      Bound States    Time
+========================= ================================================== ===== ========= ====
+worst_readout             all traffic                                        2     417,537   13 s
+worst_readout_row         all traffic, no row edge                           1     10,667    0 s
+worst_sweep               sweep alone                                        1     291       0 s
+worst_sweep_row           sweep alone, no row edge                           0     108       0 s
+worst_turn_stamp          release 1.1, stamp head under RTL pacing           2     189,602   1 s
+worst_turn_wait           release 1.1, stamp head under paced traffic        2     25,756    0 s
+worst_turn_sweep          release 1.1, bank-order sweep alone                2     11,438    0 s
+worst_turn_sweep_row      release 1.1, bank-order sweep alone, no row edge   1     1,630     0 s
+worst_turn_readout_single release 1.1, one stamp and one maintenance entry   13    1,191,395 64 s
+========================= ================================================== ===== ========= ====
 
 Every configuration passes with the decisions of section 6, except
-``turn_readout_row``, which shows that the readout delay exceeds 8 cycles
-under the arbiter of release 1.1 (section 6, decision 7). A message model
+``turn_readout_row`` and ``turn_readout_limit``, which show that the
+readout delay under the arbiter of release 1.1 exceeds 8 cycles and reaches
+the counter limit of 15 (section 6, decision 7). A message model
 with all traffic in one run, and with credits returned a message later than
 the grant, ran past 300 million states in 30 minutes without finishing. The
 model is therefore split as above, and x and y crossings never meet a frame
@@ -506,7 +548,8 @@ Arbiter and pacing          Stamp Maintenance Readout Within Row edge Runs
 1.0, this decision          9     3           2       \-     \-       pipeline_wait
 1.0, RTL                    none  \-          \-      2      3        broken_stamp_alone; section 3.4
 1.1, this decision          3     open        open    \-     \-       turn_wait, worst_turn_wait
-1.1, RTL                    3     none        open    open   open     turn_stamp, worst_turn_stamp, turn_readout_row
+1.1, RTL                    3     none        open    none   none     turn_stamp, worst_turn_stamp, turn_readout_limit
+1.1, RTL, single entries    \-    \-          \-      14     none     turn_readout_single, worst_turn_readout_single; section 3.5
 1.1, RTL, sweep alone       \-    \-          \-      2      3        turn_sweep_row, turn_sweep, worst_turn_sweep*
 =========================== ===== =========== ======= ====== ======== ==================================================
 
@@ -514,12 +557,18 @@ A stamp that the slot rule holds still sets ``stamp_waited``, so it goes
 ahead of a readout word that has waited longer as soon as its bank is free.
 Stamps to both banks, each held by the slot rule behind a sweep request or
 an earlier stamp, can take such a turn every few cycles, and the readout
-queue then serves its words more slowly than they arrive. Under the RTL's
-pacing the readout delay within a row exceeds 8 cycles
-(``turn_readout_row``, without table writes and with clears only between
-stamps), and the run with a bound of 14 did not finish in 300 seconds, so
-the delay is open above 8. The row edge and table writes only add paths, so
-the row edge delay is at least as large and open as well.
+queue then serves its words more slowly than they arrive. In the trace of
+``turn_readout_limit`` the partition repeats five grants (a stamp, a
+readout word, a stamp, none, a sweep request), so the readout queue is
+served one word in five cycles while words arrive one in two, and it fills.
+Under the RTL's pacing the readout delay within a row then reaches the
+counter limit of 15 cycles, without table writes, with clears only between
+stamps and with one maintenance entry (section 3.5). The row edge and table
+writes only add paths, so the row edge delay reaches it as well. With one
+stamp entry too the delay is exactly 14 (``turn_readout_single`` passes and
+``worst_turn_readout_single`` fails at 13). That is the delay within a row
+when no stamp can wait behind another, and it is no bound for the design.
+At the row edge the same cut reaches the counter limit.
 
 A maintenance head under the RTL's pacing reaches the counter limit of 15
 (configuration of ``turn_stamp`` with the maintenance counter alone, bound
@@ -535,8 +584,11 @@ because the sweep is sent in bank order on the model's two banks (one
 request in four cycles to each) instead of the sweep runs' bank gap of 8.
 
 Release 1.1 therefore meets the stamp bar, but under the RTL's pacing the
-model gives no readout delay bound of 8 cycles or less, and section 3.4
-gives no readout delay bound for release 1.1.
+model gives no readout delay bound for release 1.1. The frame start margin
+of the Elver-TRM Specification (section 3.5) allows a delay of about 6
+cycles on the third word of a frame, so the model cannot show that margin
+for release 1.1. The model does not separate the first words of a frame,
+which meet an empty readout queue, from those of a running frame.
 
 The readout needs about one word in 25 cycles per partition. A sweep at one
 request in two cycles meets the bank limit only when consecutive requests go
@@ -598,7 +650,12 @@ seconds. Clears come only during a commit sequence, when no stamp is
 queued. The release 1.1 runs cut further. ``turn_data`` has stamp and
 maintenance queues of 1, ``turn_wait`` counts the stamp head alone, and
 ``turn_stamp`` has readout queues of 2. ``turn_readout_row`` leaves out
-table writes and the row edge, and with a bound of 14 it did not finish in
-300 seconds. The maintenance and readout head waits of release 1.1 under
+table writes and the row edge, and with a bound of 12 or more it did not
+finish in 300 seconds. ``turn_readout_limit`` also has a maintenance queue
+of 1, so the sweep and the clears cannot both wait in it.
+``turn_readout_single`` has stamp and maintenance queues of 1, so no stamp
+can wait behind a stamp that the slot rule holds, and its bound of 14
+covers only that traffic. Where the full delay stops beyond the counter
+limit of 15 is open. The maintenance and readout head waits of release 1.1 under
 the pacing of decision 7, and the readout head wait under the RTL's pacing,
 were not run with the rule of section 3.5 and are open.

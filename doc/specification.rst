@@ -296,8 +296,16 @@ bounded by the pipeline model (Elver-TRM Protocol Models, sections 3.4 and
 runs of release 1.1 send the sweep in bank order, which its two banks see
 as one request in four cycles each, so their bounds are one cycle higher
 than the release 1.0 runs with a gap of eight. With stamps beside the
-readout, release 1.1 has no bound of 8 cycles or less in the model, and a
-run with a bound of 14 did not finish in 300 seconds.
+readout, release 1.1 has no bound in the model: a pattern of a stamp, a
+readout word, a stamp, an idle cycle and a sweep request serves the readout
+queue one word in five cycles while words arrive one in two, and the delay
+reaches the model's counter limit of 15. The frame's words need one word in
+about 24 cycles per partition at the display rate, so such a pattern slows
+no frame, but it can hold a frame's third word beyond the first-beat margin
+below. In the testbench (``make bench-readout-delay``, five cases with
+stamps, sweeps and clears) the largest delay is 3 cycles on release 1.1 and
+2 on release 1.0, and every frame's third word reaches the FIFO one cycle
+after its second.
 
 ========================================= ============= ============= ============= =============
 Traffic beside the readout                Case          Delay, 1.0    Delay, 1.1    Latency, 1.1
@@ -305,8 +313,8 @@ Traffic beside the readout                Case          Delay, 1.0    Delay, 1.1
 None                                      any           0             0             8
 Expire sweep                              within a row  1             2             10
 Expire sweep                              row edge      2             3             11
-Sweep or clears, stamps and table writes  within a row  2             over 8, open  over 16
-Sweep or clears, stamps and table writes  row edge      3             open          open
+Sweep or clears, stamps and table writes  within a row  2             none          none
+Sweep or clears, stamps and table writes  row edge      3             none          none
 ========================================= ============= ============= ============= =============
 
 The latency limit of section 5 counts uncontended latency and still holds.
@@ -318,7 +326,7 @@ margin. The derivation below holds for release 1.0's delays. For release
 1.1 with stamps beside the readout it has no delay bound to start from,
 and the frame time rests on the testbench alone, in which every frame and
 every one of the 32 frame starts under contention keeps 65,536 display
-clocks. For ``k`` from 9 to 12 the second beat needs the second word one
+clocks and no third word follows the second by more than one cycle. For ``k`` from 9 to 12 the second beat needs the second word one
 display clock (15.384 ns) after the first beat. Without contention the two
 words reach the FIFO 9.708 ns apart, but after a one-cycle delay they are
 19.416 ns apart, which left a display clock without a beat for about a

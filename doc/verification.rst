@@ -24,23 +24,25 @@ simulated time.
 
 The bench consists of the following parts.
 
-=========================== ==================================================================
-Part                        Function
-=========================== ==================================================================
-``tb/trm_tb.sv``            Clocks, resets, program interpreter, stamp stream, frame monitor
-``tb/trm_tb_pkg.sv``        Access log, macro identities and fault injection, shared with the
-                            macro model through package variables
-``tb/trm_sram_model.sv``    Model of RM_IHPSG13_1P_1024x64_c2_bm_bist
-``tb/sg13g2_slgcp_1.sv``    Clock gate cell for the project's own simulations only; sign-off
-                            uses the kit's model
-``tb/trm_tb.f``             File list for both simulators
-``tb/trm_latency_monitor``  Latency monitor bound into ``trm_top``, outside the sign-off bench
-                            (section 4.1)
-``tb/bench.mk``             Make targets of the runs outside the sign-off bench
-``tb/latency_check.sh``     Comparison of the monitor's figures with the bench's
-``model/plane.py``          Reference model of the plane and its self-test
-``model/cases.py``          Generator of the programs and expected frames
-=========================== ==================================================================
+================================= ==================================================================
+Part                              Function
+================================= ==================================================================
+``tb/trm_tb.sv``                  Clocks, resets, program interpreter, stamp stream, frame monitor
+``tb/trm_tb_pkg.sv``              Access log, macro identities and fault injection, shared with the
+                                  macro model through package variables
+``tb/trm_sram_model.sv``          Model of RM_IHPSG13_1P_1024x64_c2_bm_bist
+``tb/sg13g2_slgcp_1.sv``          Clock gate cell for the project's own simulations only; sign-off
+                                  uses the kit's model
+``tb/trm_tb.f``                   File list for both simulators
+``tb/trm_latency_monitor``        Latency monitor bound into ``trm_top``, outside the sign-off bench
+                                  (section 4.1)
+``tb/trm_readout_delay_monitor``  Readout delay monitor bound into ``trm_top``, outside the sign-off
+                                  bench (section 4.2)
+``tb/bench.mk``                   Make targets of the runs outside the sign-off bench
+``tb/latency_check.sh``           Comparison of the monitor's figures with the bench's
+``model/plane.py``                Reference model of the plane and its self-test
+``model/cases.py``                Generator of the programs and expected frames
+================================= ==================================================================
 
 Stimulus is applied and outputs are sampled at falling clock edges, so that
 every simulator sees the same values at the rising edge that transfers a word
@@ -632,6 +634,71 @@ Target                    ``stamp_latency`` ``readout_latency`` Result
 ``bench-latency-fails``   7 (bench 7)       9 (bench 8)         Fails as required
 ========================= ================= =================== ==================
 
+4.2 Readout delay under load
+----------------------------
+
+``tb/trm_readout_delay_monitor.sv`` is bound into ``trm_top`` in the same
+way and follows every readout word from the edge that loads it into the issue
+register. Each partition answers in its own issue order, and the reorder
+buffer pops the slots of a partition in the same order, so the monitor
+pairs each word with its response and with its pop. A pop while the link is
+down drops the word, and it is not counted as a FIFO write. The monitor
+prints the following figures.
+
+========================= ==========================================================================
+Figure                    Counting
+========================= ==========================================================================
+``readout_words``         Readout words written to the FIFO
+``readout_fifo_smallest`` Fewest core edges from issue to FIFO write. Without contention this is the
+                          8 of ``readout_latency``
+``readout_fifo_largest``  Most core edges from issue to FIFO write, set by a full FIFO when the
+                          display side is slow
+``readout_delay``         Largest edges from issue to the response at the reorder buffer less the
+                          smallest, per partition, which is the partition's queue wait
+``readout_third_gap``     Most core edges from the second to the third FIFO write of a frame, over
+                          the frames in which the FIFO had space and the link was up in that gap
+``readout_frames``        Frames counted for ``readout_third_gap``
+========================= ==========================================================================
+
+``make bench-readout-delay`` runs ``workload``, ``collide``, ``scroll``,
+``trim`` and ``random`` (seed 1) at a core period of 9.708 ns on release
+1.1's RTL. Every run must pass and print every figure, with
+``readout_fifo_smallest`` equal to 8, ``readout_third_gap`` at most 7 and
+``readout_delay`` at most 6. The gap limit is the whole number of core
+cycles within the frame start margin of 7.9 cycles (Elver-TRM
+Specification, section 3.5). The third word of a frame is issued one cycle
+after the second, so a delay of 6 cycles on the third word alone reaches
+that limit. The same runs on release 1.0's RTL are made with ``make
+readout-delay-runs READOUT_DELAY_RTL=$PWD/rtl
+READOUT_DELAY_DIR=build/readout_delay/release_1_0``. The results of both
+releases are given in the following table, in core edges.
+
+============ ======= ================== ================== ======= ======= ========== ======
+Case         Words   Issue to FIFO, 1.0 Issue to FIFO, 1.1 Delay,  Delay,  Third word Frames
+                                                           1.0     1.1     gap
+============ ======= ================== ================== ======= ======= ========== ======
+workload     32,768  8 to 91            8 to 91            2       3       1          2
+collide      148,525 8 to 2,283         8 to 2,283         2       3       1          9
+scroll       68,394  8 to 91            8 to 91            2       3       1          20
+trim         51,310  8 to 253           8 to 253           2       3       1          19
+random       67,504  8 to 91            8 to 91            2       2       1          4
+============ ======= ================== ================== ======= ======= ========== ======
+
+In ``trim`` release 1.1 drops two more words at a display reset than
+release 1.0 and writes 51,308. The counted frames of ``scroll`` and
+``trim`` include the 32 frame starts under stamps of section 3.6. The
+largest issue to FIFO figures are time in the reorder buffer while the FIFO
+is full, not in the partitions. Both releases stay well inside the limits,
+and the arbiter of release 1.1 adds one cycle of delay in four of the five
+cases.
+
+``make bench-readout-delay-fails`` applies
+``tests/cases/bad_readout_stage.patch`` to a scratch copy of release 1.1's
+RTL and runs ``workload`` alone. The bench passes on that copy, but
+``readout_fifo_smallest`` is 9 and the target passes only when the check
+fails with that figure. ``bench-readout-delay`` takes about 19 s of wall
+time and the bad input about 4 s.
+
 5. Review findings
 ==================
 
@@ -1046,12 +1113,15 @@ All of them are in ``ci-bench``.
 * Under release 1.1's arbiter a readout word can also wait for stamps that
   were passed over (Interface Specification, section 8.3). The Elver-TRM
   Specification (section 3.5) gives release 1.1's readout delays, which are
-  bounded with the sweep alone and have no bound of 8 cycles or less in the
-  model with stamps beside the readout. The bench does not measure the
-  readout's delay under load. The scratch monitors of section 3.7 give it
-  only for the readout head of ``u_part2`` in ``collide``. The frames at
-  the display rate, the frame starts of section 3.6 and ``FIGURE
-  readout_latency`` pass on release 1.1.
+  bounded with the sweep alone. With stamps beside the readout the model
+  reaches its counter limit of 15 cycles (Elver-TRM Protocol Models,
+  section 6, decision 7), so the frame start margin has no bound from the
+  model on release 1.1. The sign-off bench does not
+  measure the readout's delay under load. The monitor of section 4.2
+  measures it outside that bench, in five cases, and finds at most 3 cycles
+  on release 1.1 (2 on release 1.0) and a third word gap of 1 cycle at
+  every counted frame start. These cases do not reach the model's
+  worst-case patterns, so the figures are not a bound.
 * The gap of at most 4 cycles between stamp grants (section 3.7) is not
   checked by the bench, which judges only the end of each burst against its
   plan.

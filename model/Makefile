@@ -38,6 +38,11 @@ TURN_HEAD    := $(RTL) COMMIT_CLEARS=true READ_AGES=false
 TURN_READOUT := $(RTL) COMMIT_CLEARS=true WAITS=false READ_DEPTH=4
 TURN_SWEEP   := $(RTL) WAITS=false READ_DEPTH=4 STAMPS=false TABLES=false MAINT_DEPTH=4
 
+# turn_readout_row cut to one maintenance entry, and to one stamp entry as
+# well, so that the runs finish within the time limit
+TURN_MAINT   := $(TURN_READOUT) ROW_EDGE=false TABLES=false MAINT_DEPTH=1
+TURN_SINGLE  := $(TURN_MAINT) STAMP_DEPTH=1
+
 .PHONY: all check check-broken check-worst check-turn clean
 
 all: check
@@ -98,6 +103,7 @@ check-worst:
 	$(RUN) worst_turn_wait      $(PIPELINE) $(SWAIT) $(WAIT) $(TURN) MAINT_WAITS=false READ_WAITS=false STAMP_BOUND=2 || status=1; \
 	$(RUN) worst_turn_sweep     $(PIPELINE) $(DELAY) $(TURN_SWEEP) READ_DELAY=2                         || status=1; \
 	$(RUN) worst_turn_sweep_row $(PIPELINE) $(DELAY) $(TURN_SWEEP) ROW_EDGE=false READ_DELAY=1 || status=1; \
+	$(RUN) worst_turn_readout_single $(PIPELINE) $(DELAY) $(TURN_SINGLE) READ_DELAY=13 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -112,6 +118,8 @@ check-turn:
 	$(RUN) turn_wait        $(PIPELINE) pass $(WAIT)  $(TURN) MAINT_WAITS=false READ_WAITS=false STAMP_BOUND=3 || status=1; \
 	$(RUN) turn_stamp       $(PIPELINE) pass $(TURN_HEAD) MAINT_WAITS=false READ_WAITS=false STAMP_BOUND=3 || status=1; \
 	$(RUN) turn_readout_row $(PIPELINE) $(DELAY) $(TURN_READOUT) ROW_EDGE=false TABLES=false READ_DELAY=8 || status=1; \
+	$(RUN) turn_readout_limit  $(PIPELINE) $(DELAY) $(TURN_MAINT) READ_DELAY=14 || status=1; \
+	$(RUN) turn_readout_single $(PIPELINE) pass $(TURN_SINGLE) READ_DELAY=14 || status=1; \
 	$(RUN) turn_sweep       $(PIPELINE) pass $(TURN_SWEEP) READ_DELAY=3 || status=1; \
 	$(RUN) turn_sweep_row   $(PIPELINE) pass $(TURN_SWEEP) ROW_EDGE=false READ_DELAY=2 || status=1; \
 	exit $$status

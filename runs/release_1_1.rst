@@ -112,7 +112,7 @@ waits, in core cycles, with the runs of ``make -C model check-turn`` and
 Arbiter     Stamp head                         Readout, sweep alone  Readout, with stamps
 =========== ================================== ===================== ====================
 1.0         no bound (``broken_stamp_alone``)  1 and 2               2 and 3
-1.1         3 (``turn_stamp``)                 2 and 3               over 8, open
+1.1         3 (``turn_stamp``)                 2 and 3               none
 =========== ================================== ===================== ====================
 
 The readout columns give the delay within a row and at a row edge. Release
@@ -124,9 +124,12 @@ the testbench's bound of 16 edges (7 uncontended and 9 at the head) holds
 with 6 cycles to spare. The release 1.1 sweep runs send the sweep in bank
 order, which the model's two banks see as one request in four cycles each,
 so they give one cycle more than the release 1.0 runs. With stamps beside
-the readout the model finds no readout delay bound of 8 cycles or less, and
-a run with a bound of 14 did not finish in 300 seconds, so that bound stays
-open.
+the readout the model finds no readout delay bound: a repeating pattern of a
+stamp, a readout word, a stamp, an idle cycle and a sweep request serves
+the readout queue one word in five cycles, and the delay reaches the
+model's counter limit of 15 (``turn_readout_limit``). Only with queues of
+one entry is a bound of 14 found (``turn_readout_single``). In the
+testbench the largest delay is 3 cycles (``make bench-readout-delay``).
 
 5. Results
 ==========
@@ -217,8 +220,8 @@ release run's.
 
 * The top's ``frozen`` (section 5), so the top is not signed off and its
   ``--release`` run fails.
-* The readout delay with stamps beside the readout has no bound of 8 cycles
-  or less in the model (section 4), so the frame-start margin of the
-  Specification, section 3.5, rests on the testbench.
+* The readout delay with stamps beside the readout has no bound in the
+  model (section 4), so the frame-start margin of the Specification,
+  section 3.5, rests on the testbench.
 * Standby with epoch advances back to back draws 114.3% of full load.
 * ``bist_reset`` runs in the project's simulator only (section 2).

@@ -25,7 +25,8 @@ bench_fails = $(CURDIR)/scripts/expect_fail.sh $(1) \
 
 .PHONY: bench-latency bench-latency-fails bench-stamp-wait bench-stamp-wait-eco bench-stamp-wait-eco-fails \
         bench-bist-reset bench-bist-reset-fails bench-bist-reset-eco bench-bist-guard-fails \
-        bench-frame-start-fails bench-ack-reset-fails
+        bench-frame-start-fails bench-ack-reset-fails \
+        bench-readout-delay bench-readout-delay-fails readout-delay-runs
 
 # ============================================================================
 # Latency at internal end points
@@ -132,3 +133,56 @@ bench-ack-reset-fails:
 	$(PYTHON) tests/cases/bad_ack_reset.py $(BENCH_OUT)/ack_reset_bad/tests/cases
 	cd $(BENCH_OUT)/ack_reset_bad && ln -s $(CURDIR)/rtl rtl && ln -s $(CURDIR)/tb tb && \
 	    $(call bench_fails,"a frame started for a request that a core reset aborted",+test=reset_core +period_ns=9.708)
+
+# ============================================================================
+# Readout delay under load
+# ============================================================================
+# The monitor is bound into trm_top like the latency monitor and runs on the
+# cases with the most contention. Every word must leave the issue register
+# for the FIFO in no fewer than the 8 edges of the latency figure. A frame's
+# third word must reach the FIFO within 7 edges of its second, the whole
+# cycles of the frame start margin, so no word may wait more than 6 edges
+# beyond its partition's fixed path.
+READOUT_DELAY_OUT     := $(BUILD)/readout_delay
+READOUT_DELAY_CASES   := workload collide scroll trim random
+READOUT_FIFO_LATENCY  := 8
+READOUT_DELAY_LIMIT   := 6
+READOUT_THIRD_GAP     := 7
+
+# Release 1.1's RTL. Release 1.0's runs for comparison with
+# make readout-delay-runs READOUT_DELAY_RTL=$(CURDIR)/rtl READOUT_DELAY_DIR=$(READOUT_DELAY_OUT)/release_1_0
+bench-readout-delay: eco-src
+	$(MAKE) --no-print-directory readout-delay-runs \
+	    READOUT_DELAY_RTL=$(CURDIR)/$(ECO_SRC)/rtl READOUT_DELAY_DIR=$(READOUT_DELAY_OUT)/release_1_1
+
+# One more register between the issue register and the partitions
+# (tests/cases/bad_readout_stage.patch) on release 1.1's RTL: the smallest
+# issue to FIFO figure becomes 9, and one case is enough to show it.
+bench-readout-delay-fails: eco-src
+	$(call scratch_eco_rtl,$(READOUT_DELAY_OUT)/bad_stage,tests/cases/bad_readout_stage.patch)
+	$(CURDIR)/scripts/expect_fail.sh "issue to FIFO smallest 9, expected 8" \
+	    $(MAKE) --no-print-directory readout-delay-runs READOUT_DELAY_CASES=workload \
+	    READOUT_DELAY_RTL=$(CURDIR)/$(READOUT_DELAY_OUT)/bad_stage/rtl READOUT_DELAY_DIR=$(READOUT_DELAY_OUT)/bad_stage_runs
+
+# The simulator ends a failing bench with status 0, so the logs decide.
+readout-delay-runs:
+	$(call bench_dir,$(READOUT_DELAY_DIR),$(READOUT_DELAY_RTL))
+	@cd $(READOUT_DELAY_DIR) && status=0; \
+	for run in $(READOUT_DELAY_CASES); do \
+	    $(BENCH_RUN) tb/trm_readout_delay_monitor.sv +test=$$run +seed=1 +period_ns=9.708 > $$run.log 2>&1; \
+	    figure() { awk -v name=$$1 '$$1 == "MONITOR" && $$2 == name { print $$3 }' $$run.log | tail -1; }; \
+	    words=$$(figure readout_words); smallest=$$(figure readout_fifo_smallest); \
+	    largest=$$(figure readout_fifo_largest); delay=$$(figure readout_delay); \
+	    frames=$$(figure readout_frames); gap=$$(figure readout_third_gap); \
+	    echo "$$run: $$words words, issue to FIFO $$smallest to $$largest, delay $$delay, third word gap $$gap in $$frames frames"; \
+	    grep -q "^BENCH PASS" $$run.log || { echo "$$run: the run did not pass"; status=1; }; \
+	    if [ -z "$$words" ] || [ -z "$$smallest" ] || [ -z "$$delay" ] || [ -z "$$gap" ] || \
+	       [ "$$words" -le 0 ] || [ "$$delay" -lt 0 ] || [ "$$gap" -lt 0 ]; then \
+	        echo "$$run: no readout figure"; status=1; continue; fi; \
+	    [ "$$smallest" -eq $(READOUT_FIFO_LATENCY) ] || \
+	        { echo "$$run: issue to FIFO smallest $$smallest, expected $(READOUT_FIFO_LATENCY)"; status=1; }; \
+	    [ "$$delay" -le $(READOUT_DELAY_LIMIT) ] || \
+	        { echo "$$run: readout delay $$delay, limit $(READOUT_DELAY_LIMIT)"; status=1; }; \
+	    [ "$$gap" -le $(READOUT_THIRD_GAP) ] || \
+	        { echo "$$run: third word gap $$gap, limit $(READOUT_THIRD_GAP)"; status=1; }; \
+	done; exit $$status

@@ -102,9 +102,11 @@ Open, each with its reason in the document named:
   from this checkout, equal release 1.0's release run (`runs/release_1_1.rst`).
   For the same reason `signoff run --release` cannot pass at the top.
 - With stamps beside the readout, the pipeline model finds no readout delay
-  bound of 8 cycles or less for release 1.1, and a run with a bound of 14
-  did not finish, so the frame-start margin of the Specification, section
-  3.5, rests on the testbench's frame starts under contention (Design
+  bound for release 1.1: a repeating pattern of stamps and a sweep request
+  serves the readout queue one word in five cycles. That is enough for the
+  display rate, but the frame-start margin of the Specification, section
+  3.5, then rests on the testbench, whose frame starts under contention
+  show a largest delay of 3 cycles (`make bench-readout-delay`; Design
   Review, section 4, R1).
 - Standby with epoch advances back to back draws 114.3% of full load, far
   above the 15% limit, which holds for advances at least 2.27 ms apart
