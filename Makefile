@@ -26,8 +26,8 @@ ci: ci-model ci-function ci-bench ci-flow ci-flow-fails equiv-part ci-early ci-c
 # Runs of the project's simulator beside the sign-off bench, with the bad
 # inputs of both releases' cases. Release 1.0 must still fail the stamp
 # wait case, and release 1.1 must pass it.
-ci-bench: bench-latency bench-latency-fails bench-bist-reset bench-bist-reset-fails bench-frame-start-fails \
-          bench-stamp-wait bench-stamp-wait-eco bench-stamp-wait-eco-fails bench-bist-reset-eco \
+ci-bench: bench-latency bench-latency-fails bench-bist-reset bench-bist-reset-fails bench-bist-reset-1.0 \
+          bench-frame-start-fails bench-stamp-wait bench-stamp-wait-fails bench-stamp-wait-1.0 \
           bench-bist-guard-fails bench-ack-reset-fails bench-readout-delay bench-readout-delay-fails
 
 # Own checks that need no routed layout, and the bad-input tests of the rest
@@ -37,8 +37,8 @@ ci-model:
 	$(PYTHON) model/plane.py --self-test
 	$(PYTHON) model/cases.py --check
 
-# Release 1.1's function, on its patched RTL copy
-ci-function: eco-src
+# Release 1.1's function
+ci-function:
 	$(SIGNOFF) run signoff/trm_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/trm_top_function
 	$(SIGNOFF) run signoff/trm_part_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/trm_part_function
 

@@ -41,7 +41,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency_wait",
       "+test=scroll",
       "+test=epochs",
       "+test=trim",

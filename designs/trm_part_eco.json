@@ -1,13 +1,13 @@
 {
   "top": "trm_part",
-  "files": ["build/trm_part_eco/src/rtl/trm_part*.sv", "build/trm_part_eco/src/rtl/trm_sram.sv",
-            "build/trm_part_eco/src/rtl/trm_clock_gate.sv", "build/trm_part_eco/src/rtl/trm_sync.sv"],
+  "files": ["rtl/trm_part*.sv", "rtl/trm_sram.sv",
+            "rtl/trm_clock_gate.sv", "rtl/trm_sync.sv"],
   "inc": [],
   "clocks": [{"port": "clk_core", "period_ns": 9.708, "target_ns": 9.708}],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "bench": {
     "top": "trm_tb",
-    "files": ["build/trm_part_eco/src/rtl/trm_top*.sv", "tb/trm_tb.sv"],
+    "files": ["rtl/trm_top*.sv", "tb/trm_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",

@@ -3,18 +3,18 @@
 # Release 1.1: stamp wait ECO on release 1.0's partition
 # ============================================================================
 
-# Release 1.0's RTL and layout scripts stay as they are, so the targets of
-# flow.mk and trm_top.mk rebuild its databases. The ECO's RTL is release
-# 1.0's with the patches of eco/ applied to a copy in the build folder.
-ECO_SRC         := $(ECO_DIR)/src
+# rtl/ holds release 1.1's RTL. Release 1.0's RTL is rtl/ with the patches of
+# eco/ reversed, in the build folder, and the targets of flow.mk and
+# trm_top.mk rebuild release 1.0's databases from it with its scripts.
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
-ECO_PART_RTL    := $(addprefix $(ECO_SRC)/,$(PART_RTL))
-ECO_TOP_RTL     := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+REL10_SRC       := $(BUILD)/release_1_0/src
+REL10_PART_RTL  := $(addprefix $(REL10_SRC)/,$(PART_RTL))
+REL10_TOP_RTL   := $(addprefix $(REL10_SRC)/,$(TOP_RTL))
 ECO_SYNTH       := $(ECO_DIR)/synth
 ECO_FLOW         = $(PART_FLOW) FLOW_VARIANT=eco
 ECO_REPORT      := $(ECO_DIR)/eco.rpt
 
-.PHONY: release-1.0 release-1.0-signoff eco-src eco-synth eco-route eco-layout eco-spef eco-views \
+.PHONY: release-1.0 release-1.0-src release-1.0-signoff eco-synth eco-route eco-layout eco-spef eco-views \
         eco-signoff eco-top-layout eco-top-signoff
 
 # ============================================================================
@@ -23,6 +23,13 @@ ECO_REPORT      := $(ECO_DIR)/eco.rpt
 # Both levels to GDS from the committed scripts, with the partition's views;
 # these databases are the ECO's start.
 release-1.0: part-views top-layout
+
+# The patches are reversed last to first.
+release-1.0-src:
+	$(STAGE) release-1.0-src $(REL10_SRC)/.stamp --in $(TOP_RTL) $(ECO_PATCHES) --out $(REL10_TOP_RTL) -- \
+	    sh -c 'rm -rf $(REL10_SRC) && mkdir -p $(REL10_SRC) && cp -r rtl $(REL10_SRC)/ && \
+	        for patch in $(shell printf "%s\n" $(ECO_PATCHES) | sort -r); do \
+	            patch -s -R -d $(REL10_SRC) -p1 < $$patch || exit 1; done'
 
 # The rebuilt layouts and netlists must equal release 1.0's, whose checksums
 # were taken in its release run. A copy of the top's DEF with one cell moved
@@ -51,17 +58,12 @@ release-1.0-signoff: release-1.0
 # ============================================================================
 # RTL and synthesis of release 1.1
 # ============================================================================
-eco-src:
-	$(STAGE) eco-src $(ECO_DIR)/.stamp_src --in $(TOP_RTL) $(ECO_PATCHES) --out $(ECO_TOP_RTL) -- \
-	    sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl $(ECO_SRC)/ && \
-	        for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done'
-
 # The reference netlist of the equivalence check after the change
-eco-synth: kit eco-src
+eco-synth: kit
 	$(STAGE) eco-synth $(ECO_SYNTH)/.stamp \
-	    --in $(ECO_PART_RTL) constraints/trm_part_func.sdc $(SYNTH_SCRIPT) $(KIT_DIR)/MANIFEST.sha256 \
+	    --in $(PART_RTL) constraints/trm_part_func.sdc $(SYNTH_SCRIPT) $(KIT_DIR)/MANIFEST.sha256 \
 	    --out $(ECO_SYNTH)/trm_part.v -- \
-	    sh -c 'mkdir -p $(ECO_SYNTH) && $(SYNTH_RUN) trm_part $(ECO_SYNTH) constraints/trm_part_func.sdc rst_core_n "" $(ECO_PART_RTL) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }'
+	    sh -c 'mkdir -p $(ECO_SYNTH) && $(SYNTH_RUN) trm_part $(ECO_SYNTH) constraints/trm_part_func.sdc rst_core_n "" $(PART_RTL) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }'
 	@$(SYNTH_SUMMARY) $(ECO_SYNTH)/synth.log
 
 # ============================================================================

@@ -1,6 +1,17 @@
 --- a/rtl/trm_part_arbiter.sv
 +++ b/rtl/trm_part_arbiter.sv
-@@ -78,9 +78,17 @@
+@@ -3,6 +3,10 @@
+ // Bank arbiter, grant register and credit registers
+ // ============================================================================
+ 
++// Release 1.1 added the stamp turn (stamp_waited, stamp_turn): a stamp head
++// passed over at the last edge goes ahead of readout and maintenance.
++// Reversing eco/trm_part_arbiter.patch gives release 1.0's arbiter.
++
+ module trm_part_arbiter (
+     input  logic         clk,
+     input  logic         rst_n,
+@@ -78,9 +82,17 @@
      assign maint_blocked = read_stage_access && (read_stage_bank == maint_bank);
      assign read_blocked  = read_stage_access && (read_stage_bank == read_bank);
  
@@ -20,7 +31,7 @@
  
      assign read_pop  = grant_ok && read_eligible;
      assign maint_pop = grant_ok && !read_eligible && maint_eligible;
-@@ -145,7 +153,7 @@
+@@ -145,7 +157,7 @@
      end
  
      // ------------------------------------------------------------------
@@ -29,7 +40,7 @@
      // ------------------------------------------------------------------
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -155,6 +163,7 @@
+@@ -155,6 +167,7 @@
              credit_stamp      <= 1'b0;
              credit_maint      <= 1'b0;
              credit_read       <= 1'b0;
@@ -37,7 +48,7 @@
          end else begin
              grant_valid       <= next_valid;
              grant_access      <= next_access;
-@@ -162,6 +171,7 @@
+@@ -162,6 +175,7 @@
              credit_stamp      <= stamp_pop;
              credit_maint      <= maint_pop;
              credit_read       <= read_pop;

@@ -28,8 +28,8 @@ RESET_X_TOP_NETLIST  ?= $(firstword $(wildcard $(TOP_FINAL)/trm_top.v) $(TOP_SYN
 
 .PHONY: check-reset-x check-reset-x-fails
 check-reset-x: kit synth eco-synth
-	$(RESET_X) trm_reset_tb $(CHECKS)/reset_x/rtl_top.log $(ECO_TOP_RTL)
-	$(RESET_X) trm_part_reset_tb $(CHECKS)/reset_x/rtl_part.log $(ECO_PART_RTL)
+	$(RESET_X) trm_reset_tb $(CHECKS)/reset_x/rtl_top.log $(TOP_RTL)
+	$(RESET_X) trm_part_reset_tb $(CHECKS)/reset_x/rtl_part.log $(PART_RTL)
 	@echo "netlists: $(RESET_X_PART_NETLIST) $(RESET_X_TOP_NETLIST)"
 	$(RESET_X) trm_reset_tb $(CHECKS)/reset_x/netlist_top.log $(RESET_X_PART_NETLIST) $(RESET_X_TOP_NETLIST)
 	$(RESET_X) trm_part_reset_tb $(CHECKS)/reset_x/netlist_part.log $(RESET_X_PART_NETLIST)

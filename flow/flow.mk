@@ -32,26 +32,29 @@ kit-fails: kit
 # ============================================================================
 # Synthesis
 # ============================================================================
+# Release 1.0's RTL, which eco.mk makes in the build folder. The top's RTL
+# is the same in release 1.1, and the ECO's partition reference is
+# synthesized from rtl/ by eco-synth.
 PART_SYNTH  := $(BUILD)/trm_part/synth
 TOP_SYNTH   := $(BUILD)/trm_top/synth
 
 .PHONY: synth synth-part synth-top
 synth: synth-part synth-top
 
-synth-part: kit
+synth-part: kit release-1.0-src
 	$(STAGE) synth-part $(PART_SYNTH)/.stamp \
-	    --in $(PART_RTL) constraints/trm_part_func.sdc $(SYNTH_SCRIPT) $(KIT_DIR)/MANIFEST.sha256 \
+	    --in $(REL10_PART_RTL) constraints/trm_part_func.sdc $(SYNTH_SCRIPT) $(KIT_DIR)/MANIFEST.sha256 \
 	    --out $(PART_SYNTH)/trm_part.v -- \
-	    sh -c 'mkdir -p $(PART_SYNTH) && $(SYNTH_RUN) trm_part $(PART_SYNTH) constraints/trm_part_func.sdc rst_core_n "" $(PART_RTL) > $(PART_SYNTH)/synth.log 2>&1 || { tail -20 $(PART_SYNTH)/synth.log; exit 1; }'
+	    sh -c 'mkdir -p $(PART_SYNTH) && $(SYNTH_RUN) trm_part $(PART_SYNTH) constraints/trm_part_func.sdc rst_core_n "" $(REL10_PART_RTL) > $(PART_SYNTH)/synth.log 2>&1 || { tail -20 $(PART_SYNTH)/synth.log; exit 1; }'
 	@$(SYNTH_SUMMARY) $(PART_SYNTH)/synth.log
 
 # The partition is a hardened block at the top, so synthesis keeps it as an
 # instance with its ports alone.
-synth-top: kit
+synth-top: kit release-1.0-src
 	$(STAGE) synth-top $(TOP_SYNTH)/.stamp \
-	    --in $(TOP_RTL) constraints/trm_top_func.sdc $(SYNTH_SCRIPT) $(KIT_DIR)/MANIFEST.sha256 \
+	    --in $(REL10_TOP_RTL) constraints/trm_top_func.sdc $(SYNTH_SCRIPT) $(KIT_DIR)/MANIFEST.sha256 \
 	    --out $(TOP_SYNTH)/trm_top.v -- \
-	    sh -c 'mkdir -p $(TOP_SYNTH) && $(SYNTH_RUN) trm_top $(TOP_SYNTH) constraints/trm_top_func.sdc "rst_core_n rst_disp_n" trm_part $(TOP_RTL) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }'
+	    sh -c 'mkdir -p $(TOP_SYNTH) && $(SYNTH_RUN) trm_top $(TOP_SYNTH) constraints/trm_top_func.sdc "rst_core_n rst_disp_n" trm_part $(REL10_TOP_RTL) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }'
 	@$(SYNTH_SUMMARY) $(TOP_SYNTH)/synth.log || true
 
 # ============================================================================
@@ -186,7 +189,7 @@ PART_EQUIV := $(BUILD)/trm_part/equiv
 
 .PHONY: equiv-part
 equiv-part: part-gpl
-	$(EQUIV_PREPARE) $(PART_EQUIV) $(PART_RESULTS)/3_3_place_gp.odb $(PART_SYNTH)/stages trm_part $(PART_RTL)
+	$(EQUIV_PREPARE) $(PART_EQUIV) $(PART_RESULTS)/3_3_place_gp.odb $(PART_SYNTH)/stages trm_part $(REL10_PART_RTL)
 	$(EQUIV_RUN) $(PART_EQUIV)
 
 # ============================================================================
@@ -200,7 +203,7 @@ early-top: synth-top
 	signoff run signoff/trm_top.toml --early $(TOP_SYNTH)/trm_top.v --out $(BUILD)/signoff/early_trm_top
 
 # Release 1.1's partition is routed only by make signoff, so its early run
-# takes the synthesized netlist of the patched RTL.
+# takes the synthesized netlist of its RTL.
 early-eco: eco-synth synth-top
 	signoff run signoff/trm_part_eco.toml --early $(ECO_DIR)/synth/trm_part.v --out $(BUILD)/signoff/early_trm_part_eco
 	signoff run signoff/trm_top_eco.toml --early $(TOP_SYNTH)/trm_top.v --out $(BUILD)/signoff/early_trm_top_eco

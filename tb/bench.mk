@@ -5,12 +5,9 @@
 
 BENCH_OUT := $(BUILD)/bench
 
-# $(call scratch_rtl,FOLDER,PATCH): the repository's bench beside a patched RTL copy
-scratch_rtl = rm -rf $(1) && mkdir -p $(1)/tests && cp -r rtl $(1)/ && \
-    patch -s -d $(1) -p1 < $(2) && ln -s $(CURDIR)/tb $(1)/tb && ln -s $(CURDIR)/tests/cases $(1)/tests/cases
-
-# $(call scratch_eco_rtl,FOLDER,PATCH): the same beside a patched copy of release 1.1's RTL
-scratch_eco_rtl = rm -rf $(1) && mkdir -p $(1)/tests && cp -r $(ECO_SRC)/rtl $(1)/ && \
+# $(call scratch_rtl,FOLDER,PATCH,RTL): the repository's bench beside a patched
+# copy of RTL (rtl/ unless given)
+scratch_rtl = rm -rf $(1) && mkdir -p $(1)/tests && cp -r $(or $(3),rtl) $(1)/ && \
     patch -s -d $(1) -p1 < $(2) && ln -s $(CURDIR)/tb $(1)/tb && ln -s $(CURDIR)/tests/cases $(1)/tests/cases
 
 # $(call bench_dir,FOLDER,RTL): an empty run folder with the bench beside RTL
@@ -23,8 +20,8 @@ bench_dir = rm -rf $(1) && mkdir -p $(1)/tests && ln -s $(2) $(1)/rtl && \
 bench_fails = $(CURDIR)/scripts/expect_fail.sh $(1) \
     sh -c "$(BENCH_RUN) $(2) > run.log 2>&1; cat run.log; grep -q '^BENCH PASS' run.log"
 
-.PHONY: bench-latency bench-latency-fails bench-stamp-wait bench-stamp-wait-eco bench-stamp-wait-eco-fails \
-        bench-bist-reset bench-bist-reset-fails bench-bist-reset-eco bench-bist-guard-fails \
+.PHONY: bench-latency bench-latency-fails bench-stamp-wait bench-stamp-wait-fails bench-stamp-wait-1.0 \
+        bench-bist-reset bench-bist-reset-fails bench-bist-reset-1.0 bench-bist-guard-fails \
         bench-frame-start-fails bench-ack-reset-fails \
         bench-readout-delay bench-readout-delay-fails readout-delay-runs
 
@@ -48,28 +45,26 @@ bench-latency-fails:
 # Stamp wait under sweep and readout
 # ============================================================================
 # Held to the bound of the Protocol Models (decision 7): 16 edges from
-# acceptance to macro write. Release 1.0's RTL (rtl/) does not meet it, and
-# this target shows that: it passes only when stamp_wait fails there with the
-# stamp wait message (22 edges). Release 1.1 runs the case in its sign-off
-# bench as part of latency_wait.
+# acceptance to macro write. The sign-off bench runs the case as part of
+# latency_wait, which passes here in the project's simulator too.
 bench-stamp-wait:
-	$(call bench_dir,$(BENCH_OUT)/stamp_wait,$(CURDIR)/rtl)
-	cd $(BENCH_OUT)/stamp_wait && \
-	    $(call bench_fails,"core edges after acceptance$(comma) limit 16",+test=stamp_wait +period_ns=9.708)
+	mkdir -p $(BENCH_OUT)/stamp_wait
+	$(BENCH_RUN) +test=latency_wait +period_ns=9.708 > $(BENCH_OUT)/stamp_wait/run.log 2>&1; \
+	    tail -4 $(BENCH_OUT)/stamp_wait/run.log; grep -q "^BENCH PASS" $(BENCH_OUT)/stamp_wait/run.log
 
-# Release 1.1's RTL in the project's simulator: latency_wait passes.
-bench-stamp-wait-eco: eco-src
-	$(call bench_dir,$(BENCH_OUT)/stamp_wait_eco,$(CURDIR)/$(ECO_SRC)/rtl)
-	cd $(BENCH_OUT)/stamp_wait_eco && $(BENCH_RUN) +test=latency_wait +period_ns=9.708 > run.log 2>&1; \
-	    tail -4 run.log; grep -q "^BENCH PASS" run.log
-
-# Release 1.1's RTL with the arbitration of release 1.0 restored
-# (tests/cases/bad_stamp_wait.patch): the sign-off run latency_wait must fail
-# with the stamp wait message.
-bench-stamp-wait-eco-fails: eco-src
-	$(call scratch_eco_rtl,$(BENCH_OUT)/stamp_wait_eco_bad,tests/cases/bad_stamp_wait.patch)
-	cd $(BENCH_OUT)/stamp_wait_eco_bad && \
+# The arbitration of release 1.0 restored (tests/cases/bad_stamp_wait.patch):
+# latency_wait must fail with the stamp wait message.
+bench-stamp-wait-fails:
+	$(call scratch_rtl,$(BENCH_OUT)/stamp_wait_bad,tests/cases/bad_stamp_wait.patch)
+	cd $(BENCH_OUT)/stamp_wait_bad && \
 	    $(call bench_fails,"core edges after acceptance$(comma) limit 16",+test=latency_wait +period_ns=9.708)
+
+# Release 1.0's RTL does not meet the bound: stamp_wait must fail there with
+# the stamp wait message (22 edges).
+bench-stamp-wait-1.0: release-1.0-src
+	$(call bench_dir,$(BENCH_OUT)/stamp_wait_1_0,$(CURDIR)/$(REL10_SRC)/rtl)
+	cd $(BENCH_OUT)/stamp_wait_1_0 && \
+	    $(call bench_fails,"core edges after acceptance$(comma) limit 16",+test=stamp_wait +period_ns=9.708)
 
 # ============================================================================
 # Core reset in memory test
@@ -83,27 +78,26 @@ bench-bist-reset:
 	$(BENCH_RUN) +test=bist_reset +period_ns=9.708 > $(BENCH_OUT)/bist_reset/run.log 2>&1; \
 	    tail -3 $(BENCH_OUT)/bist_reset/run.log; grep -q "^BENCH PASS" $(BENCH_OUT)/bist_reset/run.log
 
+bench-bist-reset-1.0: release-1.0-src
+	$(call bench_dir,$(BENCH_OUT)/bist_reset_1_0,$(CURDIR)/$(REL10_SRC)/rtl)
+	cd $(BENCH_OUT)/bist_reset_1_0 && $(BENCH_RUN) +test=bist_reset +period_ns=9.708 > run.log 2>&1; \
+	    tail -3 run.log; grep -q "^BENCH PASS" run.log
+
 bench-bist-reset-fails:
 	$(call scratch_rtl,$(BENCH_OUT)/bist_reset_bad,tests/cases/bad_bist_guard_reset.patch)
 	cd $(BENCH_OUT)/bist_reset_bad && $(CURDIR)/scripts/expect_fail.sh "a_bist_guard" \
 	    $(BENCH_RUN) +test=bist_reset +period_ns=9.708
 
-# Release 1.1's RTL in the project's simulator: bist_reset passes.
-bench-bist-reset-eco: eco-src
-	$(call bench_dir,$(BENCH_OUT)/bist_reset_eco,$(CURDIR)/$(ECO_SRC)/rtl)
-	cd $(BENCH_OUT)/bist_reset_eco && $(BENCH_RUN) +test=bist_reset +period_ns=9.708 > run.log 2>&1; \
-	    tail -3 run.log; grep -q "^BENCH PASS" run.log
-
 # A design fault in the bank wrapper (tests/cases/bad_bist_guard_access.patch):
 # the macro is enabled in the cycle that clears the fail flag, which is the
 # cycle before A_BIST_EN rises. The assertion must fail on bist_reset, on
-# release 1.0's RTL (rtl/) and on release 1.1's.
-bench-bist-guard-fails: eco-src
+# both releases' RTL.
+bench-bist-guard-fails: release-1.0-src
 	$(call scratch_rtl,$(BENCH_OUT)/bist_guard_bad,tests/cases/bad_bist_guard_access.patch)
 	cd $(BENCH_OUT)/bist_guard_bad && $(CURDIR)/scripts/expect_fail.sh "a_bist_guard" \
 	    $(BENCH_RUN) +test=bist_reset +period_ns=9.708
-	$(call scratch_eco_rtl,$(BENCH_OUT)/bist_guard_eco_bad,tests/cases/bad_bist_guard_access.patch)
-	cd $(BENCH_OUT)/bist_guard_eco_bad && $(CURDIR)/scripts/expect_fail.sh "a_bist_guard" \
+	$(call scratch_rtl,$(BENCH_OUT)/bist_guard_1_0_bad,tests/cases/bad_bist_guard_access.patch,$(REL10_SRC)/rtl)
+	cd $(BENCH_OUT)/bist_guard_1_0_bad && $(CURDIR)/scripts/expect_fail.sh "a_bist_guard" \
 	    $(BENCH_RUN) +test=bist_reset +period_ns=9.708
 
 # ============================================================================
@@ -149,17 +143,17 @@ READOUT_FIFO_LATENCY  := 8
 READOUT_DELAY_LIMIT   := 6
 READOUT_THIRD_GAP     := 7
 
-# Release 1.1's RTL. Release 1.0's runs for comparison with
-# make readout-delay-runs READOUT_DELAY_RTL=$(CURDIR)/rtl READOUT_DELAY_DIR=$(READOUT_DELAY_OUT)/release_1_0
-bench-readout-delay: eco-src
+# Release 1.0's runs for comparison, after make release-1.0-src, with
+# make readout-delay-runs READOUT_DELAY_RTL=$(CURDIR)/$(REL10_SRC)/rtl READOUT_DELAY_DIR=$(READOUT_DELAY_OUT)/release_1_0
+bench-readout-delay:
 	$(MAKE) --no-print-directory readout-delay-runs \
-	    READOUT_DELAY_RTL=$(CURDIR)/$(ECO_SRC)/rtl READOUT_DELAY_DIR=$(READOUT_DELAY_OUT)/release_1_1
+	    READOUT_DELAY_RTL=$(CURDIR)/rtl READOUT_DELAY_DIR=$(READOUT_DELAY_OUT)/release_1_1
 
 # One more register between the issue register and the partitions
-# (tests/cases/bad_readout_stage.patch) on release 1.1's RTL: the smallest
-# issue to FIFO figure becomes 9, and one case is enough to show it.
-bench-readout-delay-fails: eco-src
-	$(call scratch_eco_rtl,$(READOUT_DELAY_OUT)/bad_stage,tests/cases/bad_readout_stage.patch)
+# (tests/cases/bad_readout_stage.patch): the smallest issue to FIFO figure
+# becomes 9, and one case is enough to show it.
+bench-readout-delay-fails:
+	$(call scratch_rtl,$(READOUT_DELAY_OUT)/bad_stage,tests/cases/bad_readout_stage.patch)
 	$(CURDIR)/scripts/expect_fail.sh "issue to FIFO smallest 9, expected 8" \
 	    $(MAKE) --no-print-directory readout-delay-runs READOUT_DELAY_CASES=workload \
 	    READOUT_DELAY_RTL=$(CURDIR)/$(READOUT_DELAY_OUT)/bad_stage/rtl READOUT_DELAY_DIR=$(READOUT_DELAY_OUT)/bad_stage_runs

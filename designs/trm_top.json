@@ -1,7 +1,7 @@
 {
   "top": "trm_top",
   "files": [
-    "build/trm_part_eco/src/rtl/*.sv"
+    "build/release_1_0/src/rtl/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -41,7 +41,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency_wait",
+      "+test=latency",
       "+test=scroll",
       "+test=epochs",
       "+test=trim",
