@@ -4,7 +4,7 @@
 # ============================================================================
 
 include = "signoff/trm_top.limits.toml"
-design  = "designs/trm_top_eco.json"
+design  = "design.json"
 
 [files]
 synth = "build/trm_top/synth/trm_top.v"
@@ -86,12 +86,9 @@ reason = "FIFO entries written in the core domain and read by the serializer onl
 # ----------------------------------------------------------------------------
 # Release 1.0's top layout
 # ----------------------------------------------------------------------------
-# The top's own layout is release 1.0's. Only the partition's GDS merged
-# into it and the partition's timing views are new.
-[frozen]
-start  = "build/trm_top/final/trm_top.def"
-keep   = ["netlist", "placement", "clock_tree", "pins", "outline"]
-reason = "release 1.1 changes only the partition, so the top keeps release 1.0's routed layout"
+# The top keeps release 1.0's routed layout, so there is no [frozen] table:
+# no change was made for it to judge. check-release-1.0 holds the rebuilt
+# DEF and netlist of both levels to release 1.0's checksums.
 
 # ----------------------------------------------------------------------------
 # Target of the ECO
