@@ -4,7 +4,7 @@
 # ============================================================================
 
 include = "signoff/trm_top.limits.toml"
-design  = "design.json"
+design  = "designs/trm_top.json"
 
 [files]
 synth = "build/trm_top/synth/trm_top.v"
