@@ -78,13 +78,20 @@ module trm_tb;
     logic [7:0]  bist_data   = '0;
     logic [15:0] bist_fail;
 
-    initial forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    // Each clock follows a phase bit through an event control at the end of
+    // the module, so the simulator evaluates the design's clock gates once
+    // per time step. A clock toggled straight from a delay loop, or copied
+    // by an assign or always_comb, has them evaluated twice.
+    bit  core_phase   = 1'b0;
+    bit  disp_phase   = 1'b0;
     bit  disp_stopped = 1'b0;
+
+    initial forever #(core_period_ns / 2.0) core_phase = ~core_phase;
 
     initial forever begin
         #(disp_period_ns / 2.0);
-        if (!disp_stopped || clk_disp)
-            clk_disp = ~clk_disp;
+        if (!disp_stopped || disp_phase)
+            disp_phase = ~disp_phase;
     end
 
     trm_top dut (
@@ -1189,5 +1196,13 @@ module trm_tb;
         $display("BENCH FAIL: watchdog at %t", $realtime);
         $finish;
     end
+
+    // ------------------------------------------------------------------------
+    // Clocks from their phase bits
+    // ------------------------------------------------------------------------
+    // Kept after every other process, so that each of those keeps the random
+    // seed that its place in the module gives it (the pix_ready stalls).
+    always @(core_phase) clk_core = core_phase;
+    always @(disp_phase) clk_disp = disp_phase;
 
 endmodule
