@@ -69,7 +69,8 @@ PART_SIGNOFF_STEPS := eco-signoff part-scan part-scan-fails part-insertion part-
 TOP_SIGNOFF_STEPS  := eco-top-signoff top-scan top-scan-fails top-strips top-strips-fails \
                       top-channels top-channels-fails check-reset-x check-flat-timing check-clock-insertion \
                       check-standby-power check-standby-power-fails check-tm2-spacing check-scan-enable \
-                      check-scan-enable-fails check-shapes-top check-release-1.0 check-release-1.0-fails
+                      check-scan-enable-fails check-shapes-top check-release-1.0 check-release-1.0-fails \
+                      check-release-1.1 check-release-1.1-fails
 SWEEP_STEPS        := check-standby-sweep check-standby-sweep-fails
 RUN_STEPS           = MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS)
 

@@ -151,3 +151,31 @@ eco-top-layout: top-layout eco-views
 
 eco-top-signoff: eco-top-layout
 	$(SIGNOFF) run signoff/trm_top_eco.toml --out $(BUILD)/signoff/trm_top_eco
+
+# ============================================================================
+# Release 1.1's layouts
+# ============================================================================
+# Later releases that keep release 1.1's layouts must rebuild them equal to
+# release 1.1's release run. A copy of the partition's GDS with one shape
+# moved by one unit must fail.
+RELEASE_1_1_SUMS  := eco/release_1_1.sha256
+RELEASE_1_1_FILES := trm_part_eco/final/trm_part.def trm_part_eco/final/trm_part.v trm_part_eco/final/trm_part.gds \
+                     trm_part_eco/views/trm_part.lef $(foreach corner,slow typ fast,trm_part_eco/views/trm_part_$(corner).lib) \
+                     trm_part_eco/views/trm_part_pg.v trm_top_eco/final/trm_top.def trm_top_eco/final/trm_top.v \
+                     trm_top_eco/final/trm_top.gds
+LAYOUT_DIGEST     := $(PYTHON) scripts/layout_digest.py
+
+.PHONY: check-release-1.1 check-release-1.1-fails release-1.1-checksums
+check-release-1.1: eco-views eco-top-layout
+	$(LAYOUT_DIGEST) --root $(BUILD) --check $(RELEASE_1_1_SUMS)
+
+check-release-1.1-fails: eco-views eco-top-layout
+	rm -rf $(BUILD)/checks/release_1_1_fault && mkdir -p $(BUILD)/checks/release_1_1_fault/trm_part_eco/final
+	$(PYTHON) tests/cases/bad_gds_shift.py $(ECO_FINAL)/trm_part.gds \
+	    $(BUILD)/checks/release_1_1_fault/trm_part_eco/final/trm_part.gds
+	grep 'trm_part_eco/final/trm_part.gds' $(RELEASE_1_1_SUMS) > $(BUILD)/checks/release_1_1_fault/sums
+	scripts/expect_fail.sh "trm_part_eco/final/trm_part.gds: FAILED" \
+	    $(LAYOUT_DIGEST) --root $(BUILD)/checks/release_1_1_fault --check $(BUILD)/checks/release_1_1_fault/sums
+
+release-1.1-checksums:
+	$(LAYOUT_DIGEST) --root $(BUILD) $(RELEASE_1_1_FILES)
