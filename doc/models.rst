@@ -26,9 +26,10 @@ five minutes. ``make -C model check-broken`` checks the broken designs of
 section 5, each of which must give a counterexample, and ``make -C model
 check-worst`` checks that each readout delay bound of section 3.4 is the
 smallest that holds. ``make -C model check-turn`` checks the arbiter of
-release 1.1 (section 3.5). Generated models,
-verifiers, logs and a one-line summary per run go to ``build/model``. The
-runs use 4 threads.
+release 1.1 (sections 3.5 and 3.6). The runs of section 3.6 in
+``check-turn`` and ``check-worst`` have a limit of 30 minutes each
+(``LIMIT_LONG``). Generated models, verifiers, logs and a one-line summary
+per run go to ``build/model``. The runs use 4 threads.
 
 Each run is the model file with some constants set by ``model/run.sh``. The
 constant ``VARIANT`` selects a broken design; 0 is the design as decided in
@@ -155,6 +156,7 @@ Order           With the pipeline empty the macro and the table equal their gran
 Ownership       No bank is read and written at the same edge
 Deadlock        A stamp head is granted within 9 edges, a maintenance head within 3 and a readout head within 2
 Deadlock        Under ``READ_ALONE``, every readout entry is granted within ``READ_DELAY`` edges of its earliest grant
+Deadlock        Under ``FRAME_START``, the third FIFO write of a frame follows the second within ``THIRD_GAP`` edges (section 3.6)
 =============== ==================================================================
 
 The three head wait bounds are ``STAMP_BOUND``, ``MAINT_BOUND`` and
@@ -268,27 +270,172 @@ turn_readout_single 1             1                   no       13    fails  1,25
 turn_readout_single 1             1                   no       14    passes 1,601,941 98 s
 \-                  1             2                   no       14    passes 4,410,377 243 s
 \-                  1             1                   yes      14    fails  4,843,480 290 s
-\-                  2             1                   no       23    open   \-        300 s
+issue_readout_row   2             2                   no       5     passes 2,497,413 163 s
 =================== ============= =================== ======== ===== ====== ========= =====
 
 Each age counter stops at ``WAIT_MAX`` (15), so a bound of 14 is the
 largest that a run can check, and ``turn_readout_limit`` shows that the
-delay reaches the counter limit. The last three runs are not part of a
+delay reaches the counter limit. The rows without a name are not part of a
 make target. With the row edge, single entries reach the counter limit as
-well, in a run too close to the time limit for a target. The last run
-raises the counter limit to 24 (``WAIT_MAX=24``) to find where the delay of
-``turn_readout_limit`` stops.
+well, in a run too close to the time limit for a target. With the counter
+limit raised to 24 (``WAIT_MAX=24``), ``turn_readout_limit`` did not finish
+in 300 seconds. These runs let readout words reach the partition faster
+than the top can send them. The last row is ``turn_readout_row`` with the
+readout held to the top's issue logic (section 3.6, ``make -C model
+check-turn``), and its delay is 5 cycles, because ``worst_issue_readout_row``
+fails at 4.
+
+3.6 Readout issue of the top
+----------------------------
+
+The runs of section 3.5 let readout words reach the partition faster, and
+in more orders, than ``trm_top`` can send them. The readout sequencer
+(``trm_top_readout``) loads one word or one table write per cycle into its
+issue register, for all four partitions together. A word needs a readout
+credit and a reorder slot of its partition, and a table write needs a
+credit of every partition. The limits are given in the following table,
+with the way the model holds them under ``READ_ISSUE`` and
+``READ_ALTERNATE``. Edges are counted from the edge ``g`` at which the
+partition grants an entry to the first edge at which another entry can
+enter its readout queue.
+
+=============== ============================================================== ==============================================================
+Limit           RTL                                                            Model
+=============== ============================================================== ==============================================================
+Credits         4 per partition. The credit pulse is registered at ``g`` and   Queued entries plus the readout queue grants of the last
+                counted at ``g + 1``, the next word is issued at ``g + 2``     ``CREDIT_HOLD`` (2) edges stay below ``READ_DEPTH`` (4)
+                and enters a west queue at ``g + 3`` (an east queue at
+                ``g + 4``, behind the feedthrough)
+Reorder slots   ``REORDER_DEPTH`` (4) per partition, reserved at issue and     Queued words plus the word grants of the last ``SLOT_HOLD``
+                freed by the reorder buffer's pop, which reaches the           (9) edges stay below ``READ_SLOTS`` (4). Table writes take
+                sequencer two registers later. The response register is        no slot
+                loaded at ``g + 3``. A west partition's response then passes
+                the east neighbour's feedthrough and an east partition's
+                request the west neighbour's, so in both columns the next
+                word enters the queue at ``g + 10`` at the earliest
+Words of a row  Every second word goes to the partition, so two words are at   ``GAP`` (2) and ``BANK_GAP`` (4) as in section 3.4, and each
+                least two cycles apart, and their banks (``w[1]``) alternate   word goes to the other bank than the last. A partition that
+                                                                               holds no word and no slot may start with either bank
+Table writes    Go ahead of words, at most one in two cycles, and take an      The word gaps stand still at the edge of a table write
+                issue cycle from the words of the row
+Row edge        After an ``oy`` commit with ``k`` not 0, the first word of the ``ROW_EDGE``, once per path, as in section 3.4
+                next row can follow the last into the same partition, and the
+                same word, a cycle later
+=============== ============================================================== ==============================================================
+
+A partition therefore never has more than 4 readout words outstanding,
+counting those in the issue register, in the feedthrough and in its queue.
+The runs of section 3.5 hold the queue to 4 entries as well, but a new
+word can enter at the edge after a grant, the words of a row can all go to
+one bank, and a table write can sit between two words of a row in
+consecutive cycles. The model takes the west partition's credit loop,
+which is the shorter, and the shortest slot loop, in which the reorder
+buffer pops every word as soon as its response arrives. The top may also
+pause between any two words, as the sequencer does while it waits for a
+credit or a slot of the other partition. Every issue pattern of the RTL is
+therefore one of the model.
+
+``FRAME_START`` limits the readout to the first two words of a frame in
+the partition, which are the frame's first and third words. The second
+word goes to the other partition of the row and is not modelled. The third
+word is sent at the first edge at which the issue logic lets it, unless a
+table write takes that edge. The second word is issued at least one cycle
+after the first and leaves the reorder buffer at least one cycle after it,
+so the third FIFO write follows the second by at most the edges from the
+first word's grant to the third word's grant, less one. The invariant
+"third word of a frame within the frame start margin" holds that count to
+``THIRD_GAP`` while the third word waits. Table writes carry no age in
+these runs (``TABLE_AGES=false``), because the testbench measures readout
+words alone.
+
+The following table gives the runs under these limits. Each bound is the
+smallest that passes, and the run one lower fails. The ``issue_`` runs are
+part of ``make -C model check-turn`` and the ``worst_issue_`` runs of
+``make -C model check-worst``, with a limit of 1,800 seconds each.
+
+======================== ==================================================== ======== ===== ====== ========== =======
+Run                      Traffic beside the readout                           Property Bound Result States     Time
+======================== ==================================================== ======== ===== ====== ========== =======
+issue_readout_row        Stamps, sweep or clears, within a row                delay    5     passes 2,497,413  163 s
+worst_issue_readout_row  Same                                                 delay    4     fails  1,017,378  36 s
+issue_readout_edge       Stamps, sweep or clears, row edge                    delay    9     passes 10,023,142 706 s
+worst_issue_readout_edge Same                                                 delay    8     fails  9,850,927  617 s
+issue_frame_start        Stamps, sweep or clears, table writes, frame start   delay    7     passes 5,198,786  365 s
+issue_frame_start        Same run                                             third    6     passes 5,198,786  365 s
+worst_issue_frame_delay  Stamps, sweep or clears, table writes, frame start   delay    6     fails  4,892,841  324 s
+worst_issue_frame_gap    Same                                                 third    5     fails  318,974    7 s
+\-                       Stamps, sweep or clears, table writes, within a row  delay    6     fails  24,528,552 1,506 s
+\-                       Same                                                 delay    7     open   \-         1,800 s
+\-                       Stamps, sweep or clears, table writes, row edge      delay    6     open   \-         1,800 s
+======================== ==================================================== ======== ===== ====== ========== =======
+
+All runs have 2 stamp and 2 maintenance entries, as ``turn_readout_row``.
+"Delay" is the property "readout request granted within its delay bound"
+and "third" the frame start invariant. The last three runs are not part of
+a make target. The last one counts the ages of table writes as well, and
+it had explored 73.7 million states when it stopped.
+
+Within a row the delay is 5 cycles. In the trace of
+``worst_issue_readout_row`` the word waits behind an earlier word of the
+other bank, and each of the two is held for one cycle by the slot rule,
+behind a stamp to its bank, and for one by a stamp that was passed over at
+the edge before. At the row edge the next row's first word follows the
+row's last word to the same bank a cycle later, and the word behind them
+waits 9 cycles. Table writes add entries ahead of the words and more edges
+at which a stamp is passed over, and the delay within a row is then 7
+cycles or more.
+
+The frame's third word can wait 7 cycles, but the third FIFO write follows
+the second by at most 6 edges, because a third word that waits that long
+was queued behind a first word that waited as well. The trace of
+``worst_issue_frame_delay`` is given in the following table for the west
+partition of the frame's first word. Bank A is the bank of the first word
+and bank B that of the third, and every stamp and sweep request goes to
+this partition.
+
+==== ============================================= =========================
+Edge Enters the partition's queues                 Granted
+==== ============================================= =========================
+1    Stamp to A, sweep request to A                none
+2    First word (A)                                sweep request to A
+3    Table write                                   stamp to A (turn)
+4    Stamp to B, sweep request to B                none (slot rule)
+5    Table write                                   sweep request to B
+6    Third word (B), stamp to A, sweep request     stamp to B (turn)
+7    none                                          first word (delay 4)
+8    Stamp to B, sweep request                     stamp to A (turn)
+9    Stamp to B                                    table write
+10   none                                          stamp to B (turn)
+11   none                                          table write
+12   none                                          sweep request (not to B)
+13   none                                          stamp to B (turn)
+14   none                                          third word (delay 7)
+==== ============================================= =========================
+
+The words are issued at edges 1 and 5 and the table writes at 2 and 4, so
+the frame's second word goes out at edge 3. The sweep request of edge 6
+may go to any bank but B, and that of edge 8 to any bank, so the sweep's
+bank order fits the trace when B follows A in it. The sweep requests of
+edges 1 and 4 are three cycles apart, which the sweep does only while
+another partition lacks a maintenance credit. A testbench case needs stamps to banks A and B in the
+cycles given, which the stream can place only to within a few cycles, so
+the trace is given here rather than as a case.
+
+What is left out is the advance that stops readout issue until every word
+is granted (decision 1). If it falls between a frame's first and third
+words, the third word is issued after a pause and the third FIFO write can
+follow the second by more than the figures above.
 
 4. Results
 ==========
 
 The runs below were made with ``make -C model check`` and, for the rows
-``turn_*`` (the arbiter of release 1.1, section 3.5), ``make -C model
-check-turn``, with rumur 2025.02.02 (the Debian package), 4 threads and a
-limit of 300 seconds each. The table gives each configuration, what it
-leaves out and the result. ``turn_readout_row`` and ``turn_readout_limit``
-must fail, and did. ``make -C model check-turn`` took 903 seconds of wall
-time.
+``turn_*`` and ``issue_*`` (the arbiter of release 1.1, sections 3.5 and
+3.6), ``make -C model check-turn``, with rumur 2025.02.02 (the Debian
+package), 4 threads and a limit of 300 seconds each (1,800 seconds for the
+``issue_*`` runs). The table gives each configuration, what it leaves out
+and the result. ``turn_readout_row`` and ``turn_readout_limit`` must fail,
+and did. ``make -C model check-turn`` took 2,172 seconds of wall time.
 
 ==================== ========================================================== ====== ========== =========== =====
 Run                  Configuration                                              Result States     Rules fired Time
@@ -304,42 +451,53 @@ pipeline_readout     RTL pacing, all traffic, delay 3                           
 pipeline_readout_row RTL pacing, all traffic, no row edge, delay 2              pass   244,528    2,876,663   16 s
 pipeline_sweep       RTL pacing, sweep alone, delay 2                           pass   10,988     28,104      0 s
 pipeline_sweep_row   RTL pacing, sweep alone, no row edge, delay 1              pass   2,127      4,967       1 s
-turn_data            as pipeline_data, stamp and maintenance depth 1            pass   1,116,116  5,906,652   26 s
-turn_order           as pipeline_order                                          pass   1,006,038  12,155,342  56 s
-turn_wait            as pipeline_wait, stamp counter only, stamp bound 3        pass   2,967,412  18,525,584  140 s
-turn_stamp           RTL pacing, bank-order sweep, commit clears, bound 3       pass   3,563,630  34,212,980  229 s
-turn_readout_row     as turn_stamp, readout ages, no row edge or tables, 8      fail   1,306,209  7,758,268   71 s
-turn_readout_limit   as turn_readout_row, maintenance depth 1, 14               fail   3,782,215  21,921,780  215 s
-turn_readout_single  as turn_readout_limit, stamp depth 1, 14                   pass   1,601,941  7,585,595   96 s
+turn_data            as pipeline_data, stamp and maintenance depth 1            pass   1,116,116  5,906,652   30 s
+turn_order           as pipeline_order                                          pass   1,006,038  12,155,342  55 s
+turn_wait            as pipeline_wait, stamp counter only, stamp bound 3        pass   2,967,412  18,525,584  148 s
+turn_stamp           RTL pacing, bank-order sweep, commit clears, bound 3       pass   3,563,630  34,212,980  249 s
+turn_readout_row     as turn_stamp, readout ages, no row edge or tables, 8      fail   1,068,666  6,100,985   59 s
+turn_readout_limit   as turn_readout_row, maintenance depth 1, 14               fail   3,788,073  21,676,214  235 s
+turn_readout_single  as turn_readout_limit, stamp depth 1, 14                   pass   1,601,941  7,585,595   99 s
 turn_sweep           RTL pacing, bank-order sweep alone, delay 3                pass   61,798     203,182     3 s
-turn_sweep_row       RTL pacing, bank-order sweep alone, no row edge, delay 2   pass   17,689     51,673      1 s
+turn_sweep_row       RTL pacing, bank-order sweep alone, no row edge, delay 2   pass   17,689     51,673      0 s
+issue_readout_row    as turn_readout_row under the top's issue limits, 5        pass   2,497,413  14,555,669  163 s
+issue_readout_edge   as issue_readout_row with the row edge, 9                  pass   10,023,142 60,725,874  706 s
+issue_frame_start    issue limits, tables, a frame's first two words, 7, gap 6  pass   5,198,786  32,118,166  365 s
 ==================== ========================================================== ====== ========== =========== =====
 
 ``make -C model check-worst`` runs each ``READ_ALONE`` configuration with
 its delay bound one lower, and each must fail, and does the same for the
 stamp bound of release 1.1. The results of that target are given in the
-following table. All nine failed as required, so every bound of section
-3.4, and the stamp bound, the sweep-alone delays and the delay with one
-stamp and one maintenance entry of release 1.1, are reached in the model.
+following table. All thirteen failed as required, so every bound of
+section 3.4, and the stamp bound, the sweep-alone delays, the delay with
+one stamp and one maintenance entry and the bounds under the top's issue
+limits of release 1.1, are reached in the model. The target took 1,157
+seconds of wall time.
 
 ========================= ================================================== ===== ========= ====
 Run                       Configuration                                      Bound States    Time
 ========================= ================================================== ===== ========= ====
-worst_readout             all traffic                                        2     417,537   13 s
-worst_readout_row         all traffic, no row edge                           1     10,667    0 s
-worst_sweep               sweep alone                                        1     291       0 s
-worst_sweep_row           sweep alone, no row edge                           0     108       0 s
-worst_turn_stamp          release 1.1, stamp head under RTL pacing           2     189,602   1 s
-worst_turn_wait           release 1.1, stamp head under paced traffic        2     25,756    0 s
-worst_turn_sweep          release 1.1, bank-order sweep alone                2     11,438    0 s
-worst_turn_sweep_row      release 1.1, bank-order sweep alone, no row edge   1     1,630     0 s
-worst_turn_readout_single release 1.1, one stamp and one maintenance entry   13    1,191,395 64 s
+worst_readout             all traffic                                        2     549,904   30 s
+worst_readout_row         all traffic, no row edge                           1     90,537    2 s
+worst_sweep               sweep alone                                        1     281       0 s
+worst_sweep_row           sweep alone, no row edge                           0     135       0 s
+worst_turn_stamp          release 1.1, stamp head under RTL pacing           2     200,562   2 s
+worst_turn_wait           release 1.1, stamp head under paced traffic        2     35,788    1 s
+worst_turn_sweep          release 1.1, bank-order sweep alone                2     11,572    0 s
+worst_turn_sweep_row      release 1.1, bank-order sweep alone, no row edge   1     2,154     0 s
+worst_turn_readout_single release 1.1, one stamp and one maintenance entry   13    1,234,385 77 s
+worst_issue_readout_row   release 1.1, issue limits, within a row            4     1,017,378 36 s
+worst_issue_readout_edge  release 1.1, issue limits, row edge                8     9,850,927 617 s
+worst_issue_frame_delay   release 1.1, issue limits, frame start, delay      6     4,892,841 324 s
+worst_issue_frame_gap     release 1.1, issue limits, frame start, third gap  5     318,974   7 s
 ========================= ================================================== ===== ========= ====
 
 Every configuration passes with the decisions of section 6, except
 ``turn_readout_row`` and ``turn_readout_limit``, which show that the
 readout delay under the arbiter of release 1.1 exceeds 8 cycles and reaches
-the counter limit of 15 (section 6, decision 7). A message model
+the counter limit of 15 when readout words arrive faster than the top can
+send them. Held to the top's issue logic, the delay is bounded (section
+3.6 and section 6, decision 7). A message model
 with all traffic in one run, and with credits returned a message later than
 the grant, ran past 300 million states in 30 minutes without finishing. The
 model is therefore split as above, and x and y crossings never meet a frame
@@ -403,11 +561,18 @@ table_write_between_reads        A read of a word, a table write of the entry it
                                  read, issued back to back to one partition.
 stamp_wait_under_maintenance     Sweep and readout at the paced limit, all to the bank of a waiting  Stamp granted within 9 cycles of reaching the queue head
                                  stamp.
+third_word_behind_stamp_turns    Release 1.1. Frame start with the sweep running, two table writes   Third FIFO write at most 6 core cycles after the second; the
+                                 issued between the frame's first and third words, and stamps to     third word waits 7 cycles beyond its fixed path, above the
+                                 the banks of both words in the cycles of section 3.6.               testbench's readout delay limit of 6
+word_after_row_edge              Release 1.1. A commit that lowers ``oy`` during a row with ``k``    The word after the row edge waits up to 9 cycles beyond its
+                                 not 0, the sweep running, and stamps to the banks of the row's      fixed path; no display clock without a beat
+                                 last word and of the word after it.
 ================================ =================================================================== =================================================================
 
 The case blank_rows_in_reorder_buffer comes from decision 6, which the model
-could not show at its size (section 7). The others follow the counterexamples
-of the table above.
+could not show at its size (section 7). The last two come from the runs of
+section 3.6 that fail one below their bound. The others follow the
+counterexamples of the table above.
 
 6. Decisions
 ============
@@ -551,6 +716,8 @@ Arbiter and pacing          Stamp Maintenance Readout Within Row edge Runs
 1.1, RTL                    3     none        open    none   none     turn_stamp, worst_turn_stamp, turn_readout_limit
 1.1, RTL, single entries    \-    \-          \-      14     none     turn_readout_single, worst_turn_readout_single; section 3.5
 1.1, RTL, sweep alone       \-    \-          \-      2      3        turn_sweep_row, turn_sweep, worst_turn_sweep*
+1.1, RTL, issue limits      \-    \-          \-      5      9        issue_readout_row, issue_readout_edge, worst_issue_readout*; section 3.6
+1.1, issue limits, tables   \-    \-          \-      7+     open     section 3.6
 =========================== ===== =========== ======= ====== ======== ==================================================
 
 A stamp that the slot rule holds still sets ``stamp_waited``, so it goes
@@ -583,12 +750,36 @@ delays (2 and 3) are larger than those of section 3.4 (1 and 2) only
 because the sweep is sent in bank order on the model's two banks (one
 request in four cycles to each) instead of the sweep runs' bank gap of 8.
 
-Release 1.1 therefore meets the stamp bar, but under the RTL's pacing the
-model gives no readout delay bound for release 1.1. The frame start margin
-of the Elver-TRM Specification (section 3.5) allows a delay of about 6
-cycles on the third word of a frame, so the model cannot show that margin
-for release 1.1. The model does not separate the first words of a frame,
-which meet an empty readout queue, from those of a running frame.
+The rows "RTL" and "single entries" let readout words reach the partition
+faster than the top can send them. Under the top's credits, reorder slots
+and bank order (section 3.6) the delay is 5 cycles within a row and 9 at
+the row edge without table writes. With table writes it is at least 7
+within a row (6 fails, 7 did not finish in 1,800 seconds), and with table
+writes and the row edge it is open. "7+" marks that lower limit.
+
+The frame start margin of the Elver-TRM Specification (section 3.5) needs
+the third word of a frame in the FIFO four display beats (61.5 ns) after
+the first beat. The testbench holds the third FIFO write to 7 core cycles
+after the second (``READOUT_THIRD_GAP``), and every word to a delay of 6
+cycles beyond its partition's fixed path (``READOUT_DELAY_LIMIT``), which
+is the delay that a third word issued a cycle after the second can take.
+The model's cycles are core cycles beyond the earliest grant, the same
+unit. With stamps, the sweep or clears and table writes beside a frame
+start, the third FIFO write follows the second by at most 6 cycles
+(``issue_frame_start``, and ``worst_issue_frame_gap`` fails at 5), so
+release 1.1 meets the margin with one cycle to spare. The delay of a single
+word does exceed the testbench's limit of 6: 7 cycles on the third word of
+a frame, behind a first word that waited 4 (``worst_issue_frame_delay``,
+section 3.6), and 9 at a row edge. Neither leaves the display without a
+beat. At the frame start the first word's wait shortens the gap, and
+within a frame each word waits at least 22 core cycles in the reorder
+buffer once the FIFO has filled (Elver-TRM Specification, section 3.5). A
+testbench case that reaches either pattern fails ``READOUT_DELAY_LIMIT``
+without a missed beat. The margin rests on the model's issue limits and
+leaves out the advance that stops readout issue (section 3.6).
+
+Release 1.1 therefore meets the stamp bar and, under the top's issue
+limits, the frame start margin.
 
 The readout needs about one word in 25 cycles per partition. A sweep at one
 request in two cycles meets the bank limit only when consecutive requests go
@@ -655,7 +846,18 @@ finish in 300 seconds. ``turn_readout_limit`` also has a maintenance queue
 of 1, so the sweep and the clears cannot both wait in it.
 ``turn_readout_single`` has stamp and maintenance queues of 1, so no stamp
 can wait behind a stamp that the slot rule holds, and its bound of 14
-covers only that traffic. Where the full delay stops beyond the counter
-limit of 15 is open. The maintenance and readout head waits of release 1.1 under
-the pacing of decision 7, and the readout head wait under the RTL's pacing,
-were not run with the rule of section 3.5 and are open.
+covers only that traffic. Where the full delay of these runs stops beyond
+the counter limit of 15 is open. The maintenance and readout head waits of
+release 1.1 under the pacing of decision 7, and the readout head wait under
+the RTL's pacing, were not run with the rule of section 3.5 and are open.
+
+The runs of section 3.6 take the west partition's credit loop and the
+shortest slot loop for every partition, let the top pause between any two
+words, and let a partition that holds no word and no slot start with
+either bank, so they allow more than the RTL. They keep two banks, queues
+of 2 stamp and 2 maintenance entries, and the sweep as one request in two
+cycles with a gap of 4 on each model bank. Deeper queues were not run.
+With table writes the delay within a row is open at 7, and with table
+writes and the row edge it is open at 6. The frame start runs leave out
+the advance that stops readout issue (decision 1) and a wait of the
+frame's second word for a credit of its own partition.

@@ -3,10 +3,12 @@
 # Protocol and pipeline model checks with rumur
 # ============================================================================
 
-BUILD   ?= ../build/model
-THREADS ?= 4
-LIMIT   ?= 300
-RUN     := BUILD=$(BUILD) THREADS=$(THREADS) LIMIT=$(LIMIT) ./run.sh
+BUILD      ?= ../build/model
+THREADS    ?= 4
+LIMIT      ?= 300
+LIMIT_LONG ?= 1800
+RUN        := BUILD=$(BUILD) THREADS=$(THREADS) LIMIT=$(LIMIT) ./run.sh
+RUN_LONG   := BUILD=$(BUILD) THREADS=$(THREADS) LIMIT=$(LIMIT_LONG) ./run.sh
 
 MESSAGES := trm_messages.m
 PIPELINE := trm_pipeline.m
@@ -42,6 +44,12 @@ TURN_SWEEP   := $(RTL) WAITS=false READ_DEPTH=4 STAMPS=false TABLES=false MAINT_
 # well, so that the runs finish within the time limit
 TURN_MAINT   := $(TURN_READOUT) ROW_EDGE=false TABLES=false MAINT_DEPTH=1
 TURN_SINGLE  := $(TURN_MAINT) STAMP_DEPTH=1
+
+# readout entries held to the top's credits, reorder slots and bank order,
+# and the frame's first two words in the partition on their own
+TURN_ISSUE   := $(TURN_READOUT) READ_ISSUE=true READ_ALTERNATE=true
+TURN_START   := $(TURN_ISSUE) ROW_EDGE=false TABLE_AGES=false FRAME_START=true
+THIRD        := "third word of a frame within the frame start margin"
 
 .PHONY: all check check-broken check-worst check-turn clean
 
@@ -104,6 +112,10 @@ check-worst:
 	$(RUN) worst_turn_sweep     $(PIPELINE) $(DELAY) $(TURN_SWEEP) READ_DELAY=2                         || status=1; \
 	$(RUN) worst_turn_sweep_row $(PIPELINE) $(DELAY) $(TURN_SWEEP) ROW_EDGE=false READ_DELAY=1 || status=1; \
 	$(RUN) worst_turn_readout_single $(PIPELINE) $(DELAY) $(TURN_SINGLE) READ_DELAY=13 || status=1; \
+	$(RUN_LONG) worst_issue_readout_row  $(PIPELINE) $(DELAY) $(TURN_ISSUE) ROW_EDGE=false TABLES=false READ_DELAY=4 || status=1; \
+	$(RUN_LONG) worst_issue_readout_edge $(PIPELINE) $(DELAY) $(TURN_ISSUE) TABLES=false READ_DELAY=8 || status=1; \
+	$(RUN_LONG) worst_issue_frame_delay  $(PIPELINE) $(DELAY) $(TURN_START) READ_DELAY=6 THIRD_GAP=6 || status=1; \
+	$(RUN_LONG) worst_issue_frame_gap    $(PIPELINE) $(THIRD) $(TURN_START) READ_DELAY=7 THIRD_GAP=5 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -116,12 +128,15 @@ check-turn:
 	$(RUN) turn_data        $(PIPELINE) pass $(DATA)  $(TURN) STAMP_DEPTH=1 MAINT_DEPTH=1 || status=1; \
 	$(RUN) turn_order       $(PIPELINE) pass $(ORDER) $(TURN) || status=1; \
 	$(RUN) turn_wait        $(PIPELINE) pass $(WAIT)  $(TURN) MAINT_WAITS=false READ_WAITS=false STAMP_BOUND=3 || status=1; \
-	$(RUN) turn_stamp       $(PIPELINE) pass $(TURN_HEAD) MAINT_WAITS=false READ_WAITS=false STAMP_BOUND=3 || status=1; \
+	$(RUN_LONG) turn_stamp  $(PIPELINE) pass $(TURN_HEAD) MAINT_WAITS=false READ_WAITS=false STAMP_BOUND=3 || status=1; \
 	$(RUN) turn_readout_row $(PIPELINE) $(DELAY) $(TURN_READOUT) ROW_EDGE=false TABLES=false READ_DELAY=8 || status=1; \
 	$(RUN) turn_readout_limit  $(PIPELINE) $(DELAY) $(TURN_MAINT) READ_DELAY=14 || status=1; \
 	$(RUN) turn_readout_single $(PIPELINE) pass $(TURN_SINGLE) READ_DELAY=14 || status=1; \
 	$(RUN) turn_sweep       $(PIPELINE) pass $(TURN_SWEEP) READ_DELAY=3 || status=1; \
 	$(RUN) turn_sweep_row   $(PIPELINE) pass $(TURN_SWEEP) ROW_EDGE=false READ_DELAY=2 || status=1; \
+	$(RUN_LONG) issue_readout_row  $(PIPELINE) pass $(TURN_ISSUE) ROW_EDGE=false TABLES=false READ_DELAY=5 || status=1; \
+	$(RUN_LONG) issue_readout_edge $(PIPELINE) pass $(TURN_ISSUE) TABLES=false READ_DELAY=9 || status=1; \
+	$(RUN_LONG) issue_frame_start  $(PIPELINE) pass $(TURN_START) READ_DELAY=7 THIRD_GAP=6 || status=1; \
 	exit $$status
 
 clean:

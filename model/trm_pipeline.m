@@ -47,8 +47,10 @@ const
   READ_DELAY     : 2;
 
   -- readout entry ages under READ_ALONE (off in the head wait runs, which
-  -- check the wait counters of WAITS instead)
+  -- check the wait counters of WAITS instead), and whether table writes
+  -- carry one (the testbench measures readout words alone)
   READ_AGES      : true;
+  TABLE_AGES     : true;
 
   -- clears come only in a commit sequence, so never beside a queued stamp,
   -- and are not paced; the sweep's expires keep MAINT_GAP and MAINT_BANK_GAP
@@ -58,6 +60,27 @@ const
   -- goes ahead of readout and maintenance whenever it is eligible itself
   -- (stamp_turn = stamp_waited && stamp_eligible)
   STAMP_TURN     : false;
+
+  -- readout entries under the top's issue logic (READ_ALONE only): a
+  -- readout queue grant keeps its credit from the entries of the next
+  -- CREDIT_HOLD edges and a word its reorder slot from those of the next
+  -- SLOT_HOLD (the west credit loop, and the slot loop with a pop as soon
+  -- as the response arrives), and a table write takes an issue cycle from
+  -- the words of a row
+  READ_ISSUE     : false;
+  READ_SLOTS     : 4;
+  CREDIT_HOLD    : 2;
+  SLOT_HOLD      : 9;
+
+  -- under READ_ISSUE, readout words of a row alternate between the two
+  -- banks
+  READ_ALTERNATE : false;
+
+  -- the first two words of a frame in this partition (the frame's first and
+  -- third), the second sent as soon as the issue logic lets it, and the edges
+  -- allowed from the second to the third FIFO write
+  FRAME_START    : false;
+  THIRD_GAP      : 7;
 
   V_DESIGN     : 0;
   V_NO_FORWARD : 1;
@@ -71,6 +94,7 @@ type
   code_t  : 1..2;
   index_t : 0..1;
   kind_t  : enum { K_STAMP, K_CLEAR, K_EXPIRE, K_READ, K_TABLE };
+  grant_t : enum { G_NONE, G_TABLE, G_WORD };
 
   request : record
     kind  : kind_t;
@@ -134,6 +158,17 @@ var
 
   -- release 1.1: the stamp head was valid and not granted at the last edge
   stamp_waited   : boolean;
+
+  -- readout grants of the last SLOT_HOLD edges, newest first
+  read_grants    : array [1..SLOT_HOLD] of grant_t;
+
+  -- bank of the next readout word (2 for either)
+  read_bank_next : 0..2;
+
+  -- frame start: words sent, and edges since the first was granted
+  words_sent     : 0..2;
+  first_granted  : boolean;
+  first_since    : 0..WAIT_MAX;
 
 -- ============================================================================
 -- Tables
@@ -250,6 +285,13 @@ begin
   for i: 0..READ_DEPTH-1 do
     r_age[i] := 0;
   endfor;
+  for i: 1..SLOT_HOLD do
+    read_grants[i] := G_NONE;
+  endfor;
+  read_bank_next := 2;
+  words_sent := 0;
+  first_granted := false;
+  first_since := 0;
 end;
 
 -- ============================================================================
@@ -335,12 +377,21 @@ end;
 -- word of the next row can follow the last word of a row into the same
 -- partition a cycle later, to the same word or to a bank of another row,
 -- so one such request per path (ROW_EDGE) ignores the readout gaps.
+function in_row(b: 0..1): boolean;
+begin
+  return gap = 0 & bank_gap[b] = 0
+         & (!READ_ALTERNATE | read_bank_next = 2 | read_bank_next = b);
+end;
+
 function read_paced(cr: 1..8): boolean;
 begin
   if cr >= 5 then
     return table_gap = 0;
   endif;
-  return (gap = 0 & bank_gap[read_bank(cr)] = 0) | (ROW_EDGE & !edge_used);
+  if FRAME_START & words_sent = 2 then
+    return false;
+  endif;
+  return in_row(read_bank(cr)) | (ROW_EDGE & !edge_used);
 end;
 
 function commit_clear(cm: 0..8): boolean;
@@ -373,6 +424,76 @@ begin
   return cs = 0 | !clear_queued();
 end;
 
+function words_queued(): boolean;
+begin
+  for i: 0..READ_DEPTH-1 do
+    if i < rn then
+      if rq[i].kind = K_READ then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function words_held(): boolean;
+begin
+  if words_queued() then
+    return true;
+  endif;
+  for i: 1..SLOT_HOLD do
+    if read_grants[i] = G_WORD then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- The top holds one credit per readout queue entry and READ_SLOTS reorder
+-- slots. Queued entries and recent grants whose credit or slot has not come
+-- back leave no room for another entry.
+function issue_room(cr: 1..8): boolean;
+var
+  credits : 0..READ_DEPTH+SLOT_HOLD;
+  slots   : 0..READ_DEPTH+SLOT_HOLD;
+begin
+  credits := rn;
+  slots := 0;
+  for i: 0..READ_DEPTH-1 do
+    if i < rn then
+      if rq[i].kind = K_READ then
+        slots := slots + 1;
+      endif;
+    endif;
+  endfor;
+  for i: 1..SLOT_HOLD do
+    if i <= CREDIT_HOLD & read_grants[i] != G_NONE then
+      credits := credits + 1;
+    endif;
+    if read_grants[i] = G_WORD then
+      slots := slots + 1;
+    endif;
+  endfor;
+  return credits < READ_DEPTH & (cr >= 5 | slots < READ_SLOTS);
+end;
+
+-- The sequencer sends a frame's third word right after its second unless a
+-- table write or a credit comes first. Word 1 lies in bank 0 and word 2 in
+-- bank 1.
+function third_due(): boolean;
+var cr: 3..4;
+begin
+  if !FRAME_START | words_sent != 1 then
+    return false;
+  endif;
+  if read_bank_next = 1 then
+    cr := 4;
+  else
+    cr := 3;
+  endif;
+  return in_row(read_bank(cr)) & issue_room(cr);
+end;
+
 -- Only the bank of a request counts here, so word 0 is left out.
 function alone_ok(cs: 0..5; cm: 0..8; cr: 0..8): boolean;
 begin
@@ -390,6 +511,8 @@ rule "clock edge"
   (cs = 0 | sn < STAMP_DEPTH)
   & (cm = 0 | mn < MAINT_DEPTH)
   & (cr = 0 | rn < READ_DEPTH)
+  & (cr = 0 | !READ_ISSUE | issue_room(cr))
+  & (cr != 0 | !third_due())
   & (!PACED | (cm = 0 & cr = 0) | (gap = 0 & (cm = 0 | cr = 0)))
   & (cm = 0 | !PACED | VARIANT = V_PART_GAP | bank_gap[maint_bank(cm)] = 0)
   & (cr = 0 | !PACED | VARIANT = V_PART_GAP | cr >= 5 | bank_gap[read_bank(cr)] = 0)
@@ -409,6 +532,7 @@ var
   had_m   : boolean;
   had_r   : boolean;
   row_edge: boolean;
+  table_held: boolean;
 begin
   before := mem;
   had_s := sn > 0;
@@ -528,6 +652,43 @@ begin
   -- stamp_waited <= stamp_valid && !stamp_pop
   stamp_waited := STAMP_TURN & had_s & !(grant.valid & grant.req.kind = K_STAMP);
 
+  -- frame start margin, counted from the first word's grant
+  if FRAME_START then
+    if grant.valid & grant.req.kind = K_READ & !first_granted then
+      first_granted := true;
+      first_since := 0;
+    elsif first_granted & (words_sent < 2 | words_queued()) then
+      if first_since < WAIT_MAX then
+        first_since := first_since + 1;
+      endif;
+    else
+      first_since := 0;
+    endif;
+  endif;
+
+  -- credits and slots held by readout grants
+  if READ_ISSUE then
+    for i: 1..SLOT_HOLD do
+      if i < SLOT_HOLD then
+        read_grants[SLOT_HOLD-i+1] := read_grants[SLOT_HOLD-i];
+      endif;
+    endfor;
+    -- A table write holds no slot, so it is dropped once its credit is back.
+    if CREDIT_HOLD < SLOT_HOLD then
+      if read_grants[CREDIT_HOLD+1] = G_TABLE then
+        read_grants[CREDIT_HOLD+1] := G_NONE;
+      endif;
+    endif;
+    read_grants[1] := G_NONE;
+    if grant.valid then
+      if grant.req.kind = K_TABLE then
+        read_grants[1] := G_TABLE;
+      elsif grant.req.kind = K_READ then
+        read_grants[1] := G_WORD;
+      endif;
+    endif;
+  endif;
+
   -- waiting heads, counted in edges without a grant
   if WAITS & STAMP_WAITS & had_s & !(grant.valid & grant.req.kind = K_STAMP) then
     if s_wait < WAIT_MAX then
@@ -555,7 +716,9 @@ begin
   if READ_ALONE & READ_AGES then
     for i: 0..READ_DEPTH-1 do
       if i < rn & r_age[i] < WAIT_MAX then
-        r_age[i] := r_age[i] + 1;
+        if TABLE_AGES | rq[i].kind = K_READ then
+          r_age[i] := r_age[i] + 1;
+        endif;
       endif;
     endfor;
   endif;
@@ -591,9 +754,12 @@ begin
   if READ_ALONE then
     row_edge := false;
     if cr >= 1 & cr <= 4 then
-      row_edge := !(gap = 0 & bank_gap[read_bank(cr)] = 0);
+      row_edge := !in_row(read_bank(cr));
     endif;
-    if gap > 0 then
+    -- A table write delays every later word of the row by one issue cycle,
+    -- so under READ_ISSUE the word gaps stand still at its edge.
+    table_held := READ_ISSUE & cr >= 5;
+    if gap > 0 & !table_held then
       gap := gap - 1;
     endif;
     if table_gap > 0 then
@@ -603,7 +769,7 @@ begin
       maint_gap := maint_gap - 1;
     endif;
     for b: 0..1 do
-      if bank_gap[b] > 0 then
+      if bank_gap[b] > 0 & !table_held then
         bank_gap[b] := bank_gap[b] - 1;
       endif;
       if maint_bank_gap[b] > 0 then
@@ -626,6 +792,18 @@ begin
       endif;
       gap := GAP - 1;
       bank_gap[read_bank(cr)] := BANK_GAP - 1;
+      if READ_ALTERNATE then
+        read_bank_next := 1 - read_bank(cr);
+      endif;
+      if FRAME_START then
+        words_sent := words_sent + 1;
+      endif;
+    endif;
+
+    -- A row ends long before the next row of its partition pair starts, so
+    -- a partition that holds no readout word or slot may start either bank.
+    if READ_ALTERNATE & !words_held() then
+      read_bank_next := 2;
     endif;
   else
     if cm != 0 | cr != 0 then
@@ -668,6 +846,9 @@ invariant "maintenance head granted within its bound"
 
 invariant "readout head granted within its bound"
   r_wait <= READ_BOUND;
+
+invariant "third word of a frame within the frame start margin"
+  (FRAME_START & words_sent = 2 & first_granted & words_queued()) -> first_since <= THIRD_GAP;
 
 invariant "readout request granted within its delay bound"
   forall i: 0..READ_DEPTH-1 do
