@@ -21,9 +21,9 @@ how they are measured and gives their values in the release runs.
 
 Every figure below comes from a ``make signoff`` run on a clean checkout
 beside the locked limits, which built both levels and made the runs in the
-following table: release 1.0 (commit ``250c23c``) and release 1.1 (commit
+following table: release 1.0 (commit ``250c23c``), release 1.1 (commit
 ``37ec9e3``), whose partition carries the ECO of section 11 of the
-Elver-TRM Specification.
+Elver-TRM Specification, and release 1.1.1 (commit ``0e5e8b9``).
 
 ========= =========== ============ ==============================================================
 Run       Level       Commit       Content
@@ -35,9 +35,15 @@ part-18   trm_part    ``37ec9e3``  Release 1.1's partition ECO and its sign-off 
 top-28    trm_top     ``37ec9e3``  Release 1.0's top with that partition, its sign-off run
                                    (SIGNOFF OPEN on ``frozen`` alone) and the project's own
                                    checks, ``check-standby-sweep`` among them
+part-19   trm_part    ``0e5e8b9``  Release 1.1.1: release 1.1's partition rebuilt, its
+                                   sign-off run, SIGNOFF PASS
+top-29    trm_top     ``0e5e8b9``  Release 1.1.1: release 1.1's top rebuilt, its sign-off run,
+                                   SIGNOFF PASS, and the project's own checks
 ========= =========== ============ ==============================================================
 
-The run records give the rest of each run.
+The run records give the rest of each run. Release 1.1.1 rebuilds release
+1.1's layouts equal to them, and part-19 and top-29 gave every figure of
+this document as part-18 and top-28 did.
 The figures of section 2.5 come from run top-28, release 1.1's ``make
 signoff`` on a clean checkout of ``37ec9e3``, whose partition is release
 1.0's with the ECO of five cells (Elver-TRM Specification, section 11).

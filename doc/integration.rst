@@ -105,7 +105,10 @@ its partition from their final databases, into ``build/trm_top/handoff`` and
 partition merged into its GDS. Every view is written by a make step from the
 committed scripts, and none is kept in the repository. A step runs again
 only when the content of one of its inputs changes. ``make release-1.0``
-builds release 1.0's layouts of both levels.
+builds release 1.0's layouts of both levels. Release 1.1.1 delivers the same
+views, and ``check-release-1.1`` holds its layouts, netlists and partition
+views to release 1.1's. The RTL delivered with them is ``rtl/``, release
+1.1's.
 
 The Liberty and SPEF views are given at the following corners. The kit's
 fast SRAM view is characterized at -55 C and stands in for -40 C.

@@ -291,21 +291,23 @@ From release 1.1 a stamp that was passed over goes ahead of the readout
 whenever the slot rule lets it (section 4.2 and the Interface
 Specification, section 8.3), so a readout word can also wait for such
 stamps. The following table gives the largest delay in core cycles, as
-bounded by the pipeline model (Elver-TRM Protocol Models, sections 3.4 and
-3.5), and the resulting latency from issue to FIFO write. The model's sweep
+bounded by the pipeline model (Elver-TRM Protocol Models, sections 3.4 to
+3.6), and the resulting latency from issue to FIFO write. The model's sweep
 runs of release 1.1 send the sweep in bank order, which its two banks see
 as one request in four cycles each, so their bounds are one cycle higher
 than the release 1.0 runs with a gap of eight. With stamps beside the
-readout, release 1.1 has no bound in the model: a pattern of a stamp, a
-readout word, a stamp, an idle cycle and a sweep request serves the readout
-queue one word in five cycles while words arrive one in two, and the delay
-reaches the model's counter limit of 15. The frame's words need one word in
-about 24 cycles per partition at the display rate, so such a pattern slows
-no frame, but it can hold a frame's third word beyond the first-beat margin
-below. In the testbench (``make bench-readout-delay``, five cases with
-stamps, sweeps and clears) the largest delay is 3 cycles on release 1.1 and
-2 on release 1.0, and every frame's third word reaches the FIFO one cycle
-after its second.
+readout, release 1.1's bounds come from runs that hold the readout words to
+what the top can issue to one partition: four credits, four reorder slots,
+at most one word in two cycles within a row and the two banks in turn
+(Elver-TRM Protocol Models, section 3.6). Without those limits the model
+found no bound, because it let a queue of four words refill at every
+grant. Under them the delay is 5 cycles within a row and 9 at a row edge.
+With table writes as well it is at least 7 within a row, and at a row edge
+it was not decided within the run's time limit. At a frame start the third
+FIFO write follows the second by at most 6 core cycles. In the testbench
+(``make bench-readout-delay``, five cases with stamps, sweeps and clears)
+the largest delay is 3 cycles on release 1.1 and 2 on release 1.0, and
+every frame's third word reaches the FIFO one cycle after its second.
 
 ========================================= ============= ============= ============= =============
 Traffic beside the readout                Case          Delay, 1.0    Delay, 1.1    Latency, 1.1
@@ -313,27 +315,36 @@ Traffic beside the readout                Case          Delay, 1.0    Delay, 1.1
 None                                      any           0             0             8
 Expire sweep                              within a row  1             2             10
 Expire sweep                              row edge      2             3             11
-Sweep or clears, stamps and table writes  within a row  2             none          none
-Sweep or clears, stamps and table writes  row edge      3             none          none
+Stamps, sweep or clears                   within a row  2             5             13
+Stamps, sweep or clears                   row edge      3             9             17
+Stamps, sweep or clears and table writes  within a row  2             7 or more     15 or more
+Stamps, sweep or clears and table writes  row edge      3             open          open
 ========================================= ============= ============= ============= =============
 
 The latency limit of section 5 counts uncontended latency and still holds.
 Once the FIFO has filled, each word waits at least 22 core cycles in the
 reorder buffer before the FIFO takes it (measured in frames with stamps at
 one word per core cycle and a sweep), so a delay of three cycles never
-empties the FIFO during a frame. The first beat of a frame has far less
-margin. The derivation below holds for release 1.0's delays. For release
-1.1 with stamps beside the readout it has no delay bound to start from,
-and the frame time rests on the testbench alone, in which every frame and
-every one of the 32 frame starts under contention keeps 65,536 display
-clocks and no third word follows the second by more than one cycle. For ``k`` from 9 to 12 the second beat needs the second word one
-display clock (15.384 ns) after the first beat. Without contention the two
-words reach the FIFO 9.708 ns apart, but after a one-cycle delay they are
-19.416 ns apart, which left a display clock without a beat for about a
-quarter of the clock phases. The display serializer therefore holds the
-first beat of such a frame until the FIFO holds two words. The third word
-is then needed at least four beats (61.5 ns) after the first beat and
-reaches the FIFO at most three core cycles (29.1 ns) after the second.
+empties the FIFO during a frame, and neither do release 1.1's 9. The first
+beat of a frame has far less margin. For ``k`` from 9 to 12 the second beat
+needs the second word one display clock (15.384 ns) after the first beat.
+Without contention the two words reach the FIFO 9.708 ns apart, but after a
+one-cycle delay they are 19.416 ns apart, which left a display clock
+without a beat for about a quarter of the clock phases. The display
+serializer therefore holds the first beat of such a frame until the FIFO
+holds two words. The third word is then needed at least four beats (61.5
+ns) after the first beat. The first beat comes at least one display clock
+after the second word's FIFO write, because the write pointer crosses into
+the display domain first, so the third word has 76.9 ns (7.9 core cycles)
+from that write. In release 1.0 the third word reaches the FIFO at most
+three core cycles (29.1 ns) after the second. In release 1.1 it does so at
+most six core cycles (58.2 ns) after it, under the top's issue limits above
+with stamps, the sweep or clears and table writes beside the frame start. A
+single word can then wait 7 cycles at the frame start, when the frame's
+first word has waited too, and 9 at a row edge, more than the testbench's
+limit of 6 for every word, without a missed beat. The model leaves out an
+epoch advance that stops readout issue between a frame's first and third
+words.
 
 3.6 Plane clear
 ---------------
@@ -949,15 +960,26 @@ with their own sign-off configuration, so that the release itself stays
 buildable.
 
 Release 1.1 changes the partition alone, by a functional ECO on release
-1.0's routed partition. The RTL change is a patch in ``eco/`` that make
-applies to a copy of the RTL, and ``eco/trm_part_eco.tcl`` adds the new
-register and four gates to the routed database without moving any cell
-of release 1.0. The top keeps release 1.0's routed layout and is signed off
-with the changed partition's views. ``make release-1.0`` still builds
-release 1.0 at both levels from this checkout.
+1.0's routed partition. ``eco/trm_part_eco.tcl`` adds the new register and
+four gates to the routed database without moving any cell of release 1.0.
+The top keeps release 1.0's routed layout and is signed off with the
+changed partition's views. Release 1.1 is commit ``37ec9e3``. ``make
+signoff`` on a clean checkout of it gave SIGNOFF PASS for the partition
+(run part-18) and SIGNOFF OPEN for the top (run top-28), on a ``[frozen]``
+table that had nothing to judge.
 
-Release 1.1 is commit ``37ec9e3``. ``make signoff`` on a clean checkout of
-it gives SIGNOFF PASS for the partition (run part-18) and SIGNOFF OPEN for
-the top (run top-28), open on ``frozen`` alone: the top keeps release 1.0's
-routed layout byte for byte, and the sign-off command does not judge a
-layout that equals its start. ``check-release-1.0`` stands in for it.
+Release 1.1.1 changes no layout, and both levels' layouts, netlists and
+partition views equal release 1.1's by checksum (``check-release-1.1``).
+``rtl/`` holds release 1.1's RTL, with the stamp turn in
+``trm_part_arbiter.sv`` and named in its header, so the RTL delivered with
+the block is the RTL of its layout. ``eco/trm_part_arbiter.patch`` holds the
+change from release 1.0, and make reverses it into a copy in the build
+folder, from which ``make release-1.0`` builds release 1.0 at both levels.
+The top's sign-off configuration has no ``[frozen]`` table, because the top
+keeps release 1.0's routed layout. ``check-release-1.0`` is the evidence:
+both levels' DEFs and netlists, rebuilt from the checkout, equal the
+checksums of release 1.0's release run. The testbench's clocks changed to
+shorten its run time in the sign-off simulator, with the same stimulus,
+checks and figures. Release 1.1.1 is commit ``0e5e8b9``. ``make signoff``
+on a clean checkout of it gives SIGNOFF PASS at both levels (runs part-19
+and top-29), and ``signoff run --release`` passes at both levels.

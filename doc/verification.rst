@@ -398,7 +398,8 @@ Specification (section 3.4) paces the sweep alone and states that readout
 is not paced against it, so that RTL follows the specification and not
 decision 7.
 
-Release 1.1 changes the arbiter (``eco/trm_part_arbiter.patch``). A stamp
+Release 1.1 changes the arbiter (``rtl/trm_part_arbiter.sv``, whose change
+from release 1.0 is ``eco/trm_part_arbiter.patch``). A stamp
 head that was passed over at the last edge is granted ahead of readout and
 maintenance as soon as the slot rule allows it. In a cycle in which the slot
 rule holds that stamp, the other heads are granted as in release 1.0
@@ -412,11 +413,12 @@ empty plane and a sweep at its advance, and the load case), in place of
 ============================== ============================================================== ===============
 Target                         Run                                                            Result
 ============================== ============================================================== ===============
-``bench-stamp-wait``           ``stamp_wait`` on release 1.0's RTL (``rtl/``); passes only    22 edges, fails
-                               when the run fails with the stamp wait message                 as required
-``bench-stamp-wait-eco``       ``latency_wait`` on release 1.1's RTL                          9 edges, passes
-``bench-stamp-wait-eco-fails`` ``latency_wait`` on release 1.1's RTL with the arbitration     22 edges, fails
+``bench-stamp-wait``           ``latency_wait`` on release 1.1's RTL (``rtl/``)               9 edges, passes
+``bench-stamp-wait-fails``     ``latency_wait`` on release 1.1's RTL with the arbitration     22 edges, fails
                                of release 1.0 restored (``tests/cases/bad_stamp_wait.patch``) as required
+``bench-stamp-wait-1.0``       ``stamp_wait`` on release 1.0's RTL (made in the build folder  22 edges, fails
+                               by ``make release-1.0-src``); passes only when the run fails   as required
+                               with the stamp wait message
 ============================== ============================================================== ===============
 
 The bench commands added for these cases hold ``pix_ready`` low from a
@@ -669,7 +671,8 @@ cycles within the frame start margin of 7.9 cycles (Elver-TRM
 Specification, section 3.5). The third word of a frame is issued one cycle
 after the second, so a delay of 6 cycles on the third word alone reaches
 that limit. The same runs on release 1.0's RTL are made with ``make
-readout-delay-runs READOUT_DELAY_RTL=$PWD/rtl
+release-1.0-src readout-delay-runs
+READOUT_DELAY_RTL=$PWD/build/release_1_0/src/rtl
 READOUT_DELAY_DIR=build/readout_delay/release_1_0``. The results of both
 releases are given in the following table, in core edges.
 
@@ -968,7 +971,7 @@ random case for seed 2.
 7.1 Release 1.1
 ---------------
 
-The release 1.1 bench was measured with ``make eco-src && signoff run
+The release 1.1 bench was measured on its RTL with ``signoff run
 signoff/trm_top_eco.toml --only lock,design,bench`` and its partition
 counterpart, one after the other, and release 1.0's lists with
 ``signoff/trm_top.toml`` and ``signoff/trm_part.toml`` in an earlier
@@ -1030,10 +1033,11 @@ time of each target in the project's simulator, are:
 ============================== ==================================================== =======================
 Target                         Bad input or run                                     Result
 ============================== ==================================================== =======================
-``bench-stamp-wait``           Release 1.0's RTL, ``stamp_wait``                    Fails as required, 4 s
-``bench-stamp-wait-eco``       Release 1.1's RTL, ``latency_wait``                  Passes, 7 s
-``bench-stamp-wait-eco-fails`` Release 1.1's RTL with ``bad_stamp_wait.patch``      Fails as required, 6 s
-``bench-bist-reset-eco``       Release 1.1's RTL, ``bist_reset``                    Passes, 3 s
+``bench-stamp-wait-1.0``       Release 1.0's RTL, ``stamp_wait``                    Fails as required, 4 s
+``bench-stamp-wait``           Release 1.1's RTL, ``latency_wait``                  Passes, 7 s
+``bench-stamp-wait-fails``     Release 1.1's RTL with ``bad_stamp_wait.patch``      Fails as required, 6 s
+``bench-bist-reset``           Release 1.1's RTL, ``bist_reset``                    Passes, 3 s
+``bench-bist-reset-1.0``       Release 1.0's RTL, ``bist_reset``                    Passes, 3 s
 ``bench-bist-guard-fails``     ``bad_bist_guard_access.patch`` on release 1.0's and Fails as required, 5 s
                                1.1's RTL, ``bist_reset``
 ``bench-ack-reset-fails``      ``reset_core`` from ``bad_ack_reset.py``             Fails as required, 10 s
@@ -1041,9 +1045,69 @@ Target                         Bad input or run                                 
 
 All of them are in ``ci-bench``.
 
+7.2 Release 1.1.1
+-----------------
+
+Release 1.1's sign-off bench took 28.0 s of simulation at the top and 29.9 s
+at the partition in its release run, and 40 s at the top in a later CI run,
+at the limit of 40 s that the design description sets for all twelve runs
+together. Counting the instructions of the sign-off simulator's own build
+of the bench showed where the time goes, as given in the following table
+for ``latency_wait``.
+
+========================================================= ==========
+Part                                                      Share
+========================================================= ==========
+Simulator's work in each time step (triggers, passes,     about 50%
+sampling for the design's assertions)
+Delay queue and coroutines, mostly the two clock loops    about 11%
+Design logic, partitions and top                          31 to 33%
+Testbench code, checkers and SRAM model included          about 3%
+========================================================= ==========
+
+A clock written straight from a delay loop had every clock gate of the
+design evaluated twice in each time step. The clocks now follow phase bits
+through event controls, placed after every other process so that the
+project's simulator keeps each process's random seed. Over the twelve runs
+this took the instruction count from 171,191 M to 161,954 M (5.4% less,
+every run faster) and the serial CPU time from 26.05 s to 23.76 s (8.8%
+less, smallest of three repeats of each run of the compiled bench). The
+bench figures of both levels, the RTL logs (but for the ``$finish`` line),
+the gate-level logs of release 1.1's netlists (60 runs), ``ci-bench``'s
+logs and the coverage and mutant scores are the same as before. Printing,
+the checkers, the SRAM model, the program's waits and the loading of the
+hex files each take under 1.5%, so none of them can give the rest. Named
+events for the clocks cost 6% more, and one loop for both clocks or event
+controls on the stimulus gave nothing.
+
+The sign-off command's figure ``rtl_simulation_s`` moves by 15 to 20%
+between runs of the same bench on a loaded machine, because the command
+runs the twelve runs side by side beside its other checks. The following
+table gives it for release 1.1.1.
+
+================================================== ========= ===========
+Run                                                Top       Partition
+================================================== ========= ===========
+Release run (``make signoff``, part-19 and top-29) 35.0 s    38.3 s
+``signoff run --release`` on that build            32.7 s    29.5 s
+CI (``make ci`` on ``0e5e8b9``)                    38.3 s    38.4 s
+================================================== ========= ===========
+
+The margin of at most 34 s was not reached in every run: the testbench's
+own code is too small a share of the time, and the rest belongs to the
+design and the simulator. The figure stays below the limit of 40 s in
+each run above, and the item is listed as open.
+
 8. Not covered
 ==============
 
+* The readout delay limit of 6 edges per word is stricter than the frame
+  start margin needs. Under the top's issue limits the pipeline model lets
+  a word wait 7 cycles at a frame start and 9 at a row edge with the third
+  word still in time (Elver-TRM Protocol Models, section 3.6), and no case
+  reaches those patterns, so a case that did would fail
+  ``bench-readout-delay`` without a missed beat. No case places an epoch
+  advance between a frame's first and third words.
 * The bench does not run scan or the shift mode, and ``scan_out`` is not
   checked.
 * Gate-level simulation, coverage-driven mutation and power are run by the
@@ -1093,8 +1157,8 @@ All of them are in ``ci-bench``.
   investigated further.
   Release 1.1 therefore keeps release 1.0's form of the assertion and lists
   ``bist``, and ``bist_reset`` runs in the project's simulator only, on
-  release 1.0's RTL (``make bench-bist-reset``) and on release 1.1's
-  (``make bench-bist-reset-eco``).
+  release 1.1's RTL (``make bench-bist-reset``) and on release 1.0's
+  (``make bench-bist-reset-1.0``).
 
   A design fault makes the assertion fail:
   ``tests/cases/bad_bist_guard_access.patch`` enables the macro in the

@@ -105,6 +105,7 @@ part-15  ea9470b   final, signed  +0.702     0.00     +0.039     194         0  
 part-16  250c23c   final, signed  +0.702     0.00     +0.039     194         0        235,036
 part-17  working   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
 part-18  37ec9e3   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
+part-19  0e5e8b9   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -172,6 +173,7 @@ top-25   ea9470b   final, signed  +0.410     0.00       +0.143     13,005      0
 top-26   250c23c   final, signed  +0.410     0.00       +0.143     13,005      0        369,171
 top-27   working   final, open    +0.410     0.00       +0.143     13,005      0        369,171
 top-28   37ec9e3   final, open    +0.410     0.00       +0.143     13,005      0        369,171
+top-29   0e5e8b9   final, signed  +0.410     0.00       +0.143     13,005      0        369,171
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -216,15 +218,22 @@ Part-18 and top-28 are ``make signoff`` on a clean checkout of release 1.1
 (``37ec9e3``), beside the locked limits, with the same verdicts and
 figures, and every one of the 35 steps passing.
 
-================ ==================================================================
-Record           Decision
-================ ==================================================================
-trm_top_3.rst    Fences and strip assignment keep every register in its strip
-trm_top_4.rst    East partitions clocked from the ingress side; ECO on the routes
-trm_top_5.rst    Repeater rows in the margins for the nets across the array
-release_1.rst    Closure for release 1.0: clock-tree and grid hygiene, the
-                 serializer's frame start, worst paths, routing overflow, DRC
-                 with the extra rules and the stricter antenna check
-release_1_1.rst  Release 1.1: the stamp wait mended by a functional ECO on
-                 release 1.0's routed partition, and the top kept as it was
-================ ==================================================================
+Part-19 and top-29 are ``make signoff`` on a clean checkout of release
+1.1.1 (``0e5e8b9``), beside the locked limits. The layouts are release
+1.1's, the top's configuration has no ``[frozen]`` table, and both runs are
+SIGNOFF PASS with every one of the 37 steps passing (``release_1_1_1.rst``).
+
+=================== ==================================================================
+Record              Decision
+=================== ==================================================================
+trm_top_3.rst       Fences and strip assignment keep every register in its strip
+trm_top_4.rst       East partitions clocked from the ingress side; ECO on the routes
+trm_top_5.rst       Repeater rows in the margins for the nets across the array
+release_1.rst       Closure for release 1.0: clock-tree and grid hygiene, the
+                    serializer's frame start, worst paths, routing overflow, DRC
+                    with the extra rules and the stricter antenna check
+release_1_1.rst     Release 1.1: the stamp wait mended by a functional ECO on
+                    release 1.0's routed partition, and the top kept as it was
+release_1_1_1.rst   Release 1.1.1: release 1.1's RTL in rtl/, the top signed
+                    off without a frozen table, the testbench's clocks
+=================== ==================================================================

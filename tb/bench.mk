@@ -136,7 +136,9 @@ bench-ack-reset-fails:
 # for the FIFO in no fewer than the 8 edges of the latency figure. A frame's
 # third word must reach the FIFO within 7 edges of its second, the whole
 # cycles of the frame start margin, so no word may wait more than 6 edges
-# beyond its partition's fixed path.
+# beyond its partition's fixed path. That per-word limit is stricter than the
+# margin needs: the pipeline model lets a word wait 7 cycles at a frame start
+# and 9 at a row edge with the third word still in time.
 READOUT_DELAY_OUT     := $(BUILD)/readout_delay
 READOUT_DELAY_CASES   := workload collide scroll trim random
 READOUT_FIFO_LATENCY  := 8
