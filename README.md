@@ -30,8 +30,8 @@ Release 1.1.1 is commit 0e5e8b9. `make signoff` on a clean checkout of it,
 beside the locked limits, gave SIGNOFF PASS at both levels in one run
 (part-19 and top-29), with all 37 steps passing, the project's own checks
 among them, in 100 minutes. `signoff run --release` passed at both
-levels on that build. The commits after it change documents and the
-pipeline model only.
+levels on that build. The commits after it change only documents, comments
+and the pipeline model.
 
 Release 1.1 (commit 37ec9e3) mended release 1.0's one functional miss.
 Under an expire sweep and a fast frame, stamps waited up to 22 core cycles
