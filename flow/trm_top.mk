@@ -3,10 +3,40 @@
 # Partition abstract and top-level layout targets
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Release of the top
+# ----------------------------------------------------------------------------
+# make top-layout builds release 1.0's top, which release 1.1 keeps, and
+# make top-layout TOP_RELEASE=1.2 builds release 1.2's beside it. A release
+# has its own hook folder, work area and build folder. Its folder holds the
+# hooks that differ from release 1.0's, and every other hook is read from
+# flow/trm_top.
+TOP_RELEASE   ?=
+TOP_SUFFIX    := $(if $(TOP_RELEASE),_$(subst .,_,$(TOP_RELEASE)))
+TOP_HOOK_DIR  := flow/trm_top$(TOP_SUFFIX)
+ifeq ($(wildcard $(TOP_HOOK_DIR)/config.mk),)
+$(error TOP_RELEASE=$(TOP_RELEASE) has no $(TOP_HOOK_DIR)/config.mk)
+endif
+
+# $(call top_hooks,NAMES..): the release's own copy of each hook, or release 1.0's
+top_hooks = $(foreach hook,$(1),$(firstword $(wildcard $(TOP_HOOK_DIR)/$(hook)) flow/trm_top/$(hook)))
+
+# Release 1.1's layouts and sign-off read release 1.0's top, so their
+# targets refuse another release.
+ifneq ($(TOP_RELEASE),)
+TOP_1_0_GOALS := release-1.0 release-1.0-signoff check-release-1.0 check-release-1.0-fails release-1.0-checksums \
+                 eco-top-layout eco-top-signoff check-release-1.1 check-release-1.1-fails release-1.1-checksums \
+                 signoff top-signoff top-early top-picture
+ifneq ($(filter $(TOP_1_0_GOALS),$(MAKECMDGOALS)),)
+$(error $(filter $(TOP_1_0_GOALS),$(MAKECMDGOALS)) must run without TOP_RELEASE)
+endif
+endif
+
 ABSTRACT_DIR  := $(abspath $(BUILD)/trm_top/abstract)
-TOP_WORK      := $(abspath $(BUILD)/trm_top_flow)
+TOP_BUILD     := $(BUILD)/trm_top$(TOP_SUFFIX)
+TOP_WORK      := $(abspath $(BUILD)/trm_top$(TOP_SUFFIX)_flow)
 TOP_RESULTS   := $(TOP_WORK)/results/ihp-sg13g2/trm_top/base
-TOP_CONFIG    := flow/trm_top/config.mk
+TOP_CONFIG    := $(TOP_HOOK_DIR)/config.mk
 TOP_FLOW       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) \
                  PROJECT_ROOT=$(CURDIR) KIT_DIR=$(KIT_DIR) PART_VIEW_DIR=$(PART_VIEW_DIR) \
@@ -40,8 +70,11 @@ part-abstract: kit part-place
 # The routed partition's hand-off views replace the placed abstract as soon
 # as they exist. Every stage below keys on their content, so new views (pins
 # placed again, a new tree) start the top again from the first stage that
-# reads them.
-ifneq ($(wildcard $(PART_VIEWS)/trm_part.lef),)
+# reads them. Release 1.2's top reads release 1.1's partition views.
+ifneq ($(TOP_RELEASE),)
+PART_VIEW_DIR   := $(abspath $(ECO_VIEWS))
+PART_VIEW_STAGE := eco-views
+else ifneq ($(wildcard $(PART_VIEWS)/trm_part.lef),)
 PART_VIEW_DIR   := $(abspath $(PART_VIEWS))
 PART_VIEW_STAGE :=
 else
@@ -54,8 +87,21 @@ TOP_PART_VIEWS  := $(PART_VIEW_DIR)/trm_part.lef \
 # ============================================================================
 # Top layout
 # ============================================================================
-TOP_HOOKS     := $(addprefix flow/trm_top/,partitions.tcl pdn.tcl fastroute.tcl) \
+TOP_HOOKS     := $(call top_hooks,partitions.tcl pdn.tcl fastroute.tcl) \
                  flow/trm_part/tracks.tcl flow/trm_part/scan_replace.tcl
+
+# Release 1.2 puts every port where release 1.0's routed top has it, so
+# that top is built first. Its build reads the partition's own views, which
+# must exist when make starts.
+TOP_PORT_REFERENCE := $(BUILD)/trm_top/final/trm_top.def
+ifneq ($(TOP_RELEASE),)
+TOP_PORT_DEF       := $(TOP_PORT_REFERENCE)
+TOP_PORT_STAGE     := top-port-reference
+endif
+
+.PHONY: top-port-reference
+top-port-reference: part-views
+	$(MAKE) --no-print-directory top-layout TOP_RELEASE=
 
 .PHONY: top-synth-db top-floorplan top-gpl top-place
 
@@ -71,10 +117,10 @@ top-floorplan: top-synth-db
 	    --out $(TOP_RESULTS)/2_floorplan.odb -- \
 	    $(TOP_FLOW) do-floorplan
 
-top-gpl: top-floorplan
+top-gpl: top-floorplan $(TOP_PORT_STAGE)
 	$(STAGE) top-gpl $(TOP_WORK)/.stamp_gpl \
-	    --in $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/trm_top/pins.tcl flow/trm_top/long_nets.tcl \
-	         flow/trm_top/post_global_place.tcl flow/trm_top/scan_stitch.tcl flow/trm_top/repeaters.tcl $(TOP_PART_VIEWS) \
+	    --in $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(call top_hooks,pins.tcl long_nets.tcl \
+	         post_global_place.tcl scan_stitch.tcl repeaters.tcl) $(TOP_PART_VIEWS) $(TOP_PORT_DEF) \
 	    --out $(TOP_RESULTS)/3_3_place_gp.odb -- \
 	    $(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -82,7 +128,7 @@ top-gpl: top-floorplan
 # sized but not buffered on its way across the array.
 top-place: top-gpl
 	$(STAGE) top-place $(TOP_WORK)/.stamp_place \
-	    --in $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG) flow/trm_top/long_nets.tcl $(TOP_PART_VIEWS) \
+	    --in $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG) $(call top_hooks,long_nets.tcl) $(TOP_PART_VIEWS) \
 	    --out $(TOP_RESULTS)/3_6_place_repair_timing.odb -- \
 	    $(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 
@@ -90,22 +136,22 @@ top-place: top-gpl
 # Placed top: timing, DEF, early sign-off and picture
 # ============================================================================
 TOP_STAGE     ?= 3_6_place_repair_timing
-TOP_PLACED    := $(BUILD)/trm_top/place
+TOP_PLACED    := $(TOP_BUILD)/place
 TOP_DEF       := $(TOP_PLACED)/trm_top_$(TOP_STAGE).def
 TOP_IMAGE     := $(TOP_PLACED)/trm_top_$(TOP_STAGE).png
-README_IMAGE  := doc/images/trm_top_placed.png
+README_IMAGE  := doc/images/trm_top$(TOP_SUFFIX)_placed.png
 
 .PHONY: top-timing top-def top-early top-image
 
 # Slow corner, ideal clocks, wires estimated from placement
 top-timing: top-place
-	mkdir -p $(BUILD)/trm_top/timing
+	mkdir -p $(TOP_BUILD)/timing
 	PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 STAGE_NAME=$(TOP_STAGE) STAGE_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb \
-	STAGE_SDC=constraints/trm_top_func.sdc REPORT=$(BUILD)/trm_top/timing/$(TOP_STAGE).rpt \
+	STAGE_SDC=constraints/trm_top_func.sdc REPORT=$(TOP_BUILD)/timing/$(TOP_STAGE).rpt \
 	PART_LIB=$(PART_VIEW_DIR)/trm_part_slow.lib \
-	    $(PNR_SCRIPT_RUN) flow/trm_top/report_timing.tcl > $(BUILD)/trm_top/timing/$(TOP_STAGE).log 2>&1 \
-	    || { tail -20 $(BUILD)/trm_top/timing/$(TOP_STAGE).log; exit 1; }
-	@grep -h "^stage" $(BUILD)/trm_top/timing/$(TOP_STAGE).log
+	    $(PNR_SCRIPT_RUN) flow/trm_top/report_timing.tcl > $(TOP_BUILD)/timing/$(TOP_STAGE).log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/timing/$(TOP_STAGE).log; exit 1; }
+	@grep -h "^stage" $(TOP_BUILD)/timing/$(TOP_STAGE).log
 
 top-def: top-place
 	$(STAGE) top-def $(TOP_PLACED)/.stamp_$(TOP_STAGE) \
@@ -129,9 +175,10 @@ top-image: top-def
 # ============================================================================
 # Top back end: clock trees, routing, GDS
 # ============================================================================
-TOP_FINAL       := $(BUILD)/trm_top/final
+TOP_FINAL       := $(TOP_BUILD)/final
 TOP_ROUTE_CORES ?= 4
-TOP_BE_INPUTS    = $(TOP_CONFIG) $(filter-out flow/trm_top/eco.tcl,$(wildcard flow/trm_top/*.tcl)) $(TOP_PART_VIEWS) \
+TOP_BE_INPUTS    = $(TOP_CONFIG) $(call top_hooks,$(notdir $(filter-out flow/trm_top/eco.tcl,$(wildcard flow/trm_top/*.tcl)))) \
+                   $(TOP_PART_VIEWS) \
                    $(KIT_DIR)/MANIFEST.sha256
 
 .PHONY: top-cts top-grt top-route top-finish top-gds top-layout
@@ -163,17 +210,17 @@ top-route: top-grt
 # against sign-off's, taken one corner at a time.
 TOP_ECO_RUN = env LAYOUT_SCAN_EN_FREE=1 PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 PART_VIEW_DIR=$(PART_VIEW_DIR) \
               ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
-              ECO_SDC=constraints/trm_top_func.sdc HOLD_MARGIN=0.15 ECO_REPORT=$(BUILD)/trm_top/eco/eco.rpt
+              ECO_SDC=constraints/trm_top_func.sdc HOLD_MARGIN=0.15 ECO_REPORT=$(TOP_BUILD)/eco/eco.rpt
 
 .PHONY: top-eco
 top-eco: top-route
 	$(STAGE) top-eco $(TOP_WORK)/.stamp_eco \
 	    --in $(TOP_RESULTS)/5_3_fillcell.odb flow/trm_top/eco.tcl $(TOP_BE_INPUTS) \
 	    --out $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
-	    sh -c 'mkdir -p $(BUILD)/trm_top/eco && cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc && \
+	    sh -c 'mkdir -p $(TOP_BUILD)/eco && cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc && \
 	        $(TOP_ECO_RUN) $(PNR_SCRIPT_RUN) flow/trm_top/eco.tcl \
-	        > $(BUILD)/trm_top/eco/eco.log 2>&1 || { tail -20 $(BUILD)/trm_top/eco/eco.log; exit 1; }'
-	@grep -h "^eco" $(BUILD)/trm_top/eco/eco.log
+	        > $(TOP_BUILD)/eco/eco.log 2>&1 || { tail -20 $(TOP_BUILD)/eco/eco.log; exit 1; }'
+	@grep -h "^eco" $(TOP_BUILD)/eco/eco.log
 
 top-finish: top-eco
 	$(STAGE) top-finish $(TOP_WORK)/.stamp_finish \
@@ -211,11 +258,11 @@ top-strips: top-def
 # A copy of the placed DEF with one east register moved into the ingress
 # strip must fail.
 top-strips-fails: top-def
-	mkdir -p $(BUILD)/trm_top/check_fault
+	mkdir -p $(TOP_BUILD)/check_fault
 	sed -E '0,/^( *- frame_done_east\S* sg13g2_sdfrbpq_1 .*\+ PLACED \( )[0-9]+ /s//\124000 /' \
-	    $(TOP_DEF) > $(BUILD)/trm_top/check_fault/moved_register.def
+	    $(TOP_DEF) > $(TOP_BUILD)/check_fault/moved_register.def
 	scripts/expect_fail.sh "1 registers outside their strip" \
-	    python3 scripts/check_strips.py --def $(BUILD)/trm_top/check_fault/moved_register.def
+	    python3 scripts/check_strips.py --def $(TOP_BUILD)/check_fault/moved_register.def
 
 # ----------------------------------------------------------------------------
 # Channels between the partitions
@@ -228,16 +275,56 @@ top-channels: top-layout
 	$(TOP_CHANNELS) --def $(TOP_FINAL)/trm_top.def
 
 # A copy of the routed DEF with u_part1 moved 2 um east and one inverter
-# moved into the vertical channel must fail twice.
+# moved into the vertical channel must fail twice. The inverter goes to the
+# middle of the channel between u_part0 and u_part1 as they stand, 500 um
+# up, so that it follows the array of either release.
+TOP_CHANNEL_X = awk -v width=$$(awk '$$1 == "SIZE" {print $$2; exit}' $(PART_VIEW_DIR)/trm_part.lef) \
+                    '/UNITS DISTANCE MICRONS/ { dbu = $$4 } \
+                     /^ *- u_part[01] trm_part / && match($$0, /\( -?[0-9]+ /) { x[$$2] = substr($$0, RSTART + 2, RLENGTH - 3) } \
+                     END { printf "%d", (x["u_part0"] + width * dbu + x["u_part1"]) / 2 }'
+
 top-channels-fails: top-layout
-	mkdir -p $(BUILD)/trm_top/check_fault
+	mkdir -p $(TOP_BUILD)/check_fault
 	awk -v dbu=$$(awk '/UNITS DISTANCE MICRONS/ {print $$4; exit}' $(TOP_FINAL)/trm_top.def) \
 	    '/^ *- u_part1 trm_part / { part = 1 } \
 	     part && match($$0, /\( -?[0-9]+ /) { x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( -?[0-9]+ /, "( " x + 2 * dbu " "); part = 0 } \
-	     { print }' $(TOP_FINAL)/trm_top.def > $(BUILD)/trm_top/check_fault/channels.def
-	sed -i -E "0,/^( *- \S+ sg13g2_inv_1 .*\+ PLACED \( )-?[0-9]+ -?[0-9]+ \)/s//\1$$(awk '/UNITS DISTANCE MICRONS/ {print $$4 * 1700; exit}' $(TOP_FINAL)/trm_top.def) $$(awk '/UNITS DISTANCE MICRONS/ {print $$4 * 500; exit}' $(TOP_FINAL)/trm_top.def) )/" \
-	    $(BUILD)/trm_top/check_fault/channels.def
-	scripts/expect_fail.sh "CHANNEL CHECK FAILED: 2 faults" $(TOP_CHANNELS) --def $(BUILD)/trm_top/check_fault/channels.def
+	     { print }' $(TOP_FINAL)/trm_top.def > $(TOP_BUILD)/check_fault/channels.def
+	sed -i -E "0,/^( *- \S+ sg13g2_inv_1 .*\+ PLACED \( )-?[0-9]+ -?[0-9]+ \)/s//\1$$($(TOP_CHANNEL_X) $(TOP_FINAL)/trm_top.def) $$(awk '/UNITS DISTANCE MICRONS/ {print $$4 * 500; exit}' $(TOP_FINAL)/trm_top.def) )/" \
+	    $(TOP_BUILD)/check_fault/channels.def
+	scripts/expect_fail.sh "CHANNEL CHECK FAILED: 2 faults" $(TOP_CHANNELS) --def $(TOP_BUILD)/check_fault/channels.def
+
+# ----------------------------------------------------------------------------
+# Ports at release 1.0's places
+# ----------------------------------------------------------------------------
+PIN_ORDER = python3 scripts/check_pin_order.py --reference $(TOP_PORT_REFERENCE)
+
+.PHONY: top-pin-order top-pin-order-fails top-ports-fails
+top-pin-order: top-layout
+	$(PIN_ORDER) --def $(TOP_FINAL)/trm_top.def
+
+# A copy of the routed DEF with clk_core and rst_core_n swapped must fail.
+top-pin-order-fails: top-layout
+	mkdir -p $(TOP_BUILD)/check_fault
+	awk -v first=clk_core -v second=rst_core_n \
+	    '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } pins && /^ *- / { name = $$2 } \
+	     pins && / \+ (PLACED|FIXED) / { if (NR == FNR) { place[name] = $$0; next } \
+	         if (name == first) $$0 = place[second]; else if (name == second) $$0 = place[first] } \
+	     NR != FNR { print }' $(TOP_FINAL)/trm_top.def $(TOP_FINAL)/trm_top.def > $(TOP_BUILD)/check_fault/swapped_ports.def
+	scripts/expect_fail.sh "PIN ORDER CHECK FAILED" $(PIN_ORDER) --def $(TOP_BUILD)/check_fault/swapped_ports.def
+
+# Release 1.2's port hook on its floorplan, with a reference DEF that lacks
+# the port bist_en, must fail. Release 1.0's ports are placed by the pin
+# placer, so the target fails there.
+PLACE_PORTS = env STAGE_ODB=$(TOP_RESULTS)/2_floorplan.odb PORT_SCRIPT=$(TOP_HOOK_DIR)/pins.tcl \
+              $(PNR_SCRIPT_RUN) scripts/place_ports.tcl
+
+top-ports-fails: top-floorplan $(TOP_PORT_STAGE)
+	@[ -n "$(TOP_RELEASE)" ] || { echo "top-ports-fails: release 1.0 has no port hook, run it with TOP_RELEASE=1.2"; exit 1; }
+	mkdir -p $(TOP_BUILD)/check_fault
+	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } pins && /^ *- / { drop = $$2 == "bist_en" } !(pins && drop)' \
+	    $(TOP_PORT_REFERENCE) > $(TOP_BUILD)/check_fault/missing_port.def
+	scripts/expect_fail.sh "missing from $(TOP_BUILD)/check_fault/missing_port.def: bist_en" \
+	    env TOP_PORT_DEF=$(TOP_BUILD)/check_fault/missing_port.def $(PLACE_PORTS)
 
 # ----------------------------------------------------------------------------
 # Scan shift through all ten chains, partitions included
@@ -252,14 +339,14 @@ TOP_SCAN_SHIFT = python3 scripts/scan_shift_top.py --top trm_top --block trm_par
 
 .PHONY: top-scan top-scan-fails
 top-scan: top-layout eco-views
-	$(TOP_SCAN_SHIFT) --netlist $(TOP_FINAL)/trm_top.v --work $(BUILD)/trm_top/scan
+	$(TOP_SCAN_SHIFT) --netlist $(TOP_FINAL)/trm_top.v --work $(TOP_BUILD)/scan
 
 # A netlist whose first scan flop has its scan enable tied low must fail.
 top-scan-fails: top-layout eco-views
-	mkdir -p $(BUILD)/trm_top/scan_fault
-	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(TOP_FINAL)/trm_top.v > $(BUILD)/trm_top/scan_fault/trm_top.v
+	mkdir -p $(TOP_BUILD)/scan_fault
+	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(TOP_FINAL)/trm_top.v > $(TOP_BUILD)/scan_fault/trm_top.v
 	scripts/expect_fail.sh "SCAN SHIFT FAILED" \
-	    $(TOP_SCAN_SHIFT) --netlist $(BUILD)/trm_top/scan_fault/trm_top.v --work $(BUILD)/trm_top/scan_fault/work
+	    $(TOP_SCAN_SHIFT) --netlist $(TOP_BUILD)/scan_fault/trm_top.v --work $(TOP_BUILD)/scan_fault/work
 
 # ----------------------------------------------------------------------------
 # Picture of the routed top
@@ -279,7 +366,7 @@ check-shapes-top: top-layout
 top-congestion-picture: top-layout
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/congestion_image.py \
 	    -rd report=$(TOP_WORK)/reports/ihp-sg13g2/trm_top/base/congestion.rpt \
-	    -rd floorplan=$(abspath $(TOP_FINAL)/trm_top.def) -rd image=$(abspath doc/images/trm_top_congestion.png)
+	    -rd floorplan=$(abspath $(TOP_FINAL)/trm_top.def) -rd image=$(abspath doc/images/trm_top$(TOP_SUFFIX)_congestion.png)
 
 # ============================================================================
 # Sign-off of the routed top
