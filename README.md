@@ -30,8 +30,12 @@ Release 1.1.1 is commit 0e5e8b9. `make signoff` on a clean checkout of it,
 beside the locked limits, gave SIGNOFF PASS at both levels in one run
 (part-19 and top-29), with all 37 steps passing, the project's own checks
 among them, in 100 minutes. `signoff run --release` passed at both
-levels on that build. The commits after it change only documents, comments
-and the pipeline model.
+levels on that build. The commits after it change documents, comments and
+the pipeline model, let `make release-1.0` start from an empty build
+folder, and add release 1.2's top floorplan beside release 1.0's top
+without changing what `make signoff` builds. On the last of them release
+1.0 and release 1.1 rebuilt from an empty build folder equal to their
+checksums and `make ci` passed; `make signoff` was not run again.
 
 Release 1.1 (commit 37ec9e3) mended release 1.0's one functional miss.
 Under an expire sweep and a fast frame, stamps waited up to 22 core cycles
@@ -141,7 +145,11 @@ Open, each with its reason in the document named:
 - Global routing of the top ends about 13,000 tracks over the derated
   capacity, all in the ingress strip; the demand fits the raw tracks and
   the detailed router ends with no violation (`runs/release_1.rst`,
-  section 4).
+  section 4). Release 1.2's floorplan (`make top-layout TOP_RELEASE=1.2`,
+  Top Floorplan Study) routes globally with no overflow and in detail with
+  no violation, but is not yet signed off: its partial sign-off gave setup
+  +0.291 ns against release 1.1's +0.410 ns, and the rest of sign-off and
+  the project's own checks have not run on it.
 
 The known weaknesses of the testbench are listed in the Verification Plan,
 section 8.
@@ -162,7 +170,8 @@ Specification, the Integration Notes (clocks, resets, port timing, power,
 views, scan, memory test and the technology setup), the Bank Map (world
 pixel to partition, bank, macro address and `bist_fail` bit, and the place
 of every macro), the Standby and Latency Figures, the Design Review, the
-Verification Plan and the Protocol Models. The technology setup is
+Verification Plan, the Protocol Models and the Top Floorplan Study (release
+1.2's top floorplan, in progress). The technology setup is
 `scripts/make_kit.sh` (`make kit`).
 
 ## Use
@@ -176,7 +185,8 @@ models, outside CI), `make cases` (regenerates the testbench's expected
 results from the reference model), `make synth`, `make part-place`,
 `make top-place`, `make release-1.0` (release 1.0 at both levels, from
 its RTL made by `make release-1.0-src`), `make eco-layout` (release 1.1's
-ECO on it), `make views`, and
+ECO on it), `make top-layout TOP_RELEASE=1.2` (release 1.2's top floorplan,
+not yet signed off), `make views`, and
 `make signoff`, which builds release 1.0 from a clean checkout to GDS, then
 the ECO and the top's merge, runs the sign-off command on each level of
 release 1.1, the project's own checks and the views, and lists every
