@@ -21,12 +21,8 @@ ECO_REPORT      := $(ECO_DIR)/eco.rpt
 # Release 1.0
 # ============================================================================
 # Both levels to GDS from the committed scripts, with the partition's views;
-# these databases are the ECO's start. The top reads the partition's views,
-# which make picks when it starts, so from an empty build folder the
-# partition is built by a make of its own first.
-release-1.0:
-	$(MAKE) --no-print-directory part-views
-	$(MAKE) --no-print-directory top-layout
+# these databases are the ECO's start.
+release-1.0: part-views top-layout
 
 # The patches are reversed last to first.
 release-1.0-src:
@@ -138,7 +134,7 @@ eco-signoff: eco-views
 # the changed partition's, by the flow's own merge step as the variant eco.
 ECO_TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/trm_top/eco
 
-eco-top-layout: release-1.0 eco-views
+eco-top-layout: top-layout eco-views
 	$(STAGE) eco-top-gds $(ECO_TOP_FINAL)/.stamp_gds \
 	    --in $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb $(ECO_VIEWS)/trm_part.gds $(TOP_BE_INPUTS) \
 	    --out $(ECO_TOP_RESULTS)/6_final.gds -- \

@@ -67,19 +67,21 @@ part-abstract: kit part-place
 # ----------------------------------------------------------------------------
 # Partition views of the top
 # ----------------------------------------------------------------------------
-# The routed partition's hand-off views replace the placed abstract as soon
-# as they exist. Every stage below keys on their content, so new views (pins
-# placed again, a new tree) start the top again from the first stage that
-# reads them. Release 1.2's top reads release 1.1's partition views.
+# Release 1.0's top reads the routed partition's hand-off views, which are
+# built first, and release 1.2's reads release 1.1's. Every stage below keys
+# on their content, so new views (pins placed again, a new tree) start the
+# top again from the first stage that reads them. TOP_ABSTRACT=1 starts the
+# top from the placed partition's abstract instead, before the partition is
+# routed; its GDS step then has no partition GDS to merge.
 ifneq ($(TOP_RELEASE),)
 PART_VIEW_DIR   := $(abspath $(ECO_VIEWS))
 PART_VIEW_STAGE := eco-views
-else ifneq ($(wildcard $(PART_VIEWS)/trm_part.lef),)
-PART_VIEW_DIR   := $(abspath $(PART_VIEWS))
-PART_VIEW_STAGE :=
-else
+else ifneq ($(TOP_ABSTRACT),)
 PART_VIEW_DIR   := $(ABSTRACT_DIR)
 PART_VIEW_STAGE := part-abstract
+else
+PART_VIEW_DIR   := $(abspath $(PART_VIEWS))
+PART_VIEW_STAGE := part-views
 endif
 TOP_PART_VIEWS  := $(PART_VIEW_DIR)/trm_part.lef \
                    $(foreach corner,slow typ fast,$(PART_VIEW_DIR)/trm_part_$(corner).lib)
