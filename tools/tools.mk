@@ -39,6 +39,9 @@ BENCH_RUN      = $(SIM_EXE) sim -f tb/trm_tb.f --top trm_tb --seed 1 --threads 1
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 # Session of the router on a script of our own
 PNR_SCRIPT_RUN = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
+# $(GRT_OVERFLOW) LOG: overflow of each global route in the log of the
+# global-routing stage; --report and --plant as in the script's header
+GRT_OVERFLOW   = tools/grt_overflow.sh
 
 # ----------------------------------------------------------------------------
 # Equivalence
