@@ -17,7 +17,7 @@ set_routing_layers -signal Metal1-TopMetal1 -clock Metal4-TopMetal1
 #   Metal1     0.80           0.80       0.80                 0.80
 #   Metal2     0.33           0.00       0.00                 0.65
 #   Metal3     0.50           0.50       0.50                 0.50
-#   Metal4     0.00           0.00       0.15                 0.15
+#   Metal4     0.00           0.00       0.00                 0.00
 #   Metal5     0.15           0.15       0.15                 0.15
 #   TopMetal1  0.00           0.00       0.15                 0.15
 #
@@ -25,9 +25,12 @@ set_routing_layers -signal Metal1-TopMetal1 -clock Metal4-TopMetal1
 # The ingress strip starts placement at 39.7 %, against 54 % in release
 # 1.1's strips, and the halos, channels and die edge hold no cell. The
 # egress strip starts at 59.5 % and keeps release 1.1's share. Metal4 and
-# TopMetal1 carry no cell pin. The detailed router finished the runs taken
-# to it at these shares with no violation (Elver-TRM Top Floorplan Study,
-# section 3).
+# TopMetal1 carry no cell pin. Metal4 was first freed in the ingress column
+# alone; with 0.15 east of it, the global route ended one track over on a
+# vertical gcell edge in the egress strip (runs plan-29 and plan-30), and
+# with 0.00 on the whole die it ended inside capacity (plan-31). The
+# detailed router finished the runs taken to it at these shares with no
+# violation (Elver-TRM Top Floorplan Study, section 3).
 set_global_routing_layer_adjustment Metal1    0.80
 set_global_routing_layer_adjustment Metal2    0.00
 set_global_routing_layer_adjustment Metal3    0.50
@@ -41,10 +44,9 @@ set_global_routing_layer_adjustment TopMetal1 0.00
 # A region adjustment takes its share from the whole tracks in each gcell
 # that the layer adjustment leaves: of the 15 Metal2 tracks of a 7.2 um
 # gcell, 0.33 leaves 10 and 0.66 leaves 5, the same as 0.65 of 15 in
-# release 1.1. Of the 15 Metal4 tracks 0.15 leaves 12, as before. The
-# layer adjustments are kept in the database from the floorplan on, where
-# the partitions have no place yet, but region adjustments are not, so
-# global routing sources this file again.
+# release 1.1. The layer adjustments are kept in the database from the
+# floorplan on, where the partitions have no place yet, but region
+# adjustments are not, so global routing sources this file again.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set parts {}
@@ -84,8 +86,7 @@ if {[llength $parts]} {
     foreach region $cell_regions {
         set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.66
     }
-    set_global_routing_region_adjustment $east -layer Metal4 -adjustment 0.15
     set_global_routing_region_adjustment $east -layer TopMetal1 -adjustment 0.15
     puts "fastroute: Metal2 derated 0.33 from x = [lindex $ingress 0] to [lindex $ingress 2] um, 0.65 in the\
-          egress strip and margins; Metal4 and TopMetal1 derated 0.15 east of x = $array_x0 um"
+          egress strip and margins; TopMetal1 derated 0.15 east of x = $array_x0 um"
 }

@@ -10,8 +10,9 @@
 # nets take the two margins in turn. Partition pins on a test edge face a
 # margin and are reached along it. Nets of more than 16 loads get
 # repeaters only towards those pins and the far strip, and repair buffers
-# the rest of their tree. Pins on the vertical channel keep their direct
-# wires, whose drivers repair sizes.
+# the rest of their tree, but their partition pins on the vertical
+# channel are reached from the margin at the channel's mouth. Other pins on
+# the vertical channel keep their direct wires, whose drivers repair sizes.
 
 # Hooks run inside a procedure, so the values that the procedures below
 # share are global.
@@ -60,7 +61,11 @@ foreach inst [$block getInsts] {
     }
 }
 set ::lane_channel_x [expr {($west_x1 + $east_x0) / 2}]
+set ::lane_channel_x0 $west_x1
+set ::lane_channel_x1 $east_x0
+set ::lane_channel_master [[ord::get_db] findMaster sg13g2_buf_8]
 set ::lane_crossed 0
+set ::lane_channel_nets 0
 
 # The registers between the strips stand in fences at the mouths of the
 # horizontal channel. A net whose ends across the array all stand beside
@@ -123,6 +128,16 @@ proc terminal {object} {
         }
     }
     list $x $y $lane $object
+}
+
+# A partition pin that faces the vertical channel
+proc on_channel {object} {
+    if {[$object getObjectType] != $::odb::dbITermObj} { return 0 }
+    if {![[[$object getInst] getMaster] isBlock]} { return 0 }
+    set box [$object getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set edge [expr {round(2.0 * $::lane_dbu)}]
+    expr {abs($x - $::lane_channel_x0) < $edge || abs($x - $::lane_channel_x1) < $edge}
 }
 
 proc distance {a b} {
@@ -200,6 +215,7 @@ proc lane_walk {net x0 lane near far wide} {
         set tap $net
         set reached 0
         set cluster {}
+        set channel_net ""
         foreach entry [lsort -integer -index 0 $side] {
             lassign $entry along load
             lassign $load x1 y1 lane1 object
@@ -216,11 +232,27 @@ proc lane_walk {net x0 lane near far wide} {
                 lane_walk $start $x1 $other $far {} $wide
             } elseif {$lane1 eq $lane} {
                 move_load $object $tap
+            } elseif {$wide && [on_channel $object]} {
+                # Taken into the far strip's cluster, such a pin was fed
+                # back from the cluster's centre, 3 mm further. It gets a
+                # repeater of its own at the channel's mouth instead, which
+                # every such pin of the net shares, and a straight wire up
+                # the channel, which holds no cell.
+                if {$channel_net eq ""} {
+                    set channel_net [add_repeater $tap $::lane_channel_x $y $::lane_channel_master]
+                    incr ::lane_channel_nets
+                }
+                move_load $object $channel_net
             } elseif {$wide} {
                 lappend cluster $load
             } else {
                 move_load $object [vertical_leg $tap $x1 $y $y1]
             }
+        }
+
+        # Repair leaves the channel's wire, once all its pins are on it
+        if {$channel_net ne ""} {
+            $channel_net setDoNotTouch 1
         }
 
         # A wide net's loads across the array share one leg to their centre
@@ -330,3 +362,4 @@ foreach net $nets {
 }
 puts "repeaters: $::lane_repeaters repeaters on $treated nets across the array, $direct nets across the horizontal channel"
 puts "repeaters: $::lane_crossed nets between the margins through the vertical channel"
+puts "repeaters: $::lane_channel_nets wide nets reach partition pins from the vertical channel's mouth"
