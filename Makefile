@@ -57,32 +57,42 @@ cases:
 # Sign-off
 # ============================================================================
 # Release 1.0's levels are built to GDS, then release 1.1's ECO on its
-# partition and the top's merge with it, and the sign-off command and the
-# project's own checks run on release 1.1. The partition's steps run beside
-# the top's layout once the ECO's views exist. The top's sign-off waits for
-# the partition's, whose verdict its LVS and level checks read. Every step
-# runs whatever another gave, and the summary lists each step's result and
-# each level's verdict.
+# partition, release 1.1's top (release 1.0's top merged with the changed
+# partition) and release 1.2's top on release 1.1's partition. The sign-off
+# command and the project's own checks run on release 1.1's partition and
+# release 1.2's top, and the checksum checks hold release 1.0's and 1.1's
+# rebuilt layouts to their release runs. The partition's steps run beside
+# the tops' layouts once the ECO's views exist. The top's sign-off waits for
+# the partition's, whose verdict its levels check reads. Every step runs
+# whatever another gave, and the summary lists each step's result and each
+# level's verdict. Release 1.2's steps are made with TOP_RELEASE=1.2 and
+# logged in a folder of their own.
 SIGNOFF_LOGS       := $(BUILD)/signoff/steps
+SIGNOFF_LOGS_1_2   := $(SIGNOFF_LOGS)/top_1_2
 PART_SIGNOFF_STEPS := eco-signoff part-scan part-scan-fails part-insertion part-insertion-fails \
                       check-part-routed check-part-routed-fails check-pin-pairs check-pin-pairs-fails check-shapes
-TOP_SIGNOFF_STEPS  := eco-top-signoff top-scan top-scan-fails top-strips top-strips-fails \
-                      top-channels top-channels-fails check-reset-x check-flat-timing check-clock-insertion \
+TOP_SIGNOFF_STEPS  := top-signoff top-grt-overflow top-grt-overflow-fails top-scan top-scan-fails \
+                      top-strips top-strips-fails top-channels top-channels-fails \
+                      top-pin-order top-pin-order-fails top-ports-fails \
+                      check-reset-x check-flat-timing check-clock-insertion \
                       check-standby-power check-standby-power-fails check-tm2-spacing check-scan-enable \
-                      check-scan-enable-fails check-shapes-top check-release-1.0 check-release-1.0-fails \
-                      check-release-1.1 check-release-1.1-fails
+                      check-scan-enable-fails check-shapes-top views
+RELEASE_STEPS      := check-release-1.0 check-release-1.0-fails check-release-1.1 check-release-1.1-fails
 SWEEP_STEPS        := check-standby-sweep check-standby-sweep-fails
 RUN_STEPS           = MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS)
+RUN_STEPS_1_2       = MAKE='$(MAKE) TOP_RELEASE=1.2' scripts/run_steps.sh $(SIGNOFF_LOGS_1_2)
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	$(RUN_STEPS) part-views eco-views
-	{ $(RUN_STEPS) $(PART_SIGNOFF_STEPS) & $(RUN_STEPS) top-layout eco-top-layout $(SWEEP_STEPS); wait; }
-	$(RUN_STEPS) $(TOP_SIGNOFF_STEPS)
-	$(RUN_STEPS) views
+	{ $(RUN_STEPS) $(PART_SIGNOFF_STEPS) & \
+	  { $(RUN_STEPS) top-layout eco-top-layout; $(RUN_STEPS_1_2) top-layout $(SWEEP_STEPS); }; wait; }
+	$(RUN_STEPS_1_2) $(TOP_SIGNOFF_STEPS)
+	$(RUN_STEPS) $(RELEASE_STEPS)
 	@echo "== sign-off steps"; cat $(SIGNOFF_LOGS)/results
-	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/eco-signoff.log $(SIGNOFF_LOGS)/eco-top-signoff.log || echo "no sign-off verdict"
-	@! grep -q FAILED $(SIGNOFF_LOGS)/results
+	@echo "== sign-off steps of release 1.2's top"; cat $(SIGNOFF_LOGS_1_2)/results
+	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/eco-signoff.log $(SIGNOFF_LOGS_1_2)/top-signoff.log || echo "no sign-off verdict"
+	@! grep -q FAILED $(SIGNOFF_LOGS)/results $(SIGNOFF_LOGS_1_2)/results
 
 clean:
 	rm -rf $(BUILD)/ci $(BUILD)/trm_part $(BUILD)/trm_top

@@ -244,9 +244,9 @@ TM2_LEFS  = $(addprefix --lef ,$(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLA
               $(CHECK_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(ABSTRACT_DIR)/trm_part.lef)
 
 .PHONY: check-tm2-spacing check-tm2-spacing-fails check-tm2-spacing-placed
-check-tm2-spacing: eco-layout eco-top-layout
+check-tm2-spacing: eco-layout $(TOP_GDS_STAGE)
 	$(TM2_CHECK) --gds $(ECO_FINAL)/trm_part.gds --report $(CHECKS)/tm2/trm_part.rpt
-	$(TM2_CHECK) --gds $(ECO_TOP_FINAL)/trm_top.gds --top trm_top --min-shapes 1 --report $(CHECKS)/tm2/trm_top.rpt
+	$(TM2_CHECK) --gds $(TOP_GDS) --top trm_top --min-shapes 1 --report $(CHECKS)/tm2/trm_top.rpt
 
 check-tm2-spacing-placed: kit
 	$(TM2_CHECK) --def $(TOP_PLACED)/trm_top_$(TOP_STAGE).def $(TM2_LEFS) --top trm_top --min-shapes 1 \
@@ -265,16 +265,16 @@ check-tm2-spacing-fails:
 # The top's sign-off configuration leaves the extra rules out. This run takes
 # a build-folder copy of it with the extra rules in and a longer patience,
 # and runs drc alone with its own report folder.
-DRC_EXTRA     := $(BUILD)/signoff/trm_top_drc_extra
-DRC_EXTRA_CFG := $(BUILD)/checks/drc_extra/trm_top_extra.toml
+DRC_EXTRA     := $(BUILD)/signoff/$(TOP_SIGNOFF_NAME)_drc_extra
+DRC_EXTRA_CFG := $(BUILD)/checks/drc_extra/$(TOP_SIGNOFF_NAME)_extra.toml
 DRC_EXTRA_JOBS ?= 8
 
 .PHONY: top-drc-extra
-top-drc-extra: eco-top-layout
+top-drc-extra: $(TOP_GDS_STAGE)
 	mkdir -p $(dir $(DRC_EXTRA_CFG))
-	grep -q '^extra_rules = false' signoff/trm_top_eco.toml
+	grep -q '^extra_rules = false' signoff/$(TOP_SIGNOFF_NAME).toml
 	sed -e 's/^extra_rules = false/extra_rules = true/' \
-	    -e 's/^design  = /name = "trm_top_eco"\npatience = 6\ndesign  = /' signoff/trm_top_eco.toml > $(DRC_EXTRA_CFG)
+	    -e 's/^design  = /name = "$(TOP_SIGNOFF_NAME)"\npatience = 6\ndesign  = /' signoff/$(TOP_SIGNOFF_NAME).toml > $(DRC_EXTRA_CFG)
 	signoff run $(DRC_EXTRA_CFG) --only drc -j $(DRC_EXTRA_JOBS) --out $(DRC_EXTRA) -v
 
 # ============================================================================
@@ -285,8 +285,8 @@ top-drc-extra: eco-top-layout
 STRICT_ANTENNA := $(PYTHON_EXE) scripts/strict_antenna.py --threads 4
 
 .PHONY: top-antenna-strict top-antenna-strict-fails
-top-antenna-strict: eco-top-layout
-	$(STRICT_ANTENNA) --gds $(ECO_TOP_FINAL)/trm_top.gds --top trm_top --work $(CHECKS)/antenna_strict/trm_top
+top-antenna-strict: $(TOP_GDS_STAGE)
+	$(STRICT_ANTENNA) --gds $(TOP_GDS) --top trm_top --work $(CHECKS)/antenna_strict/trm_top
 
 # The generated layout holds a gate whose diode is joined only on Metal3 and
 # a plain long wire. The kit's deck must pass the first and flag the second,

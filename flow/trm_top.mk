@@ -22,11 +22,11 @@ endif
 top_hooks = $(foreach hook,$(1),$(firstword $(wildcard $(TOP_HOOK_DIR)/$(hook)) flow/trm_top/$(hook)))
 
 # Release 1.1's layouts and sign-off read release 1.0's top, so their
-# targets refuse another release.
+# targets refuse another release. make signoff sets the release itself.
 ifneq ($(TOP_RELEASE),)
 TOP_1_0_GOALS := release-1.0 release-1.0-signoff check-release-1.0 check-release-1.0-fails release-1.0-checksums \
                  eco-top-layout eco-top-signoff check-release-1.1 check-release-1.1-fails release-1.1-checksums \
-                 signoff top-signoff top-early top-picture
+                 signoff top-early
 ifneq ($(filter $(TOP_1_0_GOALS),$(MAKECMDGOALS)),)
 $(error $(filter $(TOP_1_0_GOALS),$(MAKECMDGOALS)) must run without TOP_RELEASE)
 endif
@@ -178,6 +178,19 @@ top-image: top-def
 # Top back end: clock trees, routing, GDS
 # ============================================================================
 TOP_FINAL       := $(TOP_BUILD)/final
+
+# The top's GDS with the partition's merged in, the stage that writes it and
+# the sign-off configuration that judges it: release 1.1 merges release
+# 1.0's top with the changed partition, and a later release merges its own.
+ifneq ($(TOP_RELEASE),)
+TOP_GDS           = $(TOP_FINAL)/trm_top.gds
+TOP_GDS_STAGE    := top-layout
+TOP_SIGNOFF_NAME := trm_top$(TOP_SUFFIX)
+else
+TOP_GDS           = $(ECO_TOP_FINAL)/trm_top.gds
+TOP_GDS_STAGE    := eco-top-layout
+TOP_SIGNOFF_NAME := trm_top_eco
+endif
 TOP_ROUTE_CORES ?= 4
 TOP_BE_INPUTS    = $(TOP_CONFIG) $(call top_hooks,$(notdir $(filter-out flow/trm_top/eco.tcl,$(wildcard flow/trm_top/*.tcl)))) \
                    $(TOP_PART_VIEWS) \
@@ -354,25 +367,53 @@ top-scan-fails: top-layout eco-views
 # Picture of the routed top
 # ----------------------------------------------------------------------------
 .PHONY: top-picture
-top-picture: eco-top-layout
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/routed_image.py -rd layout=$(abspath $(ECO_TOP_FINAL)/trm_top.gds) \
-	    -rd properties=$(KIT_DIR)/ihp-sg13g2/sg13g2.lyp -rd image=$(abspath doc/images/trm_top.png)
+top-picture: $(TOP_GDS_STAGE)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/routed_image.py -rd layout=$(abspath $(TOP_GDS)) \
+	    -rd properties=$(KIT_DIR)/ihp-sg13g2/sg13g2.lyp -rd image=$(abspath doc/images/trm_top$(TOP_SUFFIX).png)
 
 # Released shapes in the routed top, whose netlist holds only the partitions
 .PHONY: check-shapes-top
 check-shapes-top: top-layout
 	python3 scripts/check_shapes.py --block trm_part --netlist $(TOP_FINAL)/trm_top.v --def $(TOP_FINAL)/trm_top.def
 
-# Global routing overflow of the top over its floorplan
-.PHONY: top-congestion-picture
+# ----------------------------------------------------------------------------
+# Global routing overflow
+# ----------------------------------------------------------------------------
+# Every global route of the global-routing stage, the first and those after
+# each repair, must end inside the derated capacity. A copy of the stage's
+# log whose first route ends one track over must fail.
+TOP_GRT_LOG     := $(TOP_WORK)/logs/ihp-sg13g2/trm_top/base/5_1_grt.log
+TOP_CONGESTION  := $(TOP_BUILD)/congestion
+
+.PHONY: top-grt-overflow top-grt-overflow-fails top-congestion-picture
+top-grt-overflow: top-grt
+	$(GRT_OVERFLOW) $(TOP_GRT_LOG)
+
+top-grt-overflow-fails: top-grt
+	mkdir -p $(TOP_BUILD)/check_fault
+	$(GRT_OVERFLOW) --plant $(TOP_GRT_LOG) $(TOP_BUILD)/check_fault/5_1_grt.log
+	scripts/expect_fail.sh "GRT OVERFLOW CHECK FAILED" $(GRT_OVERFLOW) $(TOP_BUILD)/check_fault/5_1_grt.log
+
+# Overflowing gcell edges of the first global route over the floorplan. The
+# report is taken only if this run's route wrote it; a route inside
+# capacity writes none and leaves the picture without marks.
 top-congestion-picture: top-layout
+	mkdir -p $(TOP_CONGESTION)
+	$(GRT_OVERFLOW) --report $(TOP_GRT_LOG) congestion.rpt $(TOP_CONGESTION)/first_route.rpt
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/congestion_image.py \
-	    -rd report=$(TOP_WORK)/reports/ihp-sg13g2/trm_top/base/congestion.rpt \
+	    -rd report=$(abspath $(TOP_CONGESTION)/first_route.rpt) \
 	    -rd floorplan=$(abspath $(TOP_FINAL)/trm_top.def) -rd image=$(abspath doc/images/trm_top$(TOP_SUFFIX)_congestion.png)
 
 # ============================================================================
 # Sign-off of the routed top
 # ============================================================================
+# Release 1.0's top by itself, or a later release's top with its merged GDS
+# and the partition's sign-off, which its levels check reads.
 .PHONY: top-signoff
+ifneq ($(TOP_RELEASE),)
+top-signoff: top-layout eco-views
+	$(SIGNOFF) run signoff/$(TOP_SIGNOFF_NAME).toml --out $(BUILD)/signoff/$(TOP_SIGNOFF_NAME)
+else
 top-signoff: top-layout
 	$(SIGNOFF) run signoff/trm_top.toml --out $(BUILD)/signoff/trm_top
+endif

@@ -4,7 +4,7 @@
 # ============================================================================
 
 PART_HANDOFF := $(BUILD)/trm_part/handoff
-TOP_HANDOFF  := $(BUILD)/trm_top/handoff
+TOP_HANDOFF  := $(TOP_BUILD)/handoff
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 
@@ -36,7 +36,8 @@ views-part: eco-views eco-spef
 # ============================================================================
 # One session a corner, each with its own SPEF and release 1.1's partition
 # view of the same corner. The slow session also writes the abstract and the
-# netlist with supply pins. The GDS is release 1.1's merge.
+# netlist with supply pins. The GDS is the release's merge with release
+# 1.1's partition.
 TOP_HANDOFF_SET := $(addprefix $(TOP_HANDOFF)/,trm_top.gds trm_top.lef trm_top.v trm_top_pg.v \
                    $(foreach corner,$(VIEW_CORNERS),trm_top_$(corner).lib trm_top_$(corner).spef) \
                    $(foreach mode,$(VIEW_MODES),trm_top_$(mode).sdc))
@@ -44,9 +45,9 @@ TOP_VIEW_LOGS   := $(TOP_HANDOFF)/logs
 TOP_VIEW_RUN     = env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 STAGE_ODB=$(TOP_RESULTS)/6_final.odb \
                    VIEW_SDC=$(TOP_VIEW_LOGS)/trm_top_views.sdc
 
-views-top: eco-top-layout top-spef eco-views
+views-top: $(TOP_GDS_STAGE) top-spef eco-views
 	$(STAGE) views-top $(TOP_HANDOFF)/.stamp \
-	    --in $(TOP_RESULTS)/6_final.odb $(ECO_TOP_FINAL)/trm_top.gds $(TOP_FINAL)/trm_top.v \
+	    --in $(TOP_RESULTS)/6_final.odb $(TOP_GDS) $(TOP_FINAL)/trm_top.v \
 	         $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/trm_top_$(corner).spef $(ECO_VIEWS)/trm_part_$(corner).lib) \
 	         $(foreach mode,$(VIEW_MODES),constraints/trm_top_$(mode).sdc) flow/write_views.tcl $(KIT_DIR)/MANIFEST.sha256 \
 	    --out $(TOP_HANDOFF_SET) -- \
@@ -59,7 +60,7 @@ views-top: eco-top-layout top-spef eco-views
 	                $(PNR_SCRIPT_RUN) flow/write_views.tcl > $(TOP_VIEW_LOGS)/$$corner.log 2>&1 \
 	            || { tail -20 $(TOP_VIEW_LOGS)/$$corner.log; exit 1; }; \
 	        done && \
-	        cp $(ECO_TOP_FINAL)/trm_top.gds $(TOP_FINAL)/trm_top.v $(TOP_HANDOFF)/ && \
+	        cp $(TOP_GDS) $(TOP_FINAL)/trm_top.v $(TOP_HANDOFF)/ && \
 	        cp $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/trm_top_$(corner).spef) $(TOP_HANDOFF)/ && \
 	        cp $(foreach mode,$(VIEW_MODES),constraints/trm_top_$(mode).sdc) $(TOP_HANDOFF)/'
 
