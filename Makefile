@@ -62,11 +62,12 @@ cases:
 # command and the project's own checks run on release 1.1's partition and
 # release 1.2's top, and the checksum checks hold release 1.0's and 1.1's
 # rebuilt layouts to their release runs. The partition's steps run beside
-# the tops' layouts once the ECO's views exist. The top's sign-off waits for
-# the partition's, whose verdict its levels check reads. Every step runs
-# whatever another gave, and the summary lists each step's result and each
-# level's verdict. Release 1.2's steps are made with TOP_RELEASE=1.2 and
-# logged in a folder of their own.
+# the tops' layouts once the ECO's views exist, and the power checks beside
+# the top's sign-off once release 1.2's top exists. The top's sign-off
+# waits for the partition's, whose verdict its levels check reads. Every
+# step runs whatever another gave, and the summary lists each step's result
+# and each level's verdict. Release 1.2's steps are made with
+# TOP_RELEASE=1.2 and logged in a folder of their own.
 SIGNOFF_LOGS       := $(BUILD)/signoff/steps
 SIGNOFF_LOGS_1_2   := $(SIGNOFF_LOGS)/top_1_2
 PART_SIGNOFF_STEPS := eco-signoff part-scan part-scan-fails part-insertion part-insertion-fails \
@@ -74,20 +75,20 @@ PART_SIGNOFF_STEPS := eco-signoff part-scan part-scan-fails part-insertion part-
 TOP_SIGNOFF_STEPS  := top-signoff top-grt-overflow top-grt-overflow-fails top-scan top-scan-fails \
                       top-strips top-strips-fails top-channels top-channels-fails \
                       top-pin-order top-pin-order-fails top-ports-fails \
-                      check-reset-x check-flat-timing check-clock-insertion \
-                      check-standby-power check-standby-power-fails check-tm2-spacing check-scan-enable \
-                      check-scan-enable-fails check-shapes-top views
+                      check-reset-x check-flat-timing check-clock-insertion check-tm2-spacing \
+                      check-scan-enable check-scan-enable-fails check-shapes-top views
+POWER_STEPS        := check-standby-sweep check-standby-sweep-fails check-standby-power check-standby-power-fails
 RELEASE_STEPS      := check-release-1.0 check-release-1.0-fails check-release-1.1 check-release-1.1-fails
-SWEEP_STEPS        := check-standby-sweep check-standby-sweep-fails
 RUN_STEPS           = MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS)
 RUN_STEPS_1_2       = MAKE='$(MAKE) TOP_RELEASE=1.2' scripts/run_steps.sh $(SIGNOFF_LOGS_1_2)
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	$(RUN_STEPS) part-views eco-views
-	{ $(RUN_STEPS) $(PART_SIGNOFF_STEPS) & \
-	  { $(RUN_STEPS) top-layout eco-top-layout; $(RUN_STEPS_1_2) top-layout $(SWEEP_STEPS); }; wait; }
-	$(RUN_STEPS_1_2) $(TOP_SIGNOFF_STEPS)
+	$(RUN_STEPS) $(PART_SIGNOFF_STEPS) & part=$$!; \
+	$(RUN_STEPS) top-layout eco-top-layout; $(RUN_STEPS_1_2) top-layout; \
+	$(RUN_STEPS_1_2) $(POWER_STEPS) & power=$$!; \
+	wait $$part; $(RUN_STEPS_1_2) $(TOP_SIGNOFF_STEPS); wait $$power
 	$(RUN_STEPS) $(RELEASE_STEPS)
 	@echo "== sign-off steps"; cat $(SIGNOFF_LOGS)/results
 	@echo "== sign-off steps of release 1.2's top"; cat $(SIGNOFF_LOGS_1_2)/results
