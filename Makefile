@@ -80,7 +80,7 @@ TOP_SIGNOFF_STEPS  := top-signoff top-grt-overflow top-grt-overflow-fails top-sc
 POWER_STEPS        := check-standby-sweep check-standby-sweep-fails check-standby-power check-standby-power-fails
 RELEASE_STEPS      := check-release-1.0 check-release-1.0-fails check-release-1.1 check-release-1.1-fails
 RUN_STEPS           = MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS)
-RUN_STEPS_1_2       = MAKE='$(MAKE) TOP_RELEASE=1.2' scripts/run_steps.sh $(SIGNOFF_LOGS_1_2)
+RUN_STEPS_1_2       = TOP_RELEASE=1.2 MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS_1_2)
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
