@@ -424,3 +424,92 @@ clock gate never stops with it set; the new register's setup slack is
 3.95 ns and its scan paths hold by 0.186 ns or more; and the three gates of
 the first form computed the patched logic, with the busy term of the clock
 enable left on the queues' own outputs.
+
+5. Review of release 1.2's top floorplan
+========================================
+
+Release 1.2's top floorplan (Elver-TRM Specification, sections 7.1 to 7.5)
+was reviewed by a reviewer with no part in it, from the requirements, those
+sections and the scripts of ``flow/trm_top_1_2``. The review worked
+concrete cases through the data flow from the west pins to each partition
+and on to the east pins, the test and memory test nets, the clock
+insertion and the channels, and the budgets, read plan-31's routed DEF and
+reports for figures, was limited to about ten minutes and reported four
+serious faults. The findings are listed in the following table, with the
+runs that were made for them.
+
+===  ========================================  ========  ==============================  ==============================  =============
+ID   Failing case                              Severity  Fix                             Test or run                     Status
+===  ========================================  ========  ==============================  ==============================  =============
+F1   The east partitions' clocks do not cross  serious   Section 7.1 now gives the real  check-flat-timing and           open: slews
+     the channels as section 7.1 of the                  paths and slews. Plan-32 let    check-clock-insertion time      kept
+     Specification said. Held to Metal4 and              both nets take Metal3 through   both levels' netlists with
+     above as long nets, they find the                   the channel: u_part3_clock      their SPEF, so the partitions'
+     horizontal channel's Metal5 taken by the            then crossed it (2.32 mm, 0.29  trees see these slews. Release
+     nets between the fences, and go round               ns), u_part1_clock still went   run top-30.
+     through a margin: u_part1_clock is 2.89             round, and a net between the
+     mm long through the north margin and                fences rose to 2.533 ns
+     u_part3_clock 2.97 mm through the south             against its slew limit of
+     one. The slew at their clk_core pins is             2.507 ns (F4). The change was
+     0.40 and 0.45 ns at the slow corner,                taken back.
+     against 0.33 and 0.30 ns in release 1.1
+     and under 0.09 ns at the west
+     partitions. Sign-off's clock checks
+     measure registers' clock pins, not a
+     partition's.
+
+F2   The ingress strip's Metal2 share of 0.33  serious   Section 7.5 now rests the       make top-grt-overflow and the   passed; small
+     was justified by the strip's mean                   share on detailed routes        detailed route of the release   margin, open
+     utilization of 39.7%. In plan-31's final            without violation, not on the   run top-30.
+     placement the ingress logic fills the               mean. Plan-31's global route
+     rows between the pin bands at 63 to 76%             was routed in detail with the
+     by 100 um band from 0.4 to 1.6 mm, where            router's seeds 1, 2 and 3 and
+     the request buses run, and leaves 0.1 to            with 8 threads, all without
+     0.4 mm and 1.6 to 1.95 mm nearly empty.             violation. Placed at a target
+     The global router's tightest area is                density of 0.69 the floorplan
+     there, at (86.4, 1,123) um, 117% of what            stayed inside capacity, and at
+     detailed routing can fill.                          0.67 it ended 4 tracks over at
+                                                         the south end of the ingress
+                                                         strip.
+
+F3   The egress strip starts at 59.5% and      serious   Section 7.5 gives the cause:    Detailed route of the release   passed
+     ends placement at 66.0% on average and              the egress strip's overflow,    run top-30 with Metal4 at
+     70 to 84% by 100 um band from 0.2 to 1.8            with no cell pin on the layer   0.00, and make
+     mm (plan-31). With release 1.0's Metal4             to lose access. The top's       top-grt-overflow.
+     share of 0.15 there, the route ended one            starting utilization is 53.9%
+     track over on u_reorder nets (plan-29               over both strips, as section
+     and plan-30), and Metal4 was then set to            7.4 defines it, and the split
+     0.00 on the whole die. 'No cell pin' was            between the strips is the
+     true in release 1.0 as well, so it is               floorplan's (section 7.3).
+     not the reason for the change.
+
+F4   The 42 nets between the fences cross the  serious   None in release 1.2: 16x        Sign-off electrical of the      met; 43 ps
+     horizontal channel, 3.3 mm on Metal5,               repeaters did not fit the       release run top-30, slew at     margin, open
+     from one 8x repeater each, and repair               fences and the margins have no  every corner and in both
+     may not touch them. In plan-31 the worst            tracks for these nets           modes.
+     (step_y_east[0]) switches in 2.464 ns               (Elver-TRM Top Floorplan
+     against the limit of 2.507 ns at the                Study, section 4.2). Section
+     slow corner, 43 ps of margin, and                   7.1 says that any change to
+     plan-32's change of the channel's use               the fences or to the channel
+     took row_view_east[2] to 2.533 ns.                  must be judged by sign-off's
+                                                         electrical check.
+
+F5   Section 7.5 gave Metal2 0.65 in the       minor     Section 7.5 explains that 0.66  Release run top-30's log of     fixed
+     egress strip while fastroute.tcl sets               of a gcell leaves the 5 of 15   the global route.
+     0.66, and the router's log of plan-29 to            tracks that 0.65 of the layer
+     plan-31 still named Metal4 as derated               left. The message was
+     east of the ingress column.                         corrected, with no change to
+                                                         the layout.
+
+F6   The ports stand at release 1.0's places,  minor     None needed: the ports are      Sign-off frozen (ports, pins,   accepted
+     and the array moved 21.60 um east, so               frozen against release 1.1,     pin order, outline) and slack
+     the scan ports of the south partitions              and the nets are short.         in the release run top-30.
+     stand that much further from their pins.
+===  ========================================  ========  ==============================  ==============================  =============
+
+The review also noted two paths that pass without a fault: the north
+partitions' test nets through the vertical channel, whose worst path
+(``scan_in[0]`` to ``u_part0``) keeps 1.224 ns of setup and is the top's
+worst in plan-31, and the paths between neighbouring partitions across the
+vertical channel, whose worst hold at the fast corner is 0.269 ns and rests
+on the clock tree, because no cell can stand there (finding L2).

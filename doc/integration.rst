@@ -98,17 +98,20 @@ not included in that figure.
 5. Hand-off views
 =================
 
-``make views`` writes the hand-off views of release 1.1 of the block and of
-its partition from their final databases, into ``build/trm_top/handoff`` and
+``make views TOP_RELEASE=1.2``, which ``make signoff`` runs, writes the
+hand-off views of release 1.2 of the block and of its partition from their
+final databases, into ``build/trm_top_1_2/handoff`` and
 ``build/trm_part/handoff``. The partition is release 1.1's ECO on release
-1.0's routed partition, and the block is release 1.0's routed top with that
-partition merged into its GDS. Every view is written by a make step from the
-committed scripts, and none is kept in the repository. A step runs again
-only when the content of one of its inputs changes. ``make release-1.0``
-builds release 1.0's layouts of both levels. Release 1.1.1 delivers the same
-views, and ``check-release-1.1`` holds its layouts, netlists and partition
-views to release 1.1's. The RTL delivered with them is ``rtl/``, release
-1.1's.
+1.0's routed partition, and the block is release 1.2's top, laid out again
+on a new floorplan with release 1.0's netlist, ports and die around that
+partition, with the partition merged into its GDS. Every view is written by
+a make step from the committed scripts, and none is kept in the repository.
+A step runs again only when the content of one of its inputs changes.
+``make release-1.0`` builds release 1.0's layouts of both levels, and
+``make views`` without ``TOP_RELEASE`` writes release 1.1's block views
+(release 1.0's top with the changed partition) into
+``build/trm_top/handoff``. The RTL delivered with them is ``rtl/``, release
+1.1's, which release 1.2 does not change.
 
 The Liberty and SPEF views are given at the following corners. The kit's
 fast SRAM view is characterized at -55 C and stands in for -40 C.
@@ -136,8 +139,7 @@ the SPEF and the SDC are copies of the files that the named checks read.
 View                      File                      Corner,     Written by      Checked by
                                                     mode
 ========================= ========================= =========== =============== ==========================================
-GDS                       ``trm_top.gds``           \-          ``eco-top-      ``eco-top-signoff``, ``check-tm2-spacing``
-                                                                layout``
+GDS                       ``trm_top.gds``           \-          ``top-layout``  ``top-signoff``, ``check-tm2-spacing``
 LEF abstract              ``trm_top.lef``           \-          ``views``       ``views-check`` (pins only)
 Liberty                   ``trm_top_<corner>.lib``  Each        ``views``       ``views-check`` (pins only)
 Netlist                   ``trm_top.v``             \-          ``top-layout``  ``top-scan``, ``check-flat-timing``,
@@ -146,26 +148,26 @@ Netlist with supply pins  ``trm_top_pg.v``          \-          ``views``       
 SPEF                      ``trm_top_<corner>.spef`` Each        ``top-spef``    ``check-flat-timing`` (slow, fast),
                                                                                 ``check-clock-insertion``,
                                                                                 ``check-standby-power`` (typical)
-SDC                       ``trm_top_<mode>.sdc``    ``func``,   Constraints     ``eco-top-signoff``, ``check-flat-timing``
+SDC                       ``trm_top_<mode>.sdc``    ``func``,   Constraints     ``top-signoff``, ``check-flat-timing``
                                                     ``shift``
 ========================= ========================= =========== =============== ==========================================
 
 The partition's views are listed in the following table. Its LEF, Liberty,
 GDS and netlists are the files that ``eco-views`` writes for the top's
 sign-off, taken unchanged, so the chip sees the partition as the top's
-sign-off does. The top's own layout was made with release 1.0's views of the
-partition, whose pins and outline the ECO keeps.
+sign-off does. Release 1.2's top was laid out with these views, and release
+1.0's top with release 1.0's views, whose pins and outline the ECO keeps.
 
 ========================= ========================== =========== =============== ==========================================
 View                      File                       Corner,     Written by      Checked by
                                                      mode
 ========================= ========================== =========== =============== ==========================================
-GDS                       ``trm_part.gds``           \-          ``eco-layout``  ``eco-signoff``, ``eco-top-signoff``
+GDS                       ``trm_part.gds``           \-          ``eco-layout``  ``eco-signoff``, ``top-signoff``
                                                                                  (merged into the block),
                                                                                  ``check-tm2-spacing``
-LEF abstract              ``trm_part.lef``           \-          ``eco-views``   ``eco-top-signoff``, ``check-pin-pairs``,
+LEF abstract              ``trm_part.lef``           \-          ``eco-views``   ``top-signoff``, ``check-pin-pairs``,
                                                                                  ``views-check``
-Liberty                   ``trm_part_<corner>.lib``  Each        ``eco-views``   ``eco-top-signoff``, ``views-check`` (pins)
+Liberty                   ``trm_part_<corner>.lib``  Each        ``eco-views``   ``top-signoff``, ``views-check`` (pins)
 Netlist                   ``trm_part.v``             \-          ``eco-layout``  ``part-scan``, ``top-scan``,
                                                                                  ``check-flat-timing``, ``check-reset-x``,
                                                                                  ``check-standby-power``

@@ -20,12 +20,15 @@ global route ends inside capacity on release 1.1's partition abstract as
 released, with timing met, the detailed route clean and the sign-off
 checks of routing, antenna, slack, clocks and electrical rules passed. The
 die outline and the ports' edges and order are those of release 1.1.
+Plan-28 was recommended, and release 1.2's top is plan-31, plan-28 with the
+two changes of section 7.2.
 
 Every figure comes from a study run on release 1.1's partition views
 (``make top-grt`` and ``make eco-top-layout`` with
 ``PART_VIEW_DIR=build/trm_part_eco/views``), kept in
 ``build/study/plan-N``, and for a routed run in
-``build/study/plan-N/routed``.
+``build/study/plan-N/routed``. Runs plan-29 to plan-32 were made with
+``make top-layout TOP_RELEASE=1.2`` (section 7.2).
 
 1. Demand in the ingress column
 ===============================
@@ -232,6 +235,9 @@ Metal4      0.00     0.00       0.15         0.15         no cell pin; routed cl
 Metal5      0.15     0.15       0.15         0.15         release 1.0's share
 TopMetal1   0.00     0.00       0.15         0.15         no cell pin; as Metal4 (plan-20 onwards)
 =========== ======== ========== ============ ============ ======================================================
+
+Release 1.2 (plan-31) also frees Metal4 east of the column, so the layer
+keeps every track on the whole die (section 7.2).
 
 A region adjustment of the global router takes its share from the whole
 tracks that the layer adjustment leaves in a gcell. Metal2, Metal4 and
@@ -618,22 +624,24 @@ Target or command               Result                                          
 7. Release 1.2's top
 ====================
 
-Plan-28 is built as release 1.2's top beside release 1.0's, whose top
-release 1.1 keeps. Its settings and the hooks that differ from release
-1.0's stand in ``flow/trm_top_1_2``, and every other hook is read from
-``flow/trm_top``. That folder holds its own ``post_global_place.tcl``,
-which the study did not change, because the hook takes the margin
-repeaters from its own folder. The top reads release 1.1's partition views
-(``build/trm_part_eco/views``) and release 1.0's synthesized netlist, and
-its ports are read from release 1.0's routed DEF
-(``build/trm_top/final/trm_top.def``), which is built first. Release 1.2's
-top has not been signed off.
+7.1 Build
+---------
+
+Release 1.2's top is built beside release 1.0's, whose top release 1.1
+keeps. Its settings and the hooks that differ from release 1.0's stand in
+``flow/trm_top_1_2``, and every other hook is read from ``flow/trm_top``.
+That folder holds its own ``post_global_place.tcl``, because the hook takes
+the margin repeaters from its own folder. The top reads release 1.1's
+partition views (``build/trm_part_eco/views``) and release 1.0's
+synthesized netlist, and its ports are read from release 1.0's routed DEF
+(``build/trm_top/final/trm_top.def``), which is built first.
 
 The make variable ``TOP_RELEASE`` selects the top, as the following table
-shows. Every top target (``top-layout``, ``top-channels``,
+shows. Every top target (``top-layout``, ``top-signoff``, ``top-channels``,
 ``top-pin-order`` and the others) takes it, and the targets of release 1.0
-and 1.1 (``release-1.0``, ``eco-top-layout``, ``signoff`` and their
-checks) stop when it is set.
+and 1.1 (``release-1.0``, ``eco-top-layout``, ``check-release-1.0``,
+``check-release-1.1``) stop when it is set. ``make signoff`` sets it for
+release 1.2's steps itself.
 
 =============================== ============================= ==================================
 Item                            ``TOP_RELEASE`` unset         ``TOP_RELEASE=1.2``
@@ -642,55 +650,79 @@ Settings and own hooks          ``flow/trm_top``              ``flow/trm_top_1_2
 Partition views                 ``build/trm_part/views``      ``build/trm_part_eco/views``
 Work area of the flow           ``build/trm_top_flow``        ``build/trm_top_1_2_flow``
 Routed DEF, GDS, netlist        ``build/trm_top/final``       ``build/trm_top_1_2/final``
+Merged GDS                      ``build/trm_top_eco/final``   ``build/trm_top_1_2/final``
+Sign-off configuration          ``signoff/trm_top.toml``,     ``signoff/trm_top_1_2.toml``
+                                ``signoff/trm_top_eco.toml``
 Ports                           pin placer                    release 1.0's routed DEF
 =============================== ============================= ==================================
 
-``make top-layout TOP_RELEASE=1.2`` built release 1.2's top to GDS, and
-the checks were run on it with the same variable. The results are given in
-the following table. The DEF and netlist equal run plan-28's, and so does
-the GDS apart from the dates of writing.
+7.2 Runs after plan-28
+----------------------
 
-============================================ ==================================
-Figure                                       Result
-============================================ ==================================
-Global route, each of the four routes        0 tracks over
-Detailed route violations                    0
-Flow's timing after its ECO, setup and hold  +0.069 ns, +0.161 ns
-``make top-pin-order``                       136 of 136 on their edges, in
-                                             order, largest move 0.00 um
-``make top-channels-fails``                  ``CHANNEL CHECK FAILED: 2 faults``
-                                             as expected, inverter at
-                                             x = 1,731.36 um
-============================================ ==================================
+Plan-28's sign-off subset found its worst setup path in the core reset
+into ``u_part1`` (section 4.3). ``repeaters.tcl`` took the reset pins of
+the east partitions, which face the vertical channel, into the cluster of
+the egress strip's loads of that wide net, and repair then fed them back
+from the cluster's centre at the east edge, about 7 mm of repeaters. Such
+pins now share one 8x repeater at the channel's mouth on the net's margin,
+with a wire up the channel that repair leaves alone (plan-29). The runs
+after plan-28 are given in the following table. Overflow is read from the
+global-routing log by ``tools/grt_overflow.sh`` (``make top-grt-overflow``),
+and the sign-off figures come from ``signoff run signoff/trm_top_1_2.toml
+--only slack,frozen,routing,antenna,clocks,electrical``, with plan-29 run
+on ``slack`` and ``frozen`` alone.
+
+======== ======================================= =========== ========= ====================== =============================
+Run      Change                                  Overflow    Detailed  Sign-off setup, hold   Sign-off result
+                                                 first/last  route
+======== ======================================= =========== ========= ====================== =============================
+plan-29  reset pins on the vertical channel      1/0         0         +1.288, +0.160 ns      slack, frozen pass
+         from the channel's mouth
+plan-30  plan-29, Metal2 0.60 in the egress      1/0         not kept  not run                not run
+         strip
+plan-31  plan-29, Metal4 0.00 on the whole die   0/0         0         +1.224, +0.159 ns      all six pass
+         (release 1.2)
+plan-32  plan-31, east partitions' clocks may    0/0         0         +1.346, +0.155 ns      electrical fails:
+         take Metal3                                                                          ``row_view_east[2]`` 2.533 ns
+======== ======================================= =========== ========= ====================== =============================
+
+The first global routes of plan-29 and plan-30 ended one track over on one
+vertical gcell edge of the egress strip at (3,391, 1,476) um, on
+``u_reorder`` nets, and so did plan-29's route after design repair. Metal2 with one
+more track in the egress strip (plan-30) left that edge's capacity at 18,
+so the change was dropped. Metal4 carries no cell pin, and its 0.15 share
+east of the ingress column was released in plan-31, whose four global
+routes all end inside capacity. Plan-31's DEF and netlist were rebuilt
+exactly from the committed scripts. Plan-32 answered a finding of the
+floorplan's review (Elver-TRM Design Review, section 5): the east
+partitions' clock nets went round through the margins, and with Metal3
+allowed ``u_part3_clock`` took the horizontal channel, but a net between
+the fences then broke its slew limit, so the change was taken back.
+
+Plan-31's global route was routed in detail again with the router's seeds
+2 and 3 (``OR_SEED``) and with 8 threads. The placement and global route do
+not depend on either, and every detailed route ended with no violation.
+Plan-31 placed at target densities of 0.67 and 0.69 (``PLACE_DENSITY`` on
+make's command line) ended 4 tracks over at the south end of the ingress
+strip and inside capacity, with detailed routes without violation.
 
 8. Open
 =======
 
-* Release 1.2's top has not been signed off, and ``make signoff`` still
-  signs off release 1.1.
-* Sign-off's worst setup path is the core reset into the east partitions,
-  +0.291 ns at the slow corner, through the south margin's repeaters. The
-  reset synchronizer's clock arrives at 2.43 ns, 1.5 ns after the east
-  partitions' (0.92 ns), behind 16 levels of the tree with a 1x inverter
-  among them, and that skew takes most of the period's margin.
-* The vertical channel's test nets and the nets across the horizontal
-  channel are kept from repair. Their slews passed sign-off in plan-28,
-  but a crossing repeater placed elsewhere in its fence (plan-24) failed
-  by 0.08 ns, so a change of the fences must be checked with
-  ``electrical``.
+* The capacity left in the ingress column is small: at a target density
+  of 0.67 instead of 0.68 the global route ends 4 tracks over (section 7.2).
+* The east partitions' clocks reach their pins through a margin and the
+  vertical channel with 0.40 and 0.45 ns of slew at the slow corner
+  (release 1.1: 0.33 and 0.30 ns).
+* The nets across the horizontal channel are kept from repair and end with
+  43 ps of slew margin, and a crossing repeater placed elsewhere in its
+  fence (plan-24) or another use of the channel (plan-32) failed, so a
+  change of the fences or the channel must be checked with ``electrical``.
 * The flow does not forbid the router's last resort of off-track upper
-  layers (``global_route -keep_to_tracks``). Plan-28 does not need it, but a
-  later change could hide overflow behind it. Section 3 names the runs
-  that took it.
+  layers (``global_route -keep_to_tracks``). Release 1.2 does not need it,
+  but a later change could hide overflow behind it. Section 3 names the
+  runs that took it.
 * The wider ingress strip (96.96 um) could not be placed, because the
   egress strip at 63.8 % spills its logic west and regions cannot hold it.
-  Plan-28's global route ends inside capacity, but its spare tracks per
-  gcell were not measured, so a change that adds demand to the ingress
-  column must be routed again.
-* Of sign-off, only ``slack``, ``clocks``, ``routing``, ``antenna`` and
-  ``electrical`` were run on plan-28. LVS, DRC on the merged GDS, IR drop,
-  the other sign-off checks, and the project's own checks of the routed
-  top other than those of section 6 (scan shift, flat timing, standby
-  power) were not.
 * The clock insertion of release 1.1's floorplan with the current tools
   was not measured (section 5.3).
