@@ -55,6 +55,26 @@ trm_top,setup_slack_ns,0.410094
 trm_top,synth_cells,10829
 trm_top,timed_endpoints,22536
 trm_top,wire_length_um,1.92417e+06
+trm_top_1_2,bench_clear_cycles,256
+trm_top_1_2,bench_frame_clocks,65536
+trm_top_1_2,bench_readout_latency,8
+trm_top_1_2,bench_stamp_latency,7
+trm_top_1_2,bench_stamp_wait,9
+trm_top_1_2,bench_standby_end_ns,716547
+trm_top_1_2,bench_standby_start_ns,249971
+trm_top_1_2,cell_area_um2,357520
+trm_top_1_2,core_area_um2,7.10705e+06
+trm_top_1_2,die_area_um2,7.15325e+06
+trm_top_1_2,excepted_endpoints,7508
+trm_top_1_2,exceptions,19
+trm_top_1_2,hold_slack_ns,0.159334
+trm_top_1_2,max_delays_ns,65.092
+trm_top_1_2,period_ns,9.708
+trm_top_1_2,power_mw,46.6522
+trm_top_1_2,setup_slack_ns,1.22447
+trm_top_1_2,synth_cells,10829
+trm_top_1_2,timed_endpoints,22536
+trm_top_1_2,wire_length_um,1.6345e+06
 trm_top_eco,bench_clear_cycles,256
 trm_top_eco,bench_frame_clocks,65536
 trm_top_eco,bench_readout_latency,8
