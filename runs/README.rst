@@ -15,6 +15,10 @@ constraints, their 0.3 ns setup uncertainty and 5% derates, with ideal
 clocks and wires estimated from placement. Hold is taken the same way, so
 it shows the work left to the clock tree step and is not a result.
 
+``signoff.csv`` in this folder is generated: a whole sign-off run with
+``--record`` writes the main figures of each configuration into it, and
+the sign-off's ``record`` check compares later runs with them.
+
 1. Synthesis
 ============
 
@@ -106,6 +110,7 @@ part-16  250c23c   final, signed  +0.702     0.00     +0.039     194         0  
 part-17  working   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
 part-18  37ec9e3   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
 part-19  0e5e8b9   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
+part-20  4389abb   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -174,6 +179,7 @@ top-26   250c23c   final, signed  +0.410     0.00       +0.143     13,005      0
 top-27   working   final, open    +0.410     0.00       +0.143     13,005      0        369,171
 top-28   37ec9e3   final, open    +0.410     0.00       +0.143     13,005      0        369,171
 top-29   0e5e8b9   final, signed  +0.410     0.00       +0.143     13,005      0        369,171
+top-30   4389abb   final, signed  +1.224     0.00       +0.159     0           0        357,520
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -223,6 +229,15 @@ Part-19 and top-29 are ``make signoff`` on a clean checkout of release
 1.1's, the top's configuration has no ``[frozen]`` table, and both runs are
 SIGNOFF PASS with every one of the 37 steps passing (``release_1_1_1.rst``).
 
+Part-20 and top-30 are ``make signoff`` on a clean checkout of release 1.2
+(``4389abb``), beside the locked limits: release 1.1's partition and release
+1.2's top, laid out again on a new floorplan with release 1.0's synthesized
+netlist. The top's configuration freezes its ports, pins, pin order and
+outline against release 1.1's top, and both runs are SIGNOFF PASS with
+every one of the 43 steps passing (``release_1_2.rst``). Its global route ends with no overflow.
+The floorplan runs plan-0 to plan-32 that led to it are given in the
+Elver-TRM Top Floorplan Study and, from plan-28 on, in ``release_1_2.rst``.
+
 =================== ==================================================================
 Record              Decision
 =================== ==================================================================
@@ -236,4 +251,6 @@ release_1_1.rst     Release 1.1: the stamp wait mended by a functional ECO on
                     release 1.0's routed partition, and the top kept as it was
 release_1_1_1.rst   Release 1.1.1: release 1.1's RTL in rtl/, the top signed
                     off without a frozen table, the testbench's clocks
+release_1_2.rst     Release 1.2: the top laid out again on a floorplan designed
+                    from its congestion, global routing inside capacity
 =================== ==================================================================
