@@ -23,7 +23,8 @@ Every figure below comes from a ``make signoff`` run on a clean checkout
 beside the locked limits, which built both levels and made the runs in the
 following table: release 1.0 (commit ``250c23c``), release 1.1 (commit
 ``37ec9e3``), whose partition carries the ECO of section 11 of the
-Elver-TRM Specification, and release 1.1.1 (commit ``0e5e8b9``).
+Elver-TRM Specification, release 1.1.1 (commit ``0e5e8b9``) and release
+1.2 (commit ``4389abb``), whose top is laid out again on a new floorplan.
 
 ========= =========== ============ ==============================================================
 Run       Level       Commit       Content
@@ -39,14 +40,20 @@ part-19   trm_part    ``0e5e8b9``  Release 1.1.1: release 1.1's partition rebuil
                                    sign-off run, SIGNOFF PASS
 top-29    trm_top     ``0e5e8b9``  Release 1.1.1: release 1.1's top rebuilt, its sign-off run,
                                    SIGNOFF PASS, and the project's own checks
+part-20   trm_part    ``4389abb``  Release 1.2: release 1.1's partition rebuilt, its sign-off
+                                   run, SIGNOFF PASS
+top-30    trm_top     ``4389abb``  Release 1.2's top, its sign-off run, SIGNOFF PASS, and the
+                                   project's own checks
 ========= =========== ============ ==============================================================
 
 The run records give the rest of each run. Release 1.1.1 rebuilds release
 1.1's layouts equal to them, and part-19 and top-29 gave every figure of
-this document as part-18 and top-28 did.
-The figures of section 2.5 come from run top-28, release 1.1's ``make
-signoff`` on a clean checkout of ``37ec9e3``, whose partition is release
-1.0's with the ECO of five cells (Elver-TRM Specification, section 11).
+this document as part-18 and top-28 did. Release 1.2's top has a new
+layout and netlist, so its power figures are its own (top-30).
+The figures of section 2.5 come from run top-30, release 1.2's ``make
+signoff``, whose partition is release 1.0's with the ECO of five cells
+(Elver-TRM Specification, section 11) and whose top is release 1.2's.
+Release 1.1's run top-28 gave the figures named beside them.
 
 2. Standby power
 ================
@@ -136,6 +143,9 @@ Standby ratio                       11.38%       15%      top-26     Estimate
 Standard-cell power, full load      30.927 mW             top-28     Estimate
 Standard-cell power, standby        3.520 mW              top-28     Estimate
 Standby ratio                       11.38%       15%      top-28     Estimate
+Standard-cell power, full load      30.738 mW             top-30     Estimate
+Standard-cell power, standby        3.463 mW              top-30     Estimate
+Standby ratio                       11.27%       15%      top-30     Estimate
 =================================== ============ ======== ========== ==========
 
 2.5 Expire sweeps
@@ -167,11 +177,12 @@ The check simulates the ``workload``, ``standby`` and ``standby_sweep``
 runs and analyses them as in section 2.3, on the same netlists, parasitics
 and corner as ``check-standby-power``: the routed netlists
 ``build/trm_part_eco/final/trm_part.v`` of release 1.1 and
-``build/trm_top/final/trm_top.v`` with ``trm_part_typ.spef`` and
-``trm_top_typ.spef`` beside them. Its full-load and standby figures equal
-those of ``check-standby-power`` in the same run. On release 1.0's netlists
-the check gave 2.534 uJ a sweep and the same ratios to within 0.02
-percentage point. The
+``build/trm_top_1_2/final/trm_top.v`` of release 1.2 with
+``trm_part_typ.spef`` and ``trm_top_typ.spef`` beside them. Its full-load
+and standby figures equal those of ``check-standby-power`` in the same
+run. On release 1.1's top (run top-28) the check gave 2.535 uJ a sweep,
+11.38% in standby and 114.3% with advances back to back, and on release
+1.0's netlists 2.534 uJ. The
 energy of one sweep is the window's standard-cell power less standby power,
 times the window. Standby with one sweep per interval is standby power plus
 that energy over the interval, and with advances back to back the interval
@@ -180,23 +191,23 @@ is the window. The figures are given in the following table.
 ======================================== ======================== ======== ==========
 Figure                                   Value                    Limit    Basis
 ======================================== ======================== ======== ==========
-Standard-cell power, full load           30.927 mW                         Estimate
-Standard-cell power, standby             3.520 mW, 11.38%         15%      Estimate
-Standard-cell power, sweep window        35.353 mW                         Estimate
+Standard-cell power, full load           30.738 mW                         Estimate
+Standard-cell power, standby             3.463 mW, 11.27%         15%      Estimate
+Standard-cell power, sweep window        35.215 mW                         Estimate
 Sweep window                             8,204 core cycles,                Simulation
                                          79.64 us
-Energy per sweep                         2.535 uJ                          Estimate
-Standby, one advance every 2.5 s         3.521 mW, 11.38%         15%      Estimate
-Standby, advances back to back           35.353 mW, 114.3%,       15%      Estimate
+Energy per sweep                         2.529 uJ                          Estimate
+Standby, one advance every 2.5 s         3.464 mW, 11.27%         15%      Estimate
+Standby, advances back to back           35.215 mW, 114.6%,       15%      Estimate
                                          above the limit
 ======================================== ======================== ======== ==========
 
 At the assumed epoch period a sweep adds 1 uW, and the ratio rises by less
 than 0.01 percentage point. With advances back to back the ratio is 114%,
 far above the 15% limit: the limit does not hold at the fastest rate that
-the block accepts. It holds for advances at least 2.27 ms (about 233,000
-core cycles, or 28 sweeps) apart. The sweep window draws more than the
-full-load average, because the sweep has every partition read and write a
+the block accepts. It holds for advances at least 2.20 ms (about 227,000
+core cycles, or 28 sweeps) apart, 2.27 ms on release 1.1's top. The sweep
+window draws more than the full-load average, because the sweep has every partition read and write a
 word every second cycle throughout, while the full-load run has lighter
 phases (section 2.2). The macros, left out of the figures, draw 10.2 mW in
 the sweep window against 2.0 mW at full load.

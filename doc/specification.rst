@@ -65,8 +65,11 @@ records). Release 1.1 adds five cells to each partition by its ECO (section
 11), which gives 15,584 placed cells in each partition, 81,858 in all, and
 42,964 fill cells in each partition. Synthesis of release 1.1's partition
 RTL, which serves only as the reference of its equivalence check, gives
-11,552 cells. ``scripts/count_cells.py`` makes every count of this section
-from a build's synthesized netlists and final DEFs.
+11,552 cells. Release 1.2's top has 18,446 placed cells, 2,090 antenna
+diodes among them, and 84,108 fill cells, with a standard-cell area of
+357,520 um2, which gives 80,782 placed cells in all (run top-30).
+``scripts/count_cells.py`` makes every count of this section from a
+build's synthesized netlists and final DEFs.
 
 The partition instances are ``u_part0`` (north-west), ``u_part1``
 (north-east), ``u_part2`` (south-west) and ``u_part3`` (south-east). SRAMs,
@@ -598,31 +601,75 @@ clock tree synthesis.
 ---------------
 
 The data flows from west to east, and the floorplan follows it. The top's
-ingress strip (decoder, integrator, router and sequencers) lies along the
-west edge, facing the scan converter. The 2x2 partition array fills the
-middle, and the egress strip (reorder buffer, FIFO and display serializer)
-lies along the east edge, facing the compositor. Scan and memory test pins
-are on the south edge. The south row of partitions is placed R0 and the
-north row mirrored in y (MX), so that the test edge of every partition
-faces the margin on its own side of the array.
+ingress strip (input register, decoder, integrator, stamp router,
+maintenance, readout and memory test sequencers) lies along the west edge,
+facing the scan converter. The 2x2 partition array fills the middle, and
+the egress strip (reorder buffer, FIFO and display serializer) lies along
+the east edge, facing the compositor. Scan and memory test pins are on the
+south edge. The south row of partitions is placed R0 and the north row
+mirrored in y (MX), so that the test edge of every partition faces the
+margin on its own side of the array.
 
-The channels between partitions are 25 um wide, carry only routing, and hold
-placement blockages. The wide request and response buses never run along a
-channel. They cross the vertical channel only straight from a west
-partition's east edge to its neighbour's west edge, and the east partitions
-drive the egress strip directly, where the four 128-bit response buses
-converge on the reorder buffer. The narrow signals between the ingress
-strip and an east partition's west edge (credits, ``wake``, reset and the
-clock) run through the channels, about 1.7 mm, from drivers sized for that
-wire.
+This section describes release 1.2's floorplan. Release 1.0's top, which
+release 1.1 keeps, had the same arrangement with the array 21.60 um further
+west (section 7.3), and its global route ended about 13,000 tracks over the
+derated capacity in the ingress strip. Release 1.2 keeps the die, the
+ports and their places, the partitions' orientations, the channels, the
+halos and the margins, and was derived from the demand of each net class
+in the ingress column (Elver-TRM Top Floorplan Study, sections 1 and 2).
 
-Nets from one strip to the other, and nets to the partitions' test edges,
-run through the margins north and south of the array instead. Each margin
-is 37.80 um (south) or 39.48 um (north) deep and keeps three rows of
-repeaters, one every 750 um along a net, beyond a channel's width from the
-partitions. A net across the array is 3.3 mm long, and without a repeater
-its far end switches in up to 5.2 ns at the slow corner once extracted,
-against the library's limit of 2.5 ns.
+The channels between partitions are 24.96 um (vertical) and 24.78 um
+(horizontal) wide and hold no cell. The wide request and response buses
+never run along a channel. They cross the vertical channel only straight
+from a west partition's east edge to its neighbour's west edge, and the
+east partitions drive the egress strip directly, where the four 128-bit
+response buses converge on the reorder buffer.
+
+The places of the modules and the path of each net class are given in the
+following table.
+
+=================================== ==========================================================================
+Module or class                     Place or path
+=================================== ==========================================================================
+Memory test sequencer ``u_bist``    region at the south end of the ingress strip, with its registers and the
+                                    logic that reaches no other module's registers, at half density
+Registers between the strips        fences at the two mouths of the horizontal channel
+Decoder, integrator, stamp router,  free in the ingress strip; they gather between the west partitions' two
+maintenance and readout sequencers  pin bands (0.40 to 0.62 mm and 1.37 to 1.59 mm up), where their buses go
+Request buses, credits and wake     vertical in the ingress strip between the pin bands
+Test nets of the north partitions   along the south margin to the vertical channel, north through it, then
+                                    along the north margin to the partitions' test edges, with a repeater at
+                                    each mouth of the channel and none inside it
+Nets between the two fences         straight across the horizontal channel from an 8x repeater in the middle
+                                    of the driver's fence, kept from repair
+Reset and other nets of more than   along the driver's margin; their pins on the east partitions' west edges
+16 loads                            (in the vertical channel) from one 8x repeater at the channel's mouth
+Other nets across the array         through the margins, with a repeater every 750 um
+Narrow signals from the ingress     held to Metal4 and above as long nets, and the nets between the fences
+strip to an east partition's west   take most of the horizontal channel's Metal5, so they run through a
+edge (credits, ``wake``, clock)     margin and then along the vertical channel; the east partitions' clocks
+                                    are 2.89 mm (``u_part1``) and 2.97 mm (``u_part3``) long from 16x drivers
+                                    at the ingress strip's edge
+Ports                               release 1.0's places, edges and order
+=================================== ==========================================================================
+
+Each margin is 37.80 um (south) or 39.48 um (north) deep and keeps three
+rows of repeaters, beyond a channel's width from the partitions. A net
+across the array is 3.3 mm long, and without a repeater its far end
+switches in up to 5.2 ns at the slow corner once extracted, against the
+library's limit of 2.5 ns. The nets through the vertical channel are about
+1,970 um long between their two repeaters, and those across the horizontal
+channel 3.3 mm on Metal5; the router and repair leave both without a
+repeater in the channel, where no cell can stand. The nets across the
+horizontal channel end with at most 43 ps of slew margin at the slow
+corner, so any change to the fences or to the channel's use must be judged
+by sign-off's ``electrical`` check (Elver-TRM Design Review, section 5).
+
+The east partitions' clock pins see 0.40 and 0.45 ns of slew at the slow
+corner, against 0.33 and 0.30 ns in release 1.0's top, while the west
+partitions' see under 0.09 ns. The partitions' own trees are timed with
+those slews by the flat timing and clock insertion checks across both
+levels.
 
 7.2 Partition
 -------------
@@ -651,10 +698,10 @@ netlists and the arrangement of section 7.1 at 54% utilization at the start
 of placement (section 7.4). A partition's core is two macro widths with a
 40.48 um channel between them, and two macro heights with the logic band
 between them, whose height sets the utilization. The top's core height is
-set by the partitions, the channel and the margins, and each strip is as
-wide as its cells need at 54% over that height, on the 0.48 um site. The
-derivation is given in the following table. The cell areas include the
-scan flip-flops and tie cells and leave out synthesis buffers.
+set by the partitions, the channel and the margins, and the strips share
+the core's width beside the array, on the 0.48 um site. The derivation is
+given in the following table. The cell areas include the scan flip-flops
+and tie cells and leave out synthesis buffers.
 
 =================================== ================================================== =====================
 Quantity                            Derivation                                         Value
@@ -665,16 +712,32 @@ Partition utilization               207,413 / 384,187                           
 Partition core                      2 x 784.48 + 40.48 by 2 x 336.46 + 260.74 band     1,609.44 x 933.66 um
 Partition die                       core and 4.80 um, 3.78 um edges                    1,619.04 x 941.22 um
 Top core height                     37.80 + 2 x 941.22 + 24.78 + 39.48 (525 rows)      1,984.50 um
-Ingress strip                       65,100 um2 / 0.54 / 1,984.50 um                    60.96 um
-Egress strip                        248,700 um2 / 0.54 / 1,984.50 um                   232.32 um
-Top core width                      60.96 + 2 x 12.48 + 2 x 1,619.04 + 24.96 + 232.32  3,581.28 um
+Top core width                      strips, 2 x 12.48 halos, 2 x 1,619.04, 24.96       3,581.28 um
+Strips together                     3,581.28 - 2 x 12.48 - 2 x 1,619.04 - 24.96        293.28 um
+Ingress strip at 54%                65,100 um2 / 0.54 / 1,984.50 um                    60.96 um
+Ingress strip                       60.96 + 21.60 (45 sites, three gcells)             82.56 um
+Egress strip                        293.28 - 82.56                                     210.72 um
+Ingress utilization                 65,100 / (82.56 x 1,984.50)                        39.7%
+Egress utilization                  248,700 / (210.72 x 1,984.50)                      59.5%
+Top utilization                     313,800 / (293.28 x 1,984.50)                      53.9%
+West partitions' origin             4.80 + 82.56 + 12.48                               x = 99.84 um
+Vertical channel                    99.84 + 1,619.04 to 1,743.84                       x = 1,718.88 to 1,743.84 um
 Top die                             core and 4.80 um, 3.78 um edges                    3,590.88 x 1,992.06 um
-Top utilization                     309,290 um2 over the strips' free area             54.00%
 =================================== ================================================== =====================
 
 The partition figures come from the floorplan check of the partition
 (``make check-floorplan``), and the top's from its placer at the start of
-global placement, with the margins still closed to cells.
+global placement, with the margins still closed to cells, which reported
+54.07% for the whole top.
+
+The ingress strip is 21.60 um wider than its cells need at 54%, for the
+vertical tracks of the request buses between the west partitions' pin
+bands (about 140 tracks, against 227 after derating in release 1.0's
+60.96 um column). The egress strip gives up that width and starts at
+59.5%. At the placer's target density of 0.62 it spilled reorder logic
+into the ingress strip, so the top's target density is 0.68. Wider ingress
+strips (89.76 and 96.96 um) spilled egress logic again (Elver-TRM Top
+Floorplan Study, section 2.1).
 
 7.4 Utilization
 ---------------
@@ -684,6 +747,49 @@ macros, their halos and the channels, taken at the start of placement. The
 same definition holds at both levels, where the top counts the partitions as
 macros. The starting target is 54% in the partitions and at the top. The
 top's margins hold only repeaters, so they are counted with the halos.
+Release 1.2's strips start at 39.7% (ingress) and 59.5% (egress), 53.9%
+together (section 7.3).
+
+7.5 Global routing capacity
+---------------------------
+
+Global routing keeps back a share of each layer's tracks, by layer and by
+place, as the following table gives. The west halo includes the die edge
+west of the core. The same shares are used by every global route of the
+top's flow, and the top's global route must end inside the capacity that
+they leave (``make top-grt-overflow``).
+
+=========== ======== ========== ============ ============ ======================================================
+Layer       Ingress  West halo  Channels,    Egress       Reason
+            strip               east halo    strip,
+                                             margins
+=========== ======== ========== ============ ============ ======================================================
+Metal1      0.80     0.80       0.80         0.80         cell pins and rails, release 1.0's share
+Metal2      0.33     0.00       0.00         0.65         pin access; none in halos, channels and die edge, where
+                                                          no cell stands, and release 1.0's share in the egress
+                                                          strip. The ingress share rests on detailed routes
+                                                          without violation, not on the strip's mean of 39.7%:
+                                                          its logic gathers between the pin bands at 63 to 76%
+Metal3      0.50     0.50       0.50         0.50         release 1.0's share
+Metal4      0.00     0.00       0.00         0.00         freed first in the ingress column; at release 1.0's 0.15
+                                                          east of it the route ended one track over in the
+                                                          egress strip, which ends placement at 66% on average,
+                                                          and the layer carries no cell pin
+Metal5      0.15     0.15       0.15         0.15         release 1.0's share
+TopMetal1   0.00     0.00       0.15         0.15         no cell pin; the ingress column needs the tracks
+=========== ======== ========== ============ ============ ======================================================
+
+Every share below release 1.0's is supported by a run that was routed in
+detail with no violation, which shows that pin access stays clean. The
+runs behind each share are named in the Elver-TRM Top Floorplan Study,
+section 3, and in the run record of release 1.2. The region adjustment of
+0.66 leaves 5 of a gcell's 15 Metal2 tracks, as 0.65 of the whole layer did
+in release 1.0.
+
+The capacity left is small: release 1.1's floorplan with the clock fix
+ended 13,452 tracks over, and the nets of the ingress column were moved
+until no gcell edge was over. A change that moves the ingress logic or the
+nets through the channels must be routed again.
 
 8. Power and budgets
 ====================
@@ -757,23 +863,24 @@ Window              48,061 core cycles (2.9 tick periods)
 Each tick's commit clears a column in two partitions (256 or 320 cycles)
 and a row in two (about 20 cycles), as section 2.2 gives, so the clears keep
 partitions awake for about 2% of the time. The ratio measured on this
-workload is 11.38% in run top-26 and in release 1.1's run top-28
-(Elver-TRM Standby and Latency Figures, section 2.4).
+workload is 11.38% in run top-26 and in release 1.1's run top-28, and
+11.27% on release 1.2's top in run top-30 (Elver-TRM Standby and Latency
+Figures, section 2.4).
 
 An epoch is one scan of the radar. The specification assumes the antenna
 rotation of a usual marine radar, 24 rpm, and so an epoch period of 2.5 s:
 standby holds one epoch advance, with its expire sweep, every 2.5 s. A sweep
 keeps all four partitions awake for about 8,200 core cycles (4,096 requests
 per partition, one every second cycle), 0.003% of that period. The check
-``check-standby-sweep``, run on the routed netlists of release 1.1
-(``build/trm_part_eco/final/trm_part.v`` and ``build/trm_top/final/trm_top.v``
-with their typical SPEFs, run top-28), measures 2.535 uJ per sweep, so that
-standby with one advance every 2.5 s is 11.38% of full load, within the
-limit. The
-fastest rate that the block accepts is one advance per sweep. With advances
-back to back, standby is 114% of full load, far above the limit, which
-therefore holds only for advances at least 2.3 ms apart (Elver-TRM Standby
-and Latency Figures, section 2.5).
+``check-standby-sweep``, run on the routed netlists of release 1.2
+(``build/trm_part_eco/final/trm_part.v`` and
+``build/trm_top_1_2/final/trm_top.v`` with their typical SPEFs, run
+top-30), measures 2.529 uJ per sweep, so that standby with one advance
+every 2.5 s is 11.27% of full load, within the limit. The fastest rate
+that the block accepts is one advance per sweep. With advances back to
+back, standby is 115% of full load, far above the limit, which therefore
+holds only for advances at least 2.2 ms apart (Elver-TRM Standby and
+Latency Figures, section 2.5).
 
 8.4 Timing budgets
 ------------------
@@ -983,3 +1090,15 @@ shorten its run time in the sign-off simulator, with the same stimulus,
 checks and figures. Release 1.1.1 is commit ``0e5e8b9``. ``make signoff``
 on a clean checkout of it gives SIGNOFF PASS at both levels (runs part-19
 and top-29), and ``signoff run --release`` passes at both levels.
+
+Release 1.2 changes the top's layout alone. It is laid out again on the
+floorplan of section 7, from release 1.0's synthesized netlist of the top,
+with release 1.1's partition views, and its ports, pins and die are
+release 1.1's, which its sign-off configuration freezes (``[frozen]`` on
+ports, pins, pin order and outline against release 1.1's top DEF). The
+RTL, the constraints and the testbench are unchanged, but for a comment in
+``tb/bench.mk`` on the readout delay limit. Release 1.2 is
+commit ``4389abb``. ``make signoff`` on a clean checkout of it builds
+release 1.0, the ECO, release 1.1's top and release 1.2's top, and gives
+SIGNOFF PASS at both levels (runs part-20 and top-30), with release 1.0's
+and release 1.1's layouts rebuilt equal to their checksums.

@@ -1083,14 +1083,21 @@ controls on the stimulus gave nothing.
 The sign-off command's figure ``rtl_simulation_s`` moves by 15 to 20%
 between runs of the same bench on a loaded machine, because the command
 runs the twelve runs side by side beside its other checks. The following
-table gives it for release 1.1.1.
+table gives it for release 1.1.1 and release 1.2, whose RTL and testbench
+code are release 1.1.1's.
 
 ================================================== ========= ===========
 Run                                                Top       Partition
 ================================================== ========= ===========
-Release run (``make signoff``, part-19 and top-29) 35.0 s    38.3 s
+Release 1.1.1 run (``make signoff``, part-19 and   35.0 s    38.3 s
+top-29)
 ``signoff run --release`` on that build            32.7 s    29.5 s
 CI (``make ci`` on ``0e5e8b9``)                    38.3 s    38.4 s
+Release 1.2 run (``make signoff``, part-20 and     37.6 s    31.9 s
+top-30)
+``signoff run --release`` on that build            38.2 s    35.8 s
+CI (``make ci`` on ``adab0e0``, release 1.2's      33.6 s    34.5 s
+build inputs)
 ================================================== ========= ===========
 
 The margin of at most 34 s was not reached in every run: the testbench's
