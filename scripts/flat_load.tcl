@@ -144,9 +144,13 @@ foreach instance $partitions {
     }
 }
 
-read_spef $top_spef
+# Crosstalk sessions keep the coupling capacitances, which are otherwise
+# taken as ground.
+set coupling [expr {[info exists ::env(FLAT_COUPLING)] && $::env(FLAT_COUPLING) eq "1"}]
+set keep [expr {$coupling ? "-keep_capacitive_coupling" : ""}]
+read_spef {*}$keep $top_spef
 foreach instance $partitions {
-    read_spef -path $instance $part_spef
+    read_spef {*}$keep -path $instance $part_spef
 }
 
 # ----------------------------------------------------------------------------
@@ -297,6 +301,7 @@ foreach net [dict keys $boundary] {
         dict set members [bare_name [lindex $entry 1]] 1
     }
     set grounds [dict create]
+    set couplings {}
     foreach entry $cap {
         set value [lindex $entry end]
         set owners [lmap node [lrange $entry 1 end-1] {
@@ -305,13 +310,20 @@ foreach net [dict keys $boundary] {
         if {[llength $owners] == 0} {
             flat_fail "capacitor [join $entry] is on no node of $net"
         }
+        if {$coupling && [llength $entry] == 4 && [llength $owners] == 1} {
+            set node [lindex $owners 0]
+            set other [lindex [lrange $entry 1 2] [expr {[lindex $entry 1] eq $node}]]
+            set node [expr {[dict exists $nodes [bare_name $node]] ? [dict get $nodes [bare_name $node]] : $node}]
+            lappend couplings [list $node $other $value]
+            continue
+        }
         foreach node $owners {
             set node [expr {[dict exists $nodes [bare_name $node]] ? [dict get $nodes [bare_name $node]] : $node}]
             dict set grounds $node [expr {([dict exists $grounds $node] ? [dict get $grounds $node] : 0.0) + $value}]
         }
     }
 
-    puts $file [format "*D_NET %s %.6g\n*CONN" $name [tcl::mathop::+ 0.0 {*}[dict values $grounds]]]
+    puts $file [format "*D_NET %s %.6g\n*CONN" $name [tcl::mathop::+ 0.0 {*}[dict values $grounds] {*}[lmap entry $couplings { lindex $entry 2 }]]]
     foreach entry $kept {
         puts $file [join $entry " "]
     }
@@ -319,6 +331,9 @@ foreach net [dict keys $boundary] {
     set count 0
     foreach {node value} $grounds {
         puts $file [format "%d %s %.6g" [incr count] $node $value]
+    }
+    foreach entry $couplings {
+        puts $file [format "%d %s %s %.6g" [incr count] {*}$entry]
     }
     puts $file "*RES"
     set count 0
@@ -331,7 +346,7 @@ foreach net [dict keys $boundary] {
     puts $file "*END\n"
 }
 close $file
-read_spef $joined
+read_spef {*}$keep $joined
 puts "parasitics: $inward nets into partitions and $outward out of them joined at the boundary, $constant tied, $unused unused"
 
 # The SDC places port budgets at the mean clock arrival once the tree is
