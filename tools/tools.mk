@@ -71,3 +71,73 @@ top-crosstalk: kit
 	    $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS) tools/crosstalk_timing.tcl > $(CROSSTALK_DIR)/crosstalk.log 2>&1 \
 	    || { tail -20 $(CROSSTALK_DIR)/crosstalk.log; exit 1; }
 	@grep -h "^crosstalk" $(CROSSTALK_DIR)/crosstalk.log
+
+# ----------------------------------------------------------------------------
+# Crosstalk-aware timing of each level and of both flat
+# ----------------------------------------------------------------------------
+# Setup at the slow corner and hold at the fast one, in both modes, on the
+# project's corner SPEFs with their coupling capacitances (sign-off's
+# extraction, value for value). The router's sign-off aim takes the tables
+# as sign-off does and adds crosstalk alone (Elver-TRM Specification,
+# section 8.6).
+SI_TIMING_DIR   = $(TOP_BUILD)/si_timing
+SI_PART_ODB    ?= $(P13_RESULTS)/6_final.odb
+SI_PART_SPEF   ?= $(CHECK_PART_FINAL)/trm_part_CORNER.spef
+SI_PART_SDC    ?= constraints/trm_part_1_3_MODE.sdc
+SI_TOP_ODB     ?= $(TOP_ROUTED_ODB)
+SI_TOP_SPEF    ?= $(TOP_FINAL)/trm_top_CORNER.spef
+SI_TOP_SDC     ?= constraints/trm_top$(CHECK_SDC_RELEASE)_MODE.sdc
+SI_VIEW_DIR    ?= $(CHECK_PART_VIEWS)
+
+# $(call si_sessions,LEVEL,LOG_DIR,ODB,SPEF,SDC,ENV): func and shift, setup
+# at slow and hold at fast. SPEF and SDC take CORNER and MODE.
+si_sessions = failed=0; mkdir -p $(2); \
+    for mode in func shift; do for corner in slow fast; do \
+        log=$(strip $(2))/$(1).$$mode.$$corner; \
+        env PLATFORM_DIR=$(CHECK_PLATFORM) SI_LEVEL=$(1) SI_MODE=$$mode SI_CORNER=$$corner REPORT=$$log.rpt \
+            STAGE_ODB=$(strip $(3)) SPEF=$$(echo $(strip $(4)) | sed s/CORNER/$$corner/) \
+            SDC=$$(echo $(strip $(5)) | sed s/MODE/$$mode/) PART_LIB=$(SI_VIEW_DIR)/trm_part_$$corner.lib $(6) \
+            $(PNR_SCRIPT_RUN) tools/si_timing.tcl > $$log.log 2>&1 || failed=1; \
+        grep -hE "^(si |SI TIMING |FLAT )" $$log.log || { tail -5 $$log.log; failed=1; }; \
+    done; done; exit $$failed
+
+SI_FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) \
+              TOP_SPEF=$$(echo $(FLAT_TOP_SPEF) | sed s/CORNER/$$corner/) \
+              PART_SPEF=$$(echo $(FLAT_PART_SPEF) | sed s/CORNER/$$corner/) FLAT_SDC=$$(echo $(FLAT_SDC_MODE) | sed s/MODE/$$mode/)
+
+.PHONY: si-timing si-part-timing si-top-timing si-flat-timing si-timing-fails
+si-timing: si-part-timing si-top-timing si-flat-timing
+
+si-part-timing: kit
+	@$(call si_sessions,part,$(SI_TIMING_DIR),$(SI_PART_ODB),$(SI_PART_SPEF),$(SI_PART_SDC))
+
+si-top-timing: kit
+	@$(call si_sessions,top,$(SI_TIMING_DIR),$(SI_TOP_ODB),$(SI_TOP_SPEF),$(SI_TOP_SDC))
+
+si-flat-timing: kit
+	@$(call si_sessions,flat,$(SI_TIMING_DIR),-,-,-,$(SI_FLAT_ENV))
+
+# The partition's slow SPEF with one coupling capacitance on its worst setup
+# path raised to 0.5 pF, and flat SPEFs without coupling, must fail.
+SI_FAULT = $(TOP_BUILD)/check_fault/si_timing
+
+si-timing-fails: kit
+	mkdir -p $(SI_FAULT)
+	env PLATFORM_DIR=$(CHECK_PLATFORM) SI_LEVEL=part SI_MODE=func SI_CORNER=slow REPORT=$(SI_FAULT)/base.rpt \
+	    STAGE_ODB=$(SI_PART_ODB) SPEF=$$(echo $(SI_PART_SPEF) | sed s/CORNER/slow/) SDC=$$(echo $(SI_PART_SDC) | sed s/MODE/func/) \
+	    $(PNR_SCRIPT_RUN) tools/si_timing.tcl > $(SI_FAULT)/base.log 2>&1 || { tail -5 $(SI_FAULT)/base.log; exit 1; }
+	python3 scripts/raise_coupling.py --report $(SI_FAULT)/base.rpt --value 0.5 \
+	    --spef $$(echo $(SI_PART_SPEF) | sed s/CORNER/slow/) --out $(SI_FAULT)/raised_slow.spef
+	scripts/expect_fail.sh "SI TIMING FAILED: part func slow setup slack" \
+	    env PLATFORM_DIR=$(CHECK_PLATFORM) SI_LEVEL=part SI_MODE=func SI_CORNER=slow REPORT=$(SI_FAULT)/raised.rpt \
+	        STAGE_ODB=$(SI_PART_ODB) SPEF=$(SI_FAULT)/raised_slow.spef SDC=$$(echo $(SI_PART_SDC) | sed s/MODE/func/) \
+	        $(PNR_SCRIPT_RUN) tools/si_timing.tcl
+	awk '/^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } !(cap && NF == 4)' \
+	    $$(echo $(FLAT_TOP_SPEF) | sed s/CORNER/fast/) > $(SI_FAULT)/uncoupled_top_fast.spef
+	awk '/^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } !(cap && NF == 4)' \
+	    $$(echo $(FLAT_PART_SPEF) | sed s/CORNER/fast/) > $(SI_FAULT)/uncoupled_part_fast.spef
+	scripts/expect_fail.sh "SI TIMING FAILED: no coupling capacitance was read" \
+	    env PLATFORM_DIR=$(CHECK_PLATFORM) SI_LEVEL=flat SI_MODE=func SI_CORNER=fast REPORT=$(SI_FAULT)/uncoupled.rpt \
+	        TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) TOP_SPEF=$(SI_FAULT)/uncoupled_top_fast.spef \
+	        PART_SPEF=$(SI_FAULT)/uncoupled_part_fast.spef FLAT_SDC=$$(echo $(FLAT_SDC_MODE) | sed s/MODE/func/) \
+	        $(PNR_SCRIPT_RUN) tools/si_timing.tcl
