@@ -92,7 +92,7 @@ TOP_CHECK_STEPS    := top-grt-overflow top-grt-overflow-fails top-scan top-scan-
                       top-partition-clocks top-partition-clocks-fails check-clock-slew check-clock-slew-fails
 POWER_FAIL_STEPS   := check-standby-sweep-fails check-standby-power-fails
 RELEASE_STEPS      := check-release-1.0 check-release-1.0-fails check-release-1.1 check-release-1.1-fails \
-                      check-release-1.2 check-release-1.2-fails
+                      check-release-1.2 check-release-1.2-fails check-release-1.3 check-release-1.3-fails
 RUN_STEPS           = MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS)
 RUN_STEPS_1_3       = TOP_RELEASE=1.3 MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS_1_3)
 
