@@ -94,6 +94,17 @@ close $file
 report_checks -path_delay $delay -group_path_count 10 -format end -digits 3 >> $report
 report_checks -path_delay $delay -fields {slew cap input_pins nets fanout} -digits 3 >> $report
 
+# Endpoints below a margin, for the ECO that mends them
+if {[info exists ::env(SI_ENDPOINTS)] && $::env(SI_ENDPOINTS) ne ""} {
+    set margin [expr {[info exists ::env(SI_ENDPOINT_MARGIN)] ? $::env(SI_ENDPOINT_MARGIN) : 0.0}]
+    set file [open $::env(SI_ENDPOINTS) w]
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max [expr {$margin - 1e-6}]] {
+        puts $file [format "%s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    close $file
+}
+
 if {[info exists ::env(SI_VICTIMS)] && $::env(SI_VICTIMS) ne ""} {
     report_net_couplings -digits 2 [get_nets $::env(SI_VICTIMS)] >> $report
 }

@@ -81,7 +81,7 @@ top-crosstalk: kit
 # as sign-off does and adds crosstalk alone (Elver-TRM Specification,
 # section 8.6).
 SI_TIMING_DIR   = $(TOP_BUILD)/si_timing
-SI_PART_ODB    ?= $(P13_RESULTS)/6_final.odb
+SI_PART_ODB    ?= $(if $(filter 1.4,$(TOP_RELEASE)),$(P14_RESULTS),$(P13_RESULTS))/6_final.odb
 SI_PART_SPEF   ?= $(CHECK_PART_FINAL)/trm_part_CORNER.spef
 SI_PART_SDC    ?= constraints/trm_part_1_3_MODE.sdc
 SI_TOP_ODB     ?= $(TOP_ROUTED_ODB)
