@@ -16,6 +16,8 @@ include eco/eco.mk
 include flow/analysis.mk
 include flow/releases.mk
 include flow/part_1_3.mk
+include flow/part_1_4.mk
+include flow/si.mk
 
 .PHONY: all ci ci-bench ci-checks ci-model ci-function ci-early model cases sim signoff views clean
 

@@ -1,0 +1,166 @@
+# ============================================================================
+# si_hold_eco.tcl
+# Delay cells for crosstalk-aware hold on a routed level
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set report   $::env(ECO_REPORT)
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach library $::env(ECO_LIBS) {
+    read_liberty $library
+}
+read_db $::env(ECO_IN)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc note {line} {
+    global report
+    puts "eco: $line"
+    set file [open $report a]
+    puts $file $line
+    close $file
+}
+file delete $report
+
+# ----------------------------------------------------------------------------
+# Endpoints and their cells
+# ----------------------------------------------------------------------------
+# Each line of the endpoint files is a pin and its crosstalk-aware hold
+# slack at the fast corner, one file a mode. A pin takes its worst slack.
+set slacks [dict create]
+foreach path $::env(ENDPOINTS) {
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        lassign $line pin slack
+        if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+            dict set slacks $pin $slack
+        }
+    }
+    close $file
+}
+if {[dict size $slacks] == 0} {
+    error "no endpoints in $::env(ENDPOINTS)"
+}
+
+# The cell is the shortest delay cell whose gain covers the miss and
+# 0.03 ns more. Under the early-edge crosstalk reading a delay cell gains
+# far less than its table delay, because its own short output net is
+# hastened too: a first round on release 1.3 gained 0.011, 0.048 and
+# 0.152 ns on average with the three cells (0.12, 0.16 and 0.29 ns by the
+# tables). A pin still short after a round takes a further cell ahead of
+# it in the next.
+proc delay_cell {slack} {
+    set need [expr {0.03 - $slack}]
+    if {$need <= 0.04} { return sg13g2_dlygate4sd2_1 }
+    return sg13g2_dlygate4sd3_1
+}
+
+# ----------------------------------------------------------------------------
+# Insertion
+# ----------------------------------------------------------------------------
+# Every start cell keeps its place and size; the new cells are legalized
+# alone, as near their pins as free sites allow.
+set start [dict create]
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+
+# The top's global routing capacity is not kept in the database.
+if {[info exists ::env(ECO_FASTROUTE)] && $::env(ECO_FASTROUTE) ne ""} {
+    source $::env(ECO_FASTROUTE)
+}
+global_route -start_incremental
+
+set added {}
+set index 0
+foreach pin [lsort [dict keys $slacks]] {
+    set slack [dict get $slacks $pin]
+    set cell [delay_cell $slack]
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set term_name [string range $pin [expr {$slash + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "instance $inst_name of $pin not found" }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL"} { error "pin $pin not found" }
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "$pin has no shape" }
+
+    incr index
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name si_hold_$::env(ECO_ROUND)_$index -net_name si_hold_net_$::env(ECO_ROUND)_$index]
+    set name [get_full_name $buffer]
+    lappend added $name
+    note [format "%-16s %-22s %8.4f  %-24s %s" $name $cell $slack $pin [$net getName]]
+}
+
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [lindex [dict get $start $name] 2]
+    }
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+set touched [dict create]
+foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+note "# [llength $added] delay cells, [dict size $touched] nets routed again"
+
+global_route -end_incremental
+set top_layer $::env(ECO_TOP_LAYER)
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer -verbose 1
+
+# New wires can break the antenna rule again.
+if {[check_antennas]} {
+    repair_antennas sg13g2_antennanp
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer -verbose 1
+}
+
+# Fill cells alone: the decap cells break the kit's Metal1 spacing rule.
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+set moved 0
+set removed 0
+dict for {name entry} $start {
+    if {[string match FILLER_* $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        incr removed
+    } elseif {[$inst getLocation] ne [lindex $entry 0] || [[$inst getMaster] getName] ne [lindex $entry 1]} {
+        incr moved
+    }
+}
+note "# cells added [llength $added], moved or resized $moved, removed $removed (fill cells aside)"
+if {$moved || $removed} { error "the ECO moved, resized or removed cells of the start" }
+
+write_db $::env(ECO_OUT)
+write_def $::env(ECO_DEF)
