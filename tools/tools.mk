@@ -141,3 +141,24 @@ si-timing-fails: kit
 	        TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) TOP_SPEF=$(SI_FAULT)/uncoupled_top_fast.spef \
 	        PART_SPEF=$(SI_FAULT)/uncoupled_part_fast.spef FLAT_SDC=$$(echo $(FLAT_SDC_MODE) | sed s/MODE/func/) \
 	        $(PNR_SCRIPT_RUN) tools/si_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Global routing of the hold ECO rounds
+# ----------------------------------------------------------------------------
+# Every round's incremental global route must end inside capacity. A round's
+# log with one overflow line added must fail.
+ECO_OVERFLOW = tools/eco_overflow.sh
+SI_ROUND_LOGS = $(wildcard $(1)/rounds/round_*/eco.log)
+
+.PHONY: part14-eco-overflow top14-eco-overflow si-eco-overflow-fails
+part14-eco-overflow: part14-route
+	$(ECO_OVERFLOW) $(call SI_ROUND_LOGS,$(P14_DIR))
+
+top14-eco-overflow:
+	$(ECO_OVERFLOW) $(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_4)
+
+si-eco-overflow-fails:
+	mkdir -p $(BUILD)/checks/eco_overflow
+	awk '{ print } /global_route: wall/ && !done { print "[INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks."; done = 1 }' \
+	    $(firstword $(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_4)) > $(BUILD)/checks/eco_overflow/eco.log
+	scripts/expect_fail.sh "ECO OVERFLOW CHECK FAILED" $(ECO_OVERFLOW) $(BUILD)/checks/eco_overflow/eco.log
