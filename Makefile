@@ -63,11 +63,13 @@ cases:
 # ============================================================================
 # Release 1.0's levels are built to GDS, then release 1.1's ECO on its
 # partition, release 1.1's top and release 1.2's top, which the checksum
-# checks hold to their release runs. Release 1.1's partition DEF and release
-# 1.2's top DEF are also the references of release 1.3's frozen pins and
-# ports. Release 1.3's partition is built beside the earlier tops, and
-# release 1.3's top on it. The sign-off command and the project's own checks
-# run on release 1.3's levels.
+# checks hold to their release runs. Release 1.3's partition and top are
+# built next: they are the start of release 1.4, whose hold ECO adds delay
+# cells to release 1.3's routed partition (timed alone and flat in release
+# 1.3's top) and then to release 1.3's routed top on the new partition's
+# views. The sign-off command and the project's own checks run on release
+# 1.4's levels, and the checks of placement and floorplan, which release
+# 1.4 keeps, on release 1.3's.
 #
 # The bench's CPU time is a sign-off figure and rises with the machine's
 # load, so each level's sign-off runs alone until its bench is done. The
@@ -75,28 +77,30 @@ cases:
 # start after the partition's bench, and the top's sign-off once all of
 # them and the partition's sign-off have ended, since its levels check reads
 # the partition's verdict. The power checks' bad inputs run after the top's
-# bench. Every step runs whatever another gave, and the summary lists each
-# step's result and each level's verdict. Release 1.3's top steps are made
-# with TOP_RELEASE=1.3 and logged in a folder of their own. The coupling
-# check and the router's crosstalk timing read the top's sign-off
-# extraction and run apart, as the top's extra DRC rules and the stricter
-# antenna check do: make top-coupling top-crosstalk TOP_RELEASE=1.3.
+# bench, and the signal-integrity checks, which read sign-off's extraction,
+# after both sign-offs. Every step runs whatever another gave, and the
+# summary lists each step's result and each level's verdict. The top's
+# extra DRC rules and the stricter antenna check run apart:
+# make top-drc-extra top-antenna-strict TOP_RELEASE=1.4.
 SIGNOFF_LOGS       := $(BUILD)/signoff/steps
 SIGNOFF_LOGS_1_3   := $(SIGNOFF_LOGS)/top_1_3
-PART_CHECK_STEPS   := part13-scan part13-scan-fails part13-insertion part13-insertion-fails \
-                      part13-routed part13-routed-fails part13-pin-pairs part13-pin-pairs-fails part13-shapes \
-                      part13-depth part13-depth-fails part13-classes part13-classes-fails
-TOP_CHECK_STEPS    := top-grt-overflow top-grt-overflow-fails top-scan top-scan-fails \
-                      top-strips top-strips-fails top-channels top-channels-fails \
-                      top-pin-order top-pin-order-fails top-ports-fails \
+SIGNOFF_LOGS_1_4   := $(SIGNOFF_LOGS)/top_1_4
+PART_CHECK_STEPS   := part14-scan part14-scan-fails part14-insertion part13-insertion-fails \
+                      part13-routed part13-routed-fails part14-shapes part14-pin-pairs part13-pin-pairs-fails \
+                      part13-shapes part14-depth part13-depth-fails part14-classes part13-classes-fails
+TOP_PLACED_STEPS   := top-grt-overflow top-grt-overflow-fails top-strips top-strips-fails top-ports-fails
+TOP_CHECK_STEPS    := top-scan top-scan-fails top-channels top-channels-fails top-pin-order top-pin-order-fails \
                       check-reset-x check-flat-timing check-clock-insertion check-tm2-spacing \
                       check-scan-enable check-scan-enable-fails check-shapes-top views \
                       top-partition-clocks top-partition-clocks-fails check-clock-slew check-clock-slew-fails
+SI_STEPS           := part14-eco-overflow top14-eco-overflow si-eco-overflow-fails si-timing si-timing-fails \
+                      top-glitch part-glitch top-glitch-fails part-glitch-fails
 POWER_FAIL_STEPS   := check-standby-sweep-fails check-standby-power-fails
 RELEASE_STEPS      := check-release-1.0 check-release-1.0-fails check-release-1.1 check-release-1.1-fails \
                       check-release-1.2 check-release-1.2-fails check-release-1.3 check-release-1.3-fails
 RUN_STEPS           = MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS)
 RUN_STEPS_1_3       = TOP_RELEASE=1.3 MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS_1_3)
+RUN_STEPS_1_4       = TOP_RELEASE=1.4 MAKE='$(MAKE)' scripts/run_steps.sh $(SIGNOFF_LOGS_1_4)
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
@@ -104,17 +108,22 @@ signoff:
 	$(RUN_STEPS) part13-views & part=$$!; \
 	$(RUN_STEPS) top-layout eco-top-layout release-1.2; wait $$part
 	$(RUN_STEPS_1_3) top-layout top-spef
-	$(RUN_STEPS) part13-signoff & part=$$!; scripts/after_bench.sh $(SIGNOFF_LOGS)/part13-signoff.log $$part; \
-	$(RUN_STEPS_1_3) check-standby-sweep & sweep=$$!; $(RUN_STEPS_1_3) check-standby-power & power=$$!; \
-	$(RUN_STEPS) $(PART_CHECK_STEPS); $(RUN_STEPS_1_3) $(TOP_CHECK_STEPS); wait $$part $$sweep $$power
-	$(RUN_STEPS_1_3) top-signoff & top=$$!; scripts/after_bench.sh $(SIGNOFF_LOGS_1_3)/top-signoff.log $$top; \
-	$(RUN_STEPS_1_3) $(POWER_FAIL_STEPS); wait $$top
+	$(RUN_STEPS) part14-views
+	$(RUN_STEPS_1_4) top-layout top-spef
+	$(RUN_STEPS) part14-signoff & part=$$!; scripts/after_bench.sh $(SIGNOFF_LOGS)/part14-signoff.log $$part; \
+	$(RUN_STEPS_1_4) check-standby-sweep & sweep=$$!; $(RUN_STEPS_1_4) check-standby-power & power=$$!; \
+	$(RUN_STEPS) $(PART_CHECK_STEPS); $(RUN_STEPS_1_3) $(TOP_PLACED_STEPS); $(RUN_STEPS_1_4) $(TOP_CHECK_STEPS); \
+	wait $$part $$sweep $$power
+	$(RUN_STEPS_1_4) top-signoff & top=$$!; scripts/after_bench.sh $(SIGNOFF_LOGS_1_4)/top-signoff.log $$top; \
+	$(RUN_STEPS_1_4) $(POWER_FAIL_STEPS); wait $$top
+	$(RUN_STEPS_1_4) $(SI_STEPS)
 	$(RUN_STEPS) $(RELEASE_STEPS)
 	@echo "== sign-off steps"; cat $(SIGNOFF_LOGS)/results
 	@echo "== sign-off steps of release 1.3's top"; cat $(SIGNOFF_LOGS_1_3)/results
-	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/part13-signoff.log $(SIGNOFF_LOGS_1_3)/top-signoff.log || echo "no sign-off verdict"
-	@grep -h "rtl_simulation_s\|bench " $(SIGNOFF_LOGS)/part13-signoff.log $(SIGNOFF_LOGS_1_3)/top-signoff.log | head -4 || true
-	@! grep -q FAILED $(SIGNOFF_LOGS)/results $(SIGNOFF_LOGS_1_3)/results
+	@echo "== sign-off steps of release 1.4's top"; cat $(SIGNOFF_LOGS_1_4)/results
+	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/part14-signoff.log $(SIGNOFF_LOGS_1_4)/top-signoff.log || echo "no sign-off verdict"
+	@grep -h "rtl_simulation_s\|bench " $(SIGNOFF_LOGS)/part14-signoff.log $(SIGNOFF_LOGS_1_4)/top-signoff.log | head -4 || true
+	@! grep -q FAILED $(SIGNOFF_LOGS)/results $(SIGNOFF_LOGS_1_3)/results $(SIGNOFF_LOGS_1_4)/results
 
 clean:
 	rm -rf $(BUILD)/ci $(BUILD)/trm_part $(BUILD)/trm_top

@@ -78,3 +78,50 @@ part14-signoff: part13-synth part14-layout
 part14-picture: part14-layout
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/routed_image.py -rd layout=$(abspath $(P14_FINAL)/trm_part.gds) \
 	    -rd properties=$(KIT_DIR)/ihp-sg13g2/sg13g2.lyp -rd image=$(abspath doc/images/trm_part_1_4.png)
+
+# ============================================================================
+# Checks of the changed partition
+# ============================================================================
+# Release 1.3's checks of the routed partition, on release 1.4's layout.
+# The floorplan, placement and channel checks of release 1.3 stand, since
+# every cell of release 1.3 keeps its place.
+P14_FAULTS := $(P14_DIR)/check_fault
+
+.PHONY: part14-scan part14-scan-fails part14-insertion part14-shapes part14-pin-pairs part14-depth part14-classes
+
+part14-scan: part14-layout
+	$(SCAN_SHIFT) --netlist $(P14_FINAL)/trm_part.v --work $(P14_DIR)/scan
+
+# A netlist whose first scan flop has its scan enable tied low must fail.
+part14-scan-fails: part14-layout
+	mkdir -p $(P14_FAULTS)
+	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(P14_FINAL)/trm_part.v > $(P14_FAULTS)/scan_enable_low.v
+	scripts/expect_fail.sh "SCAN SHIFT FAILED" \
+	    $(SCAN_SHIFT) --netlist $(P14_FAULTS)/scan_enable_low.v --work $(P14_FAULTS)/scan
+
+p14_insertion = env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 CORNER=$(1) LIMIT_NS=$(2) CLOCK=clk_core \
+                STAGE_ODB=$(P14_RESULTS)/6_final.odb STAGE_SDC=$(P13_SDC) \
+                STAGE_SPEF=$(P14_FINAL)/trm_part_$(1).spef REPORT=$(P14_DIR)/clock/insertion_$(1).rpt \
+                $(PNR_SCRIPT_RUN) scripts/clock_insertion.tcl
+
+part14-insertion: part14-spef
+	mkdir -p $(P14_DIR)/clock
+	$(call p14_insertion,slow,$(PART_INSERTION_NS)) | grep -E "^(slow|FAIL|CLOCK)"
+	$(call p14_insertion,typ,$(PART_INSERTION_NS)) | grep -E "^(typ|FAIL|CLOCK)"
+	$(call p14_insertion,fast,$(PART_INSERTION_NS)) | grep -E "^(fast|FAIL|CLOCK)"
+
+part14-shapes: part14-layout
+	$(CHECK_CHANNELS) --def $(P14_FINAL)/trm_part.def
+	python3 scripts/check_shapes.py --expect 4 --netlist $(P14_FINAL)/trm_part.v --def $(P14_FINAL)/trm_part.def
+
+part14-pin-pairs: part14-views
+	$(CHECK_PIN_PAIRS) --lef $(P14_VIEWS)/trm_part.lef
+
+part14-depth: part14-layout
+	$(BUFFER_DEPTH) --netlist $(P14_FINAL)/trm_part.v
+
+# Cells by class beside release 1.3's, the delay cells of the hold ECO in a
+# class of their own
+part14-classes: part14-layout
+	python3 scripts/cell_classes.py --name "release 1.3" --def $(P13_FINAL)/trm_part.def \
+	    --name "release 1.4" --def $(P14_FINAL)/trm_part.def

@@ -18,6 +18,14 @@ GLITCH_FAULT_CORNER ?= slow
 # Driving cells of the input ports, as both modes' SDCs of both levels set them
 GLITCH_PORT_DRIVERS ?= clk_core=sg13g2_buf_8/X clk_disp=sg13g2_buf_8/X *=sg13g2_buf_2/X
 
+# Release 1.4's levels and sign-off runs with TOP_RELEASE=1.4
+ifeq ($(TOP_RELEASE),1.4)
+GLITCH_TOP_DIR      ?= $(BUILD)/trm_top_1_4
+GLITCH_TOP_SPEF     ?= $(BUILD)/signoff/trm_top_1_4/parasitics/CORNER.spef
+GLITCH_PART_VIEWS   ?= $(BUILD)/trm_part_1_4/views
+GLITCH_PART_DIR     ?= $(BUILD)/trm_part_1_4
+GLITCH_PART_SPEF    ?= $(BUILD)/signoff/trm_part_1_4/parasitics/CORNER.spef
+endif
 GLITCH_TOP_DIR      ?= $(BUILD)/trm_top_1_3
 GLITCH_TOP_DEF      ?= $(GLITCH_TOP_DIR)/final/trm_top.def
 GLITCH_TOP_V        ?= $(GLITCH_TOP_DIR)/final/trm_top.v

@@ -61,7 +61,7 @@ proc delay_cell {slack} {
 # Insertion
 # ----------------------------------------------------------------------------
 # Every start cell keeps its place and size; the new cells are legalized
-# alone, as near their pins as free sites allow.
+# alone.
 set start [dict create]
 foreach inst [$block getInsts] {
     dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
@@ -90,6 +90,18 @@ foreach pin [lsort [dict keys $slacks]] {
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
     if {!$found} { error "$pin has no shape" }
+
+    # Halfway to the driver: at the pins, the cells crowded the band under
+    # the SRAMs' pin rows, and the incremental global route ended 43 tracks
+    # over there against 30 halfway.
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        if {$found} {
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
+        }
+    }
 
     incr index
     set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \

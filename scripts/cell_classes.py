@@ -17,6 +17,7 @@ CLASSES = [
     ("clock gates",             r"^sg13g2_s?lgcp_",          None),
     ("clock tree",              None,                        r"^(clkbuf|clkload|clkinv|delaybuf)_"),
     ("hold buffers",            None,                        r"^hold\d+$"),
+    ("crosstalk hold cells",    None,                        r"^si_hold_\d+_\d+$"),
     ("designed trees",          None,                        r"^(tree|tree_inverter|length_repeater)_\d+$"),
     ("port buffers",            None,                        r"^(input|output)\d+$|^scan_(in|out)\d+_buffer$"),
     ("setup and electrical repair", None,
