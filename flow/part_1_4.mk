@@ -125,3 +125,18 @@ part14-depth: part14-layout
 part14-classes: part14-layout
 	python3 scripts/cell_classes.py --name "release 1.3" --def $(P13_FINAL)/trm_part.def \
 	    --name "release 1.4" --def $(P14_FINAL)/trm_part.def
+
+# ============================================================================
+# Congestion of release 1.3's partition
+# ============================================================================
+# The first global route of release 1.3's partition, whose routes release
+# 1.4 keeps, drawn over its layout.
+P13_GRT_LOG := $(P13_WORK)/logs/ihp-sg13g2/trm_part/base/5_1_grt.log
+
+.PHONY: part13-congestion-picture
+part13-congestion-picture: part13-layout
+	mkdir -p $(P13_DIR)/congestion
+	$(GRT_OVERFLOW) --report $(P13_GRT_LOG) congestion.rpt $(P13_DIR)/congestion/first_route.rpt
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/congestion_image.py \
+	    -rd report=$(abspath $(P13_DIR)/congestion/first_route.rpt) \
+	    -rd floorplan=$(abspath $(P13_FINAL)/trm_part.def) -rd image=$(abspath doc/images/trm_part_1_3_congestion.png)
