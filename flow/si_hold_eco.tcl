@@ -91,15 +91,17 @@ foreach pin [lsort [dict keys $slacks]] {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { error "$pin has no shape" }
 
-    # Halfway to the driver: at the pins, the cells crowded the band under
-    # the SRAMs' pin rows, and the incremental global route ended 43 tracks
-    # over there against 30 halfway.
+    # A quarter of the way to the driver: at the pins, the cells crowded the
+    # band under the SRAMs' pin rows, and the incremental global route ended
+    # 43 tracks over there against 33. Halfway it ended 30 over, but a delay
+    # cell's weak output then reached an SRAM input over a long wire in
+    # 0.72 ns, against the macro's limit of 0.595 ns.
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
         lassign [$driver getAvgXY] found driver_x driver_y
         if {$found} {
-            set x [expr {($x + $driver_x) / 2}]
-            set y [expr {($y + $driver_y) / 2}]
+            set x [expr {$x + 0.25 * ($driver_x - $x)}]
+            set y [expr {$y + 0.25 * ($driver_y - $y)}]
         }
     }
 
