@@ -42,10 +42,10 @@ ci-model:
 	$(PYTHON) model/plane.py --self-test
 	$(PYTHON) model/cases.py --check
 
-# Release 1.3's function
+# Release 1.4's function
 ci-function:
-	$(SIGNOFF) run signoff/trm_top_1_3.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/trm_top_function
-	$(SIGNOFF) run signoff/trm_part_1_3.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/trm_part_function
+	$(SIGNOFF) run signoff/trm_top_1_4.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/trm_top_function
+	$(SIGNOFF) run signoff/trm_part_1_4.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/trm_part_function
 
 ci-early: early-part early-top early-eco early-1.3
 

@@ -609,3 +609,72 @@ R9   The macro outputs need no listing:        minor     No slew listing. The   
 
 The findings were taken into the plan before the first layout of release
 1.3. The status column gives the figures of release 1.3's release run.
+
+7. Review of release 1.4's signal-integrity method and plans
+=============================================================
+
+The signal-integrity method of release 1.4 (Elver-TRM Specification,
+section 8.6, as first drafted) and the plans for the top and the partition
+were reviewed before the first layout by a reviewer with no part in them.
+The review worked concrete cases in this order: where the glitch bound or
+the timing run is not an upper bound, the fixes against the routing
+capacity of the margins and channels, and the budgets. It read release
+1.3's routed top and extraction, the kit's extraction rules and Liberty,
+and the first crosstalk-aware timing reports, was limited to about ten
+minutes and stopped at five serious faults. The findings are listed in the
+following table, with the runs that cover them.
+
+===  ========================================  ========  ==============================  ==============================  =============
+ID   Failing case                              Severity  Fix                             Test or run                     Status
+===  ========================================  ========  ==============================  ==============================  =============
+R1   The top's fixes were sized on release     serious   The bound is the largest        make top-glitch on release      open: 431 top
+     1.3's single-pole bound, while the                  window integral of each         1.3's top at three corners,     nets and 4,728
+     drafted Devgan metric gives                         aggressor's step response over  then on each fixed copy.        of the
+     length_repeater_162_out (1,524.5 um,                its edge length, still an                                       partition's
+     331 fF coupled, 2.40 kOhm) about 3.6                upper bound and bounded by                                      over (worst
+     VDD. Wire spacing alone cannot bring                VDD per aggressor. Spacing,                                     1.29 and 1.10
+     1.5 mm lanes under 30%.                             stronger drivers and shields                                    VDD); trials
+                                                         were judged on it.                                              in the run
+                                                                                                                         record
+
+R2   The folded coupling took the far-row      serious   One neighbour's part is         top-glitch-fails and            passed: the
+     fringe as ground, which understates a               fringe(s) minus the fringe at   part-glitch-fails (a lane at    folded lane
+     neighbour at 0.42 um by up to 0.024                 the least spacing, the most     0.42 um beside a passing        takes net5524
+     fF/um on Metal3, and the timing run                 shielded ground part. The       victim). Timing: listed as a    from 0.291 to
+     sees no folded neighbour on either                  timing run's blindness to       weakness.                       0.741 of VDD;
+     edge. SRAM outputs switch between 30%               folded neighbours and the                                       timing
+     and 70% with a derate of 0.5.                       SRAM edges' threshold factor                                    weakness open
+                                                         are listed.
+
+R3   The hold ECO's margin rested on table     serious   Each round times the ECO'd      make part14-views and           passed:
+     delays, while the early-edge reading                level with crosstalk again,     make si-timing                  partition
+     takes most of a delay cell's delay:                 and the cells were chosen from  TOP_RELEASE=1.4.                +0.010 ns,
+     the path from u_bank2.read_data[7] to               the gains measured in a first                                   flat +0.011
+     u_bank3's A_DIN[7] loses 0.037 ns over              round (0.011, 0.048, 0.152 ns                                   ns with
+     five gates.                                         for dlygate4sd1_1, sd2_1,                                       crosstalk;
+                                                         sd3_1).                                                         circuit
+                                                                                                                         simulation of
+                                                                                                                         the reading
+                                                                                                                         not run
+
+R4   Spacing in units off the track grid: the  serious   Spacing is given in tracks.     Trial on a copy of the top:     open: three
+     nets between the fences already sit at              Shields or a layer change are   337 margin nets at three        times the
+     0.64 um (two tracks), and three tracks              the only fixes left for the     times the spacing, then         spacing left
+     for 42 nets need 126 of the 76 tracks               margins, and they do not fit    make top-glitch.                1,859 tracks
+     that the channel leaves after its                   the capacity of release 1.2's                                   over and 416
+     derating. The south margin's entry                  floorplan, which release 1.4                                    nets over the
+     already uses 114 Metal3 and Metal5                  keeps.                                                          limit
+     tracks.
+
+R5   The ECO list and setup budget came from   serious   Each round lists the pins of    si_hold_rounds.sh and make      passed: setup
+     the partition alone, while flat hold                the partition alone and of all  si-flat-timing, setup at slow   +0.081 ns
+     failed at 2,193 endpoints and flat                  four flat copies, and the       and hold at fast.               alone, +0.052
+     setup is +0.050 ns. The new cells go                rounds end when neither has a                                   ns flat; ECO
+     into the band under the SRAMs' pins,                pin under 0.01 ns. The cells                                    route 33
+     which overflows already.                            stand a quarter of the way                                      tracks over
+                                                         from pin to driver.                                             (open)
+===  ========================================  ========  ==============================  ==============================  =============
+
+The findings were taken into the method and the plans before the first
+layout of release 1.4. The status column gives the working build's figures
+of release 1.4, whose layouts its release run rebuilds.

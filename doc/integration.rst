@@ -98,20 +98,26 @@ not included in that figure.
 5. Hand-off views
 =================
 
-``make views TOP_RELEASE=1.2``, which ``make signoff`` runs, writes the
-hand-off views of release 1.2 of the block and of its partition from their
-final databases, into ``build/trm_top_1_2/handoff`` and
-``build/trm_part/handoff``. The partition is release 1.1's ECO on release
-1.0's routed partition, and the block is release 1.2's top, laid out again
-on a new floorplan with release 1.0's netlist, ports and die around that
-partition, with the partition merged into its GDS. Every view is written by
-a make step from the committed scripts, and none is kept in the repository.
-A step runs again only when the content of one of its inputs changes.
-``make release-1.0`` builds release 1.0's layouts of both levels, and
-``make views`` without ``TOP_RELEASE`` writes release 1.1's block views
-(release 1.0's top with the changed partition) into
-``build/trm_top/handoff``. The RTL delivered with them is ``rtl/``, release
-1.1's, which release 1.2 does not change.
+``make views TOP_RELEASE=1.4``, which ``make signoff`` runs, writes the
+hand-off views of release 1.4 of the block and of its partition from their
+final databases, into ``build/trm_top_1_4/handoff`` and
+``build/trm_part_1_4/handoff``. Release 1.4's partition is release 1.3's
+routed partition, laid out from synthesis of ``rtl/`` inside release 1.1's
+outline and pins, with 852 delay cells added for hold with crosstalk.
+Release 1.4's block is release 1.3's routed top, on release 1.2's
+floorplan, ports and die, with one delay cell added, and the partition is
+merged into its GDS. Every view is written by a make step from the
+committed scripts, and none is kept in the repository. A step runs again
+only when the content of one of its inputs changes. The views of earlier
+releases are written by ``make views`` with ``TOP_RELEASE=1.3`` or
+``1.2``, or without it for release 1.1 (release 1.0's top with release
+1.1's partition). The RTL delivered with them is ``rtl/``, which no
+release since 1.1 changes.
+
+The timing views are written without crosstalk, as sign-off times. Timing
+of the chip that is to include crosstalk should read the SPEF views with
+their coupling capacitances, as the project's crosstalk-aware checks do
+(Elver-TRM Specification, section 8.6), rather than the Liberty views.
 
 The Liberty and SPEF views are given at the following corners. The kit's
 fast SRAM view is characterized at -55 C and stands in for -40 C.
@@ -288,6 +294,14 @@ netlist with the withdrawn shape, also where the instance name carries a
 =====================
 
 The following limitations are known.
+
+* By the glitch bound of the Elver-TRM Specification, section 8.6, nets of
+  both levels can see a glitch above 30% of VDD, among them the top's
+  repeater lanes along the margins and the nets between the fences. The
+  kit's libraries carry no noise data, so the bound counts every coupled
+  and folded neighbour at its fastest edge against a DC limit. A chip team
+  with noise immunity data for the receivers can judge these nets from
+  the SPEF views.
 
 * Stamps at one word per core cycle are sustained only when they spread over
   the banks. A stream that keeps hitting one bank of one partition is served

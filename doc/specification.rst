@@ -56,26 +56,32 @@ total                                                                           
 
 The counts of each release are given in the following table. Release 1.1
 changed the partition by an ECO of five cells and kept release 1.0's top,
-release 1.2 laid the top out again on release 1.1's partition, and release
+release 1.2 laid the top out again on release 1.1's partition, release
 1.3 laid out both levels again, the partition from synthesis of release
-1.1's RTL.
+1.1's RTL, and release 1.4 added delay cells to both of release 1.3's
+routed levels (sections 7.2 and 8.6).
 
-======================================= ============ ============ ============ ============
-Count                                   Release 1.0  Release 1.1  Release 1.2  Release 1.3
-======================================= ============ ============ ============ ============
-Partition, synthesized                  11,623       11,623       11,623       11,552
-Partition, placed                       15,579       15,584       15,584       15,505
-Partition, antenna diodes (in placed)   354          354          354          354
-Partition, fill cells                   42,990       42,964       42,964       39,897
-Top, synthesized                        10,829       10,829       10,829       10,829
-Top, placed                             19,522       19,522       18,446       19,356
-Top, antenna diodes (in placed)         2,075        2,075        2,090        2,107
-Top, fill cells                         81,186       81,186       84,108       80,938
-Total, synthesized                      57,321       57,321       57,321       57,037
-Total, placed                           81,838       81,858       80,782       81,376
-======================================= ============ ============ ============ ============
+======================================= ============ ============ ============ ============ ============
+Count                                   Release 1.0  Release 1.1  Release 1.2  Release 1.3  Release 1.4
+======================================= ============ ============ ============ ============ ============
+Partition, synthesized                  11,623       11,623       11,623       11,552       11,552
+Partition, placed                       15,579       15,584       15,584       15,505       16,357
+Partition, antenna diodes (in placed)   354          354          354          354          354
+Partition, fill cells                   42,990       42,964       42,964       39,897       36,222
+Top, synthesized                        10,829       10,829       10,829       10,829       10,829
+Top, placed                             19,522       19,522       18,446       19,303       19,304
+Top, antenna diodes (in placed)         2,075        2,075        2,090        2,107        2,107
+Top, fill cells                         81,186       81,186       84,108       81,141       81,136
+Total, synthesized                      57,321       57,321       57,321       57,037       57,037
+Total, placed                           81,838       81,858       80,782       81,323       84,732
+======================================= ============ ============ ============ ============ ============
 
-The figures of release 1.3 come from its release run, those of release 1.0
+Release 1.3's top counts were first given as 19,356 placed cells and
+80,938 fill cells. Those were the counts of an earlier layout of the top,
+before its routed ECO was run again, whose hold repair placed 53 fewer
+cells; the release run's layout holds 19,303, as sign-off's
+``placed_cells`` also gives. The figures of releases 1.3 and 1.4 come from
+their layouts, those of release 1.0
 from runs part-16 and top-26, those of release 1.1 from its ECO on them,
 and those of release 1.2 from run top-30. Release 1.3's partition is
 synthesized from release 1.1's RTL, which earlier releases synthesized only
@@ -798,6 +804,21 @@ Placed cells                        15,584       15,505
 
 The designed trees include 316 length repeaters.
 
+Release 1.4 keeps every cell of release 1.3's partition in its place and
+adds 852 delay cells (158 ``sg13g2_dlygate4sd2_1`` and 694
+``sg13g2_dlygate4sd3_1``), one ahead of each pin whose hold at the fast
+corner with crosstalk is under 0.01 ns, alone or in any of the four
+partitions of the top flat (section 8.6). Most stand before SRAM data and
+address inputs of both ports, the rest before the feedthrough registers.
+Each is placed a quarter of the way from its pin to the pin's driver and
+legalized into a free site, and only its nets are routed again. The
+release adds no shield, spacing rule or layer change at either level,
+because the glitch bound is set by the share of each net's capacitance
+that couples, which only shields could lower, and the margins and channels
+of release 1.2's floorplan have no tracks for them (section 8.6). The top
+adds one delay cell, before ``u_input.stamp_ready``.
+``runs/release_1_4_hold_cells.txt`` lists every added cell with its pin.
+
 7.3 Sizes
 ---------
 
@@ -1099,6 +1120,132 @@ which the top drives over the longest clock wires of the block. The partitions' 
 0.1 ns on average (``clock_slew_ps`` of 54 ps and 66 ps in release 1.2's
 sign-off).
 
+8.6 Signal integrity
+--------------------
+
+Release 1.4 holds both levels to crosstalk-aware timing and to a glitch
+limit, on the routed layouts and sign-off's extraction. Neither is a check
+of the sign-off command, so both are project checks (Elver-TRM Verification
+Plan, section 9), and ``make signoff`` runs them as steps after both
+levels' sign-off.
+
+**Crosstalk-aware timing.** The router times each level on its corner SPEF
+with the coupling capacitances kept, with its sign-off aim set to the
+tables' reading (share and early factors of 1, no stacking, pin or port
+terms) and its coupling factor at 2, the setting that models crosstalk as
+an extraction-based sign-off finds it. Without the coupling factor the same
+session reads within 2 ps of sign-off's slack (release 1.3: 0.732 and
+0.046 ns in the partition against sign-off's 0.731 and 0.048 ns, 0.842 and
+0.151 ns at the top as at sign-off), so the difference between the two
+readings is crosstalk alone. The settings are
+given in the tools' notes. For a late edge, the router adds the delay that
+the net's coupled share and those aggressors whose timing windows overlap
+the victim's edge can cause. For an early edge it removes what the coupled
+share, the input's slew and the driving gate allow, whatever the
+aggressors' windows, so hold is timed as if every aggressor switched with
+the victim. The router times both edges, so no separate bound is needed
+for early edges. Setup is timed at the slow corner and hold at the fast
+corner, in the functional and shift modes. Each level is timed alone (the
+top with the partitions' timing views of the same corner) and both levels
+flat, with each net joined at the partitions' pins and its coupling
+capacitances kept. The limit is a slack of at least zero everywhere.
+Release 1.3's reading of -0.721 ns at the top came from the router's full
+aim, whose share factor of 1.04 and stacking term are no crosstalk.
+
+The early-edge reading is severe: it gives some gates of short paths a
+negative delay (an ``a22oi_1`` at -0.057 ns with a 0.151 ns input edge) and
+takes most of the delay of a delay cell. The neighbours that the extraction
+folds into ground (see below) add their load to both edges but no
+crosstalk delta, which is a known weakness of the timing run. The glitch
+bound counts them.
+
+**Noise limit.** None of the cell or SRAM Liberty files of the kit carries
+noise immunity data (no ``ccsn`` or noise groups at any corner), so a
+glitch at a receiving input is limited to 30% of VDD, a customary DC noise
+margin for static CMOS inputs. The bound below is a fraction of the
+aggressor's swing, which is VDD at every corner, so the limit is the same
+fraction at every corner. In volts it is tightest at the slow corner
+(0.324 V at 1.08 V). The bound itself is largest where the holding
+resistance and the aggressors' edge rates are largest, so every corner is
+checked with its own extraction, Liberty and edges.
+
+**Coupling model.** Couplings are read from sign-off's corner SPEFs. The
+kit's extraction rules ("Extraction Rules for OpenRCX", the ``DIST`` tables
+of each ``Metal N OVER``, ``UNDER`` and ``OVER ... UNDER`` section) give a
+coupling capacitance only for a neighbour at the least spacing (0.21 um,
+0.118 fF/um on Metal3 over substrate). From the next row (0.42 um) on, the
+neighbour's part is folded into the fringe column, which the extraction
+books to ground. Such a neighbour still switches, so the glitch check finds
+every parallel wire of another net on the same layer between the first
+row without coupling and the tables' last row (2.52 um) in the routed DEF.
+Only the nearest wire on each side counts over any stretch, since it
+screens those behind it. The common length L gives the coupling
+L * (fringe(s) - fringe(least spacing)), the largest over the layer's
+tables. The fringe at the least spacing is the ground part under the most
+shielding, so the difference bounds the neighbour's share whatever lies
+above and below. A folded neighbour's charge can be no more than the ground
+capacitance that the extraction booked along the victim, and neighbours
+beyond 2.52 um are not counted.
+
+**Glitch bound.** Each victim is its extracted network, with every
+capacitor at its node (ground, couplings, and the input capacitance of its
+receiving pins, the least of the Liberty's values), held through its
+drivers' output resistances. The holding resistance is the steepest slope
+of the driver's transition table over load divided by ln 4, which
+overstates a transistor held in its linear region. A step of one aggressor
+leaves a response at every node that is never negative, since the network
+is passive. An aggressor edge of swing VDD and slope at most
+S = VDD ln 4 / slew (the steepest slope of a single-pole edge of the
+aggressor's fastest 20-80% transition) therefore gives at most S times the
+largest integral of that response over a window of VDD / S. Each
+aggressor's part is taken at its own worst window, and the parts add, so
+the bound holds for every combination of edges and every timing window.
+The windows are one grid step longer than the edge, so that the grid never
+lowers the bound. Folded neighbours fill the nodes that answer the load
+most first, up to each node's ground capacitance. The bound is the largest
+value at any receiving pin of the victim. It is tighter than the steady
+state of the same network under the same currents (Devgan's metric,
+A. Devgan, "Efficient coupled noise estimation for on-chip interconnects",
+ICCAD 1997), which release 1.3's top exceeded by up to 106 times VDD on
+the 3.3 mm nets between the fences, because their resistance and
+capacitance take far longer to charge than an aggressor edge lasts.
+
+The checks and their bad inputs are given in the following table.
+
+=================== ================================================ ==========================================
+Check               Judges                                           Bad input that must fail
+=================== ================================================ ==========================================
+``si-part-timing``  setup at slow and hold at fast, func and shift:  the partition's slow SPEF with one
+``si-top-timing``   the partition alone, the top alone, both levels  coupling of its worst setup path raised
+``si-flat-timing``  flat                                             to 0.5 pF; flat SPEFs without coupling
+``part-glitch``     every signal net of the partition, three corners a SPEF without coupling; one capacitor
+``top-glitch``      the top's nets in channels and margins           raised; a folded lane laid beside a
+                                                                     passing victim in the DEF
+=================== ================================================ ==========================================
+
+Release 1.4's figures are given in the following table. Setup is at the
+slow corner and hold at the fast corner, the worse of the two modes. The
+glitch figures are the most nets over at any corner and the worst bound at
+any corner.
+
+=========== =========================== =========================== =================================
+Level       Setup, tables / crosstalk   Hold, tables / crosstalk    Glitch bound, nets over (worst)
+=========== =========================== =========================== =================================
+Partition   +0.719 / +0.081 ns          +0.090 / +0.010 ns          4,728 of 15,867 (1.10 VDD)
+Top         +0.841 / +0.052 ns          +0.151 / +0.074 ns          431 of 1,082 (1.29 VDD)
+Flat        +0.753 / +0.052 ns          +0.094 / +0.011 ns          not judged flat
+=========== =========================== =========================== =================================
+
+Crosstalk-aware timing is met at every level and flat. Release 1.3 read
+-0.173 ns of hold with crosstalk in the partition (716 pins) and -0.039 ns
+at the top (one pin), and release 1.4 adds a delay cell before each such
+pin (section 7.2). The glitch bound is not met. By it, the top's repeater
+lanes along the margins and the nets between the fences and through the
+channels, and about a third of the partition's nets, can see more than 30%
+of VDD. The fixes that release 1.2's floorplan allows (more spacing,
+stronger holding drivers) leave them over the limit, and shields do not fit
+its margins and channels (``runs/release_1_4.rst``, section 4).
+
 9. Test
 =======
 
@@ -1288,3 +1435,14 @@ and the partitions' clock distribution of sections 6.5 and 7.1.
 ``make signoff`` on a clean checkout builds releases 1.0 to 1.2 and
 checks them against their checksums, and builds and signs off release
 1.3's levels. The README gives the release commit and its run.
+
+Release 1.4 changes neither the RTL, the constraints nor the testbench. It
+adds delay cells to release 1.3's routed partition and top for hold with
+crosstalk (sections 7.2 and 8.6), with every cell of release 1.3 in its
+place and only the changed nets routed again. The sign-off configurations
+freeze placement, pins, pin order and outline against release 1.3's
+levels, and the top's ports too. ``make signoff`` on a clean checkout
+builds releases 1.0 to 1.3 and checks them against their checksums, builds
+release 1.4's levels from release 1.3's, signs them off and runs the
+crosstalk-aware timing and glitch checks. The README gives the release
+commit and its run.

@@ -1235,6 +1235,15 @@ Target                     Check                            Limit
 ``check-clock-slew``       Slew at every clock network      0.30 ns (Specification, section 8.5)
                            pin of both levels, every mode
                            and corner
+``si-part-timing``,        Crosstalk-aware setup (slow)     Slack not negative (Specification,
+``si-top-timing``,         and hold (fast), func and        section 8.6)
+``si-flat-timing``         shift, each level and flat
+``part-glitch``,           Glitch bound of every signal     30% of VDD (Specification,
+``top-glitch``             net of the partition and of the  section 8.6)
+                           top's nets in channels and
+                           margins, three corners
+``part14-eco-overflow``,   Incremental global route of      No track over capacity
+``top14-eco-overflow``     each hold ECO round
 ========================== ================================ =======================================
 
 The reset benches drive ``trm_top`` and one ``trm_part`` at their ports,
@@ -1282,6 +1291,12 @@ the typical corner. The standby window is taken from the run's own
 workload run, whose lighter phases make the ratio pessimistic. At least 99%
 of the pins must take their activity from the dump.
 
+The crosstalk-aware timing and the glitch bound are described in the
+Specification, section 8.6. The timing sessions read the project's corner
+SPEFs, which equal sign-off's value for value, and the glitch check reads
+sign-off's own, with the aggressors' fastest edges from a timing session
+of the same corner.
+
 The spacing check merges the TopMetal2 drawing layer of a GDS or DEF (134/0
 in the kit's layer map). A shape is wide where an opening of 2.5 um keeps it,
 and each pair of facing edges closer than 5 um whose projection exceeds
@@ -1306,6 +1321,14 @@ Check                      Bad input                                        Resu
                            flip-flop's enable
 ``top-antenna-strict``     Generated gate behind a diode joined only on     Fails
                            Metal3, which the kit's deck passes
+``si-*-timing``            The partition's slow SPEF with one coupling of   Fails
+                           its worst setup path raised to 0.5 pF; flat
+                           SPEFs without coupling
+``*-glitch``               A SPEF without coupling; one capacitor of the    Fails
+                           passing victim nearest the limit raised; a lane
+                           of its worst aggressor laid at 0.42 um beside
+                           another passing victim in the DEF
+``*-eco-overflow``         A round's log with one overflow line added       Fails
 ========================== ================================================ ==========
 
 ``make signoff`` runs every check on the routed layouts of both levels. The

@@ -36,6 +36,25 @@ trm_part_1_3,setup_slack_ns,0.731389
 trm_part_1_3,synth_cells,11552
 trm_part_1_3,timed_endpoints,11245
 trm_part_1_3,wire_length_um,1.57038e+06
+trm_part_1_4,bench_clear_cycles,256
+trm_part_1_4,bench_frame_clocks,65536
+trm_part_1_4,bench_readout_latency,8
+trm_part_1_4,bench_stamp_latency,7
+trm_part_1_4,bench_stamp_wait,9
+trm_part_1_4,bench_standby_end_ns,716547
+trm_part_1_4,bench_standby_start_ns,249971
+trm_part_1_4,cell_area_um2,259370
+trm_part_1_4,core_area_um2,1.50267e+06
+trm_part_1_4,die_area_um2,1.52387e+06
+trm_part_1_4,excepted_endpoints,0
+trm_part_1_4,exceptions,2
+trm_part_1_4,hold_slack_ns,0.090395
+trm_part_1_4,period_ns,9.708
+trm_part_1_4,power_mw,9.65753
+trm_part_1_4,setup_slack_ns,0.718611
+trm_part_1_4,synth_cells,11552
+trm_part_1_4,timed_endpoints,11245
+trm_part_1_4,wire_length_um,1.58533e+06
 trm_part_eco,bench_clear_cycles,256
 trm_part_eco,bench_frame_clocks,65536
 trm_part_eco,bench_readout_latency,8
@@ -114,6 +133,26 @@ trm_top_1_3,setup_slack_ns,0.842226
 trm_top_1_3,synth_cells,10829
 trm_top_1_3,timed_endpoints,22536
 trm_top_1_3,wire_length_um,1.65033e+06
+trm_top_1_4,bench_clear_cycles,256
+trm_top_1_4,bench_frame_clocks,65536
+trm_top_1_4,bench_readout_latency,8
+trm_top_1_4,bench_stamp_latency,7
+trm_top_1_4,bench_stamp_wait,9
+trm_top_1_4,bench_standby_end_ns,716547
+trm_top_1_4,bench_standby_start_ns,249971
+trm_top_1_4,cell_area_um2,368160
+trm_top_1_4,core_area_um2,7.10705e+06
+trm_top_1_4,die_area_um2,7.15325e+06
+trm_top_1_4,excepted_endpoints,7508
+trm_top_1_4,exceptions,19
+trm_top_1_4,hold_slack_ns,0.151129
+trm_top_1_4,max_delays_ns,65.092
+trm_top_1_4,period_ns,9.708
+trm_top_1_4,power_mw,46.0346
+trm_top_1_4,setup_slack_ns,0.842006
+trm_top_1_4,synth_cells,10829
+trm_top_1_4,timed_endpoints,22536
+trm_top_1_4,wire_length_um,1.65035e+06
 trm_top_eco,bench_clear_cycles,256
 trm_top_eco,bench_frame_clocks,65536
 trm_top_eco,bench_readout_latency,8
