@@ -1363,3 +1363,24 @@ Check                      Result of run top-31
 ``check-tm2-spacing``      No pair under 5 um
 ========================== ==================================================================
 
+The results of run top-32, ``make signoff`` on a clean checkout of release
+1.4 (commit ``9d7db9b``), are given in the following table, on release
+1.4's partition and top. The other checks gave release 1.3's figures but
+for hold across both levels (+0.094 ns), the insertion at the slow corner
+(2.820 ns) and the standby ratio (10.94%, workload 29.520 mW, standby
+3.230 mW).
+
+========================== ==================================================================
+Check                      Result of run top-32
+========================== ==================================================================
+``si-part-timing``         Setup +0.081 ns (slow), hold +0.010 ns (fast), both modes
+``si-top-timing``          Setup +0.052 ns (slow), hold +0.074 ns (fast), both modes
+``si-flat-timing``         Setup +0.052 ns (slow), hold +0.011 ns (fast), both modes
+``top-glitch``             Fails: 420, 430 and 431 of 1,082 nets over at the slow, typical
+                           and fast corners, worst 1.288 of VDD
+``part-glitch``            Fails: 4,726, 4,728 and 4,546 of 15,867 nets over, worst 1.101
+                           of VDD
+``part14-eco-overflow``    Fails: the first round's incremental route 33 tracks over
+``top14-eco-overflow``     No track over
+========================== ==================================================================
+

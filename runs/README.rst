@@ -112,6 +112,7 @@ part-18  37ec9e3   ECO, signed    +0.702     0.00     +0.039     not run     0  
 part-19  0e5e8b9   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
 part-20  4389abb   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
 part-21  d67b9e6   final, signed  +0.731     0.00     +0.048     1,815       0        245,744
+part-22  9d7db9b   ECO, signed    +0.719     0.00     +0.090     33 (ECO)    0        259,370
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -182,6 +183,7 @@ top-28   37ec9e3   final, open    +0.410     0.00       +0.143     13,005      0
 top-29   0e5e8b9   final, signed  +0.410     0.00       +0.143     13,005      0        369,171
 top-30   4389abb   final, signed  +1.224     0.00       +0.159     0           0        357,520
 top-31   d67b9e6   final, signed  +0.842     0.00       +0.151     0           0        368,144
+top-32   9d7db9b   ECO, signed    +0.842     0.00       +0.151     0           0        368,160
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -258,6 +260,9 @@ release_1_2.rst     Release 1.2: the top laid out again on a floorplan designed
 release_1_3.rst     Release 1.3: transition limits in the constraints, the
                     partition laid out again with designed buffer trees, the
                     top's nets across the array and partition clocks designed
+release_1_4.rst     Release 1.4: crosstalk-aware timing closed by delay cells
+                    on release 1.3's routed levels; glitch bound measured,
+                    open
                     to the limits
 =================== ==================================================================
 
@@ -273,3 +278,12 @@ derated capacity on edges with free tracks; its detailed route has no
 violation. The runs part13-1 to part13-17 and t13-1 to t13-31 that led to
 them are given in ``release_1_3.rst``.
 
+Part-22 and top-32 are ``make signoff`` on a clean checkout of release 1.4
+(``9d7db9b``), beside the locked limits: release 1.3's routed levels with
+delay cells for hold with crosstalk (852 in the partition, one at the top).
+The configurations freeze placement, pins, pin order and outline against
+release 1.3's levels, and the top's ports, and both runs are SIGNOFF PASS;
+67 of the 71 steps passed, and the four that failed are listed in
+``release_1_4.rst``. Part-22's overflow is that of the ECO's first
+incremental global route; the partition keeps release 1.3's routes
+elsewhere.

@@ -164,3 +164,132 @@ partition) and for the top (31 passed, ``frozen`` 5 of 5 against release
 their drivers failed ``electrical`` on ``u_bank2.u_sram.u_macro/A_DIN[58]``
 (0.7195 ns against 0.5952), which the placement a quarter of the way
 mended. The figures of the release run are in section 6.
+
+6. Release run
+==============
+
+Part-22 and top-32 are ``make signoff`` on a clean checkout of the release
+commit ``9d7db9b`` beside the locked limits, with a build folder of their
+own, in 78 minutes. Both levels' layouts are byte-equal to the working
+build's (partition DEF md5 ``ebb246a18dbc``, top DEF ``5adaf0835d96``, GDS
+digests ``2f03cb23668a`` and ``93e0f5d69224``), on which the top's extra
+DRC rules (862 rules, 0 markers, 27 minutes) and the stricter antenna check
+(0 markers, 23 minutes) were run. The figures of the run are given in the
+following table.
+
+=================================== ================== ==================
+Figure                              Release 1.3        Release 1.4
+=================================== ================== ==================
+Sign-off, partition                 PASS (part-21)     PASS, 31 passed
+Sign-off, top                       PASS (top-31)      PASS, 32 passed
+Steps of make signoff               55 of 55 passed    67 of 71 passed
+Partition setup / hold              +0.731 / +0.048    +0.719 / +0.090
+Top setup / hold                    +0.842 / +0.151    +0.842 / +0.151
+Flat setup / hold                   +1.218 / +0.076    +1.218 / +0.094
+Crosstalk setup, part / top / flat  +0.392 / +0.052 /  +0.081 / +0.052 /
+                                    +0.050             +0.052
+Crosstalk hold, part / top / flat   -0.173 / -0.042 /  +0.010 / +0.074 /
+                                    -0.174             +0.011
+Glitch, nets over, top / part       420 / 4,619 (slow) 431 / 4,728
+Worst data slew, top / partition    0.964 / 0.538      0.964 / 0.536
+Insertion, slow                     2.822              2.820
+Standby, full load                  11.00%, 29.347 mW  10.94%, 29.520 mW
+IR drop, partition / top            0.043% / 0.143%    0.043% / 0.143%
+Placed cells, partition / top       15,505 / 19,303    16,357 / 19,304
+Bench, partition / top              36.8 / 38.1 s      38.4 / 38.3 s
+=================================== ================== ==================
+
+The four steps that failed are the listed misses of release 1.4:
+``top-glitch`` and ``part-glitch`` (section 4), ``part14-eco-overflow``
+(section 3) and ``part14-depth``. The last fails on 55 chain ends of up to
+6 levels, where a delay cell now stands between release 1.3's hold cells
+and the capture pin, so that those hold cells count as levels (the
+deepest: ``u_bist.bist_data_reg[0]`` to ``si_hold_net_1_20620027``).
+Releases 1.0 to 1.3 were rebuilt equal to their checksums. ``signoff run
+--release`` on the release run's build gave SIGNOFF PASS for the
+partition (31 passed, bench 38.0 s); the top's is given in section 10.
+
+7. Worst paths
+==============
+
+The worst end points of each level by the tables, from ``make worst-paths
+TOP_RELEASE=1.4`` on the release run's build, are given below. The
+partition's worst setup path is still ``rsp_thru_valid`` into the root
+clock gate; the delay cells before the feedthrough registers made those
+registers its next-worst ends.
+
+.. code-block:: text
+
+   trm_part slow  max
+    1    0.723  rsp_thru_valid          -> u_clock_gate.u_cell/GATE
+    2    0.782  rsp_thru_valid          -> u_feedthru.rsp_fwd_data[116]$_DFFE_PP_/D
+    3    0.850  rsp_thru_valid          -> u_feedthru.rsp_fwd_data[15]$_DFFE_PP_/D
+
+   trm_part fast  min
+    1    0.089  scan_in[0]              -> u_bank1.read_data[50]$_DFF_P_/SCD
+    2    0.094  u_arbiter.grant_bank_select[0]$_DFF_PN0_/Q -> u_bank0.u_sram.u_macro/A_REN
+    3    0.104  bist_wen                -> u_bist.bist_wen_reg$_DFF_PN0_/D
+
+   trm_top  slow  max
+    1    0.842  stamp_valid             -> u_input.head_data[22]$_DFFE_PP_/D
+    2    0.861  stamp_valid             -> u_input.head_data[15]$_DFFE_PP_/D
+
+   trm_top  fast  min
+    1    0.151  u_reorder.g_part[0].g_slot[0].word[27]$_DFF_P_/Q -> ...word[30]$_DFF_P_/SCD
+    2    0.155  u_reorder.g_part[3].g_slot[0].word[30]$_DFF_P_/Q -> ...word[2]$_DFF_P_/SCD
+
+With crosstalk (``make si-timing TOP_RELEASE=1.4``, the reports in
+``build/trm_top_1_4/si_timing``), the worst end points are those of the
+following table.
+
+========== ======================= ================================================ ==========
+Level      Check                   End point                                        Slack ns
+========== ======================= ================================================ ==========
+Partition  setup, slow, func       ``u_feedthru.rsp_fwd_data[116]$_DFFE_PP_/D``     +0.081
+Partition  hold, fast, both modes  ``u_maint_queue.entry[1][14]$_DFFE_PP_/D``       +0.010
+Top        setup, slow, func       ``u_router.odd_data[30]$_DFFE_PP_/D``            +0.052
+Top        hold, fast, shift       ``u_serializer.pix_sof$_DFFE_PN0P_/D``           +0.074
+Flat       setup, slow, func       ``u_part0/u_bank1.read_data[50]$_DFF_P_/SCD``    +0.052
+Flat       hold, fast, shift       ``u_part1/u_bank1.u_sram.u_macro/A_DIN[21]``     +0.011
+========== ======================= ================================================ ==========
+
+8. Worst glitch victims
+=======================
+
+The five worst victims of each level at the fast corner, the worst corner
+of both, from ``make top-glitch part-glitch TOP_RELEASE=1.4`` in the release
+run, are given in the following table. Coupled length is the parallel run
+beside the worst aggressor; the capacitances are the SPEF's couplings and
+the folded ones.
+
+============================= ===== ============================= ======== ============ =================
+Victim                        Bound Worst aggressor               Length   SPEF/folded  Holding driver
+                              VDD                                 um       fF           (kOhm)
+============================= ===== ============================= ======== ============ =================
+``length_repeater_121_out``   1.288 ``length_repeater_137_out``   1,492.9  138.3/157.2  ``buf_16`` (0.12)
+``length_repeater_137_out``   1.222 ``length_repeater_121_out``   1,492.9  148.6/151.1  ``buf_16`` (0.12)
+``length_repeater_193_out``   1.194 ``_00304_``                   1,298.0  99.9/158.7   ``buf_16`` (0.12)
+``length_repeater_95_out``    1.176 ``net5633``                   1,140.7  61.2/176.3   ``buf_16`` (0.12)
+``length_repeater_130_out``   1.141 ``length_repeater_194_out``   636.1    83.6/133.0   ``buf_4`` (0.47)
+``length_repeater_1611_net``  1.101 ``length_repeater_1486_net``  106.4    92.8/40.3    ``buf_4`` (0.47)
+``length_repeater_1596_net``  1.080 ``length_repeater_1437_net``  92.3     94.3/47.5    ``buf_4`` (0.47)
+``length_repeater_1609_net``  1.080 ``length_repeater_1448_net``  89.3     103.4/48.4   ``buf_4`` (0.47)
+``length_repeater_1694_net``  1.060 ``length_repeater_1584_net``  158.7    66.5/52.8    ``buf_4`` (0.47)
+``_01757_``                   1.059 ``length_repeater_1567_net``  85.7     106.1/75.5   ``inv_8`` (0.23)
+============================= ===== ============================= ======== ============ =================
+
+The first five are the top's, nets through the vertical channel and a
+margin lane; the rest are the partition's. Its worst victims are its length
+repeaters, which run side by side across the logic band.
+
+9. Pictures
+===========
+
+``doc/images/trm_top_1_4.png`` and ``doc/images/trm_part_1_4.png`` are the
+layouts of release 1.4 (``make top-picture TOP_RELEASE=1.4``, ``make
+part14-picture``), and ``doc/images/trm_part_1_3_congestion.png`` the
+first global route of release 1.3's partition, whose routes release 1.4
+keeps. The top's congestion picture is release 1.3's
+(``doc/images/trm_top_1_3_congestion.png``), whose global routes ended
+inside capacity and whose routes release 1.4 keeps; the ECO's incremental
+route at the top ended inside capacity too.
