@@ -293,3 +293,11 @@ keeps. The top's congestion picture is release 1.3's
 (``doc/images/trm_top_1_3_congestion.png``), whose global routes ended
 inside capacity and whose routes release 1.4 keeps; the ECO's incremental
 route at the top ended inside capacity too.
+
+10. Release bars
+================
+
+``signoff run --release`` on the release run's build, one level at a time:
+SIGNOFF PASS for the partition (31 passed, bench 38.0 s) and for the top
+(32 passed, bench 38.3 s), with ``frozen`` passing at both levels and the
+record check matching the recorded figures.
