@@ -377,7 +377,7 @@ def levels(chain, masters, cells, rules):
     """Levels of a chain: a pair of inverters in series is one level, a
     length repeater none, and one hold cell at the end none."""
     stages = [name for name in chain if not name.startswith(rules.repeater_prefix)]
-    if stages and stages[-1].startswith(rules.hold_prefix):
+    if stages and stages[-1].startswith(tuple(rules.hold_prefix)):
         stages = stages[:-1]
     count = 0
     inverters = 0
@@ -401,9 +401,10 @@ def main():
     parser.add_argument("--limit", type=int, default=4, help="most levels of buffers in series on a data net")
     parser.add_argument("--repeater-prefix", default="length_repeater_",
                         help="name prefix of repeaters placed for wire length, which the limit does not count")
-    parser.add_argument("--hold-prefix", default="hold", help="name prefix of hold cells")
+    parser.add_argument("--hold-prefix", action="append", help="name prefix of hold cells (default hold)")
     parser.add_argument("--show", type=int, default=10, help="sources listed below the limit")
     args = parser.parse_args()
+    args.hold_prefix = args.hold_prefix or ["hold"]
 
     cells = read_liberty(args.liberty)
     if not any(cell.is_buffer for cell in cells.values()):

@@ -79,10 +79,11 @@ while :; do
         ECO_TOP_LAYER=$ECO_TOP_LAYER ECO_FASTROUTE=${ECO_FASTROUTE:-} \
         $PNR -exit -no_init -threads 4 flow/si_hold_eco.tcl > $next/eco.log 2>&1 \
         || { tail -10 $next/eco.log; exit 1; }
-    grep -h "^#" $next/cells.rpt
+    grep -h "^#" $next/cells.rpt | grep -v "no room"
+    echo "# $(grep -c "no room" $next/cells.rpt) pins behind hold cells without room to grow"
     extract $next
 done
 
 cp $work/round_$round/$name.odb "$out"
 cat $work/round_*/cells.rpt 2>/dev/null | grep -v "^#" > $work/cells.txt
-echo "si_hold_rounds: $(wc -l < $work/cells.txt) delay cells in $round rounds"
+echo "si_hold_rounds: $(grep -vc resized $work/cells.txt) delay cells added and $(grep -c resized $work/cells.txt) hold cells resized in $round rounds"
