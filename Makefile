@@ -18,6 +18,7 @@ include flow/releases.mk
 include flow/part_1_3.mk
 include flow/part_1_4.mk
 include flow/si.mk
+include flow/glitch_trial.mk
 
 .PHONY: all ci ci-bench ci-checks ci-model ci-function ci-early model cases sim signoff views clean
 
