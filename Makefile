@@ -19,6 +19,7 @@ include flow/part_1_3.mk
 include flow/part_1_4.mk
 include flow/si.mk
 include flow/glitch_trial.mk
+include flow/spice.mk
 
 .PHONY: all ci ci-bench ci-checks ci-model ci-function ci-early model cases sim signoff views clean
 
@@ -95,7 +96,8 @@ TOP_CHECK_STEPS    := top-scan top-scan-fails top-channels top-channels-fails to
                       check-scan-enable check-scan-enable-fails check-shapes-top views \
                       top-partition-clocks top-partition-clocks-fails check-clock-slew check-clock-slew-fails
 SI_STEPS           := part14-eco-overflow top14-eco-overflow si-eco-overflow-fails si-timing si-timing-fails \
-                      top-glitch part-glitch top-glitch-fails part-glitch-fails
+                      top-glitch part-glitch top-glitch-fails part-glitch-fails \
+                      spice-glitch spice-glitch-fails spice-hold spice-hold-fails
 POWER_FAIL_STEPS   := check-standby-sweep-fails check-standby-power-fails
 RELEASE_STEPS      := check-release-1.0 check-release-1.0-fails check-release-1.1 check-release-1.1-fails \
                       check-release-1.2 check-release-1.2-fails check-release-1.3 check-release-1.3-fails
