@@ -628,7 +628,7 @@ following table, with the runs that cover them.
 ID   Failing case                              Severity  Fix                             Test or run                     Status
 ===  ========================================  ========  ==============================  ==============================  =============
 R1   The top's fixes were sized on release     serious   The bound is the largest        make top-glitch on release      open: 431 top
-     1.3's single-pole bound, while the                  window integral of each         1.3's top at three corners,     nets and 4,728
+     1.3's single-pole bound, while the                  window integral of each         1.3's top at three corners,     nets and 4,732
      drafted Devgan metric gives                         aggressor's step response over  then on each fixed copy.        of the
      length_repeater_162_out (1,524.5 um,                its edge length, still an                                       partition's
      331 fF coupled, 2.40 kOhm) about 3.6                upper bound and bounded by                                      over (worst
@@ -649,13 +649,13 @@ R2   The folded coupling took the far-row      serious   One neighbour's part is
 R3   The hold ECO's margin rested on table     serious   Each round times the ECO'd      make part14-views and           passed:
      delays, while the early-edge reading                level with crosstalk again,     make si-timing                  partition
      takes most of a delay cell's delay:                 and the cells were chosen from  TOP_RELEASE=1.4.                +0.010 ns,
-     the path from u_bank2.read_data[7] to               the gains measured in a first                                   flat +0.011
+     the path from u_bank2.read_data[7] to               the gains measured in a first   make spice-hold.                flat +0.011
      u_bank3's A_DIN[7] loses 0.037 ns over              round (0.011, 0.048, 0.152 ns                                   ns with
      five gates.                                         for dlygate4sd1_1, sd2_1,                                       crosstalk;
                                                          sd3_1).                                                         circuit
-                                                                                                                         simulation of
-                                                                                                                         the reading
-                                                                                                                         not run
+                                                                                                                         simulation:
+                                                                                                                         7 paths
+                                                                                                                         conservative
 
 R4   Spacing in units off the track grid: the  serious   Spacing is given in tracks.     Trial on a copy of the top:     open: three
      nets between the fences already sit at              Shields or a layer change are   337 margin nets at three        times the
@@ -667,8 +667,8 @@ R4   Spacing in units off the track grid: the  serious   Spacing is given in tra
      tracks.
 
 R5   The ECO list and setup budget came from   serious   Each round lists the pins of    si_hold_rounds.sh and make      passed: setup
-     the partition alone, while flat hold                the partition alone and of all  si-flat-timing, setup at slow   +0.081 ns
-     failed at 2,193 endpoints and flat                  four flat copies, and the       and hold at fast.               alone, +0.052
+     the partition alone, while flat hold                the partition alone and of all  si-flat-timing, setup at slow   +0.180 ns
+     failed at 2,193 endpoints and flat                  four flat copies, and the       and hold at fast.               alone, +0.046
      setup is +0.050 ns. The new cells go                rounds end when neither has a                                   ns flat; ECO
      into the band under the SRAMs' pins,                pin under 0.01 ns. The cells                                    route 33
      which overflows already.                            stand a quarter of the way                                      tracks over

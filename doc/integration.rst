@@ -103,7 +103,8 @@ hand-off views of release 1.4 of the block and of its partition from their
 final databases, into ``build/trm_top_1_4/handoff`` and
 ``build/trm_part_1_4/handoff``. Release 1.4's partition is release 1.3's
 routed partition, laid out from synthesis of ``rtl/`` inside release 1.1's
-outline and pins, with 852 delay cells added for hold with crosstalk.
+outline and pins, with 759 delay cells added and 93 of its hold cells
+resized in place for hold with crosstalk.
 Release 1.4's block is release 1.3's routed top, on release 1.2's
 floorplan, ports and die, with one delay cell added, and the partition is
 merged into its GDS. Every view is written by a make step from the

@@ -59,21 +59,22 @@ changed the partition by an ECO of five cells and kept release 1.0's top,
 release 1.2 laid the top out again on release 1.1's partition, release
 1.3 laid out both levels again, the partition from synthesis of release
 1.1's RTL, and release 1.4 added delay cells to both of release 1.3's
-routed levels (sections 7.2 and 8.6).
+routed levels and resized hold cells of its partition (sections 7.2 and
+8.6).
 
 ======================================= ============ ============ ============ ============ ============
 Count                                   Release 1.0  Release 1.1  Release 1.2  Release 1.3  Release 1.4
 ======================================= ============ ============ ============ ============ ============
 Partition, synthesized                  11,623       11,623       11,623       11,552       11,552
-Partition, placed                       15,579       15,584       15,584       15,505       16,357
-Partition, antenna diodes (in placed)   354          354          354          354          354
-Partition, fill cells                   42,990       42,964       42,964       39,897       36,222
+Partition, placed                       15,579       15,584       15,584       15,505       16,265
+Partition, antenna diodes (in placed)   354          354          354          354          355
+Partition, fill cells                   42,990       42,964       42,964       39,897       36,563
 Top, synthesized                        10,829       10,829       10,829       10,829       10,829
 Top, placed                             19,522       19,522       18,446       19,303       19,304
 Top, antenna diodes (in placed)         2,075        2,075        2,090        2,107        2,107
 Top, fill cells                         81,186       81,186       84,108       81,141       81,136
 Total, synthesized                      57,321       57,321       57,321       57,037       57,037
-Total, placed                           81,838       81,858       80,782       81,323       84,732
+Total, placed                           81,838       81,858       80,782       81,323       84,364
 ======================================= ============ ============ ============ ============ ============
 
 Release 1.3's top counts were first given as 19,356 placed cells and
@@ -804,20 +805,28 @@ Placed cells                        15,584       15,505
 
 The designed trees include 316 length repeaters.
 
-Release 1.4 keeps every cell of release 1.3's partition in its place and
-adds 852 delay cells (158 ``sg13g2_dlygate4sd2_1`` and 694
-``sg13g2_dlygate4sd3_1``), one ahead of each pin whose hold at the fast
-corner with crosstalk is under 0.01 ns, alone or in any of the four
-partitions of the top flat (section 8.6). Most stand before SRAM data and
-address inputs of both ports, the rest before the feedthrough registers.
-Each is placed a quarter of the way from its pin to the pin's driver and
-legalized into a free site, and only its nets are routed again. The
-release adds no shield, spacing rule or layer change at either level,
-because the glitch bound is set by the share of each net's capacitance
-that couples, which only shields could lower, and the margins and channels
-of release 1.2's floorplan have no tracks for them (section 8.6). The top
-adds one delay cell, before ``u_input.stamp_ready``.
-``runs/release_1_4_hold_cells.txt`` lists every added cell with its pin.
+Release 1.4 keeps every cell of release 1.3's partition in its place.
+Each pin whose hold at the fast corner with crosstalk is under 0.01 ns,
+alone or in any of the four partitions of the top flat (section 8.6),
+gets more delay. Where one or two of release 1.3's hold cells stand ahead
+of the pin, the nearer one with room in its row is resized in place to a
+longer delay cell, so that the chain keeps its levels: 93 hold cells, 73
+of them to ``sg13g2_dlygate4sd3_1`` and 20 to ``sg13g2_dlygate4sd2_1``.
+Every other such pin gets a delay cell of its own: 759 cells, 612
+``sg13g2_dlygate4sd3_1`` and 147 ``sg13g2_dlygate4sd2_1``. Most stand
+before SRAM data and address inputs of both ports, the rest before the
+feedthrough registers. An added cell is placed a quarter of the way from
+its pin to the pin's driver and legalized into a free site, and only the
+changed nets are routed again. Two chain ends lie behind two hold cells
+that have no room to grow, and their added cells make them five levels
+deep (``make part14-depth``), where a hold cell at a capture pin, of
+release 1.3 or of the ECO, counts as none. The release adds no shield,
+spacing rule or layer change at either level, because the glitch bound is
+set by the share of each net's capacitance that couples, which only
+shields could lower, and the margins and channels of release 1.2's
+floorplan have no tracks for them (section 8.6). The top adds one delay
+cell, before ``u_input.stamp_ready``. ``runs/release_1_4_hold_cells.txt``
+lists every added and resized cell with its pin.
 
 7.3 Sizes
 ---------
@@ -1210,6 +1219,24 @@ ICCAD 1997), which release 1.3's top exceeded by up to 106 times VDD on
 the 3.3 mm nets between the fences, because their resistance and
 capacitance take far longer to charge than an aggressor edge lasts.
 
+**Circuit simulation.** Two further checks simulate the method's worst
+cases with the kit's transistor models (ngspice, the fast and slow model
+corners at 1.32 V and -40 C and at 1.08 V and 125 C). The glitch check
+takes the five worst victims of each level at the fast and slow corners,
+with the victim's extracted network, its holding driver held at each level
+and its receivers at transistor level, and drives every coupling
+capacitor, folded neighbours included, by an ideal ramp at the bound's
+steepest edge, over a search of alignments. It fails where a simulated
+peak exceeds the bound, and reports the peak again with each aggressor's
+edge carried through its own wires from its driver. The hold check takes
+the three worst crosstalk hold paths of the partition, the two worst of
+the top and the worst flat one at the fast corner, and simulates them
+stage by stage, each driver at transistor level on its extracted net, with
+the aggressors switching with the victim at their steepest edges. It fails
+where the router's early arrival with crosstalk is later than the
+simulated earliest arrival. The clock network, the input ports' driving
+cells and folded neighbours as hold aggressors are not simulated.
+
 The checks and their bad inputs are given in the following table.
 
 =================== ================================================ ==========================================
@@ -1221,6 +1248,10 @@ Check               Judges                                           Bad input t
 ``part-glitch``     every signal net of the partition, three corners a SPEF without coupling; one capacitor
 ``top-glitch``      the top's nets in channels and margins           raised; a folded lane laid beside a
                                                                      passing victim in the DEF
+``spice-glitch``    the five worst victims of each level at the fast the glitch reports with every bound
+                    and slow corners against their bounds            halved
+``spice-hold``      the worst crosstalk hold paths of each level and the router's paths with every crosstalk
+                    flat against the router's early arrivals         arrival 0.2 ns later
 =================== ================================================ ==========================================
 
 Release 1.4's figures are given in the following table. Setup is at the
@@ -1231,20 +1262,41 @@ any corner.
 =========== =========================== =========================== =================================
 Level       Setup, tables / crosstalk   Hold, tables / crosstalk    Glitch bound, nets over (worst)
 =========== =========================== =========================== =================================
-Partition   +0.719 / +0.081 ns          +0.090 / +0.010 ns          4,728 of 15,867 (1.10 VDD)
+Partition   +0.718 / +0.180 ns          +0.091 / +0.010 ns          4,732 of 15,774 (1.10 VDD)
 Top         +0.841 / +0.052 ns          +0.151 / +0.074 ns          431 of 1,082 (1.29 VDD)
-Flat        +0.753 / +0.052 ns          +0.094 / +0.011 ns          not judged flat
+Flat        +0.753 / +0.046 ns          +0.095 / +0.011 ns          not judged flat
 =========== =========================== =========================== =================================
 
 Crosstalk-aware timing is met at every level and flat. Release 1.3 read
 -0.173 ns of hold with crosstalk in the partition (716 pins) and -0.039 ns
-at the top (one pin), and release 1.4 adds a delay cell before each such
-pin (section 7.2). The glitch bound is not met. By it, the top's repeater
-lanes along the margins and the nets between the fences and through the
-channels, and about a third of the partition's nets, can see more than 30%
-of VDD. The fixes that release 1.2's floorplan allows (more spacing,
-stronger holding drivers) leave them over the limit, and shields do not fit
-its margins and channels (``runs/release_1_4.rst``, section 4).
+at the top (one pin), and release 1.4 gives each such pin a delay cell or
+resizes the hold cell ahead of it (section 7.2). The glitch bound is not
+met. By it, the top's repeater lanes along the margins and the nets between
+the fences and through the channels, and about a third of the partition's
+nets, can see more than 30% of VDD. Each fix that release 1.2's floorplan
+allows was laid out on the routed top and left as many nets over the limit
+or more: three times the least spacing on the margin lanes, stronger
+holding drivers resized in place, and repeaters every 400 um staggered
+against the nearest lane, alone and with the drivers. A stronger driver or
+a shorter segment hastens the neighbours' edges as much as it holds its own
+net, so in a bundle of like lanes the bound stays near the coupled share.
+Shields do not fit the margins and channels (``runs/release_1_4.rst``,
+section 4).
+
+The circuit simulations bear the method out where it was run. Under the
+bound's own assumptions the worst victims reach 87 to 92% of their bounds,
+so the bound is close to what the network can do with every neighbour at
+its steepest edge. Its margin over a real glitch lies in those
+assumptions: carried through its own wires, the largest aggressor's edge
+at the coupling nodes has 0.06 to 0.53 of the steepest slope, and with the
+folded neighbours quiet as well, 10 of the 18 simulated victims that have
+extracted couplings come under 30% of VDD. Those are not limits that the
+kit's data can prove, so the bound stands as the check. The router's early
+reading is conservative on every simulated path by 0.079 to 0.378 ns, but
+not at every stage: an input buffer and a register's clock-to-output were
+up to 23 ps faster in simulation than the router read them, within the
+paths' own margins (``runs/release_1_4.rst``,
+section 11).
 
 9. Test
 =======

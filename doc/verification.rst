@@ -1244,6 +1244,12 @@ Target                     Check                            Limit
                            margins, three corners
 ``part14-eco-overflow``,   Incremental global route of      No track over capacity
 ``top14-eco-overflow``     each hold ECO round
+``spice-glitch``           Circuit simulation of the five   Simulated peak at or below the bound
+                           worst glitch victims of each     (Specification, section 8.6)
+                           level, fast and slow corners
+``spice-hold``             Circuit simulation of the worst  Router's early arrival with crosstalk
+                           crosstalk hold paths of each     no later than the simulated one
+                           level and flat, fast corner
 ========================== ================================ =======================================
 
 The reset benches drive ``trm_top`` and one ``trm_part`` at their ports,
@@ -1297,6 +1303,14 @@ SPEFs, which equal sign-off's value for value, and the glitch check reads
 sign-off's own, with the aggressors' fastest edges from a timing session
 of the same corner.
 
+The circuit simulations read the same extractions, layouts and glitch
+reports, and write their decks under ``build/spice``. A deck whose text
+and kit are unchanged is not simulated again. Each bound of the glitch
+report is first computed again from the same inputs and must agree to
+three decimals, so that a report and a layout of different runs fail. A
+simulation that ends in an error, a deck without its measurement, or a
+report line that can't be read fails the check.
+
 The spacing check merges the TopMetal2 drawing layer of a GDS or DEF (134/0
 in the kit's layer map). A shape is wide where an opening of 2.5 um keeps it,
 and each pair of facing edges closer than 5 um whose projection exceeds
@@ -1329,6 +1343,10 @@ Check                      Bad input                                        Resu
                            of its worst aggressor laid at 0.42 um beside
                            another passing victim in the DEF
 ``*-eco-overflow``         A round's log with one overflow line added       Fails
+``spice-glitch``           Both levels' fast glitch reports with every      Fails
+                           bound halved
+``spice-hold``             The router's paths with every crosstalk arrival  Fails
+                           0.2 ns later
 ========================== ================================================ ==========
 
 ``make signoff`` runs every check on the routed layouts of both levels. The

@@ -17,6 +17,14 @@ constraints, every cell of release 1.3 and all of release 1.3's wires but
 those of the changed nets are kept. The method and the plans were reviewed
 before the first layout (Elver-TRM Design Review, section 7).
 
+The release commit was laid out twice. The first (commit ``9d7db9b``, runs
+part-22 and top-32) added a delay cell in series before each failing pin,
+and its chains behind release 1.3's hold cells grew to 6 levels. The second
+resizes those hold cells in place where their rows have room and adds
+cells only elsewhere (section 3); it also adds circuit simulation of the
+method's worst cases (section 11) and layout trials of the glitch fixes
+(section 4). Its release run is given in section 6.
+
 2. Crosstalk-aware timing of release 1.3
 =========================================
 
@@ -93,16 +101,30 @@ eco14-3     Pins under 0.01 ns, flat copies included (three rounds)       850   
 eco14-4     Cells halfway to the pins' drivers                            847      +0.010   30 over
 eco14-5     A quarter of the way: halfway, a weak delay cell reached      852      +0.010   33 over
             an SRAM input of bank 2 in 0.72 ns (limit 0.595 ns)
+eco14-6     A hold cell ahead of the pin resized in place where its row   759 and  +0.010   33 over
+            has room, before any cell is added in series: eco14-5's       93
+            chains of up to 6 levels stood behind release 1.3's hold      resized
+            cells
 =========== ============================================================= ======== ======== ===========
 
-Eco14-5 is release 1.4's partition. Its 852 cells are 158
-``dlygate4sd2_1`` and 694 ``dlygate4sd3_1``, before SRAM inputs and
-feedthrough registers, and the top adds one ``dlygate4sd3_1`` before
-``u_input.stamp_ready`` (``runs/release_1_4_hold_cells.txt`` lists each
-with its pin and slack). The partition's incremental global route ends 33
-tracks over on 32 gcell edges, all with free tracks, in the band under bank
-2's pin row; detailed routing has no violation. The top's ends inside
-capacity.
+Eco14-6 is release 1.4's partition. Where one or two of release 1.3's
+hold cells stand ahead of a failing pin, the nearer one with room in its
+row takes a longer delay cell in its place (93 cells: 73 to
+``dlygate4sd3_1``, 20 to ``dlygate4sd2_1``), and every other failing pin
+gets a cell of its own (759: 612 ``dlygate4sd3_1`` and 147
+``dlygate4sd2_1``), before SRAM inputs and feedthrough registers. The top
+adds one ``dlygate4sd3_1`` before ``u_input.stamp_ready``
+(``runs/release_1_4_hold_cells.txt`` lists each with its pin and slack).
+Eco14-5's 852 cells stood in series with those hold cells on 55 chain ends
+and made them up to 6 levels deep; eco14-6 leaves 2 chain ends at 5
+levels, behind hold cells whose rows have no room, where the depth check
+counts the ECO's cells as the hold cells that they are. The partition's
+first incremental global route ends 33 tracks over on 33 gcell edges, all
+with free tracks, in the logic band under bank 2's pin row and at x =
+1,100 to 1,190 um of the band's top, as eco14-5's did. With the
+partition's own global-route settings sourced into the ECO, the layout is
+the same, file for file; detailed routing has no violation.
+The top's ends inside capacity.
 
 4. Glitch
 =========
@@ -128,26 +150,67 @@ every kind: 1,454 of 7,391 nets of synthesized logic, 974 of 1,749 tree
 nets, 311 of 316 length repeaters, 221 of 232 read-data nets of the banks,
 340 of 496 nets of the merge pipeline and 37 of 320 clock nets.
 
-Three fixes were judged on the bound, and none brings the top under the
-limit:
+Four fixes were laid out on copies of release 1.4's routed top, each
+routed again incrementally, extracted by the project's extraction (whose
+nominal SPEF equals sign-off's, value for value) and judged by the same
+check. The unchanged top gives 431 nets over at the fast corner on it, as
+on sign-off's SPEFs. The results are given in the following table; a net
+cut by repeaters counts once, as over if any of its parts is.
 
-- Spacing (wire-only): the 337 margin nets over the limit were routed
-  again at three times the least spacing on a copy of release 1.4's top.
-  416 nets stay over (420 before), worst 1.14 VDD, because the folded
-  neighbours up to 2.52 um count nearly as much, and the global route ends
-  1,859 tracks over on 675 edges.
-- Stronger holding drivers: with every driver's resistance divided by four
-  (a bound computed on release 1.3's top, not a layout), 304 nets stay
-  over and the worst is unchanged (1.11 VDD). On these long nets the
-  aggressor's edge is far shorter than the victim's time constant, so the
-  bound is set by the coupled share of the net's capacitance, which no
-  driver changes.
-- Shields: a shield at ground beside a lane takes its neighbours' coupling
-  away, but doubles the tracks the lane needs. The south margin's entry
-  already uses 114 of its Metal3 and Metal5 tracks against a derated 135,
-  and the nets between the fences, already at the 1.0 ns transition limit
-  (0.964 ns), would gain the shields' capacitance. Release 1.2's floorplan,
-  which release 1.4 keeps, has no room for them.
+======================================= ========= ========= ============ ============== =========
+Fix                                     Over,     Over,     Worst, fast  Cells          GRT over
+                                        fast      slow      VDD
+======================================= ========= ========= ============ ============== =========
+None (release 1.4)                      431       420       1.288        \-              0
+Three times the least spacing on the    \-        416       1.14 (slow)  \-              1,859
+337 failing margin nets (wire-only)
+Holding drivers resized in place to     433       412       1.324        131 resized    0
+the strongest that fits
+Repeaters (buf_8) every 400 um on       449       442       1.278        332 added      0
+victims of 400 um or more, staggered
+against the worst aggressor's
+Drivers and repeaters together          441       423       1.344        131 resized,   0
+                                                                         333 added
+======================================= ========= ========= ============ ============== =========
+
+The spacing trial was judged at the slow corner during release 1.4's
+first layout, by a script that the repository does not keep. The others
+are ``make top-glitch-trial-drivers``, ``top-glitch-trial-repeaters`` and
+``top-glitch-trial-both`` on the working build, each routed without
+violation, with setup at the slow corner of at least +0.814 ns and hold at
+the fast corner of +0.151 ns by the tables. No fix brings the count down:
+
+- Stronger drivers lowered the bound of the nets they drive (130 over
+  became 120, mean 0.729 to 0.659 of VDD), but their edges became 2.2 times
+  steeper (median 66 to 24 ps), and 16 other nets went over, seven of them
+  beside a resized driver (``partition_clock_north_east_2_out`` rose from
+  0.177 to 0.501 of VDD with the same coupling). 144 drivers could not be
+  resized: 88 are already 16x, 50 are flip-flops, partition pins or delay
+  cells, and the rest are ports.
+- Repeaters cut 191 of the 286 long victims into segments of 349 um
+  (median). Only 2 of them came under the limit (worst part 0.846 to 0.668
+  of VDD on average), 270 of the 314 new segment nets are over, and 21
+  other nets went over. The 83 nets through the channels, the worst among
+  them, could not be repeated, since the channels are hard blockages with
+  no rows.
+- In a bundle of like lanes a stronger driver or a shorter segment shortens
+  the victim's time constant and its neighbours' edges alike, so the bound
+  stays at 0.6 to 0.8 of the coupled share. On the 431 failing nets the
+  coupled and folded capacitance is a median 91% of the net's (67% at the
+  10th percentile), and the folded neighbours give a median 73% of the
+  bound. The bound adds every aggressor at its own worst edge whatever the
+  timing windows, so staggering earns nothing by it.
+- Shields at ground beside a lane take its neighbours' coupling away, but
+  double the tracks the lane needs. The south margin's entry already uses
+  114 of its Metal3 and Metal5 tracks against a derated 135, and the nets
+  between the fences, already at the 1.0 ns transition limit (0.964 ns),
+  would gain the shields' capacitance. Release 1.2's floorplan, which
+  release 1.4 keeps, has no room for them, and no shield was laid out.
+
+Margin nets driven by ``buf_4`` average 0.15 of VDD at 100 to 200 um and
+0.34 at 200 to 300 um on the unchanged top, which suggests repeaters under
+every 200 um, about five times as many, each of which would also hasten
+its neighbours' edges; that was not tried.
 
 The glitch check is open. What limits it is the kit's lack of noise data:
 the bound compares each net's charge sharing with a DC limit of 30% of
@@ -301,3 +364,72 @@ route at the top ended inside capacity too.
 SIGNOFF PASS for the partition (31 passed, bench 38.0 s) and for the top
 (32 passed, bench 38.3 s), with ``frozen`` passing at both levels and the
 record check matching the recorded figures.
+
+11. Circuit simulation
+======================
+
+``make spice-glitch`` and ``make spice-hold`` (Specification, section 8.6)
+simulated the worst cases of the method with the kit's transistor models
+on the working build's layouts, which the release run rebuilds. The glitch
+victims are given in the following table, as the range over the five
+worst of each level and corner (``build/spice/glitch/*.rpt`` names each).
+Bound is the check's, Peak the worst simulated peak at a receiving pin
+with every aggressor at the bound's steepest edge, Wires the same search
+with each extracted aggressor carried through its own wires from its
+driver, and Quiet that with the folded neighbours at rest as well.
+
+=============== ================================ ============== ============== ============== ============== ==============
+Level, corner   Worst victim                     Bound VDD      Peak VDD       Ratio          Wires VDD      Quiet VDD
+=============== ================================ ============== ============== ============== ============== ==============
+Top, fast       ``length_repeater_121_out``      1.141 to 1.288 1.022 to 1.135 0.881 to 0.896 0.751 to 0.953 0.155 to 0.317
+Top, slow       ``length_repeater_121_out``      1.096 to 1.115 0.961 to 1.004 0.874 to 0.901 0.702 to 0.976 0.000 to 0.300
+Partition, fast ``length_repeater_1611_net``     1.070 to 1.104 0.985 to 1.011 0.909 to 0.921 0.739 to 0.803 0.347 to 0.424
+Partition, slow ``tree_269_net``                 0.949 to 0.965 0.850 to 0.879 0.896 to 0.914 0.597 to 0.780 0.061 to 0.368
+=============== ================================ ============== ============== ============== ============== ==============
+
+No simulated peak exceeds its bound, and every bound computed again from
+the same inputs equals the report's. Under its own assumptions the circuit
+reaches 87 to 92% of the bound, so the bound is close to what the network
+can do. Its margin over a real glitch lies in two assumptions. Carried
+through its own wires from a transistor-level driver, the largest
+aggressor's edge at the coupling nodes has 0.06 to 0.53 of the steepest
+slope that the bound takes, the long top lanes 0.06 to 0.16. The folded
+neighbours, at 2.52 um and nearer, give a large part of each peak: with
+them quiet as well, 10 of the 18 victims that have extracted couplings
+come under 30% of VDD. The two crossing nets at the slow corner have no
+extracted coupling at all and rest on the folded model alone. At the fast
+corner the receiving buffers pass a full swing (1.36 to 1.43 V at their
+outputs) when every aggressor is aligned at its steepest edge. The
+simulations are no fix: they leave the check as it is, and the glitch
+check stays open.
+
+The hold paths are given in the following table (arrivals at the end point
+in ns, fast corner). Both simulations start at the router's arrival at the
+launching register's clock pin or at the input port.
+
+============ ============================================== ======= ======= ======= ======= =======
+Path         End point                                      Tables  Router  Quiet   Sim xt  Margin
+============ ============================================== ======= ======= ======= ======= =======
+Partition 1  ``u_maint_queue.entry[1][14]/D``               0.7814  0.5557  0.8051  0.7228  +0.167
+Partition 2  ``u_maint_queue.entry[2][24]/D``               0.8703  0.5516  0.8934  0.7363  +0.185
+Partition 3  ``u_read_queue.entry[2][11]/D``                0.7455  0.5610  0.7746  0.7333  +0.172
+Hold cell    ``u_bank2`` SRAM ``A_DIN[6]``                  1.4108  0.9259  1.4850  1.3039  +0.378
+Top 1        ``u_serializer.pix_sof/D``                     0.5243  0.2827  0.5756  0.5300  +0.247
+Top 2        port ``bist_fail[9]``                          1.3479  1.2417  1.3555  1.3211  +0.079
+Flat         ``u_part0`` bank 3 SRAM ``A_BIST_DIN[7]``      1.7566  1.4515  1.7782  1.6678  +0.216
+============ ============================================== ======= ======= ======= ======= =======
+
+The router's early arrival is earlier than the simulated one on every
+path, by 0.079 to 0.378 ns. It is not a bound stage by stage: of 32
+stages, the input buffer ``input2119`` (``buf_1``) was 23 ps and the
+clock-to-output of ``u_bank2.read_data[6]`` 7 ps faster in simulation than
+the router read them, within the paths' own margins. The negative gate
+delays of the router's reading do not occur in the circuit: the
+``a22oi_1`` of partition path 1 reads -0.062 ns by the router with 0.1 fF
+of coupling, against +0.065 ns simulated. On heavily coupled nets the
+speed-up is real (a ``buf_1`` with 27.3 fF of coupling: 0.147 ns by the
+tables, 0.056 by the router, 0.075 simulated). The delay cell
+``si_hold_1_40420225`` before ``u_bank2``'s ``A_DIN[6]`` gains 0.285 ns
+with its aggressors in simulation, against the router's 0.212 ns and the
+tables' 0.274 ns. The clock network, the input ports' driving cells and
+the folded neighbours as hold aggressors were not simulated.

@@ -43,18 +43,18 @@ trm_part_1_4,bench_stamp_latency,7
 trm_part_1_4,bench_stamp_wait,9
 trm_part_1_4,bench_standby_end_ns,716547
 trm_part_1_4,bench_standby_start_ns,249971
-trm_part_1_4,cell_area_um2,259370
+trm_part_1_4,cell_area_um2,258129
 trm_part_1_4,core_area_um2,1.50267e+06
 trm_part_1_4,die_area_um2,1.52387e+06
 trm_part_1_4,excepted_endpoints,0
 trm_part_1_4,exceptions,2
-trm_part_1_4,hold_slack_ns,0.090395
+trm_part_1_4,hold_slack_ns,0.091232
 trm_part_1_4,period_ns,9.708
-trm_part_1_4,power_mw,9.65753
-trm_part_1_4,setup_slack_ns,0.718611
+trm_part_1_4,power_mw,9.65436
+trm_part_1_4,setup_slack_ns,0.71779
 trm_part_1_4,synth_cells,11552
 trm_part_1_4,timed_endpoints,11245
-trm_part_1_4,wire_length_um,1.58533e+06
+trm_part_1_4,wire_length_um,1.58364e+06
 trm_part_eco,bench_clear_cycles,256
 trm_part_eco,bench_frame_clocks,65536
 trm_part_eco,bench_readout_latency,8
