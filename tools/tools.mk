@@ -148,6 +148,7 @@ si-timing-fails: kit
 # Every round's incremental global route must end inside capacity. A round's
 # log with one overflow line added must fail.
 ECO_OVERFLOW = tools/eco_overflow.sh
+ROUTE_LOG    = tools/route_log.sh
 SI_ROUND_LOGS = $(wildcard $(1)/rounds/round_*/eco.log)
 
 .PHONY: part14-eco-overflow top14-eco-overflow si-eco-overflow-fails
