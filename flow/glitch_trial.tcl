@@ -1,6 +1,6 @@
 # ============================================================================
 # glitch_trial.tcl
-# Glitch fixes tried on a copy of the routed top
+# Glitch fixes tried on a copy of a routed level
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
@@ -9,7 +9,9 @@ set step     $::env(TRIAL_STEP)
 set report   $::env(TRIAL_REPORT)
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(TRIAL_PART_LIB)
+foreach library $::env(TRIAL_LIBS) {
+    read_liberty $library
+}
 read_db $::env(TRIAL_IN)
 
 set block [ord::get_db_block]
@@ -146,16 +148,27 @@ if {$step eq "edit"} {
     global_route -start_incremental
 
     set touched [dict create]
+    set acted {}
     set added {}
     set lane_of [dict create]
 
     # ------------------------------------------------------------------------
     # Stronger drivers
     # ------------------------------------------------------------------------
-    # Each victim's driver takes the strongest buffer or inverter of its
-    # kind that fits at its own origin. The length repeaters are dont_touch,
-    # which is lifted for the swap alone.
+    # Each victim's driver takes the strongest cell of its own function that
+    # fits at its own origin, among the functions of TRIAL_FAMILIES. The
+    # length repeaters are dont_touch, which is lifted for the swap alone.
     if {$kind in {drivers both}} {
+        set sizes [dict create]
+        foreach library [[ord::get_db] getLibs] {
+            foreach master [$library getMasters] {
+                if {[regexp {^sg13g2_(.+)_([0-9]+)$} [$master getName] -> function size]} {
+                    dict lappend sizes $function $size
+                }
+            }
+        }
+        set families $::env(TRIAL_FAMILIES)
+        if {$families eq ""} { error "TRIAL_FAMILIES names no function" }
         set counts [dict create resized 0 room 0 strongest 0 other 0 port 0]
         foreach name $victims {
             set net [$block findNet $name]
@@ -167,20 +180,22 @@ if {$step eq "edit"} {
             }
             set inst [$driver getInst]
             set cell [[$inst getMaster] getName]
-            if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} $cell -> function size]} {
+            if {![regexp {^sg13g2_(.+)_([0-9]+)$} $cell -> function size] || ![regexp "^($families)\$" $function]} {
                 dict incr counts other
-                note [format "%-36s %-32s %s" $name [$inst getName] "$cell, no buffer or inverter"]
+                note [format "%-36s %-32s %s" $name [$inst getName] "$cell, not of a function resized"]
                 continue
             }
-            if {$size >= 16} {
+            set larger [lsort -integer -decreasing [lmap candidate [dict get $sizes $function] {
+                expr {$candidate > $size ? $candidate : [continue]}
+            }]]
+            if {![llength $larger]} {
                 dict incr counts strongest
                 continue
             }
             # Strongest that fits
             set chosen ""
-            foreach larger {16 8 4 2} {
-                if {$larger <= $size} break
-                set master [[ord::get_db] findMaster sg13g2_${function}_$larger]
+            foreach candidate $larger {
+                set master [[ord::get_db] findMaster sg13g2_${function}_$candidate]
                 if {[fits $inst [$master getWidth]]} {
                     set chosen $master
                     break
@@ -209,11 +224,59 @@ if {$step eq "edit"} {
                 }
             }
             dict incr counts resized
+            lappend acted $name
             note [format "%-36s %-32s %s" $name [$inst getName] "$cell to [$chosen getName]"]
         }
         note "# drivers: [dict get $counts resized] resized, [dict get $counts room] without room,\
-            [dict get $counts strongest] already 16x, [dict get $counts other] other cells,\
+            [dict get $counts strongest] already the strongest of their function, [dict get $counts other] other cells,\
             [dict get $counts port] driven by ports"
+    }
+
+    # ------------------------------------------------------------------------
+    # Wider spacing
+    # ------------------------------------------------------------------------
+    # Victims of the classes in TRIAL_SPACED (label=pattern) take a rule of
+    # TRIAL_SPACING times each layer's least spacing at the width they have,
+    # and lose their wires. No cell changes.
+    if {$kind eq "spacing"} {
+        set factor $::env(TRIAL_SPACING)
+        set rule glitch_spacing_${factor}x
+        create_ndr -name $rule -spacing *$factor
+        set classes [dict create]
+        set spaced [dict create]
+        foreach entry $::env(TRIAL_SPACED) {
+            lassign [split $entry =] label pattern
+            dict set classes $label $pattern
+            dict set spaced $label 0
+        }
+        if {![dict size $classes]} { error "TRIAL_SPACED names no class of nets" }
+        set left 0
+        foreach name $victims {
+            set class ""
+            dict for {label pattern} $classes {
+                if {[string match $pattern $name]} {
+                    set class $label
+                    break
+                }
+            }
+            if {$class eq ""} {
+                incr left
+                continue
+            }
+            set net [$block findNet $name]
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            assign_ndr -ndr $rule -net [$net getName]
+            $net setDoNotTouch $kept
+            if {[$net getNonDefaultRule] eq "NULL"} { error "$name did not take the rule $rule" }
+            dict set touched [$net getName] $net
+            dict incr spaced $class
+            lappend acted $name
+            note [format "%-36s %-32s %s" $name $class "$factor times the least spacing"]
+        }
+        set parts [lmap {label count} $spaced { string cat $count " " $label }]
+        note "# spacing: [llength $acted] nets at $factor times the least spacing ([join $parts {, }]),\
+            $left other victims as they were"
     }
 
     # ------------------------------------------------------------------------
@@ -428,6 +491,7 @@ if {$step eq "edit"} {
             }
             if {$count > $cells_before} {
                 incr repeated
+                lappend acted $name
                 note [format "%-36s %-32s %s" $name "phase [dict get $phase $name]" \
                     "[expr {$count - $cells_before}] repeaters, [microns [dict get $lane length]] um"]
             }
@@ -496,7 +560,40 @@ if {$step eq "edit"} {
         puts $file "$net $name"
     }
     close $file
+
+    # Victims that the trial changed
+    if {[info exists ::env(TRIAL_ACTED)]} {
+        set file [open $::env(TRIAL_ACTED) w]
+        foreach name $acted {
+            puts $file $name
+        }
+        close $file
+    }
     write_db $::env(TRIAL_OUT)
+} elseif {$step eq "reference"} {
+    # ------------------------------------------------------------------------
+    # Global route of the unchanged level
+    # ------------------------------------------------------------------------
+    # The edit step's session on the start, with the nets that a trial
+    # changed routed again as they are. Its overflow is the one the trial is
+    # measured against, because an incremental route counts only around the
+    # nets that it routes.
+    remove_fillers
+    source $::env(TRIAL_FASTROUTE)
+    global_route -start_incremental
+    set file [open $::env(TRIAL_CHANGED)]
+    set count 0
+    while {[gets $file name] >= 0} {
+        if {$name eq ""} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr count
+    }
+    close $file
+    puts "trial: $count nets of the start routed again"
+    global_route -end_incremental
 } elseif {$step eq "route"} {
     # ------------------------------------------------------------------------
     # Detailed route, antennas and fill

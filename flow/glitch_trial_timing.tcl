@@ -11,7 +11,9 @@ set delay    [dict get {slow max fast min} $corner]
 set check    [dict get {slow setup fast hold} $corner]
 
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
-read_liberty $::env(TIMING_PART_LIB)
+foreach library $::env(TIMING_LIBS) {
+    read_liberty $library
+}
 read_db $::env(TIMING_ODB)
 read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
