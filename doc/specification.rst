@@ -1277,7 +1277,9 @@ nets, can see more than 30% of VDD. Each fix that release 1.2's floorplan
 allows was laid out on the routed top and left as many nets over the limit
 or more: three times the least spacing on the margin lanes, stronger
 holding drivers resized in place, and repeaters every 400 um staggered
-against the nearest lane, alone and with the drivers. A stronger driver or
+against the nearest lane, alone and with the drivers. On the partition,
+stronger drivers saved about 1% of the count, repeaters added to it, and
+twice the least spacing did not fit its routing. A stronger driver or
 a shorter segment hastens the neighbours' edges as much as it holds its own
 net, so in a bundle of like lanes the bound stays near the coupled share.
 Shields do not fit the margins and channels (``runs/release_1_4.rst``,

@@ -1402,3 +1402,28 @@ Check                      Result of run top-32
 ``top14-eco-overflow``     No track over
 ========================== ==================================================================
 
+The results of run top-33, ``make signoff`` on a clean checkout of release
+1.4's second layout (commit ``d4e15a8``), are given in the following
+table. The other checks gave top-32's figures but for hold across both
+levels (+0.095 ns) and the standby ratio (10.95%, workload 29.512 mW,
+standby 3.230 mW).
+
+========================== ==================================================================
+Check                      Result of run top-33
+========================== ==================================================================
+``si-part-timing``         Setup +0.180 ns (slow), hold +0.010 ns (fast), both modes
+``si-top-timing``          Setup +0.052 ns (slow), hold +0.074 ns (fast), both modes
+``si-flat-timing``         Setup +0.046 ns (slow), hold +0.011 ns (fast), both modes
+``top-glitch``             Fails: 420, 430 and 431 of 1,082 nets over at the slow, typical
+                           and fast corners, worst 1.288 of VDD
+``part-glitch``            Fails: 4,726, 4,732 and 4,546 of 15,774 nets over, worst 1.104
+                           of VDD
+``spice-glitch``           20 victims, every simulated peak under its bound (ratio at most
+                           0.921), none under 30% of VDD in simulation
+``spice-hold``             7 paths, the router's crosstalk arrival 0.079 to 0.378 ns earlier
+                           than simulated
+``part14-eco-overflow``    Fails: the first round's incremental route 33 tracks over
+``top14-eco-overflow``     No track over
+``part14-depth``           Fails: 2 chain ends of 5 levels
+========================== ==================================================================
+

@@ -113,6 +113,7 @@ part-19  0e5e8b9   ECO, signed    +0.702     0.00     +0.039     not run     0  
 part-20  4389abb   ECO, signed    +0.702     0.00     +0.039     not run     0        235,135
 part-21  d67b9e6   final, signed  +0.731     0.00     +0.048     1,815       0        245,744
 part-22  9d7db9b   ECO, signed    +0.719     0.00     +0.090     33 (ECO)    0        259,370
+part-23  d4e15a8   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -184,6 +185,7 @@ top-29   0e5e8b9   final, signed  +0.410     0.00       +0.143     13,005      0
 top-30   4389abb   final, signed  +1.224     0.00       +0.159     0           0        357,520
 top-31   d67b9e6   final, signed  +0.842     0.00       +0.151     0           0        368,144
 top-32   9d7db9b   ECO, signed    +0.842     0.00       +0.151     0           0        368,160
+top-33   d4e15a8   ECO, signed    +0.842     0.00       +0.151     0           0        368,160
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -287,3 +289,9 @@ release 1.3's levels, and the top's ports, and both runs are SIGNOFF PASS;
 ``release_1_4.rst``. Part-22's overflow is that of the ECO's first
 incremental global route; the partition keeps release 1.3's routes
 elsewhere.
+
+Part-23 and top-33 are ``make signoff`` on a clean checkout of release
+1.4's second layout (``d4e15a8``), whose partition ECO resizes 93 of
+release 1.3's hold cells in place and adds 759 delay cells, and whose top
+equals top-32's. Both runs are SIGNOFF PASS; the steps that failed are the
+same four listed misses (``release_1_4.rst``, section 6).

@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. release_1_4.rst
-.. Release 1.4 runs part-22 and top-32
+.. Release 1.4 runs part-22, top-32, part-23 and top-33
 .. ===========================================================================
 
-=============================================
-Runs part-22 and top-32: release 1.4
-=============================================
+=====================================================
+Runs part-22, top-32, part-23 and top-33: release 1.4
+=====================================================
 
 1. Changes
 ==========
@@ -207,6 +207,47 @@ the fast corner of +0.151 ns by the tables. No fix brings the count down:
   would gain the shields' capacitance. Release 1.2's floorplan, which
   release 1.4 keeps, has no room for them, and no shield was laid out.
 
+The same kinds of fix were laid out on a copy of release 1.4's partition
+(``make part-glitch-trial-drivers``, ``-spacing`` and ``-repeaters``), with
+the project's extraction, whose nominal SPEF equals sign-off's, and the
+same check. The results are given in the following table; the global-route
+figure is set beside that of the same session with the same nets routed
+again unchanged, since the partition's route is over its derated capacity
+already.
+
+======================================= ============= ============ ================= =================
+Fix                                     Over, fast /  Worst, fast  Changed           GRT over (same
+                                        slow          VDD                            nets unchanged)
+======================================= ============= ============ ================= =================
+None (release 1.4)                      4,546 / 4,726 1.104        \-                \-
+Drivers resized in place, every         4,502 / 4,653 1.154        904 cells         558 (636)
+function, where the row has room
+Twice the least spacing on 313 length   stopped       \-           1,532 nets        97,728 first
+repeaters, 997 tree and 222 read-data                                                pass (3,029)
+nets (wire-only)
+The same on the 313 length repeaters    stopped       \-           313 nets          19,022 (270)
+alone
+Repeaters (buf_4) every 400 um on       4,658 / 4,890 1.121        845 added on      403 (369)
+victims with 400 um of wire or more                                768 nets
+======================================= ============= ============ ================= =================
+
+Stronger drivers saved about 1% of the count: 2,375 of the 3,279 drivers
+that a stronger cell exists for have no room in their rows, 1,460 are the
+strongest of their function already, and on the 904 resized nets the
+bound fell only from 0.567 to 0.499 of VDD on average while 158 other nets
+went over, 60 of them beside a resized driver. Hold by the tables fell
+from +0.091 to +0.059 ns. The spacing rule needs a free track on each side
+of a wire in a partition whose route is already about 1,500 tracks over
+its derated capacity, and the router gave the rule up on a thousand nets
+or more; an earlier run that was routed in detail ended with tens of
+thousands of violations, so the trial stops before detailed routing. Three
+times the least spacing gives the same tracks as twice on the 0.42 and
+0.48 um pitches and was not laid out. Repeaters brought none of the 768
+cut nets under the limit (worst part 0.827 to 0.755 of VDD on average),
+put 160 other nets over, cost 0.225 ns of setup in the reset tree and left
+one SRAM input over its slew limit. As at the top, each segment's bound
+stays near its coupled share in bundles of like wires.
+
 Margin nets driven by ``buf_4`` average 0.15 of VDD at 100 to 200 um and
 0.34 at 200 to 300 um on the unchanged top, which suggests repeaters under
 every 200 um, about five times as many, each of which would also hasten
@@ -228,69 +269,98 @@ their drivers failed ``electrical`` on ``u_bank2.u_sram.u_macro/A_DIN[58]``
 (0.7195 ns against 0.5952), which the placement a quarter of the way
 mended. The figures of the release run are in section 6.
 
+The second layout's working build was signed off before its release
+commit. The partition passed (SIGNOFF PASS, 31 passed, ``frozen`` 4 of 4
+with 93 cells resized, none moved or removed) in a folder of its own and
+again with ``--record`` in its usual folder, which renewed the partition's
+figures in ``runs/signoff.csv``. The top, run in a folder of its own while
+the partition's usual folder still held the first layout's run, failed
+``levels`` and ``lvs`` because no run had judged the new partition GDS,
+and ``drc`` because the check then read into the partitions and their
+SRAMs, whose layout has shapes off the 5 nm grid (16,384 markers of
+``metal1_pin_Offgrid`` in ``RM_IHPSG13_1P_BLDRV``), and ``record`` on the
+top's power, which then left the partitions out. Every other check
+passed, and the release run, with the partition's run in its usual folder,
+passed all of them. The top's figures in ``runs/signoff.csv`` are
+top-32's: top-33's slack, area and wire length are the same, and its power
+differs by 0.03%.
+
 6. Release run
 ==============
 
-Part-22 and top-32 are ``make signoff`` on a clean checkout of the release
-commit ``9d7db9b`` beside the locked limits, with a build folder of their
-own, in 78 minutes. Both levels' layouts are byte-equal to the working
-build's (partition DEF md5 ``ebb246a18dbc``, top DEF ``5adaf0835d96``, GDS
-digests ``2f03cb23668a`` and ``93e0f5d69224``), on which the top's extra
-DRC rules (862 rules, 0 markers, 27 minutes) and the stricter antenna check
-(0 markers, 23 minutes) were run. The figures of the run are given in the
-following table.
+Part-23 and top-33 are ``make signoff`` on a clean checkout of the release
+commit ``d4e15a8`` beside the locked limits, with a build folder of their
+own, in 68 minutes. Both levels' layouts are byte-equal to the working
+build's (partition DEF md5 ``ef09d7af718c``, top DEF ``5adaf0835d96``, GDS
+digests ``7df4114e878d`` and ``32c11390af39``). The top's DEF equals that
+of part-22 and top-32, release 1.4's first release run on commit
+``9d7db9b``, on whose working build the top's extra DRC rules ran (862
+rules, 0 markers, 27 minutes, the partitions as black boxes). The stricter
+antenna check ran on the merged top of this working build (0 markers, 16.9
+minutes). The figures of the run are given in the following table.
 
-=================================== ================== ==================
-Figure                              Release 1.3        Release 1.4
-=================================== ================== ==================
-Sign-off, partition                 PASS (part-21)     PASS, 31 passed
-Sign-off, top                       PASS (top-31)      PASS, 32 passed
-Steps of make signoff               55 of 55 passed    67 of 71 passed
-Partition setup / hold              +0.731 / +0.048    +0.719 / +0.090
-Top setup / hold                    +0.842 / +0.151    +0.842 / +0.151
-Flat setup / hold                   +1.218 / +0.076    +1.218 / +0.094
-Crosstalk setup, part / top / flat  +0.392 / +0.052 /  +0.081 / +0.052 /
-                                    +0.050             +0.052
-Crosstalk hold, part / top / flat   -0.173 / -0.042 /  +0.010 / +0.074 /
-                                    -0.174             +0.011
-Glitch, nets over, top / part       420 / 4,619 (slow) 431 / 4,728
-Worst data slew, top / partition    0.964 / 0.538      0.964 / 0.536
-Insertion, slow                     2.822              2.820
-Standby, full load                  11.00%, 29.347 mW  10.94%, 29.520 mW
-IR drop, partition / top            0.043% / 0.143%    0.043% / 0.143%
-Placed cells, partition / top       15,505 / 19,303    16,357 / 19,304
-Bench, partition / top              36.8 / 38.1 s      38.4 / 38.3 s
-=================================== ================== ==================
+=================================== ================== ================== ==================
+Figure                              Release 1.3        Release 1.4, first Release 1.4
+                                    (part-21, top-31)  (part-22, top-32)  (part-23, top-33)
+=================================== ================== ================== ==================
+Sign-off, partition                 PASS               PASS, 31 passed    PASS, 31 passed
+Sign-off, top                       PASS               PASS, 32 passed    PASS, 32 passed
+Steps of make signoff               55 of 55 passed    67 of 71 passed    71 of 75 passed
+Partition setup / hold              +0.731 / +0.048    +0.719 / +0.090    +0.718 / +0.091
+Top setup / hold                    +0.842 / +0.151    +0.842 / +0.151    +0.842 / +0.151
+Flat setup / hold                   +1.218 / +0.076    +1.218 / +0.094    +1.218 / +0.095
+Crosstalk setup, part / top / flat  +0.392 / +0.052 /  +0.081 / +0.052 /  +0.180 / +0.052 /
+                                    +0.050             +0.052             +0.046
+Crosstalk hold, part / top / flat   -0.173 / -0.042 /  +0.010 / +0.074 /  +0.010 / +0.074 /
+                                    -0.174             +0.011             +0.011
+Glitch, nets over, top / part       420 / 4,619 (slow) 431 / 4,728        431 / 4,732
+Worst data slew, top / partition    0.964 / 0.538      0.964 / 0.536      0.964 / 0.591
+Deepest buffer chain, partition     4                  6 (55 ends over)   5 (2 ends over)
+Insertion, slow                     2.822              2.820              2.820
+Standby, full load                  11.00%, 29.347 mW  10.94%, 29.520 mW  10.95%, 29.512 mW
+IR drop, partition / top            0.043% / 0.143%    0.043% / 0.143%    0.043% / 0.143%
+Placed cells, partition / top       15,505 / 19,303    16,357 / 19,304    16,265 / 19,304
+Bench, partition / top              36.8 / 38.1 s      38.4 / 38.3 s      33.5 / 32.2 s
+=================================== ================== ================== ==================
 
 The four steps that failed are the listed misses of release 1.4:
 ``top-glitch`` and ``part-glitch`` (section 4), ``part14-eco-overflow``
-(section 3) and ``part14-depth``. The last fails on 55 chain ends of up to
-6 levels, where a delay cell now stands between release 1.3's hold cells
-and the capture pin, so that those hold cells count as levels (the
-deepest: ``u_bist.bist_data_reg[0]`` to ``si_hold_net_1_20620027``).
-Releases 1.0 to 1.3 were rebuilt equal to their checksums. ``signoff run
---release`` on the release run's build gave SIGNOFF PASS for the
-partition (31 passed, bench 38.0 s); the top's is given in section 10.
+(section 3) and ``part14-depth``. The last fails on 2 chain ends of 5
+levels, from ``rsp_thru_valid`` and ``u_bist.bist_data_reg[5]``, where the
+hold cells ``hold19598`` and ``hold19753``, and ``hold19616`` and
+``hold19622``, have no room in their rows for a longer delay cell and an
+added cell stands behind them. The new checks ``spice-glitch`` and
+``spice-hold`` passed with their bad inputs (section 11). Releases 1.0 to
+1.3 were rebuilt equal to their checksums.
+
+The partition's worst data slew rose from 0.536 to 0.591 ns, at
+``u_bank0``'s ``A_BIST_DIN[55]`` at the slow corner, 4 ps under the
+macro's own limit of 0.5952 ns. Its driver ``hold19558`` was a ``buf_4``
+hold cell of release 1.3, before that pin and a further hold cell, and is
+now a ``dlygate4sd2_1``, whose weaker output the ECO took for the hold it
+needed. Sign-off's ``electrical`` check passes on it. The partition's
+setup margin fell from +0.731 to +0.718 ns, on the feedthrough path from
+``rsp_thru_valid`` that the delay cells load.
 
 7. Worst paths
 ==============
 
 The worst end points of each level by the tables, from ``make worst-paths
-TOP_RELEASE=1.4`` on the release run's build, are given below. The
-partition's worst setup path is still ``rsp_thru_valid`` into the root
-clock gate; the delay cells before the feedthrough registers made those
-registers its next-worst ends.
+TOP_RELEASE=1.4`` on the working build, whose layouts equal the release
+run's, are given below. The partition's worst setup path is still
+``rsp_thru_valid`` into the root clock gate; the delay cells before the
+feedthrough registers made those registers its next-worst ends.
 
 .. code-block:: text
 
    trm_part slow  max
-    1    0.723  rsp_thru_valid          -> u_clock_gate.u_cell/GATE
-    2    0.782  rsp_thru_valid          -> u_feedthru.rsp_fwd_data[116]$_DFFE_PP_/D
-    3    0.850  rsp_thru_valid          -> u_feedthru.rsp_fwd_data[15]$_DFFE_PP_/D
+    1    0.722  rsp_thru_valid          -> u_clock_gate.u_cell/GATE
+    2    0.851  rsp_thru_valid          -> u_feedthru.rsp_fwd_data[57]$_DFFE_PP_/D
+    3    0.863  rsp_thru_valid          -> u_feedthru.rsp_fwd_data[61]$_DFFE_PP_/D
 
    trm_part fast  min
-    1    0.089  scan_in[0]              -> u_bank1.read_data[50]$_DFF_P_/SCD
-    2    0.094  u_arbiter.grant_bank_select[0]$_DFF_PN0_/Q -> u_bank0.u_sram.u_macro/A_REN
+    1    0.090  scan_in[0]              -> u_bank1.read_data[50]$_DFF_P_/SCD
+    2    0.095  u_arbiter.grant_bank_select[0]$_DFF_PN0_/Q -> u_bank0.u_sram.u_macro/A_REN
     3    0.104  bist_wen                -> u_bist.bist_wen_reg$_DFF_PN0_/D
 
    trm_top  slow  max
@@ -308,12 +378,12 @@ following table.
 ========== ======================= ================================================ ==========
 Level      Check                   End point                                        Slack ns
 ========== ======================= ================================================ ==========
-Partition  setup, slow, func       ``u_feedthru.rsp_fwd_data[116]$_DFFE_PP_/D``     +0.081
+Partition  setup, slow, func       ``u_feedthru.rsp_fwd_data[96]$_DFFE_PP_/D``      +0.180
 Partition  hold, fast, both modes  ``u_maint_queue.entry[1][14]$_DFFE_PP_/D``       +0.010
 Top        setup, slow, func       ``u_router.odd_data[30]$_DFFE_PP_/D``            +0.052
 Top        hold, fast, shift       ``u_serializer.pix_sof$_DFFE_PN0P_/D``           +0.074
-Flat       setup, slow, func       ``u_part0/u_bank1.read_data[50]$_DFF_P_/SCD``    +0.052
-Flat       hold, fast, shift       ``u_part1/u_bank1.u_sram.u_macro/A_DIN[21]``     +0.011
+Flat       setup, slow, func       ``u_part0/u_bank1.read_data[50]$_DFF_P_/SCD``    +0.046
+Flat       hold, fast, shift       ``u_part1/u_bank3.u_sram.u_macro/A_BIST_DIN[7]`` +0.011
 ========== ======================= ================================================ ==========
 
 8. Worst glitch victims
@@ -321,7 +391,7 @@ Flat       hold, fast, shift       ``u_part1/u_bank1.u_sram.u_macro/A_DIN[21]`` 
 
 The five worst victims of each level at the fast corner, the worst corner
 of both, from ``make top-glitch part-glitch TOP_RELEASE=1.4`` in the release
-run, are given in the following table. Coupled length is the parallel run
+run (top-33), are given in the following table. Coupled length is the parallel run
 beside the worst aggressor; the capacitances are the SPEF's couplings and
 the folded ones.
 
@@ -334,11 +404,11 @@ Victim                        Bound Worst aggressor               Length   SPEF/
 ``length_repeater_193_out``   1.194 ``_00304_``                   1,298.0  99.9/158.7   ``buf_16`` (0.12)
 ``length_repeater_95_out``    1.176 ``net5633``                   1,140.7  61.2/176.3   ``buf_16`` (0.12)
 ``length_repeater_130_out``   1.141 ``length_repeater_194_out``   636.1    83.6/133.0   ``buf_4`` (0.47)
-``length_repeater_1611_net``  1.101 ``length_repeater_1486_net``  106.4    92.8/40.3    ``buf_4`` (0.47)
-``length_repeater_1596_net``  1.080 ``length_repeater_1437_net``  92.3     94.3/47.5    ``buf_4`` (0.47)
-``length_repeater_1609_net``  1.080 ``length_repeater_1448_net``  89.3     103.4/48.4   ``buf_4`` (0.47)
-``length_repeater_1694_net``  1.060 ``length_repeater_1584_net``  158.7    66.5/52.8    ``buf_4`` (0.47)
-``_01757_``                   1.059 ``length_repeater_1567_net``  85.7     106.1/75.5   ``inv_8`` (0.23)
+``length_repeater_1611_net``  1.104 ``length_repeater_1486_net``  106.4    93.5/39.8    ``buf_4`` (0.47)
+``_01757_``                   1.086 ``length_repeater_1764_net``  243.0    109.6/75.2   ``inv_8`` (0.23)
+``length_repeater_1596_net``  1.079 ``length_repeater_1437_net``  92.3     94.3/47.4    ``buf_4`` (0.47)
+``length_repeater_1609_net``  1.078 ``length_repeater_1448_net``  89.3     103.4/48.5   ``buf_4`` (0.47)
+``tree_269_net``              1.070 ``net18944``                  132.7    176.4/76.6   ``buf_16`` (0.12)
 ============================= ===== ============================= ======== ============ =================
 
 The first five are the top's, nets through the vertical channel and a
@@ -360,10 +430,12 @@ route at the top ended inside capacity too.
 10. Release bars
 ================
 
-``signoff run --release`` on the release run's build, one level at a time:
-SIGNOFF PASS for the partition (31 passed, bench 38.0 s) and for the top
-(32 passed, bench 38.3 s), with ``frozen`` passing at both levels and the
-record check matching the recorded figures.
+``signoff run --release`` on the release run's build of ``d4e15a8``, one
+level at a time: SIGNOFF PASS for the partition (31 passed, bench 24.1 s)
+and for the top (32 passed, bench 22.2 s), with ``frozen`` passing at
+both levels and the record check matching the recorded figures. On the
+first layout (``9d7db9b``) both had passed as well (benches 38.0 and
+38.3 s).
 
 11. Circuit simulation
 ======================
