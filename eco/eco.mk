@@ -3,9 +3,10 @@
 # Release 1.1: stamp wait ECO on release 1.0's partition
 # ============================================================================
 
-# rtl/ holds release 1.1's RTL. Release 1.0's RTL is rtl/ with the patches of
-# eco/ reversed, in the build folder, and the targets of flow.mk and
-# trm_top.mk rebuild release 1.0's databases from it with its scripts.
+# rtl/ holds the partition of release 1.1 and the top of release 1.5.
+# Release 1.0's RTL is rtl/ with the patches of eco/ reversed, in the build
+# folder, and the targets of flow.mk and trm_top.mk rebuild release 1.0's
+# databases from it with its scripts.
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 REL10_SRC       := $(BUILD)/release_1_0/src
 REL10_PART_RTL  := $(addprefix $(REL10_SRC)/,$(PART_RTL))
@@ -25,11 +26,22 @@ ECO_REPORT      := $(ECO_DIR)/eco.rpt
 release-1.0: part-views top-layout
 
 # The patches are reversed last to first.
+.PHONY: release-1.4-src
 release-1.0-src:
 	$(STAGE) release-1.0-src $(REL10_SRC)/.stamp --in $(TOP_RTL) $(ECO_PATCHES) --out $(REL10_TOP_RTL) -- \
 	    sh -c 'rm -rf $(REL10_SRC) && mkdir -p $(REL10_SRC) && cp -r rtl $(REL10_SRC)/ && \
 	        for patch in $(shell printf "%s\n" $(ECO_PATCHES) | sort -r); do \
 	            patch -s -R -d $(REL10_SRC) -p1 < $$patch || exit 1; done'
+
+# Release 1.4's RTL, which releases 1.3 and 1.4 are signed off against, is
+# rtl/ without release 1.5's change of the top.
+REL14_SRC     := $(BUILD)/release_1_4/src
+REL15_PATCHES := eco/trm_top_fifo_crossing.patch
+
+release-1.4-src:
+	$(STAGE) release-1.4-src $(REL14_SRC)/.stamp --in $(TOP_RTL) $(REL15_PATCHES) --out $(addprefix $(REL14_SRC)/,$(TOP_RTL)) -- \
+	    sh -c 'rm -rf $(REL14_SRC) && mkdir -p $(REL14_SRC) && cp -r rtl $(REL14_SRC)/ && \
+	        for patch in $(REL15_PATCHES); do patch -s -R -d $(REL14_SRC) -p1 < $$patch || exit 1; done'
 
 # The rebuilt layouts and netlists must equal release 1.0's, whose checksums
 # were taken in its release run. A copy of the top's DEF with one cell moved

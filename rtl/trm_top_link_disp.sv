@@ -6,6 +6,7 @@
 module trm_top_link_disp (
     input  logic clk,
     input  logic rst_n,
+    input  logic core_reset_n,
 
     // link handshakes
     input  logic core_ack,
@@ -61,7 +62,21 @@ module trm_top_link_disp (
         .q     (frames_open_sync)
     );
 
-    assign link_up = display_request && core_ack_sync && display_ack && core_request_sync;
+    // The core's reset takes the link down at once, asynchronously: the
+    // write pointer that the reset clears needs two edges to pass its
+    // synchronizers, and nothing here may use it after the reset. The
+    // notice rises two edges after the reset ends, by which time
+    // core_ack_sync and core_request_sync are low.
+    logic core_running;
+
+    trm_sync u_core_running_sync (
+        .clk   (clk),
+        .rst_n (core_reset_n),
+        .d     (1'b1),
+        .q     (core_running)
+    );
+
+    assign link_up = display_request && core_ack_sync && display_ack && core_request_sync && core_running;
 
     // ------------------------------------------------------------------
     // link handshakes

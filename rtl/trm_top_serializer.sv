@@ -101,7 +101,14 @@ module trm_top_serializer (
     // ------------------------------------------------------------------
     // read pointer and row position
     // ------------------------------------------------------------------
+    // read_binary selects the head word and may step by two at a row end.
+    // The pointer shown to the core side follows it by at most one Gray
+    // code per edge while the link is up, so that each of its changes
+    // turns one bit. It lags by one word for the edge after such a row end,
+    // which only shows the core side the FIFO fuller than it is.
     logic [2:0] read_next;
+    logic [2:0] read_shown;
+    logic [2:0] shown_next;
 
     always_comb begin
         read_next = read_binary;
@@ -116,16 +123,27 @@ module trm_top_serializer (
         end
     end
 
+    always_comb begin
+        shown_next = read_shown;
+        if (!link_up) begin
+            shown_next = 3'd0;
+        end else if (read_shown != read_next) begin
+            shown_next = read_shown + 3'd1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_binary <= '0;
+            read_shown  <= '0;
             read_gray   <= '0;
             row_start   <= 1'b1;
             position    <= '0;
             beat        <= '0;
         end else begin
             read_binary <= read_next;
-            read_gray   <= read_next ^ (read_next >> 1);
+            read_shown  <= shown_next;
+            read_gray   <= shown_next ^ (shown_next >> 1);
             if (!link_up) begin
                 row_start <= 1'b1;
                 position  <= '0;
