@@ -45,10 +45,10 @@ synchronizer in the reset's own domain, so a reset released before its clock
 starts ends once the clock runs.
 
 After ``rst_core_n`` the block clears the whole plane before ``stamp_ready``
-and ``pix_frame_ready`` rise. This takes about 4,100 core cycles (40 us),
-estimated from one cleared word per partition and cycle. After ``rst_disp_n``
-alone, ``pix_frame_ready`` rises once the core side of the FIFO has flushed,
-and the plane and the configuration are kept. The full behaviour of each
+and ``pix_frame_ready`` rise. This takes about 5,120 core cycles (50 us,
+Elver-TRM Specification, section 3.6). After ``rst_disp_n`` alone,
+``pix_frame_ready`` rises once the core side of the FIFO has flushed, and the
+plane and the configuration are kept. The full behaviour of each
 reset is given in section 6 of the Interface Specification. The reset pins
 have no timing relation to either clock.
 
@@ -233,8 +233,9 @@ The sixteen SRAMs are tested in parallel by a memory test controller outside
 the block, through the ``bist_`` pins on the south edge. The sequence is as
 follows.
 
-1. Raise ``bist_en`` and hold it. The block stops taking stamps and frame
-   requests, lets a running frame end and drains.
+1. Raise ``bist_en``, which must stay high until ``bist_ready`` has risen.
+   The block stops taking stamps and frame requests, lets a running frame
+   end and drains.
 2. Wait for ``bist_ready``. Strobes given earlier are ignored.
 3. Apply the test strobes. Every macro receives the same access, and a read
    compares every byte with ``bist_data``.
@@ -307,7 +308,7 @@ The following limitations are known.
 * Stamps at one word per core cycle are sustained only when they spread over
   the banks. A stream that keeps hitting one bank of one partition is served
   at two words in four cycles, and ``stamp_ready`` falls.
-* ``stamp_ready`` is low during every commit sequence and while an epoch
-  advance waits for the expire sweep.
+* ``stamp_ready`` falls during a commit sequence, or while an epoch advance
+  waits for the expire sweep, once two words wait in the input stage.
 * When the picture scrolls while a row is being read, the line that enters
   view is shown as intensity entry 0 for the rest of that row.

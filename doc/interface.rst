@@ -129,9 +129,9 @@ nothing.
 2.2 Configuration word (type ``01``)
 ------------------------------------
 
-Bits 29:26 select the register and bits 25:0 carry its value. Writes take
-effect in stream order: every stamp behind a configuration word in the
-stream sees its new value.
+Bits 29:26 select the register and bits 25:0 carry its value. Value bits
+outside a register's field are ignored. Writes take effect in stream order:
+every stamp behind a configuration word in the stream sees its new value.
 
 ====== ================== ========== ====================================================
 Select Register           Reset      Value bits and rule
@@ -193,7 +193,9 @@ tick. Each crossing starts a commit sequence:
 4. The new offset is committed and the router resumes.
 
 A crossing that occurs during a commit sequence waits for it to end. A commit
-sequence ends within 1,500 cycles, well inside the shortest tick.
+sequence ends within 1,500 cycles, well inside the shortest tick. While the
+plane is not valid (plane clear, memory test), a crossing commits its offset
+at once, without a line clear.
 
 3.3 Epochs, ages and intensity
 ------------------------------
@@ -209,28 +211,28 @@ intensity entry ``index``.
 
 An epoch advance word sets ``e`` to ``e + 1``, or to 1 after 15. At the
 advance to ``e`` the block starts an expire sweep of the whole plane under
-``e`` and the current trail length, unless a frame has completed that
-started after the previous advance and read every row under one ``oy``.
-The sweep writes every expired code back as 0. It runs beside stamps and
-frames and pauses during a commit sequence. It sends each partition one
-request every second cycle, in bank order 0, 1, 2, 3, so that a bank gets
-at most one sweep request in any eight cycles. Readout requests are not
-paced against the sweep. A stamp is never held off by them for long,
-because a stamp at the head of its queue that is passed over once goes
-ahead of readout and maintenance requests as soon as the slot rule lets it
-(section 8.3).
+``e``, unless a frame has completed that started after the previous advance
+and read every row under one ``oy``. The sweep writes every expired code
+back as 0. Each sweep request uses the trail length in force when it is
+sent. It runs beside stamps and frames and pauses during a commit sequence.
+It sends each partition one request every second cycle, in bank order 0, 1,
+2, 3, so that a bank gets at most one sweep request in any eight cycles.
+Readout requests are not paced against the sweep. A stamp is never held off
+by them for long, because a stamp at the head of its queue that is passed
+over once goes ahead of readout and maintenance requests as soon as the slot
+rule lets it (section 8.3).
 From release 1.1 a stamp at the head of its queue is therefore granted
 within three cycles, and a stamp with no other stamp ahead of it is
 written to its macro at most 10 core cycles after its acceptance.
 
 An advance that is decoded while a sweep runs is held until every request of
 the sweep has been granted, and the stream behind it waits (``stamp_ready``
-low). When the advance is otherwise ready, the readout sequencer stops
-issuing, and the advance takes effect once every partition has returned all
-its readout credits. Readout issue then resumes under the new epoch. Without
-this, a readout word of the old epoch held in a partition's queue by the
-slot rule could be granted after a stamp of the new epoch to its word, read
-the new code at age 14 and clear it.
+falls once a word waits behind it). When the advance is otherwise ready, the
+readout sequencer stops issuing, and the advance takes effect once every
+partition has returned all its readout credits. Readout issue then resumes
+under the new epoch. Without this, a readout word of the old epoch held in a
+partition's queue by the slot rule could be granted after a stamp of the new
+epoch to its word, read the new code at age 14 and clear it.
 
 A stamp is written within one epoch of its acceptance, and every pixel is
 visited in at least one of any two consecutive epochs, so a stored code is
@@ -289,9 +291,9 @@ starts it before memory-test entry, which then waits for its frame to end,
 or it is held through the test and served after the plane clear.
 
 The readout has priority over maintenance and over stamps that have not
-waited (section 8.3), so that under stamping at one word per core cycle a
-frame leaves in 65,536 display clocks from its first to its last beat when
-``pix_ready`` stays high.
+waited (section 8.3), so that under stamping at one word per core cycle, at
+a ``REORDER_DEPTH`` of 2 or 4, a frame leaves in 65,536 display clocks from
+its first to its last beat when ``pix_ready`` stays high.
 
 4. Requests that meet on one resource
 =====================================
@@ -338,6 +340,9 @@ running frame ends only as the compositor takes its beats, so this wait has
 no upper bound while ``pix_ready`` is held low. The block then holds every
 macro's ``A_MEN`` and ``A_BIST_MEN`` low for one cycle on each side of the
 change of ``A_BIST_EN``, clears the fail flags and raises ``bist_ready``.
+``bist_en`` must stay high until ``bist_ready`` has risen. ``bist_en`` is
+taken as a level, so held high through a core reset it enters memory test
+after the plane clear.
 
 While ``bist_ready`` is high, each cycle's ``bist_men``, ``bist_wen``,
 ``bist_ren``, ``bist_addr`` and ``bist_data`` are applied to all sixteen
@@ -349,7 +354,8 @@ into memory test or a core reset.
 
 When ``bist_en`` falls, ``bist_ready`` falls, the macros leave test mode with
 the same guard cycles, the plane is cleared, and stamps and frame requests
-are accepted again.
+are accepted again. In memory test and the plane clear after it, a crossing
+commits at once, without a line clear (section 3.2).
 
 6. Resets
 =========
@@ -367,10 +373,10 @@ clock running or not. The block takes no stamp before ``stamp_ready`` rises
 and no frame request before ``pix_frame_ready`` rises, so a request in the
 first cycle after a reset ends is held by its source until then. A frame
 aborted by a display reset ends at once. A frame aborted by a core reset
-alone ends once the display side has seen the reset, within three display
-clocks; up to three beats already in the display domain can leave in that
-time, and none follows. A frame that the core had acknowledged but not yet
-sent ends with no beat and no ``pix_sof`` (section 3.5).
+alone ends when the reset is asserted. A beat on ``pix_valid`` at that
+moment stays until it is taken, and no other beat follows. A frame that the
+core had acknowledged but not yet sent ends with no beat and no ``pix_sof``
+(section 3.5).
 
 7. Latency
 ==========

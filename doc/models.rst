@@ -591,10 +591,10 @@ empty. The stamp is lost. Section 3.4, second paragraph, should read:
 
     An advance that is decoded while a sweep runs is held until every
     request of the sweep has been granted, and the stream behind it waits
-    (``stamp_ready`` low). When the advance is otherwise ready, the readout
-    sequencer stops issuing, and the advance takes effect once every
-    partition has returned all its readout credits. Readout issue then
-    resumes under the new epoch.
+    (``stamp_ready`` falls once a word waits behind it). When the advance is
+    otherwise ready, the readout sequencer stops issuing, and the advance
+    takes effect once every partition has returned all its readout credits.
+    Readout issue then resumes under the new epoch.
 
 The row "Epoch advance and frame" of section 4 should read: "Every readout
 word issued before the advance is granted before the epoch changes; words

@@ -108,8 +108,8 @@ Parameter          Range   Value   Meaning
 ``REORDER_DEPTH``  2 to 4  4       Words per partition in the reorder buffer
 ================== ======= ======= ===========================================
 
-The reorder depth has the largest effect on the top's area. A smaller depth
-saves area at the cost of readout stalls under heavy stamping.
+The reorder depth has the largest effect on the top's area. A frame under
+full stamping leaves at the display rate at depths 2 and 4.
 
 2. Bank map
 ===========
@@ -296,8 +296,8 @@ its 3-bit Gray-coded pointers cross the domains through ``trm_sync``. The displa
 pixels, so that every row is 512 pixels, and sends four pixels per beat.
 Readout requests have priority over maintenance and over stamps that have
 not yet waited in every partition, so a frame leaves at the display rate
-under full stamping. The frame rules are in section 3.5 of the Interface
-Specification.
+under full stamping at depths 2 and 4. The frame rules are in section 3.5 of
+the Interface Specification.
 
 Readout requests are not paced against the expire sweep, the line clears or
 stamps. A readout word at the head of its queue is held back only by the

@@ -311,8 +311,8 @@ uniform background cannot show, because a write and a read to the same wrong
 address agree. A march follows with the background ``a[7:0] ^ {4{a[9:8]}}``
 for address ``a``, writing it up, reading it and writing its complement up,
 and reading the complement down. It finds two addresses that share a word. A
-crossing is timed into memory test, and its column clear must wait for the
-exit.
+crossing is timed into memory test and commits at once, without a column
+clear.
 
 3.4 Epoch advance against queued readout
 ----------------------------------------
@@ -775,18 +775,12 @@ reading.
   core side has read its last word. ``bist_ready`` may rise while the last
   beats are still in the FIFO, and the frame must still arrive whole and
   correct.
-* After ``rst_core_n`` falls, beats of the aborted frame may leave for 4
-  display clocks, the time the display side needs to see the reset (section
-  6). Three were seen.
+* After ``rst_core_n`` falls, only the beat then on ``pix_valid`` may leave
+  (section 6). The bench fails a beat after 4 display clocks.
 * ``pix_frame_ready`` must be low from the edge after an accepted request,
   and from 8 display clocks after ``bist_en`` rises.
-* Whether a sweep that runs when the trail length changes uses the old or the
-  new value is not stated, so the cases change the trail length only between
-  sweeps.
 * A frame counts as completed for the sweep rule once its last beat has left.
   The cases place no advance near the end of a frame.
-* A crossing during memory test is committed, so the offset follows the
-  integrator. The plane is cleared after the test in any case.
 * A core reset during memory test ends the test at once, without guard
   cycles. The macro model does not judge the rule of ``A_BIST_EN`` across a
   core reset.
