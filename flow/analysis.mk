@@ -23,7 +23,7 @@ PARTITION_CLOCKS_DIR := $(TOP_BUILD)/clock
 
 # From release 1.3 the project's corner SPEFs are extracted as sign-off's
 # are, so the check runs before sign-off on them.
-ifneq ($(filter 1.3 1.4,$(TOP_RELEASE)),)
+ifneq ($(filter 1.3 1.4 1.5,$(TOP_RELEASE)),)
 PARTITION_CLOCKS_SPEF  ?= $(TOP_FINAL)/trm_top_@corner@.spef
 PARTITION_CLOCKS_STAGE := top-spef
 else

@@ -8,9 +8,9 @@ TOP_FINAL      ?= $(BUILD)/trm_top/final
 CHECK_PLATFORM := $(KIT_DIR)/ihp-sg13g2
 
 # Partition and constraints of the release under check: release 1.1's
-# partition, or with TOP_RELEASE=1.3 or 1.4 that release's, whose
-# constraints carry the transition limits
-ifeq ($(TOP_RELEASE),1.4)
+# partition, or with TOP_RELEASE=1.3, 1.4 or 1.5 that release's (release
+# 1.4's for 1.5), whose constraints carry the transition limits
+ifneq ($(filter 1.4 1.5,$(TOP_RELEASE)),)
 CHECK_PART_FINAL        := $(BUILD)/trm_part_1_4/final
 CHECK_PART_VIEWS        := $(BUILD)/trm_part_1_4/views
 CHECK_PART_SYNTH        := $(BUILD)/trm_part_1_3/synth
@@ -114,7 +114,7 @@ part-spef: part-layout
 	    --out $(foreach corner,slow typ fast,$(PART_FINAL)/trm_part_$(corner).spef) -- \
 	    $(call corner_spefs,$(PART_RESULTS)/6_final.odb,$(PART_FINAL),trm_part)
 
-ifneq ($(filter 1.3 1.4,$(TOP_RELEASE)),)
+ifneq ($(filter 1.3 1.4 1.5,$(TOP_RELEASE)),)
 TOP_SPEF_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_PART_VIEWS)/trm_part.lef
 
 top-spef: top-layout

@@ -37,6 +37,7 @@ kit-fails: kit
 # synthesized from rtl/ by eco-synth.
 PART_SYNTH  := $(BUILD)/trm_part/synth
 TOP_SYNTH   := $(BUILD)/trm_top/synth
+TOP15_SYNTH := $(BUILD)/trm_top_1_5/synth
 
 .PHONY: synth synth-part synth-top
 synth: synth-part synth-top
@@ -56,6 +57,15 @@ synth-top: kit release-1.0-src
 	    --out $(TOP_SYNTH)/trm_top.v -- \
 	    sh -c 'mkdir -p $(TOP_SYNTH) && $(SYNTH_RUN) trm_top $(TOP_SYNTH) constraints/trm_top_func.sdc "rst_core_n rst_disp_n" trm_part $(REL10_TOP_RTL) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }'
 	@$(SYNTH_SUMMARY) $(TOP_SYNTH)/synth.log || true
+
+# Release 1.5's top, from rtl/ with the same script and settings
+.PHONY: synth-top-1.5
+synth-top-1.5: kit
+	$(STAGE) synth-top-1.5 $(TOP15_SYNTH)/.stamp \
+	    --in $(TOP_RTL) constraints/trm_top_func.sdc $(SYNTH_SCRIPT) $(KIT_DIR)/MANIFEST.sha256 \
+	    --out $(TOP15_SYNTH)/trm_top.v -- \
+	    sh -c 'mkdir -p $(TOP15_SYNTH) && $(SYNTH_RUN) trm_top $(TOP15_SYNTH) constraints/trm_top_func.sdc "rst_core_n rst_disp_n" trm_part $(TOP_RTL) > $(TOP15_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP15_SYNTH)/synth.log; exit 1; }'
+	@$(SYNTH_SUMMARY) $(TOP15_SYNTH)/synth.log || true
 
 # ============================================================================
 # Partition layout
@@ -195,7 +205,7 @@ equiv-part: part-gpl
 # ============================================================================
 # Early sign-off of both levels
 # ============================================================================
-.PHONY: early-part early-top early-eco early-1.3
+.PHONY: early-part early-top early-eco early-1.3 early-1.5
 early-part: part-defs
 	signoff run signoff/trm_part.toml --early $(PART_DEF)/3_3_place_gp.def --out $(BUILD)/signoff/early_trm_part
 
@@ -209,9 +219,13 @@ early-eco: eco-synth synth-top
 	signoff run signoff/trm_top_eco.toml --early $(TOP_SYNTH)/trm_top.v --out $(BUILD)/signoff/early_trm_top_eco
 
 # Release 1.3's levels from their synthesized netlists
-early-1.3: part13-synth synth-top
+early-1.3: part13-synth synth-top release-1.4-src
 	signoff run signoff/trm_part_1_3.toml --early $(BUILD)/trm_part_1_3/synth/trm_part.v --out $(BUILD)/signoff/early_trm_part_1_3
 	signoff run signoff/trm_top_1_3.toml --early $(TOP_SYNTH)/trm_top.v --out $(BUILD)/signoff/early_trm_top_1_3
+
+# Release 1.5's top from its own synthesized netlist
+early-1.5: synth-top-1.5
+	signoff run signoff/trm_top_1_5.toml --early $(TOP15_SYNTH)/trm_top.v --out $(BUILD)/signoff/early_trm_top_1_5
 
 # ============================================================================
 # Continuous integration

@@ -18,10 +18,11 @@ GLITCH_FAULT_CORNER ?= slow
 # Driving cells of the input ports, as both modes' SDCs of both levels set them
 GLITCH_PORT_DRIVERS ?= clk_core=sg13g2_buf_8/X clk_disp=sg13g2_buf_8/X *=sg13g2_buf_2/X
 
-# Release 1.4's levels and sign-off runs with TOP_RELEASE=1.4
-ifeq ($(TOP_RELEASE),1.4)
-GLITCH_TOP_DIR      ?= $(BUILD)/trm_top_1_4
-GLITCH_TOP_SPEF     ?= $(BUILD)/signoff/trm_top_1_4/parasitics/CORNER.spef
+# The levels and sign-off runs of release 1.4 or 1.5 with TOP_RELEASE set,
+# both on release 1.4's partition
+ifneq ($(filter 1.4 1.5,$(TOP_RELEASE)),)
+GLITCH_TOP_DIR      ?= $(BUILD)/trm_top$(TOP_SUFFIX)
+GLITCH_TOP_SPEF     ?= $(BUILD)/signoff/trm_top$(TOP_SUFFIX)/parasitics/CORNER.spef
 GLITCH_PART_VIEWS   ?= $(BUILD)/trm_part_1_4/views
 GLITCH_PART_DIR     ?= $(BUILD)/trm_part_1_4
 GLITCH_PART_SPEF    ?= $(BUILD)/signoff/trm_part_1_4/parasitics/CORNER.spef

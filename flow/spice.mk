@@ -3,7 +3,8 @@
 # Circuit simulation of glitch victims and hold paths
 # ============================================================================
 
-# Release 1.4's levels and sign-off's extraction of them. The partition's
+# Release 1.5's levels, whose partition is release 1.4's, and sign-off's
+# extraction of them. The partition's
 # wiring is read from the layout that sign-off exported with its
 # extraction, so that the two always belong together.
 SPICE_DIR           ?= $(BUILD)/spice
@@ -13,9 +14,10 @@ SPICE_CORNERS       ?= fast slow
 SPICE_GLITCH_COUNT  ?= 5
 SPICE_PORT_DRIVERS  ?= clk_core=sg13g2_buf_8/X clk_disp=sg13g2_buf_8/X *=sg13g2_buf_2/X
 
-SPICE_top_DIR       ?= $(BUILD)/trm_top_1_4
+SPICE_TOP_RELEASE   ?= 1_5
+SPICE_top_DIR       ?= $(BUILD)/trm_top_$(SPICE_TOP_RELEASE)
 SPICE_part_DIR      ?= $(BUILD)/trm_part_1_4
-SPICE_top_SIGNOFF   ?= $(BUILD)/signoff/trm_top_1_4
+SPICE_top_SIGNOFF   ?= $(BUILD)/signoff/trm_top_$(SPICE_TOP_RELEASE)
 SPICE_part_SIGNOFF  ?= $(BUILD)/signoff/trm_part_1_4
 SPICE_top_DEF       ?= $(SPICE_top_DIR)/final/trm_top.def
 SPICE_part_DEF      ?= $(SPICE_part_SIGNOFF)/layout/final.def
@@ -83,7 +85,7 @@ SPICE_TOP_COUNT     ?= 2
 SPICE_FLAT_COUNT    ?= 1
 SPICE_PART_LEFS     ?= $(SPICE_PLATFORM)/lef/sg13g2_tech.lef $(SPICE_PLATFORM)/lef/sg13g2_stdcell.lef \
                        $(SPICE_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
-SPICE_TOP_ODB       ?= $(BUILD)/trm_top_1_4_flow/results/ihp-sg13g2/trm_top/base/6_final.odb
+SPICE_TOP_ODB       ?= $(BUILD)/trm_top_$(SPICE_TOP_RELEASE)_flow/results/ihp-sg13g2/trm_top/base/6_final.odb
 SPICE_TOP_NETLIST   ?= $(SPICE_top_DIR)/final/trm_top.v
 SPICE_PART_NETLIST  ?= $(SPICE_part_SIGNOFF)/layout/final.v
 SPICE_MODES         := func shift

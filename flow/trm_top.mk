@@ -18,7 +18,7 @@ TOP_HOOK_DIR  := flow/trm_top$(TOP_SUFFIX)
 ifeq ($(wildcard $(TOP_HOOK_DIR)/config.mk),)
 $(error TOP_RELEASE=$(TOP_RELEASE) has no $(TOP_HOOK_DIR)/config.mk)
 endif
-TOP_BASE_DIRS := $(if $(filter 1.4,$(TOP_RELEASE)),flow/trm_top_1_3) $(if $(filter 1.3 1.4,$(TOP_RELEASE)),flow/trm_top_1_2) \
+TOP_BASE_DIRS := $(if $(filter 1.4 1.5,$(TOP_RELEASE)),flow/trm_top_1_3) $(if $(filter 1.3 1.4 1.5,$(TOP_RELEASE)),flow/trm_top_1_2) \
                  flow/trm_top
 
 # $(call top_hooks,NAMES..): the release's own copy of each hook, or the one it builds on
@@ -26,11 +26,21 @@ top_hooks = $(foreach hook,$(1),$(firstword $(wildcard $(TOP_HOOK_DIR)/$(hook) $
 
 # Hooks that only release 1.3 has, which its placement and back end read
 # beside the others
-TOP_OWN_HOOKS := $(if $(filter 1.3 1.4,$(TOP_RELEASE)),$(filter-out %/eco.tcl,$(wildcard flow/trm_top_1_3/*.tcl)))
+TOP_OWN_HOOKS := $(if $(filter 1.3 1.4 1.5,$(TOP_RELEASE)),$(filter-out %/eco.tcl,$(wildcard flow/trm_top_1_3/*.tcl)))
 
 # Functional constraints: release 1.3 adds the transition limits, which
-# release 1.4 keeps.
-TOP_SDC       := constraints/trm_top$(if $(filter 1.3 1.4,$(TOP_RELEASE)),_1_3)_func.sdc
+# releases 1.4 and 1.5 keep.
+TOP_SDC       := constraints/trm_top$(if $(filter 1.3 1.4 1.5,$(TOP_RELEASE)),_1_3)_func.sdc
+
+# Release 1.5 synthesizes its own top from rtl/. Every earlier top starts
+# from release 1.0's netlist.
+ifeq ($(TOP_RELEASE),1.5)
+TOP_NETLIST_DIR   := $(TOP15_SYNTH)
+TOP_NETLIST_STAGE := synth-top-1.5
+else
+TOP_NETLIST_DIR   := $(TOP_SYNTH)
+TOP_NETLIST_STAGE := synth-top
+endif
 
 # Release 1.1's layouts and sign-off read release 1.0's top, so their
 # targets refuse another release. make signoff sets the release itself.
@@ -89,7 +99,7 @@ part-abstract: kit part-place
 ifeq ($(TOP_RELEASE)$(TOP_VIEWS),1.3)
 PART_VIEW_DIR   := $(abspath $(BUILD)/trm_part_1_3/views)
 PART_VIEW_STAGE := part13-views
-else ifeq ($(TOP_RELEASE),1.4)
+else ifneq ($(filter 1.4 1.5,$(TOP_RELEASE)),)
 PART_VIEW_DIR   := $(abspath $(BUILD)/trm_part_1_4/views)
 PART_VIEW_STAGE := part14-views
 else ifneq ($(TOP_RELEASE),)
@@ -126,9 +136,9 @@ top-port-reference: part-views
 
 .PHONY: top-synth-db top-floorplan top-gpl top-place
 
-top-synth-db: synth-top $(PART_VIEW_STAGE)
+top-synth-db: $(TOP_NETLIST_STAGE) $(PART_VIEW_STAGE)
 	$(STAGE) top-synth-db $(TOP_WORK)/.stamp_synth \
-	    --in $(TOP_SYNTH)/trm_top.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_PART_VIEWS) \
+	    --in $(TOP_NETLIST_DIR)/trm_top.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_PART_VIEWS) \
 	    --out $(TOP_RESULTS)/1_synth.odb -- \
 	    $(TOP_FLOW) do-yosys do-1_synth
 
@@ -246,6 +256,10 @@ TOP_ECO_RUN = env LAYOUT_SCAN_EN_FREE=1 PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 PART_
               ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
               ECO_SDC=$(TOP_SDC) HOLD_MARGIN=0.15 ECO_REPORT=$(TOP_BUILD)/eco/eco.rpt
 
+# Scripts of the crosstalk hold ECO of releases 1.4 and 1.5
+TOP14_SCRIPTS := scripts/si_hold_rounds.sh flow/si_hold_eco.tcl flow/write_netlist.tcl flow/trm_top_1_3/fastroute.tcl \
+                 tools/si_timing.tcl scripts/flat_load.tcl scripts/extract_def.tcl scripts/scale_spef.py flow/write_def.tcl
+
 .PHONY: top-eco
 ifeq ($(TOP_RELEASE),1.4)
 # Release 1.4 starts from release 1.3's routed top, and its ECO gives a
@@ -254,8 +268,6 @@ ifeq ($(TOP_RELEASE),1.4)
 # views. Every other cell of release 1.3 keeps its place.
 TOP14_START   := $(BUILD)/trm_top_1_3_flow/results/ihp-sg13g2/trm_top/base
 TOP14_PART    := $(BUILD)/trm_part_1_4/final
-TOP14_SCRIPTS := scripts/si_hold_rounds.sh flow/si_hold_eco.tcl flow/write_netlist.tcl flow/trm_top_1_3/fastroute.tcl \
-                 tools/si_timing.tcl scripts/flat_load.tcl scripts/extract_def.tcl scripts/scale_spef.py flow/write_def.tcl
 
 top-start-1.3:
 	$(MAKE) --no-print-directory top-eco TOP_RELEASE=1.3
@@ -274,6 +286,36 @@ top-eco: top-start-1.3 part14-spef $(PART_VIEW_STAGE)
 	            EXTRACT_LEFS="$(KIT_DIR)/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_DIR)/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/trm_part.lef" \
 	            ECO_LIBS=$(PART_VIEW_DIR)/trm_part_slow.lib ECO_TOP_LAYER=TopMetal1 ECO_FASTROUTE=flow/trm_top_1_3/fastroute.tcl \
 	            scripts/si_hold_rounds.sh $(TOP14_START)/5_route.odb $(TOP_BUILD)/rounds $(TOP_RESULTS)/5_route.odb'
+else ifeq ($(TOP_RELEASE),1.5)
+# Release 1.5 mends its routed top as release 1.3 did, and then gives a
+# delay cell to each pin that fails hold at the fast corner with crosstalk,
+# alone or flat with release 1.4's partition, as release 1.4 did.
+TOP15_PART := $(BUILD)/trm_part_1_4/final
+
+.PHONY: top-eco-timing
+top-eco-timing: top-route
+	$(STAGE) top-eco-timing $(TOP_WORK)/.stamp_eco_timing \
+	    --in $(TOP_RESULTS)/5_3_fillcell.odb $(call top_hooks,eco.tcl) $(TOP_BE_INPUTS) \
+	    --out $(TOP_RESULTS)/5_route_timing.odb -- \
+	    sh -c 'mkdir -p $(TOP_BUILD)/eco && \
+	        $(TOP_ECO_RUN) ECO_OUT=$(TOP_RESULTS)/5_route_timing.odb $(PNR_SCRIPT_RUN) $(call top_hooks,eco.tcl) \
+	        > $(TOP_BUILD)/eco/eco.log 2>&1 || { tail -20 $(TOP_BUILD)/eco/eco.log; exit 1; }'
+	@grep -h "^eco" $(TOP_BUILD)/eco/eco.log
+
+top-eco: top-eco-timing part14-spef $(PART_VIEW_STAGE)
+	$(STAGE) top-eco $(TOP_WORK)/.stamp_eco \
+	    --in $(TOP_RESULTS)/5_route_timing.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP15_PART)/trm_part.v $(TOP15_PART)/trm_part_fast.spef \
+	         $(PART_VIEW_DIR)/trm_part_fast.lib $(PART_VIEW_DIR)/trm_part_slow.lib $(PART_VIEW_DIR)/trm_part.lef \
+	         constraints/trm_top_1_3_func.sdc constraints/trm_top_1_3_shift.sdc $(TOP14_SCRIPTS) $(KIT_DIR)/MANIFEST.sha256 \
+	    --out $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/rounds/cells.txt -- \
+	    sh -c 'mkdir -p $(TOP_RESULTS) $(TOP_BUILD) && cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc && \
+	        env PNR="$(PNR_EXE)" OPENROAD=$(OPENROAD) PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 LEVEL=top \
+	            LEVEL_SDC=constraints/trm_top_1_3_MODE.sdc FLAT_SDC=constraints/trm_top_1_3_MODE.sdc \
+	            PART_LIB=$(PART_VIEW_DIR)/trm_part_fast.lib OTHER_NETLIST=$(TOP15_PART)/trm_part.v \
+	            OTHER_SPEF=$(TOP15_PART)/trm_part_fast.spef \
+	            EXTRACT_LEFS="$(KIT_DIR)/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_DIR)/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/trm_part.lef" \
+	            ECO_LIBS=$(PART_VIEW_DIR)/trm_part_slow.lib ECO_TOP_LAYER=TopMetal1 ECO_FASTROUTE=flow/trm_top_1_3/fastroute.tcl \
+	            scripts/si_hold_rounds.sh $(TOP_RESULTS)/5_route_timing.odb $(TOP_BUILD)/rounds $(TOP_RESULTS)/5_route.odb'
 else
 top-eco: top-route
 	$(STAGE) top-eco $(TOP_WORK)/.stamp_eco \
@@ -394,7 +436,7 @@ top-ports-fails: top-floorplan $(TOP_PORT_STAGE)
 # ----------------------------------------------------------------------------
 # Release 1.3's top is shifted with its own partition's netlist, and the
 # others with release 1.1's, which release 1.0's top meets in release 1.1.
-ifneq ($(filter $(TOP_RELEASE)$(TOP_VIEWS),1.3 1.4),)
+ifneq ($(filter $(TOP_RELEASE)$(TOP_VIEWS),1.3 1.4 1.5),)
 TOP_BLOCK_VIEWS := $(PART_VIEW_DIR)
 TOP_BLOCK_STAGE := $(PART_VIEW_STAGE)
 else

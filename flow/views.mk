@@ -3,7 +3,7 @@
 # Hand-off views of both levels
 # ============================================================================
 
-PART_HANDOFF := $(if $(filter 1.4,$(TOP_RELEASE)),$(BUILD)/trm_part_1_4/handoff,$(if $(filter 1.3,$(TOP_RELEASE)),$(BUILD)/trm_part_1_3/handoff,$(BUILD)/trm_part/handoff))
+PART_HANDOFF := $(if $(filter 1.4 1.5,$(TOP_RELEASE)),$(BUILD)/trm_part_1_4/handoff,$(if $(filter 1.3,$(TOP_RELEASE)),$(BUILD)/trm_part_1_3/handoff,$(BUILD)/trm_part/handoff))
 TOP_HANDOFF  := $(TOP_BUILD)/handoff
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
