@@ -81,7 +81,7 @@ top-crosstalk: kit
 # as sign-off does and adds crosstalk alone (Elver-TRM Specification,
 # section 8.6).
 SI_TIMING_DIR   = $(TOP_BUILD)/si_timing
-SI_PART_ODB    ?= $(if $(filter 1.4,$(TOP_RELEASE)),$(P14_RESULTS),$(P13_RESULTS))/6_final.odb
+SI_PART_ODB    ?= $(if $(filter 1.4 1.5,$(TOP_RELEASE)),$(P14_RESULTS),$(P13_RESULTS))/6_final.odb
 SI_PART_SPEF   ?= $(CHECK_PART_FINAL)/trm_part_CORNER.spef
 SI_PART_SDC    ?= constraints/trm_part_1_3_MODE.sdc
 SI_TOP_ODB     ?= $(TOP_ROUTED_ODB)
@@ -151,15 +151,18 @@ ECO_OVERFLOW = tools/eco_overflow.sh
 ROUTE_LOG    = tools/route_log.sh
 SI_ROUND_LOGS = $(wildcard $(1)/rounds/round_*/eco.log)
 
-.PHONY: part14-eco-overflow top14-eco-overflow si-eco-overflow-fails
+.PHONY: part14-eco-overflow top14-eco-overflow top15-eco-overflow si-eco-overflow-fails
 part14-eco-overflow: part14-route
 	$(ECO_OVERFLOW) $(call SI_ROUND_LOGS,$(P14_DIR))
 
 top14-eco-overflow:
 	$(ECO_OVERFLOW) $(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_4)
 
+top15-eco-overflow:
+	$(ECO_OVERFLOW) $(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_5)
+
 si-eco-overflow-fails:
 	mkdir -p $(BUILD)/checks/eco_overflow
 	awk '{ print } /global_route: wall/ && !done { print "[INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks."; done = 1 }' \
-	    $(firstword $(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_4)) > $(BUILD)/checks/eco_overflow/eco.log
+	    $(firstword $(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_5)) > $(BUILD)/checks/eco_overflow/eco.log
 	scripts/expect_fail.sh "ECO OVERFLOW CHECK FAILED" $(ECO_OVERFLOW) $(BUILD)/checks/eco_overflow/eco.log
