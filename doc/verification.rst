@@ -1219,9 +1219,10 @@ Target                     Check                            Limit
 ``check-flat-timing``      Setup and hold across both       Slack not negative
                            levels, func and shift, slow
                            and fast corners
-``check-clock-insertion``  ``clk_core`` from the top's      5.1 ns (Specification, section 6.4)
-                           port to every register and
-                           macro clock pin, all corners
+``check-clock-insertion``  ``clk_core`` and ``clk_disp``,    5.1 ns (Specification, section 6.4)
+                           each from its port to every
+                           register and macro clock pin it
+                           reaches, all corners
 ``check-standby-power``    Standard-cell power in standby   15% (Specification, section 8.3)
                            over full load, typical corner
 ``check-tm2-spacing``      TopMetal2 lines wider than 5 um  5 um (Specification, section 8.1)
@@ -1273,8 +1274,9 @@ Without the join a load inside a partition took the top driver's slew and
 lost the top's wire (``u_part1``'s clock gate read 0.12 ns of slew for
 0.35 ns in release 1.2). Every driver must carry parasitics, tie cells,
 unloaded ports and drivers of nets without a load aside. Insertion is the
-late arrival of the rising edge with the constraints' derates, and each
-partition must contribute its registers and eight macro clock pins.
+late arrival of the rising edge of each clock with the constraints' derates,
+and each partition must contribute its registers and eight macro clock pins
+on ``clk_core``. A register or macro clock pin on neither clock fails.
 
 The clock slew check walks each clock's network from its source through
 wires, buffers, inverters, clock gates and muxes in both levels to the
@@ -1322,7 +1324,11 @@ Check                      Bad input                                        Resu
                            worst register slowed by 12 ns, and with one
                            wire of its partition cut
 ``check-clock-slew``       The same test input against 0.01 ns              Fails
-``check-clock-insertion``  The same test input against a limit of 0.1 ns    Fails
+``check-clock-insertion``  The same test input with ``clk_disp`` added       Fails
+                           behind a buffer and a clock gate: its port's
+                           cells slowed by 6 ns (``clk_core`` within the
+                           limit), its buffer disabled, the one-clock
+                           top, and a limit of 0.1 ns
 ``check-standby-power``    Standby run with ``test_mode`` forced high       Fails
 ``check-tm2-spacing``      Generated layout with two faults                 Fails
 ``check-scan-enable``      Shift enable cut from one partition scan         Fails

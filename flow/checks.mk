@@ -162,6 +162,9 @@ check-flat-timing: kit $(CHECK_PART_SPEF_STAGE) top-spef
 	@$(call flat_sessions,scripts/flat_timing.tcl,func shift,slow fast,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
 	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/flat/final)
 
+# Insertion of clk_core and clk_disp, each from its port to every register
+# and macro clock pin it reaches, against the limit of the Integration
+# Notes, section 1.
 check-clock-insertion: kit $(CHECK_PART_SPEF_STAGE) top-spef
 	@$(call flat_sessions,scripts/flat_insertion.tcl,func,slow typ fast,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
 	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/insertion/final,LIMIT_NS=$(INSERTION_LIMIT))
@@ -180,8 +183,7 @@ check-scan-enable-fails: kit $(CHECK_PART_SPEF_STAGE) top-spef
 	        FAULT_SCRIPT=tests/cases/bad_scan_enable.tcl)'
 
 # A two-level test input passes, and fails with a missing SPEF, with its
-# worst register slowed by 12 ns, with one wire of its partition cut, and
-# against a limit of 0.1 ns.
+# worst register slowed by 12 ns, and with one wire of its partition cut.
 TINY           := tests/cases/flat_tiny
 TINY_INSERTION := LIMIT_NS=$(INSERTION_LIMIT) MACROS_PER_PARTITION=0
 
@@ -202,12 +204,33 @@ check-flat-timing-fails: kit
 	    sh -c '$(call flat_sessions,scripts/flat_timing.tcl,func,slow,$(TINY)/trm_top.v,$(TINY)/trm_top.spef,\
 	        $(TINY)/trm_part.v,$(CHECKS)/flat/tiny_cut/trm_part.spef,$(TINY)/flat.sdc,$(CHECKS)/flat/tiny_cut)'
 
+# The insertion check takes the test input's top with clk_disp added behind
+# a buffer and a clock gate. It passes, and fails with the cells on the
+# clk_disp port slowed by 6 ns while clk_core stays within the limit, with
+# the clk_disp buffer disabled, with the one-clock top, on which clk_disp
+# reaches no pin, and against a limit of 0.1 ns.
+TINY_CLOCKS     := $(TINY)/trm_top_two_clocks
+TINY_CLOCKS_SDC := $(TINY)/flat_two_clocks.sdc
+
 check-clock-insertion-fails: kit
-	@$(call flat_sessions,scripts/flat_insertion.tcl,func,slow typ fast,$(TINY)/trm_top.v,$(TINY)/trm_top.spef,\
-	    $(TINY)/trm_part.v,$(TINY)/trm_part.spef,$(TINY)/flat.sdc,$(CHECKS)/insertion/tiny,$(TINY_INSERTION))
-	scripts/expect_fail.sh "exceeds 0.100 ns" \
+	@$(call flat_sessions,scripts/flat_insertion.tcl,func,slow typ fast,$(TINY_CLOCKS).v,$(TINY_CLOCKS).spef,\
+	    $(TINY)/trm_part.v,$(TINY)/trm_part.spef,$(TINY_CLOCKS_SDC),$(CHECKS)/insertion/tiny,$(TINY_INSERTION))
+	scripts/expect_fail.sh "FLAT FAIL: clk_disp insertion" \
+	    sh -c '$(call flat_sessions,scripts/flat_insertion.tcl,func,slow,$(TINY_CLOCKS).v,$(TINY_CLOCKS).spef,\
+	        $(TINY)/trm_part.v,$(TINY)/trm_part.spef,$(TINY_CLOCKS_SDC),$(CHECKS)/insertion/tiny_disp,\
+	        $(TINY_INSERTION) FAULT_SCRIPT=tests/cases/bad_disp_insertion.tcl)'
+	grep -h "^insertion slow clk_core  *worst .* within " $(CHECKS)/insertion/tiny_disp/func.slow.log
+	scripts/expect_fail.sh "clock pins carry neither clk_core nor clk_disp" \
+	    sh -c '$(call flat_sessions,scripts/flat_insertion.tcl,func,slow,$(TINY_CLOCKS).v,$(TINY_CLOCKS).spef,\
+	        $(TINY)/trm_part.v,$(TINY)/trm_part.spef,$(TINY_CLOCKS_SDC),$(CHECKS)/insertion/tiny_cut,\
+	        $(TINY_INSERTION) FAULT_SCRIPT=tests/cases/cut_disp_clock.tcl)'
+	scripts/expect_fail.sh "clk_disp reaches no register or macro clock pin" \
 	    sh -c '$(call flat_sessions,scripts/flat_insertion.tcl,func,slow,$(TINY)/trm_top.v,$(TINY)/trm_top.spef,\
-	        $(TINY)/trm_part.v,$(TINY)/trm_part.spef,$(TINY)/flat.sdc,$(CHECKS)/insertion/tiny_limit,\
+	        $(TINY)/trm_part.v,$(TINY)/trm_part.spef,$(TINY_CLOCKS_SDC),$(CHECKS)/insertion/tiny_one_clock,\
+	        $(TINY_INSERTION))'
+	scripts/expect_fail.sh "at slow exceeds 0.100 ns" \
+	    sh -c '$(call flat_sessions,scripts/flat_insertion.tcl,func,slow,$(TINY_CLOCKS).v,$(TINY_CLOCKS).spef,\
+	        $(TINY)/trm_part.v,$(TINY)/trm_part.spef,$(TINY_CLOCKS_SDC),$(CHECKS)/insertion/tiny_limit,\
 	        LIMIT_NS=0.1 MACROS_PER_PARTITION=0)'
 
 # ----------------------------------------------------------------------------
