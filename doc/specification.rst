@@ -292,8 +292,13 @@ back in issue order, and the asynchronous FIFO carries them into the display
 domain. The reorder buffer holds ``REORDER_DEPTH`` words per partition, 16 in
 all at the value of 4. The FIFO holds 4 entries of 135 bits (the blanked intensity word, ``k``,
 and marks for the first row, the last row and the last word of a row), and
-its 3-bit Gray-coded pointers cross the domains through ``trm_sync``. The display serializer drops ``k`` leading and ``16 - k`` trailing
-pixels, so that every row is 512 pixels, and sends four pixels per beat.
+its 3-bit Gray-coded pointers cross the domains through ``trm_sync``. While
+the link is up, each pointer changes by one code per edge of its clock. The
+last beat of a view row with ``k`` from 1 to 3 retires two words, so the
+read pointer shown to the core side follows the serializer's own by one
+entry for one display edge. The display serializer drops ``k`` leading and
+``16 - k`` trailing pixels, so that every row is 512 pixels, and sends four
+pixels per beat.
 Readout requests have priority over maintenance and over stamps that have
 not yet waited in every partition, so a frame leaves at the display rate
 under full stamping at depths 2 and 4. The frame rules are in section 3.5 of
@@ -545,6 +550,14 @@ Clock          Port edge    Period        Logic
 The only crossings are the asynchronous FIFO, whose Gray-coded pointers pass
 through ``trm_sync``, the frame request and the reset notifications between
 the domains.
+
+Each reset also clears a notice in the other domain's side of the link
+asynchronously, and that domain's ``trm_sync`` releases it. The link is down
+there while the notice is low, so no pointer that the reset cleared is used
+across the domains. The constraints bound the reset port's paths to one
+period of its own clock (9.708 ns for ``rst_core_n``, 15.384 ns for
+``rst_disp_n``), which is less than the two periods of the other clock that
+a cleared pointer needs to pass its synchronizer (30.768 ns and 19.416 ns).
 
 6.2 Resets
 ----------
