@@ -145,8 +145,9 @@ si-timing-fails: kit
 # ----------------------------------------------------------------------------
 # Global routing of the hold ECO rounds
 # ----------------------------------------------------------------------------
-# Every round's incremental global route must end inside capacity. A round's
-# log with one overflow line added must fail.
+# Every round's incremental global route must end inside capacity. Rounds
+# that added no cell routed nothing, which their empty cell list shows. A
+# round's log with one overflow line added must fail.
 ECO_OVERFLOW = tools/eco_overflow.sh
 ROUTE_LOG    = tools/route_log.sh
 SI_ROUND_LOGS = $(wildcard $(1)/rounds/round_*/eco.log)
@@ -159,10 +160,14 @@ top14-eco-overflow:
 	$(ECO_OVERFLOW) $(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_4)
 
 top15-eco-overflow:
-	$(ECO_OVERFLOW) $(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_5)
+	@cells=$(BUILD)/trm_top_1_5/rounds/cells.txt; \
+	if [ -s $$cells ]; then $(ECO_OVERFLOW) $(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_5); \
+	elif [ -f $$cells ] && [ -z "$(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_5)" ]; then \
+	    echo "top15-eco-overflow: the hold rounds added no cell and routed nothing"; \
+	else echo "ECO OVERFLOW CHECK FAILED: no cell list, or round logs beside an empty one"; exit 1; fi
 
 si-eco-overflow-fails:
 	mkdir -p $(BUILD)/checks/eco_overflow
 	awk '{ print } /global_route: wall/ && !done { print "[INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks."; done = 1 }' \
-	    $(firstword $(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_5)) > $(BUILD)/checks/eco_overflow/eco.log
+	    $(firstword $(call SI_ROUND_LOGS,$(P14_DIR))) > $(BUILD)/checks/eco_overflow/eco.log
 	scripts/expect_fail.sh "ECO OVERFLOW CHECK FAILED" $(ECO_OVERFLOW) $(BUILD)/checks/eco_overflow/eco.log
