@@ -291,6 +291,7 @@ else ifeq ($(TOP_RELEASE),1.5)
 # delay cell to each pin that fails hold at the fast corner with crosstalk,
 # alone or flat with release 1.4's partition, as release 1.4 did.
 TOP15_PART := $(BUILD)/trm_part_1_4/final
+TOP15_EGRESS_EDGE_METAL2 := $(shell awk '$$2 == "EGRESS_EDGE_METAL2" { print $$4 }' flow/trm_top_1_5/config.mk)
 
 .PHONY: top-eco-timing
 top-eco-timing: top-route
@@ -298,7 +299,8 @@ top-eco-timing: top-route
 	    --in $(TOP_RESULTS)/5_3_fillcell.odb $(call top_hooks,eco.tcl) $(TOP_BE_INPUTS) \
 	    --out $(TOP_RESULTS)/5_route_timing.odb -- \
 	    sh -c 'mkdir -p $(TOP_BUILD)/eco && \
-	        $(TOP_ECO_RUN) ECO_OUT=$(TOP_RESULTS)/5_route_timing.odb $(PNR_SCRIPT_RUN) $(call top_hooks,eco.tcl) \
+	        $(TOP_ECO_RUN) ECO_OUT=$(TOP_RESULTS)/5_route_timing.odb EGRESS_EDGE_METAL2=$(TOP15_EGRESS_EDGE_METAL2) \
+	        $(PNR_SCRIPT_RUN) $(call top_hooks,eco.tcl) \
 	        > $(TOP_BUILD)/eco/eco.log 2>&1 || { tail -20 $(TOP_BUILD)/eco/eco.log; exit 1; }'
 	@grep -h "^eco" $(TOP_BUILD)/eco/eco.log
 
@@ -315,6 +317,7 @@ top-eco: top-eco-timing part14-spef $(PART_VIEW_STAGE)
 	            OTHER_SPEF=$(TOP15_PART)/trm_part_fast.spef \
 	            EXTRACT_LEFS="$(KIT_DIR)/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_DIR)/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/trm_part.lef" \
 	            ECO_LIBS=$(PART_VIEW_DIR)/trm_part_slow.lib ECO_TOP_LAYER=TopMetal1 ECO_FASTROUTE=flow/trm_top_1_3/fastroute.tcl \
+	            EGRESS_EDGE_METAL2=$(TOP15_EGRESS_EDGE_METAL2) \
 	            scripts/si_hold_rounds.sh $(TOP_RESULTS)/5_route_timing.odb $(TOP_BUILD)/rounds $(TOP_RESULTS)/5_route.odb'
 else
 top-eco: top-route

@@ -105,8 +105,21 @@ foreach layer {Metal3 Metal5} {
 set core [$block getCoreArea]
 set_global_routing_region_adjustment [list [expr {[$core xMin] / double($dbu)}] $die_y0 $strip_x1 $die_y1] \
     -layer Metal2 -adjustment 0.33
+set egress_x0 $strip_x0
+
+# The partitions' east outputs turn north and south into the reorder
+# buffer in the egress strip's first gcell column. Release 1.5's first
+# route ended there one Metal2 track over at 0.66, so EGRESS_EDGE_METAL2
+# gives that column a share of its own where a release sets it. The
+# column ends 0.01 um short of the next gcell, so that the two regions
+# share no gcell.
+if {[info exists ::env(EGRESS_EDGE_METAL2)]} {
+    set egress_x0 [expr {$gcell * ceil($strip_x0 / $gcell) + $gcell}]
+    set_global_routing_region_adjustment [list $strip_x0 $die_y0 [expr {$egress_x0 - 0.01}] $die_y1] \
+        -layer Metal2 -adjustment $::env(EGRESS_EDGE_METAL2)
+}
 foreach region [list \
-    [list $strip_x0 $die_y0 $die_x1 $die_y1] \
+    [list $egress_x0 $die_y0 $die_x1 $die_y1] \
     [list $array_x0 $die_y0 $array_x1 $array_y0] \
     [list $array_x0 $array_y1 $array_x1 $die_y1]] {
     set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.66

@@ -10,3 +10,7 @@ PART_VIEW_DIR     ?= $(PROJECT_ROOT)/build/trm_part_1_4/views
 include $(PROJECT_ROOT)/flow/trm_top_1_3/config.mk
 
 export SYNTH_NETLIST_FILES  = $(PROJECT_ROOT)/build/trm_top_1_5/synth/trm_top.v
+
+# Metal2 share of the egress strip's first gcell column, where the first
+# global route ended one track over at the strip's 0.66
+export EGRESS_EDGE_METAL2   = 0.50
