@@ -85,8 +85,11 @@ set delay_rank {
 }
 
 proc hold_driver {iterm} {
+    hold_net_driver [$iterm getNet]
+}
+
+proc hold_net_driver {net} {
     global delay_rank
-    set net [$iterm getNet]
     if {$net eq "NULL"} { return "" }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
@@ -124,12 +127,19 @@ proc fits_in_place {inst master} {
 set chains [dict create]
 foreach pin [dict keys $slacks] {
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} { error "instance of $pin not found" }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL"} { error "pin $pin not found" }
+    if {$slash < 0} {
+        # an output port of the level
+        set port [$block findBTerm $pin]
+        if {$port eq "NULL"} { error "port $pin not found" }
+        set nearest [hold_net_driver [$port getNet]]
+    } else {
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "instance of $pin not found" }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} { error "pin $pin not found" }
+        set nearest [hold_driver $iterm]
+    }
     set chain {}
-    set nearest [hold_driver $iterm]
     if {$nearest ne ""} {
         lappend chain $nearest
         set next [hold_driver [$nearest findITerm A]]
@@ -185,6 +195,7 @@ foreach pin [lsort [dict keys $slacks]] {
     set slack [dict get $slacks $pin]
     set cell [delay_cell $slack]
     set slash [string last / $pin]
+    if {$slash < 0} { error "port $pin has no hold cell ahead of it with room to grow" }
     set inst_name [string range $pin 0 [expr {$slash - 1}]]
     set term_name [string range $pin [expr {$slash + 1}] end]
     set inst [$block findInst $inst_name]

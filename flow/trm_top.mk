@@ -287,9 +287,10 @@ top-eco: top-start-1.3 part14-spef $(PART_VIEW_STAGE)
 	            ECO_LIBS=$(PART_VIEW_DIR)/trm_part_slow.lib ECO_TOP_LAYER=TopMetal1 ECO_FASTROUTE=flow/trm_top_1_3/fastroute.tcl \
 	            scripts/si_hold_rounds.sh $(TOP14_START)/5_route.odb $(TOP_BUILD)/rounds $(TOP_RESULTS)/5_route.odb'
 else ifeq ($(TOP_RELEASE),1.5)
-# Release 1.5 mends its routed top as release 1.3 did, and then gives a
-# delay cell to each pin that fails hold at the fast corner with crosstalk,
-# alone or flat with release 1.4's partition, as release 1.4 did.
+# Release 1.5 mends its routed top as release 1.3 did, gives long clock
+# wires a repeater, and then gives a delay cell to each pin that fails hold
+# at the fast corner with crosstalk, alone or flat with release 1.4's
+# partition, as release 1.4 did.
 TOP15_PART := $(BUILD)/trm_part_1_4/final
 TOP15_EGRESS_EDGE_METAL2 := $(shell awk '$$2 == "EGRESS_EDGE_METAL2" { print $$4 }' flow/trm_top_1_5/config.mk)
 
@@ -304,9 +305,23 @@ top-eco-timing: top-route
 	        > $(TOP_BUILD)/eco/eco.log 2>&1 || { tail -20 $(TOP_BUILD)/eco/eco.log; exit 1; }'
 	@grep -h "^eco" $(TOP_BUILD)/eco/eco.log
 
-top-eco: top-eco-timing part14-spef $(PART_VIEW_STAGE)
+# A clock wire behind a buf_16 whose far end switches over 0.20 ns on the
+# ECO's extraction gets a repeater.
+.PHONY: top-eco-clock
+top-eco-clock: top-eco-timing
+	$(STAGE) top-eco-clock $(TOP_WORK)/.stamp_eco_clock \
+	    --in $(TOP_RESULTS)/5_route_timing.odb flow/trm_top_1_5/clock_repeaters.tcl $(TOP_BE_INPUTS) \
+	    --out $(TOP_RESULTS)/5_route_clock.odb -- \
+	    sh -c 'mkdir -p $(TOP_BUILD)/eco && env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 PART_VIEW_DIR=$(PART_VIEW_DIR) \
+	        ECO_IN=$(TOP_RESULTS)/5_route_timing.odb ECO_OUT=$(TOP_RESULTS)/5_route_clock.odb ECO_SDC=$(TOP_SDC) \
+	        ECO_REPORT=$(TOP_BUILD)/eco/clock_repeaters.rpt CLOCK_SLEW_TARGET=0.20 EGRESS_EDGE_METAL2=$(TOP15_EGRESS_EDGE_METAL2) \
+	        $(PNR_SCRIPT_RUN) flow/trm_top_1_5/clock_repeaters.tcl > $(TOP_BUILD)/eco/clock_repeaters.log 2>&1 \
+	        || { tail -20 $(TOP_BUILD)/eco/clock_repeaters.log; exit 1; }'
+	@cat $(TOP_BUILD)/eco/clock_repeaters.rpt
+
+top-eco: top-eco-clock part14-spef $(PART_VIEW_STAGE)
 	$(STAGE) top-eco $(TOP_WORK)/.stamp_eco \
-	    --in $(TOP_RESULTS)/5_route_timing.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP15_PART)/trm_part.v $(TOP15_PART)/trm_part_fast.spef \
+	    --in $(TOP_RESULTS)/5_route_clock.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP15_PART)/trm_part.v $(TOP15_PART)/trm_part_fast.spef \
 	         $(PART_VIEW_DIR)/trm_part_fast.lib $(PART_VIEW_DIR)/trm_part_slow.lib $(PART_VIEW_DIR)/trm_part.lef \
 	         constraints/trm_top_1_3_func.sdc constraints/trm_top_1_3_shift.sdc $(TOP14_SCRIPTS) $(KIT_DIR)/MANIFEST.sha256 \
 	    --out $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/rounds/cells.txt -- \
@@ -318,7 +333,7 @@ top-eco: top-eco-timing part14-spef $(PART_VIEW_STAGE)
 	            EXTRACT_LEFS="$(KIT_DIR)/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_DIR)/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/trm_part.lef" \
 	            ECO_LIBS=$(PART_VIEW_DIR)/trm_part_slow.lib ECO_TOP_LAYER=TopMetal1 ECO_FASTROUTE=flow/trm_top_1_3/fastroute.tcl \
 	            EGRESS_EDGE_METAL2=$(TOP15_EGRESS_EDGE_METAL2) \
-	            scripts/si_hold_rounds.sh $(TOP_RESULTS)/5_route_timing.odb $(TOP_BUILD)/rounds $(TOP_RESULTS)/5_route.odb'
+	            scripts/si_hold_rounds.sh $(TOP_RESULTS)/5_route_clock.odb $(TOP_BUILD)/rounds $(TOP_RESULTS)/5_route.odb'
 else
 top-eco: top-route
 	$(STAGE) top-eco $(TOP_WORK)/.stamp_eco \
