@@ -288,9 +288,9 @@ top-eco: top-start-1.3 part14-spef $(PART_VIEW_STAGE)
 	            scripts/si_hold_rounds.sh $(TOP14_START)/5_route.odb $(TOP_BUILD)/rounds $(TOP_RESULTS)/5_route.odb'
 else ifeq ($(TOP_RELEASE),1.5)
 # Release 1.5 mends its routed top as release 1.3 did, gives long clock
-# wires a repeater, and then gives a delay cell to each pin that fails hold
-# at the fast corner with crosstalk, alone or flat with release 1.4's
-# partition, as release 1.4 did.
+# wires a repeater, sizes cells up for setup with crosstalk, and then gives
+# a delay cell to each pin that fails hold at the fast corner with
+# crosstalk, alone or flat with release 1.4's partition, as release 1.4 did.
 TOP15_PART := $(BUILD)/trm_part_1_4/final
 TOP15_EGRESS_EDGE_METAL2 := $(shell awk '$$2 == "EGRESS_EDGE_METAL2" { print $$4 }' flow/trm_top_1_5/config.mk)
 
@@ -319,9 +319,37 @@ top-eco-clock: top-eco-timing
 	        || { tail -20 $(TOP_BUILD)/eco/clock_repeaters.log; exit 1; }'
 	@cat $(TOP_BUILD)/eco/clock_repeaters.rpt
 
-top-eco: top-eco-clock part14-spef $(PART_VIEW_STAGE)
+# Cells on paths that fail setup with crosstalk at the slow corner are
+# sized up on the level's own extraction with its coupling, as the check
+# reads it.
+TOP15_SETUP_DIR := $(TOP_BUILD)/eco/crosstalk_setup
+
+.PHONY: top-eco-setup
+top-eco-setup: top-eco-clock
+	$(STAGE) top-eco-setup $(TOP_WORK)/.stamp_eco_setup \
+	    --in $(TOP_RESULTS)/5_route_clock.odb flow/trm_top_1_5/crosstalk_setup.tcl flow/write_def.tcl scripts/extract_def.tcl \
+	         scripts/scale_spef.py $(TOP_BE_INPUTS) \
+	    --out $(TOP_RESULTS)/5_route_setup.odb -- \
+	    sh -c 'mkdir -p $(TOP15_SETUP_DIR) && \
+	        env STAGE_ODB=$(TOP_RESULTS)/5_route_clock.odb STAGE_DEF=$(TOP15_SETUP_DIR)/start.def \
+	            $(PNR_SCRIPT_RUN) flow/write_def.tcl > $(TOP15_SETUP_DIR)/def.log 2>&1 \
+	            || { tail -5 $(TOP15_SETUP_DIR)/def.log; exit 1; }; \
+	        env EXTRACT_LEFS="$(KIT_DIR)/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_DIR)/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/trm_part.lef" \
+	            STAGE_DEF=$(TOP15_SETUP_DIR)/start.def EXTRACT_RULES=$(KIT_DIR)/ihp-sg13g2/rcx_patterns.rules \
+	            OUT_SPEF=$(TOP15_SETUP_DIR)/start_nominal.spef $(OPENROAD) -exit -no_init -threads 4 scripts/extract_def.tcl \
+	            > $(TOP15_SETUP_DIR)/extract.log 2>&1 || { tail -5 $(TOP15_SETUP_DIR)/extract.log; exit 1; }; \
+	        python3 scripts/scale_spef.py --factor 1.12 $(TOP15_SETUP_DIR)/start_nominal.spef $(TOP15_SETUP_DIR)/start_slow.spef || exit 1; \
+	        env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 PART_VIEW_DIR=$(PART_VIEW_DIR) \
+	            ECO_IN=$(TOP_RESULTS)/5_route_clock.odb ECO_SPEF=$(TOP15_SETUP_DIR)/start_slow.spef \
+	            ECO_OUT=$(TOP_RESULTS)/5_route_setup.odb ECO_SDC=$(TOP_SDC) ECO_REPORT=$(TOP15_SETUP_DIR)/eco.rpt \
+	            EGRESS_EDGE_METAL2=$(TOP15_EGRESS_EDGE_METAL2) \
+	            $(PNR_SCRIPT_RUN) flow/trm_top_1_5/crosstalk_setup.tcl > $(TOP15_SETUP_DIR)/eco.log 2>&1 \
+	            || { tail -20 $(TOP15_SETUP_DIR)/eco.log; exit 1; }'
+	@cat $(TOP15_SETUP_DIR)/eco.rpt
+
+top-eco: top-eco-setup part14-spef $(PART_VIEW_STAGE)
 	$(STAGE) top-eco $(TOP_WORK)/.stamp_eco \
-	    --in $(TOP_RESULTS)/5_route_clock.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP15_PART)/trm_part.v $(TOP15_PART)/trm_part_fast.spef \
+	    --in $(TOP_RESULTS)/5_route_setup.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP15_PART)/trm_part.v $(TOP15_PART)/trm_part_fast.spef \
 	         $(PART_VIEW_DIR)/trm_part_fast.lib $(PART_VIEW_DIR)/trm_part_slow.lib $(PART_VIEW_DIR)/trm_part.lef \
 	         constraints/trm_top_1_3_func.sdc constraints/trm_top_1_3_shift.sdc $(TOP14_SCRIPTS) $(KIT_DIR)/MANIFEST.sha256 \
 	    --out $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/rounds/cells.txt -- \
@@ -333,7 +361,7 @@ top-eco: top-eco-clock part14-spef $(PART_VIEW_STAGE)
 	            EXTRACT_LEFS="$(KIT_DIR)/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_DIR)/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/trm_part.lef" \
 	            ECO_LIBS=$(PART_VIEW_DIR)/trm_part_slow.lib ECO_TOP_LAYER=TopMetal1 ECO_FASTROUTE=flow/trm_top_1_3/fastroute.tcl \
 	            EGRESS_EDGE_METAL2=$(TOP15_EGRESS_EDGE_METAL2) \
-	            scripts/si_hold_rounds.sh $(TOP_RESULTS)/5_route_clock.odb $(TOP_BUILD)/rounds $(TOP_RESULTS)/5_route.odb'
+	            scripts/si_hold_rounds.sh $(TOP_RESULTS)/5_route_setup.odb $(TOP_BUILD)/rounds $(TOP_RESULTS)/5_route.odb'
 else
 top-eco: top-route
 	$(STAGE) top-eco $(TOP_WORK)/.stamp_eco \
