@@ -319,16 +319,18 @@ top-eco-clock: top-eco-timing
 	        || { tail -20 $(TOP_BUILD)/eco/clock_repeaters.log; exit 1; }'
 	@cat $(TOP_BUILD)/eco/clock_repeaters.rpt
 
-# Cells on paths that fail setup with crosstalk at the slow corner are
-# sized up on the level's own extraction with its coupling, as the check
-# reads it.
+# Cells on paths that fail setup with crosstalk at the slow corner, alone
+# or flat with the partition, are sized up on the level's own extraction
+# with its coupling, as the check reads it. The flat check's ends under
+# the margin are listed first.
 TOP15_SETUP_DIR := $(TOP_BUILD)/eco/crosstalk_setup
 
 .PHONY: top-eco-setup
-top-eco-setup: top-eco-clock
+top-eco-setup: top-eco-clock part14-spef
 	$(STAGE) top-eco-setup $(TOP_WORK)/.stamp_eco_setup \
 	    --in $(TOP_RESULTS)/5_route_clock.odb flow/trm_top_1_5/crosstalk_setup.tcl flow/write_def.tcl scripts/extract_def.tcl \
-	         scripts/scale_spef.py $(TOP_BE_INPUTS) \
+	         scripts/scale_spef.py flow/write_netlist.tcl tools/si_timing.tcl scripts/flat_load.tcl \
+	         $(TOP15_PART)/trm_part.v $(TOP15_PART)/trm_part_slow.spef $(TOP_BE_INPUTS) \
 	    --out $(TOP_RESULTS)/5_route_setup.odb -- \
 	    sh -c 'mkdir -p $(TOP15_SETUP_DIR) && \
 	        env STAGE_ODB=$(TOP_RESULTS)/5_route_clock.odb STAGE_DEF=$(TOP15_SETUP_DIR)/start.def \
@@ -339,7 +341,17 @@ top-eco-setup: top-eco-clock
 	            OUT_SPEF=$(TOP15_SETUP_DIR)/start_nominal.spef $(OPENROAD) -exit -no_init -threads 4 scripts/extract_def.tcl \
 	            > $(TOP15_SETUP_DIR)/extract.log 2>&1 || { tail -5 $(TOP15_SETUP_DIR)/extract.log; exit 1; }; \
 	        python3 scripts/scale_spef.py --factor 1.12 $(TOP15_SETUP_DIR)/start_nominal.spef $(TOP15_SETUP_DIR)/start_slow.spef || exit 1; \
-	        env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 PART_VIEW_DIR=$(PART_VIEW_DIR) \
+	        env STAGE_ODB=$(TOP_RESULTS)/5_route_clock.odb OUT_NETLIST=$(TOP15_SETUP_DIR)/start.v \
+	            $(PNR_SCRIPT_RUN) flow/write_netlist.tcl > $(TOP15_SETUP_DIR)/netlist.log 2>&1 \
+	            || { tail -5 $(TOP15_SETUP_DIR)/netlist.log; exit 1; }; \
+	        env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 SI_LEVEL=flat SI_MODE=func SI_CORNER=slow REPORT=$(TOP15_SETUP_DIR)/flat.rpt \
+	            TOP_NETLIST=$(TOP15_SETUP_DIR)/start.v TOP_SPEF=$(TOP15_SETUP_DIR)/start_slow.spef \
+	            PART_NETLIST=$(TOP15_PART)/trm_part.v PART_SPEF=$(TOP15_PART)/trm_part_slow.spef FLAT_SDC=$(TOP_SDC) \
+	            SI_ENDPOINTS=$(TOP15_SETUP_DIR)/flat_ends.txt SI_ENDPOINT_MARGIN=0.05 \
+	            $(PNR_SCRIPT_RUN) tools/si_timing.tcl > $(TOP15_SETUP_DIR)/flat.log 2>&1; \
+	        grep -h "^si flat" $(TOP15_SETUP_DIR)/flat.log && test -f $(TOP15_SETUP_DIR)/flat_ends.txt \
+	            || { tail -5 $(TOP15_SETUP_DIR)/flat.log; exit 1; }; \
+	        env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 PART_VIEW_DIR=$(PART_VIEW_DIR) FLAT_ENDPOINTS=$(TOP15_SETUP_DIR)/flat_ends.txt \
 	            ECO_IN=$(TOP_RESULTS)/5_route_clock.odb ECO_SPEF=$(TOP15_SETUP_DIR)/start_slow.spef \
 	            ECO_OUT=$(TOP_RESULTS)/5_route_setup.odb ECO_SDC=$(TOP_SDC) ECO_REPORT=$(TOP15_SETUP_DIR)/eco.rpt \
 	            EGRESS_EDGE_METAL2=$(TOP15_EGRESS_EDGE_METAL2) \

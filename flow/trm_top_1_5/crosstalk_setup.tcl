@@ -30,6 +30,53 @@ proc note {line} {
 set_signoff_aim -share 1 -early 1 -coupling 2 -stacks 0 -ports 0 -pins 0
 note [format "before: setup %.3f ns with crosstalk" [sta::worst_slack -max]]
 
+# Ends that miss only flat
+# The partition's view carries no crosstalk of its own wires, so an end of
+# the top that the flat check reads under the margin is timed here with
+# the top's cells and nets on its worst path slowed until its slack is the
+# flat one. The repair then sizes that path as well.
+set flat_file [open $::env(FLAT_ENDPOINTS)]
+while {[gets $flat_file line] >= 0} {
+    lassign $line name flat_slack
+    if {[string match u_part* $name]} {
+        note [format "flat end %s at %.3f ns lies inside a partition and is left as it is" $name $flat_slack]
+        continue
+    }
+    set end [get_ports -quiet $name]
+    if {$end eq ""} { set end [get_pins -quiet $name] }
+    if {$end eq ""} { error "flat end $name not found" }
+    set path [find_timing_paths -to $end -path_delay max]
+    set top_slack [get_property $path slack]
+    set cells {}
+    set nets {}
+    set start_arrival ""
+    set outside_arrival ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [string match u_part* [get_full_name $pin]]} {
+            set outside_arrival [get_property $point arrival]
+            continue
+        }
+        if {$start_arrival eq ""} {
+            set start_arrival [expr {$outside_arrival ne "" ? $outside_arrival : [get_property $point arrival]}]
+        }
+        if {[get_property $pin direction] eq "output"} {
+            lappend cells [get_cells -of_objects $pin]
+            lappend nets [get_nets -of_objects $pin]
+        }
+    }
+    if {$start_arrival eq "" || [llength $cells] == 0} continue
+    set span [expr {[get_property $path arrival] - $start_arrival}]
+    if {$top_slack <= $flat_slack || $span <= 0} continue
+    set factor [expr {1.0 + ($top_slack - $flat_slack) / $span}]
+    set_timing_derate -late -cell_delay $factor $cells
+    set_timing_derate -late -net_delay $factor $nets
+    note [format "flat end %s: %.3f ns flat, %.3f ns here, %d cells over %.3f ns slowed by %.3f" \
+        $name $flat_slack $top_slack [llength $cells] $span $factor]
+}
+close $flat_file
+note [format "with the flat ends: setup %.3f ns" [sta::worst_slack -max]]
+
 set start [dict create]
 foreach inst [$block getInsts] {
     dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
