@@ -1267,27 +1267,32 @@ Check               Judges                                           Bad input t
                     flat against the router's early arrivals         arrival 0.2 ns later
 =================== ================================================ ==========================================
 
-Release 1.4's figures are given in the following table. Setup is at the
-slow corner and hold at the fast corner, the worse of the two modes. The
-glitch figures are the most nets over at any corner and the worst bound at
-any corner.
+Release 1.5's figures, with release 1.4's partition, are given in the
+following table. Setup is at the slow corner and hold at the fast corner,
+the worse of the two modes. The glitch figures are the most nets over at
+any corner and the worst bound at any corner.
 
 =========== =========================== =========================== =================================
 Level       Setup, tables / crosstalk   Hold, tables / crosstalk    Glitch bound, nets over (worst)
 =========== =========================== =========================== =================================
 Partition   +0.718 / +0.180 ns          +0.091 / +0.010 ns          4,732 of 15,774 (1.10 VDD)
-Top         +0.841 / +0.052 ns          +0.151 / +0.074 ns          431 of 1,082 (1.29 VDD)
-Flat        +0.753 / +0.046 ns          +0.095 / +0.011 ns          not judged flat
+Top         +0.812 / +0.106 ns          +0.154 / +0.062 ns          464 of 1,136 (1.24 VDD)
+Flat        +0.981 / +0.133 ns          +0.095 / +0.009 ns          not judged flat
 =========== =========================== =========================== =================================
 
 Crosstalk-aware timing is met at every level and flat. Release 1.3 read
 -0.173 ns of hold with crosstalk in the partition (716 pins) and -0.039 ns
 at the top (one pin), and release 1.4 gives each such pin a delay cell or
-resizes the hold cell ahead of it (section 7.2). The glitch bound is not
-met. By it, the top's repeater lanes along the margins and the nets between
-the fences and through the channels, and about a third of the partition's
-nets, can see more than 30% of VDD. Each fix that release 1.2's floorplan
-allows was laid out on the routed top and left as many nets over the limit
+resizes the hold cell ahead of it (section 7.2). Release 1.5's top, laid
+out again, reads setup with crosstalk from the top's own wires and, flat,
+from the partition's too: cells on such paths are sized up where either
+reading falls under 0.05 ns, and a long clock wire behind the strongest
+buffer gets a repeater. The glitch bound is not met. By it, the top's
+repeater lanes along the margins and the nets between the fences and
+through the channels, and about a third of the partition's nets, can see
+more than 30% of VDD. Each fix that release 1.2's floorplan allows was laid
+out on release 1.4's routed top, which shares release 1.5's floorplan and
+lanes, and left as many nets over the limit
 or more: three times the least spacing on the margin lanes, stronger
 holding drivers resized in place, and repeaters every 400 um staggered
 against the nearest lane, alone and with the drivers. On the partition,
@@ -1443,6 +1448,16 @@ File                       Change                       Reason
                            of readout and maintenance   against the 16 that the Protocol Models allow
                            whenever it is eligible      (decision 7). The arbiter served readout and
                                                         maintenance first, and only the sweep was paced
+``trm_top_link_core.sv``,  Notice of the other          A core reset cleared the write pointer at once, and
+``trm_top_link_disp.sv``   domain's reset, cleared      a display edge could see the cleared pointer one edge
+(release 1.5)              asynchronously by that       before the link fell, load a beat from an entry
+                           reset and released through   already sent and send it with ``pix_sof`` (Interface
+                           ``trm_sync``, in each        Specification, section 6). The display reset clears
+                           side's ``link_up``           the read pointer at once in the same way (section 6.1)
+``trm_top_serializer.sv``  The read pointer shown to    The read pointer stepped two codes at the end of
+(release 1.5)              the core side follows the    every view row with ``k`` from 1 to 3, so
+                           serializer's by one code     ``read_gray`` turned two bits at one edge against
+                           per edge                     the Gray crossing of section 6.1
 ========================== ============================ ======================================================
 
 Release 1.0 of this frozen RTL is commit ``250c23c``. ``make signoff`` on a
@@ -1513,3 +1528,15 @@ builds releases 1.0 to 1.3 and checks them against their checksums, builds
 release 1.4's levels from release 1.3's, signs them off and runs the
 crosstalk-aware timing and glitch checks. The README gives the release
 commit and its run.
+
+Release 1.5 changes the top's RTL in the FIFO crossing (table above) and
+keeps release 1.4's partition. ``eco/trm_top_fifo_crossing.patch`` holds
+the change from release 1.4, so that releases 1.0 to 1.4 still build from
+``rtl/`` with the patches reversed. The top is synthesized from ``rtl/``
+and laid out again on release 1.2's floorplan with release 1.3's settings,
+and its ports, pins, pin order and outline are frozen against release
+1.3's top. Its own check of clock insertion measures both clocks. ``make
+signoff`` on a clean checkout builds releases 1.0 to 1.3 and checks them
+against their checksums, builds release 1.4's partition and release 1.5's
+top, signs them off and runs the crosstalk-aware timing and glitch checks.
+The README gives the release commit and its run.

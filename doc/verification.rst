@@ -585,6 +585,49 @@ the message above, which shows that the case tells the two outcomes apart.
 The reset time rests on the measured times above, not on a signal at the
 ports; a change of the link's timing must be measured again.
 
+3.9 FIFO crossing
+-----------------
+
+The FIFO's pointers and the link cross the domains through separate
+synchronizers (Specification, sections 3.5 and 6.1). A monitor bound into
+``trm_top`` (``tb/trm_fifo_crossing_monitor.sv``) fails a run on any of the
+following:
+
+* ``read_gray`` or ``write_gray`` turns more than one bit at an edge of its
+  own clock while that side's link is up.
+* A synchronized pointer moves by more than one code per edge of the
+  sending clock while the receiving side's link is up.
+* A beat is built from a FIFO entry that the read pointer has passed.
+* A beat or ``pix_sof`` leaves from the fourth display edge after a core
+  reset, before the display link has gone down and up again.
+* The core writes the FIFO from the third core edge after a display reset,
+  before the core link has gone down and up again.
+
+In the simulator every synchronizer takes exactly two edges, so a pointer
+and the link that qualifies it always arrive together. A second bound
+module (``tb/trm_link_lag.sv``) holds the outputs of the four link
+synchronizers one edge behind their own values, so that each pointer's
+change arrives one edge before the link's. ``tests/cases/fifo_crossing.py``
+writes three cases: view rows with ``k`` of 1, 2 and 3, with stalls in one
+frame; a core reset alone of three core cycles at the start of view row 1
+of a fast frame (2.5 ns display clock), where the FIFO is empty, repeated
+at five delays from 0 to 4 ns and followed by a checked frame; and a
+display reset alone with the FIFO full, followed by a checked frame.
+
+``make bench-fifo-crossing`` runs the three cases, the reset cases with and
+without the lag, and ``workload``, ``scroll`` and ``trim`` with the monitor
+on ``rtl/``, and every run must pass. ``make bench-fifo-crossing-1.4`` runs
+them on release 1.4's RTL, which must fail: ``read_gray`` turns two bits at
+the end of view row 0 with ``k`` = 1 (also in ``trim``), a core reset with
+the lag sends entry 1 again with ``pix_sof``, and a display reset with the
+lag lets the core write on the cleared read pointer with its link up. The
+last shows at no port, because the display side is in reset and both sides
+flush before the next frame. ``make bench-fifo-crossing-fails`` publishes
+the write pointer in binary, which must fail. ``make bench-reorder-depth``
+runs ``workload`` at a ``REORDER_DEPTH`` of 4 and 2 through a second top
+that sets the parameter, and the frame must take 65,536 display clocks at
+both.
+
 4. Figures
 ==========
 
@@ -1101,6 +1144,17 @@ each run above, and the item is listed as open.
 
 8. Not covered
 ==============
+
+* The lag of section 3.9 delays all four link synchronizers by one edge for
+  a whole run. It does not model pointer bits that settle on different
+  edges, a lag of one handshake alone or of two edges, and the pointer
+  synchronizers stay ideal, so a two-bit step shows only as the step and
+  never as a mixed sample. The core reset case needs the fast display
+  clock, at which the FIFO runs empty at a row start, and rests on the
+  simulator's fixed timing, which is why it sweeps five delays.
+* The reset notices of the link are simulated in the RTL only. Their
+  timing rests on the constraints' bound on the reset ports (Specification,
+  section 6.1).
 
 * The readout delay limit of 6 edges per word is stricter than the frame
   start margin needs. Under the top's issue limits the pipeline model lets
