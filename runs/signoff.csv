@@ -160,7 +160,7 @@ trm_top_1_5,bench_stamp_latency,7
 trm_top_1_5,bench_stamp_wait,9
 trm_top_1_5,bench_standby_end_ns,716547
 trm_top_1_5,bench_standby_start_ns,249971
-trm_top_1_5,cell_area_um2,374510
+trm_top_1_5,cell_area_um2,374528
 trm_top_1_5,core_area_um2,7.10705e+06
 trm_top_1_5,die_area_um2,7.15325e+06
 trm_top_1_5,excepted_endpoints,7566
@@ -168,11 +168,11 @@ trm_top_1_5,exceptions,19
 trm_top_1_5,hold_slack_ns,0.15366
 trm_top_1_5,max_delays_ns,65.092
 trm_top_1_5,period_ns,9.708
-trm_top_1_5,power_mw,46.2451
-trm_top_1_5,setup_slack_ns,0.900152
+trm_top_1_5,power_mw,46.2452
+trm_top_1_5,setup_slack_ns,1.03717
 trm_top_1_5,synth_cells,10843
 trm_top_1_5,timed_endpoints,22581
-trm_top_1_5,wire_length_um,1.66437e+06
+trm_top_1_5,wire_length_um,1.66439e+06
 trm_top_eco,bench_clear_cycles,256
 trm_top_eco,bench_frame_clocks,65536
 trm_top_eco,bench_readout_latency,8
