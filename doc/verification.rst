@@ -1481,3 +1481,27 @@ Check                      Result of run top-33
 ``part14-depth``           Fails: 2 chain ends of 5 levels
 ========================== ==================================================================
 
+The results of run top-38, ``make signoff`` on a clean checkout of release
+1.5, are given in the following table, on release 1.4's partition and
+release 1.5's top. The partition's checks gave top-33's figures.
+
+========================== ==================================================================
+Check                      Result of run top-38
+========================== ==================================================================
+``check-flat-timing``      Setup +1.223 ns (func, slow), hold +0.095 ns (fast), both modes
+``check-scan-enable``      10,705 scan enables reached, setup +17.134 ns, hold +0.296 ns
+``check-clock-insertion``  ``clk_core`` 2.809, 1.791, 1.217 ns and ``clk_disp`` 0.654, 0.413,
+                           0.279 ns slow, typical, fast
+``check-clock-slew``       16,139 pins, worst 0.235 ns (slow), both modes
+``check-standby-power``    11.37% (workload 29.729 mW, standby 3.381 mW)
+``si-top-timing``          Setup +0.106 ns (slow), hold +0.062 ns (fast), both modes
+``si-flat-timing``         Setup +0.133 ns (slow), hold +0.009 ns (fast, shift), both modes
+``top-glitch``             Fails: 451, 460 and 464 of 1,136 nets over at the slow, typical
+                           and fast corners, worst 1.236 of VDD
+``top15-eco-overflow``     No track over (one hold cell resized)
+``spice-glitch``           20 victims, every simulated peak under its bound (ratio at most
+                           0.921), none under 30% of VDD in simulation
+``spice-hold``             7 paths, the router's crosstalk arrival 0.091 to 0.378 ns earlier
+                           than simulated
+========================== ==================================================================
+

@@ -34,6 +34,7 @@ synth-top-1    trm_top   ``b4dd919``  64       0           464             first
 synth-top-2    trm_top   work tree    14,449   3,005       249,732         top RTL before its first commit
 synth-top-3    trm_top   ``e477eeb``  10,808   3,614       245,509         every crossing registered, depth 4
 synth-top-4    trm_top   ``b22e1ed``  10,808   3,614       245,533         drain before an epoch advance
+synth-top-5    trm_top   ``173273e``  10,847   3,621       246,300         release 1.5, FIFO crossing mends
 ============== ========= ============ ======== =========== =============== ===============================
 
 The cell area of the partition leaves out the four macros (1,055,785 um2).
@@ -114,6 +115,8 @@ part-20  4389abb   ECO, signed    +0.702     0.00     +0.039     not run     0  
 part-21  d67b9e6   final, signed  +0.731     0.00     +0.048     1,815       0        245,744
 part-22  9d7db9b   ECO, signed    +0.719     0.00     +0.090     33 (ECO)    0        259,370
 part-23  d4e15a8   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
+part-24  work tree ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
+part-25  7d13a77   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -186,6 +189,11 @@ top-30   4389abb   final, signed  +1.224     0.00       +0.159     0           0
 top-31   d67b9e6   final, signed  +0.842     0.00       +0.151     0           0        368,144
 top-32   9d7db9b   ECO, signed    +0.842     0.00       +0.151     0           0        368,160
 top-33   d4e15a8   ECO, signed    +0.842     0.00       +0.151     0           0        368,160
+top-34   work tree final, signed  +0.875     0.00       +0.152     1           0        374,440
+top-35   work tree final, signed  +0.900     0.00       +0.154     0           0        374,483
+top-36   work tree final, signed  +0.900     0.00       +0.154     0           0        374,510
+top-37   work tree final, signed  +1.037     0.00       +0.154     0           0        374,528
+top-38   7d13a77   final, signed  +1.037     0.00       +0.154     0           0        374,528
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -295,3 +303,13 @@ Part-23 and top-33 are ``make signoff`` on a clean checkout of release
 release 1.3's hold cells in place and adds 759 delay cells, and whose top
 equals top-32's. Both runs are SIGNOFF PASS; the steps that failed are the
 same four listed misses (``release_1_4.rst``, section 6).
+
+Part-24 is release 1.4's partition rebuilt on a new machine and signed off
+alone. Top-34 to top-37 are release 1.5's top, synthesized from ``rtl/``
+and laid out on release 1.2's floorplan with release 1.3's settings, in
+four working layouts whose overflow is that of the first global route
+(``release_1_5.rst``, section 3). Part-25 and top-38 are ``make signoff``
+on a clean checkout of release 1.5 (``7d13a77``), beside the locked
+limits, both SIGNOFF PASS; 71 of the 75 steps passed, and the four that
+failed are the listed misses of ``release_1_5.rst``, section 6. Part-25's
+layout equals part-23's, and top-38's top-37's.
