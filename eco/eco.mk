@@ -3,7 +3,7 @@
 # Release 1.1: stamp wait ECO on release 1.0's partition
 # ============================================================================
 
-# rtl/ holds the partition of release 1.1 and the top of release 1.5.
+# rtl/ holds the partition of release 1.1 and the top of release 1.6.
 # Release 1.0's RTL is rtl/ with the patches of eco/ reversed, in the build
 # folder, and the targets of flow.mk and trm_top.mk rebuild release 1.0's
 # databases from it with its scripts.
@@ -34,14 +34,24 @@ release-1.0-src:
 	            patch -s -R -d $(REL10_SRC) -p1 < $$patch || exit 1; done'
 
 # Release 1.4's RTL, which releases 1.3 and 1.4 are signed off against, is
-# rtl/ without release 1.5's change of the top.
+# rtl/ without the changes of the top in releases 1.6 and 1.5, and release
+# 1.5's is rtl/ without release 1.6's.
 REL14_SRC     := $(BUILD)/release_1_4/src
+REL15_SRC     := $(BUILD)/release_1_5/src
 REL15_PATCHES := eco/trm_top_fifo_crossing.patch
+REL16_PATCHES := eco/trm_top_link_reset.patch
 
+.PHONY: release-1.5-src
 release-1.4-src:
-	$(STAGE) release-1.4-src $(REL14_SRC)/.stamp --in $(TOP_RTL) $(REL15_PATCHES) --out $(addprefix $(REL14_SRC)/,$(TOP_RTL)) -- \
+	$(STAGE) release-1.4-src $(REL14_SRC)/.stamp --in $(TOP_RTL) $(REL16_PATCHES) $(REL15_PATCHES) \
+	    --out $(addprefix $(REL14_SRC)/,$(TOP_RTL)) -- \
 	    sh -c 'rm -rf $(REL14_SRC) && mkdir -p $(REL14_SRC) && cp -r rtl $(REL14_SRC)/ && \
-	        for patch in $(REL15_PATCHES); do patch -s -R -d $(REL14_SRC) -p1 < $$patch || exit 1; done'
+	        for patch in $(REL16_PATCHES) $(REL15_PATCHES); do patch -s -R -d $(REL14_SRC) -p1 < $$patch || exit 1; done'
+
+release-1.5-src:
+	$(STAGE) release-1.5-src $(REL15_SRC)/.stamp --in $(TOP_RTL) $(REL16_PATCHES) --out $(addprefix $(REL15_SRC)/,$(TOP_RTL)) -- \
+	    sh -c 'rm -rf $(REL15_SRC) && mkdir -p $(REL15_SRC) && cp -r rtl $(REL15_SRC)/ && \
+	        for patch in $(REL16_PATCHES); do patch -s -R -d $(REL15_SRC) -p1 < $$patch || exit 1; done'
 
 # The rebuilt layouts and netlists must equal release 1.0's, whose checksums
 # were taken in its release run. A copy of the top's DEF with one cell moved

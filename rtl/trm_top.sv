@@ -525,7 +525,6 @@ module trm_top #(
     trm_top_link_core u_link_core (
         .clk             (clk_core),
         .rst_n           (rst_core_sync_n),
-        .display_reset_n (rst_disp_n),
         .display_request (display_request),
         .display_ack     (display_ack),
         .core_ack        (core_ack),
@@ -543,7 +542,6 @@ module trm_top #(
     trm_top_link_disp u_link_disp (
         .clk             (clk_disp),
         .rst_n           (rst_disp_sync_n),
-        .core_reset_n    (rst_core_n),
         .core_ack        (core_ack),
         .core_request    (core_request),
         .display_request (display_request),

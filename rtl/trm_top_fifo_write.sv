@@ -34,13 +34,27 @@ module trm_top_fifo_write (
     // ------------------------------------------------------------------
     // read pointer synchronizers, on the free clock
     // ------------------------------------------------------------------
+    // Three stages: a display reset clears the read pointer and the
+    // display's link handshakes at once, and the handshakes pass two
+    // stages, so the link is down here no later than the edge that shows
+    // the cleared pointer, even when a handshake bit settles an edge late.
+    logic [2:0] read_gray_second;
+
     for (genvar b = 0; b < 3; b++) begin : g_read_sync
         trm_sync u_sync (
             .clk   (clk_free),
             .rst_n (rst_n),
             .d     (read_gray[b]),
-            .q     (read_gray_sync[b])
+            .q     (read_gray_second[b])
         );
+    end
+
+    always_ff @(posedge clk_free or negedge rst_n) begin
+        if (!rst_n) begin
+            read_gray_sync <= '0;
+        end else begin
+            read_gray_sync <= read_gray_second;
+        end
     end
 
     assign read_binary[2] = read_gray_sync[2];

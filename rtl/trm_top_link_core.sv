@@ -6,7 +6,6 @@
 module trm_top_link_core (
     input  logic clk,
     input  logic rst_n,
-    input  logic display_reset_n,
 
     // link handshakes: the display requests, the core acknowledges after
     // its flush; the core requests after its own reset, the display
@@ -58,21 +57,11 @@ module trm_top_link_core (
     // that it is neither started again nor missed by the flush.
     logic frame_launched;
 
-    // The display's reset takes the link down at once, asynchronously: the
-    // read pointer that the reset clears needs two edges to pass its
-    // synchronizers, and nothing here may use it after the reset. The
-    // notice rises two edges after the reset ends, by which time
-    // display_request_sync is low.
-    logic display_running;
-
-    trm_sync u_display_running_sync (
-        .clk   (clk),
-        .rst_n (display_reset_n),
-        .d     (1'b1),
-        .q     (display_running)
-    );
-
-    assign link_up     = core_ack && display_request_sync && core_request && display_ack_sync && display_running;
+    // A display reset clears display_request and display_ack, and the core
+    // side learns of it only through their synchronizers. The read pointer
+    // that the same reset clears passes three stages, so it never reaches
+    // the core side before the link is down.
+    assign link_up     = core_ack && display_request_sync && core_request && display_ack_sync;
     assign frame_start = frame_pending_sync && !frame_ack && link_up && frames_allowed && frame_idle
                       && !frame_launched;
 

@@ -6,7 +6,6 @@
 module trm_top_link_disp (
     input  logic clk,
     input  logic rst_n,
-    input  logic core_reset_n,
 
     // link handshakes
     input  logic core_ack,
@@ -62,21 +61,11 @@ module trm_top_link_disp (
         .q     (frames_open_sync)
     );
 
-    // The core's reset takes the link down at once, asynchronously: the
-    // write pointer that the reset clears needs two edges to pass its
-    // synchronizers, and nothing here may use it after the reset. The
-    // notice rises two edges after the reset ends, by which time
-    // core_ack_sync and core_request_sync are low.
-    logic core_running;
-
-    trm_sync u_core_running_sync (
-        .clk   (clk),
-        .rst_n (core_reset_n),
-        .d     (1'b1),
-        .q     (core_running)
-    );
-
-    assign link_up = display_request && core_ack_sync && display_ack && core_request_sync && core_running;
+    // A core reset clears core_ack and core_request, and the display side
+    // learns of it only through their synchronizers. The write pointer that
+    // the same reset clears passes three stages, so it never reaches the
+    // serializer before the link is down.
+    assign link_up = display_request && core_ack_sync && display_ack && core_request_sync;
 
     // ------------------------------------------------------------------
     // link handshakes

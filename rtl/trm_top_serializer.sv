@@ -28,6 +28,11 @@ module trm_top_serializer (
     // ------------------------------------------------------------------
     // write pointer synchronizers, on the free clock
     // ------------------------------------------------------------------
+    // Three stages: a core reset clears the write pointer and the core's
+    // link handshakes at once, and the handshakes pass two stages, so the
+    // link is down here no later than the edge that shows the cleared
+    // pointer, even when a handshake bit settles an edge late.
+    logic [2:0] write_gray_second;
     logic [2:0] write_gray_sync;
     logic [2:0] write_binary;
 
@@ -36,8 +41,16 @@ module trm_top_serializer (
             .clk   (clk_free),
             .rst_n (rst_n),
             .d     (write_gray[b]),
-            .q     (write_gray_sync[b])
+            .q     (write_gray_second[b])
         );
+    end
+
+    always_ff @(posedge clk_free or negedge rst_n) begin
+        if (!rst_n) begin
+            write_gray_sync <= '0;
+        end else begin
+            write_gray_sync <= write_gray_second;
+        end
     end
 
     assign write_binary[2] = write_gray_sync[2];
@@ -161,6 +174,10 @@ module trm_top_serializer (
     // ------------------------------------------------------------------
     // output register
     // ------------------------------------------------------------------
+    // A beat held on pix_valid stays until it is taken, also through a
+    // reset of the core. The frame it belongs to has then ended with the
+    // link, so the beat is no longer that frame's last, and taking it must
+    // not end the frame that runs by then.
     logic pix_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -174,10 +191,14 @@ module trm_top_serializer (
             pix_sof   <= row_start && head_frame_first;
             pix_last  <= row_end && head_frame_last;
             pix_data  <= beat_data;
-        end else if (pix_ready) begin
-            pix_valid <= 1'b0;
-            pix_sof   <= 1'b0;
-            pix_last  <= 1'b0;
+        end else begin
+            if (pix_ready) begin
+                pix_valid <= 1'b0;
+                pix_sof   <= 1'b0;
+            end
+            if (pix_ready || !link_up) begin
+                pix_last  <= 1'b0;
+            end
         end
     end
 
