@@ -12,6 +12,7 @@ include flow/trm_top.mk
 include flow/checks.mk
 include tb/bench.mk
 include tb/crossing.mk
+include tb/held_beat.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/analysis.mk
@@ -37,7 +38,8 @@ ci: ci-model ci-function ci-bench ci-flow ci-flow-fails equiv-part ci-early ci-c
 ci-bench: bench-latency bench-latency-fails bench-bist-reset bench-bist-reset-fails bench-bist-reset-1.0 \
           bench-frame-start-fails bench-stamp-wait bench-stamp-wait-fails bench-stamp-wait-1.0 \
           bench-bist-guard-fails bench-ack-reset-fails bench-readout-delay bench-readout-delay-fails \
-          bench-fifo-crossing bench-fifo-crossing-1.4 bench-fifo-crossing-fails bench-reorder-depth
+          bench-fifo-crossing bench-fifo-crossing-1.4 bench-fifo-crossing-fails bench-reorder-depth \
+          bench-reset-notice bench-reset-notice-1.5 bench-reset-notice-fails bench-held-beat bench-held-beat-1.5
 
 # Own checks that need no routed layout, and the bad-input tests of the rest
 ci-checks: check-reset-x check-reset-x-fails check-flat-timing-fails check-clock-insertion-fails check-tm2-spacing-fails

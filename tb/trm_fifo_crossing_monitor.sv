@@ -10,6 +10,8 @@ module trm_fifo_crossing_monitor (
     input  logic       clk_disp,
     input  logic       rst_core_n,
     input  logic       rst_disp_n,
+    input  logic       rst_core_port_n,
+    input  logic       rst_disp_port_n,
     input  logic       core_link_up,
     input  logic       disp_link_up,
 
@@ -32,9 +34,12 @@ module trm_fifo_crossing_monitor (
     input  logic       row_end,
     input  logic       head_frame_first,
     input  logic [3:0] head_fine,
+    input  logic [6:0] beat,
     input  logic       pix_valid,
     input  logic       pix_ready,
-    input  logic       pix_sof
+    input  logic       pix_sof,
+    input  logic       pix_frame_ready,
+    input  logic       frame_active
 );
 
     // Every value is taken at the rising edge of its own clock, before that
@@ -81,20 +86,51 @@ module trm_fifo_crossing_monitor (
     end
 
     // ------------------------------------------------------------------------
+    // Synchronizer stages
+    // ------------------------------------------------------------------------
+    // The make target gives the stage count of the pointer synchronizers of
+    // the RTL under test (2 up to release 1.5, 3 from release 1.6). A run
+    // without it cannot be judged.
+    localparam int STAGES_MOST = 4;
+
+    int stages = 0;
+
+    initial begin
+        if (!$value$plusargs("crossing_stages=%d", stages) || stages < 2 || stages > STAGES_MOST)
+            fail($sformatf("+crossing_stages missing or out of range (%0d)", stages));
+        $display("MONITOR crossing_stages %0d", stages);
+    end
+
+    // ------------------------------------------------------------------------
     // Edges of the sending clock
     // ------------------------------------------------------------------------
-    // A synchronized pointer taken at a receiving edge holds the sending
-    // pointer from before the second edge back. Between two samples it may
-    // therefore move one code per sending edge in the receiving period that
-    // ended two edges before. At the nominal clocks that allows the read
-    // pointer one code per core edge and the write pointer two per display
-    // edge, since the core can write at two edges in a row. A sending edge
-    // at the same time as a receiving edge is counted in the next period,
-    // where the synchronizer takes its change, whichever process runs first.
-    int      core_edges [3] = '{0, 0, 0};
-    int      disp_edges [3] = '{0, 0, 0};
-    realtime core_edge_ns   = -1.0;
-    realtime disp_edge_ns   = -1.0;
+    // A synchronizer of N stages shows at a receiving edge the sending
+    // pointer that its first stage took N edges before. Between two samples
+    // the synchronized pointer may therefore move one code per sending edge
+    // in the receiving period that ended N edges before. At the nominal
+    // clocks that allows the read pointer one code per core edge and the
+    // write pointer two per display edge, since the core can write at two
+    // edges in a row. A sending edge at the same time as a receiving edge is
+    // counted in the next period, where the first stage takes its change,
+    // whichever process runs first.
+    int      core_edges [STAGES_MOST + 1] = '{default: 0};
+    int      disp_edges [STAGES_MOST + 1] = '{default: 0};
+    realtime core_edge_ns = -1.0;
+    realtime disp_edge_ns = -1.0;
+
+    // Sending pointer as each receiving edge took it, newest first, and the
+    // receiving domain's reset over the same edges
+    logic [2:0] write_taken [STAGES_MOST + 1];
+    logic [2:0] read_taken  [STAGES_MOST + 1];
+    bit         disp_ran    [STAGES_MOST + 1] = '{default: 1'b0};
+    bit         core_ran    [STAGES_MOST + 1] = '{default: 1'b0};
+
+    function automatic bit stage_history_valid(input bit ran [STAGES_MOST + 1], input int count);
+        for (int index = 0; index <= count; index++)
+            if (!ran[index])
+                return 1'b0;
+        return 1'b1;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Display domain: read pointer, synchronized write pointer
@@ -107,16 +143,27 @@ module trm_fifo_crossing_monitor (
     int              write_largest  = 0;
 
     always @(posedge clk_disp) begin
-        if (rst_disp_n === 1'b1 && disp_link_up === 1'b1 && disp_was_up) begin
+        for (int index = STAGES_MOST; index > 0; index--) begin
+            write_taken[index] = write_taken[index - 1];
+            disp_ran[index]    = disp_ran[index - 1];
+        end
+        write_taken[0] = write_gray;
+        disp_ran[0]    = rst_disp_n === 1'b1;
+        if (stages > 0 && stage_history_valid(disp_ran, stages) && !$isunknown(write_taken[stages])
+            && write_gray_sync !== write_taken[stages])
+            fail($sformatf("synchronized write pointer is %0d, the write pointer %0d display edges before was %0d (+crossing_stages=%0d)",
+                           binary(write_gray_sync), stages, binary(write_taken[stages]), stages));
+
+        if (rst_disp_n === 1'b1 && disp_link_up === 1'b1 && disp_was_up && stages > 0) begin
             int moved;
             moved = int'(3'(binary(write_gray_sync) - binary(write_sync_last)));
             if (bits_turned(read_gray_last, read_gray) > 1)
                 fail($sformatf("read_gray turned %0d bits (%03b to %03b) at one display edge with the link up, after view row %0d with k = %0d",
                                bits_turned(read_gray_last, read_gray), read_gray_last, read_gray,
                                last_row, last_k));
-            if (moved > core_edges[2])
+            if (moved > core_edges[stages])
                 fail($sformatf("synchronized write pointer moved from %0d to %0d at one display edge with the link up, after %0d core edges",
-                               binary(write_sync_last), binary(write_gray_sync), core_edges[2]));
+                               binary(write_sync_last), binary(write_gray_sync), core_edges[stages]));
             if (read_gray != read_gray_last)
                 read_steps++;
             if (moved > 0)
@@ -127,10 +174,15 @@ module trm_fifo_crossing_monitor (
         disp_was_up     = rst_disp_n === 1'b1 && disp_link_up === 1'b1;
         read_gray_last  = read_gray;
         write_sync_last = write_gray_sync;
-        if (core_edge_ns == $realtime)
-            core_edges = '{1, core_edges[0] - 1, core_edges[1]};
-        else
-            core_edges = '{0, core_edges[0], core_edges[1]};
+        for (int index = STAGES_MOST; index > 1; index--)
+            core_edges[index] = core_edges[index - 1];
+        if (core_edge_ns == $realtime) begin
+            core_edges[1] = core_edges[0] - 1;
+            core_edges[0] = 1;
+        end else begin
+            core_edges[1] = core_edges[0];
+            core_edges[0] = 0;
+        end
         disp_edges[0]++;
         disp_edge_ns = $realtime;
     end
@@ -146,15 +198,26 @@ module trm_fifo_crossing_monitor (
     int              read_largest  = 0;
 
     always @(posedge clk_core) begin
-        if (rst_core_n === 1'b1 && core_link_up === 1'b1 && core_was_up) begin
+        for (int index = STAGES_MOST; index > 0; index--) begin
+            read_taken[index] = read_taken[index - 1];
+            core_ran[index]   = core_ran[index - 1];
+        end
+        read_taken[0] = read_gray;
+        core_ran[0]   = rst_core_n === 1'b1;
+        if (stages > 0 && stage_history_valid(core_ran, stages) && !$isunknown(read_taken[stages])
+            && read_gray_sync !== read_taken[stages])
+            fail($sformatf("synchronized read pointer is %0d, the read pointer %0d core edges before was %0d (+crossing_stages=%0d)",
+                           binary(read_gray_sync), stages, binary(read_taken[stages]), stages));
+
+        if (rst_core_n === 1'b1 && core_link_up === 1'b1 && core_was_up && stages > 0) begin
             int moved;
             moved = int'(3'(binary(read_gray_sync) - binary(read_sync_last)));
             if (bits_turned(write_gray_last, write_gray) > 1)
                 fail($sformatf("write_gray turned %0d bits (%03b to %03b) at one core edge with the link up",
                                bits_turned(write_gray_last, write_gray), write_gray_last, write_gray));
-            if (moved > disp_edges[2])
+            if (moved > disp_edges[stages])
                 fail($sformatf("synchronized read pointer moved from %0d to %0d at one core edge with the link up, after %0d display edges",
-                               binary(read_sync_last), binary(read_gray_sync), disp_edges[2]));
+                               binary(read_sync_last), binary(read_gray_sync), disp_edges[stages]));
             if (write_gray != write_gray_last)
                 write_steps++;
             if (moved > 0)
@@ -165,10 +228,15 @@ module trm_fifo_crossing_monitor (
         core_was_up     = rst_core_n === 1'b1 && core_link_up === 1'b1;
         write_gray_last = write_gray;
         read_sync_last  = read_gray_sync;
-        if (disp_edge_ns == $realtime)
-            disp_edges = '{1, disp_edges[0] - 1, disp_edges[1]};
-        else
-            disp_edges = '{0, disp_edges[0], disp_edges[1]};
+        for (int index = STAGES_MOST; index > 1; index--)
+            disp_edges[index] = disp_edges[index - 1];
+        if (disp_edge_ns == $realtime) begin
+            disp_edges[1] = disp_edges[0] - 1;
+            disp_edges[0] = 1;
+        end else begin
+            disp_edges[1] = disp_edges[0];
+            disp_edges[0] = 0;
+        end
         core_edges[0]++;
         core_edge_ns = $realtime;
     end
@@ -203,43 +271,48 @@ module trm_fifo_crossing_monitor (
     end
 
     // ------------------------------------------------------------------------
-    // Beats after a core reset
+    // Loads after a core reset
     // ------------------------------------------------------------------------
-    // The display side must stop within three display clocks of the fall of
-    // rst_core_n (Interface Specification, section 6), so a beat taken at the
-    // fourth edge or later is a fault until the link is up again. A beat that
-    // the compositor held through the third edge is the only exception.
-    bit              core_reset_open = 1'b0;
-    int              core_reset_edge = 0;
-    bit              beat_held       = 1'b0;
-    bit              link_seen_down  = 1'b0;
-    int unsigned     core_resets     = 0;
-    int unsigned     window_beats    = 0;
+    // The display side learns of a core reset through its link synchronizers
+    // and may load beats of the aborted frame at the first three display
+    // edges after the fall of rst_core_n (Interface Specification, section
+    // 6). A load at the fourth edge or later is a fault until the link has
+    // been down and up again. A beat loaded by the third edge stays on
+    // pix_valid until it is taken, at any edge.
+    localparam int CORE_RESET_LOAD_EDGES = 3;
+
+    bit          core_reset_open = 1'b0;
+    realtime     core_reset_ns   = 0.0;
+    int          core_reset_edge = 0;
+    bit          link_seen_down  = 1'b0;
+    int unsigned core_resets     = 0;
+    int unsigned window_loads    = 0;
+    int          window_edge     = 0;
 
     always @(negedge rst_core_n) begin
         core_resets++;
         core_reset_open = 1'b1;
+        core_reset_ns   = $realtime;
         core_reset_edge = 0;
-        beat_held       = 1'b0;
         link_seen_down  = 1'b0;
     end
 
     always @(posedge clk_disp) begin
-        if (core_reset_open) begin
-            bit transfer;
+        if (core_reset_open && $realtime > core_reset_ns) begin
             core_reset_edge++;
-            transfer = rst_disp_n === 1'b1 && pix_valid === 1'b1 && pix_ready === 1'b1;
-            if (transfer && core_reset_edge <= 3)
-                window_beats++;
-            if (transfer && core_reset_edge > 3 && !beat_held) begin
-                fail($sformatf("beat %0d display clocks after a core reset, past the three-clock window",
-                               core_reset_edge));
-                if (pix_sof === 1'b1)
-                    fail($sformatf("pix_sof %0d display clocks after a core reset, with no frame requested since",
+            if (rst_disp_n === 1'b1 && load === 1'b1) begin
+                if (core_reset_edge <= CORE_RESET_LOAD_EDGES) begin
+                    window_loads++;
+                    if (core_reset_edge > window_edge)
+                        window_edge = core_reset_edge;
+                end else begin
+                    fail($sformatf("beat loaded %0d display clocks after a core reset, past the three-clock window",
                                    core_reset_edge));
+                    if (row_start && head_frame_first)
+                        fail($sformatf("pix_sof %0d display clocks after a core reset, with no frame requested since",
+                                       core_reset_edge));
+                end
             end
-            if (core_reset_edge >= 3)
-                beat_held = (core_reset_edge == 3 || beat_held) && pix_valid === 1'b1 && pix_ready === 1'b0;
             if (disp_link_up !== 1'b1)
                 link_seen_down = 1'b1;
             else if (link_seen_down)
@@ -248,11 +321,135 @@ module trm_fifo_crossing_monitor (
     end
 
     // ------------------------------------------------------------------------
+    // Beats taken
+    // ------------------------------------------------------------------------
+    // Every load gets a number, and the beat on pix_data carries the number,
+    // frame, view row and beat index of the load that put it there. A
+    // transfer with no load since the one before, or of the same beat of a
+    // frame as the one before, takes a beat twice.
+    longint unsigned load_number      = 0;
+    longint unsigned shown_number     = 0;
+    longint unsigned taken_number     = 0;
+    int              load_frame       = 0;
+    int              load_row         = 0;
+    int              shown_frame      = -1;
+    int              shown_row        = -1;
+    int              shown_beat       = -1;
+    int              taken_frame      = -1;
+    int              taken_row        = -1;
+    int              taken_beat       = -1;
+    longint unsigned transfers        = 0;
+
+    always @(posedge clk_disp) begin
+        if (rst_disp_n !== 1'b1) begin
+            shown_number = 0;
+            taken_number = 0;
+            taken_frame  = -1;
+        end else begin
+            if (pix_valid === 1'b1 && pix_ready === 1'b1) begin
+                transfers++;
+                if (shown_number == taken_number)
+                    fail($sformatf("beat taken twice: a transfer with no load since the one before (frame %0d, view row %0d, beat %0d)",
+                                   shown_frame, shown_row, shown_beat));
+                else if (shown_frame == taken_frame && shown_row == taken_row && shown_beat == taken_beat)
+                    fail($sformatf("beat taken twice: frame %0d, view row %0d, beat %0d again",
+                                   shown_frame, shown_row, shown_beat));
+                taken_number = shown_number;
+                taken_frame  = shown_frame;
+                taken_row    = shown_row;
+                taken_beat   = shown_beat;
+            end
+            if (disp_link_up === 1'b1 && load === 1'b1) begin
+                load_number++;
+                if (row_start && head_frame_first)
+                    load_frame++;
+                if (row_start && head_frame_first)
+                    load_row = 0;
+                shown_number = load_number;
+                shown_frame  = load_frame;
+                shown_row    = load_row;
+                shown_beat   = int'(beat);
+                if (row_end)
+                    load_row++;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Link after a reset
+    // ------------------------------------------------------------------------
+    // Once a reset ends, the link must come up and pix_frame_ready rise
+    // within a bound in display clocks from the rise of the reset port. A
+    // request that a core reset keeps holds pix_frame_ready low, so the
+    // start of its frame (frame_active) counts as well.
+    //
+    // Display reset alone: 2 clocks of rst_disp_n's synchronizer, 2 of
+    // core_ack_sync, 1 for display_request, 3 core edges (2 display clocks)
+    // for display_request_sync, the core side's flush, 1 core edge for
+    // core_ack, 3 display clocks for core_ack_sync and link_up, and 1 for
+    // pix_frame_ready: 12 display clocks, two more with the link lag, and
+    // the flush. 100 display clocks leave over 130 core cycles for the
+    // flush, which drains the reads in flight through the reorder buffer.
+    //
+    // Core reset: the plane clear comes first, and the bench allows it
+    // 12,000 core cycles (7,573 display clocks), so 8,000 are allowed.
+    //
+    // A hang stops the run, since the bench would only wait out its own
+    // time-outs after it.
+    localparam int LINK_DISP_RESET_CLOCKS = 100;
+    localparam int LINK_CORE_RESET_CLOCKS = 8000;
+
+    bit          link_wait        = 1'b0;
+    bit          link_wait_core   = 1'b0;
+    int          link_wait_clocks = 0;
+    int          link_disp_most   = -1;
+    int          link_core_most   = -1;
+    int unsigned link_waits       = 0;
+
+    always @(posedge rst_disp_port_n) begin
+        if (rst_core_port_n === 1'b1 && !link_wait) begin
+            link_wait        = 1'b1;
+            link_wait_core   = 1'b0;
+            link_wait_clocks = 0;
+        end
+    end
+
+    always @(posedge rst_core_port_n) begin
+        link_wait        = rst_disp_port_n === 1'b1;
+        link_wait_core   = 1'b1;
+        link_wait_clocks = 0;
+    end
+
+    always @(negedge rst_core_port_n or negedge rst_disp_port_n)
+        link_wait = 1'b0;
+
+    always @(posedge clk_disp) begin
+        if (link_wait) begin
+            link_wait_clocks++;
+            if (rst_disp_n === 1'b1 && disp_link_up === 1'b1 && (pix_frame_ready === 1'b1 || frame_active === 1'b1)) begin
+                link_wait = 1'b0;
+                link_waits++;
+                if (link_wait_core && link_wait_clocks > link_core_most)
+                    link_core_most = link_wait_clocks;
+                if (!link_wait_core && link_wait_clocks > link_disp_most)
+                    link_disp_most = link_wait_clocks;
+            end else if (link_wait_clocks > (link_wait_core ? LINK_CORE_RESET_CLOCKS : LINK_DISP_RESET_CLOCKS)) begin
+                fail($sformatf("link hang: %0d display clocks after a %s reset ended, link_up %b, pix_frame_ready %b, frame_active %b",
+                               link_wait_clocks, link_wait_core ? "core" : "display", disp_link_up, pix_frame_ready,
+                               frame_active));
+                $display("CROSSING FAIL: run stopped at the hang");
+                $finish;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // FIFO writes after a display reset
     // ------------------------------------------------------------------------
-    // The read pointer that rst_disp_n clears reaches the core side at the
-    // second core edge. A FIFO write at the third or later, before the link
-    // is up again, has taken its space from that pointer.
+    // The read pointer that rst_disp_n clears reaches the core side after as
+    // many core edges as its synchronizer has stages. A FIFO write at a later
+    // edge, before the link is up again, has taken its space from that
+    // pointer.
     bit              disp_reset_open = 1'b0;
     int              disp_reset_edge = 0;
     bit              core_seen_down  = 1'b0;
@@ -268,7 +465,7 @@ module trm_fifo_crossing_monitor (
     always @(posedge clk_core) begin
         if (disp_reset_open) begin
             disp_reset_edge++;
-            if (rst_core_n === 1'b1 && fifo_write === 1'b1 && disp_reset_edge > 2)
+            if (rst_core_n === 1'b1 && fifo_write === 1'b1 && disp_reset_edge > stages)
                 fail($sformatf("FIFO write %0d core edges after a display reset, with the read pointer that the reset cleared",
                                disp_reset_edge));
             if (core_link_up !== 1'b1)
@@ -291,7 +488,12 @@ module trm_fifo_crossing_monitor (
         $display("MONITOR crossing_loads %0d", loads);
         $display("MONITOR crossing_core_resets %0d", core_resets);
         $display("MONITOR crossing_display_resets %0d", disp_resets);
-        $display("MONITOR crossing_window_beats %0d", window_beats);
+        $display("MONITOR crossing_window_loads %0d", window_loads);
+        $display("MONITOR crossing_window_last_edge %0d", window_edge);
+        $display("MONITOR crossing_transfers %0d", transfers);
+        $display("MONITOR crossing_link_waits %0d", link_waits);
+        $display("MONITOR crossing_link_display_reset_clocks %0d", link_disp_most);
+        $display("MONITOR crossing_link_core_reset_clocks %0d", link_core_most);
         $display("MONITOR crossing_errors %0d", errors);
     end
 
@@ -302,6 +504,8 @@ bind trm_top trm_fifo_crossing_monitor u_fifo_crossing_monitor (
     .clk_disp         (clk_disp),
     .rst_core_n       (rst_core_sync_n),
     .rst_disp_n       (rst_disp_sync_n),
+    .rst_core_port_n  (rst_core_n),
+    .rst_disp_port_n  (rst_disp_n),
     .core_link_up     (core_link_up),
     .disp_link_up     (disp_link_up),
     .write_gray       (write_gray),
@@ -318,7 +522,10 @@ bind trm_top trm_fifo_crossing_monitor u_fifo_crossing_monitor (
     .row_end          (u_serializer.row_end),
     .head_frame_first (u_serializer.head_frame_first),
     .head_fine        (u_serializer.head_fine),
+    .beat             (u_serializer.beat),
     .pix_valid        (pix_valid),
     .pix_ready        (pix_ready),
-    .pix_sof          (pix_sof)
+    .pix_sof          (pix_sof),
+    .pix_frame_ready  (pix_frame_ready),
+    .frame_active     (frame_active)
 );
