@@ -1,7 +1,7 @@
 {
   "top": "trm_top",
   "files": [
-    "rtl/*.sv"
+    "build/release_1_5/src/rtl/*.sv"
   ],
   "inc": [],
   "clocks": [

@@ -10,7 +10,7 @@ TOP_PARASITICS   ?= $(BUILD)/signoff/$(TOP_SIGNOFF_NAME)/parasitics
 TOP_ROUTED_V     ?= $(TOP_FINAL)/trm_top.v
 TOP_ROUTED_DEF   ?= $(TOP_FINAL)/trm_top.def
 TOP_ROUTED_ODB   ?= $(TOP_RESULTS)/6_final.odb
-ANALYSIS_SDC     ?= constraints/trm_top_1_3_func.sdc
+ANALYSIS_SDC     ?= constraints/trm_top$(if $(filter 1.6,$(TOP_RELEASE)),_1_6,_1_3)_func.sdc
 ANALYSIS_PLATFORM = $(KIT_DIR)/ihp-sg13g2
 
 # ============================================================================
@@ -23,7 +23,7 @@ PARTITION_CLOCKS_DIR := $(TOP_BUILD)/clock
 
 # From release 1.3 the project's corner SPEFs are extracted as sign-off's
 # are, so the check runs before sign-off on them.
-ifneq ($(filter 1.3 1.4 1.5,$(TOP_RELEASE)),)
+ifneq ($(filter 1.3 1.4 1.5 1.6,$(TOP_RELEASE)),)
 PARTITION_CLOCKS_SPEF  ?= $(TOP_FINAL)/trm_top_@corner@.spef
 PARTITION_CLOCKS_STAGE := top-spef
 else

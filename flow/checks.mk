@@ -8,9 +8,9 @@ TOP_FINAL      ?= $(BUILD)/trm_top/final
 CHECK_PLATFORM := $(KIT_DIR)/ihp-sg13g2
 
 # Partition and constraints of the release under check: release 1.1's
-# partition, or with TOP_RELEASE=1.3, 1.4 or 1.5 that release's (release
-# 1.4's for 1.5), whose constraints carry the transition limits
-ifneq ($(filter 1.4 1.5,$(TOP_RELEASE)),)
+# partition, or with TOP_RELEASE=1.3 to 1.6 that release's (release 1.4's
+# for 1.5 and 1.6), whose constraints carry the transition limits
+ifneq ($(filter 1.4 1.5 1.6,$(TOP_RELEASE)),)
 CHECK_PART_FINAL        := $(BUILD)/trm_part_1_4/final
 CHECK_PART_VIEWS        := $(BUILD)/trm_part_1_4/views
 CHECK_PART_SYNTH        := $(BUILD)/trm_part_1_3/synth
@@ -39,10 +39,10 @@ endif
 .PHONY: checks checks-fails checks-placed
 
 checks: check-reset-x check-flat-timing check-standby-power check-standby-sweep check-tm2-spacing \
-        check-clock-insertion check-clock-slew
+        check-clock-insertion check-clock-slew check-reset-crossing
 
 checks-fails: check-reset-x-fails check-flat-timing-fails check-standby-power-fails check-standby-sweep-fails \
-              check-tm2-spacing-fails check-clock-insertion-fails check-clock-slew-fails
+              check-tm2-spacing-fails check-clock-insertion-fails check-clock-slew-fails check-reset-crossing-fails
 
 checks-placed: check-flat-timing-placed check-tm2-spacing-placed check-clock-insertion-placed
 
@@ -114,7 +114,7 @@ part-spef: part-layout
 	    --out $(foreach corner,slow typ fast,$(PART_FINAL)/trm_part_$(corner).spef) -- \
 	    $(call corner_spefs,$(PART_RESULTS)/6_final.odb,$(PART_FINAL),trm_part)
 
-ifneq ($(filter 1.3 1.4 1.5,$(TOP_RELEASE)),)
+ifneq ($(filter 1.3 1.4 1.5 1.6,$(TOP_RELEASE)),)
 TOP_SPEF_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_PART_VIEWS)/trm_part.lef
 
 top-spef: top-layout
@@ -151,13 +151,13 @@ flat_sessions = failed=0; mkdir -p $(strip $(9)); \
             PART_NETLIST=$(strip $(6)) PART_SPEF=$$(echo $(strip $(7)) | sed s/CORNER/$$corner/) \
             FLAT_SDC=$$(echo $(strip $(8)) | sed s/MODE/$$mode/) REPORT=$$log.rpt $(10) \
             $(PNR_SCRIPT_RUN) $(1) > $$log.log 2>&1 || failed=1; \
-        grep -hE "^(parasitics: |flat |insertion |scan enable |FLAT |CLOCK INSERTION |SCAN ENABLE )" $$log.log || { tail -5 $$log.log; failed=1; }; \
+        grep -hE "^(parasitics: |flat |insertion |scan enable |reset crossing |FLAT |CLOCK INSERTION |SCAN ENABLE |RESET CROSSING )" $$log.log || { tail -5 $$log.log; failed=1; }; \
     done; done; exit $$failed
 
-FLAT_SDC_MODE := constraints/trm_top$(CHECK_SDC_RELEASE)_MODE.sdc
+FLAT_SDC_MODE := $(TOP_SDC_BASE)_MODE.sdc
 
 .PHONY: check-flat-timing check-flat-timing-fails check-clock-insertion check-clock-insertion-fails \
-        check-scan-enable check-scan-enable-fails
+        check-scan-enable check-scan-enable-fails check-reset-crossing check-reset-crossing-fails
 check-flat-timing: kit $(CHECK_PART_SPEF_STAGE) top-spef
 	@$(call flat_sessions,scripts/flat_timing.tcl,func shift,slow fast,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
 	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/flat/final)
@@ -168,6 +168,20 @@ check-flat-timing: kit $(CHECK_PART_SPEF_STAGE) top-spef
 check-clock-insertion: kit $(CHECK_PART_SPEF_STAGE) top-spef
 	@$(call flat_sessions,scripts/flat_insertion.tcl,func,slow typ fast,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
 	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/insertion/final,LIMIT_NS=$(INSERTION_LIMIT))
+
+# Each reset's latest arrival, through the registers' asynchronous clear,
+# at the other domain's link handshake and FIFO pointer synchronizers, at
+# the slow corner, against one period of the receiving clock less a window
+# of 1 ns (Specification, section 6.1). A window of 14 ns must fail.
+RESET_CROSSING_WINDOW := 1.0
+
+check-reset-crossing: kit $(CHECK_PART_SPEF_STAGE) top-spef
+	@$(call flat_sessions,scripts/flat_reset_crossing.tcl,func,slow,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),\
+	    $(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_SDC_MODE),$(CHECKS)/reset_crossing/final,WINDOW_NS=$(RESET_CROSSING_WINDOW))
+
+check-reset-crossing-fails: kit $(CHECK_PART_SPEF_STAGE) top-spef
+	scripts/expect_fail.sh "RESET CROSSING CHECK FAILED" \
+	    $(MAKE) --no-print-directory check-reset-crossing RESET_CROSSING_WINDOW=14.0 CHECKS=$(CHECKS)/reset_crossing_fault
 
 # The shift enable into every scan flip-flop of both levels, setup at the
 # slow corner and hold at the fast one. The bad input cuts one partition
@@ -279,7 +293,7 @@ endif
 
 STANDBY_POWER = /usr/bin/python3 scripts/standby_power.py --stage $(POWER_STAGE) \
                 --netlists $(POWER_NETLISTS) $(if $(POWER_SPEFS),--spef $(POWER_SPEFS)) \
-                --sdc constraints/trm_top$(CHECK_SDC_RELEASE)_func.sdc --platform $(CHECK_PLATFORM) \
+                --sdc $(TOP_SDC_BASE)_func.sdc --platform $(CHECK_PLATFORM) \
                 --models $(CHECK_PLATFORM)/verilog/sg13g2_stdcell.v --bench tb/trm_tb_pkg.sv tb/trm_sram_model.sv \
                 --sim '$(SIM_EXE)' --pnr '$(PNR_SCRIPT_RUN)'
 
@@ -406,8 +420,8 @@ worst-paths: $(CHECK_PART_SPEF_STAGE) top-spef $(CHECK_PART_VIEWS_STAGE)
 	mkdir -p $(CHECKS)/worst_paths
 	$(call worst_paths,trm_part,$(CHECK_PART_FINAL)/trm_part.v,$(CHECK_PART_FINAL)/trm_part_slow.spef,constraints/trm_part$(CHECK_SDC_RELEASE)_func.sdc,,slow,max)
 	$(call worst_paths,trm_part,$(CHECK_PART_FINAL)/trm_part.v,$(CHECK_PART_FINAL)/trm_part_fast.spef,constraints/trm_part$(CHECK_SDC_RELEASE)_func.sdc,,fast,min)
-	$(call worst_paths,trm_top,$(TOP_FINAL)/trm_top.v,$(TOP_FINAL)/trm_top_slow.spef,constraints/trm_top$(CHECK_SDC_RELEASE)_func.sdc,$(CHECK_PART_VIEWS)/trm_part_slow.lib,slow,max)
-	$(call worst_paths,trm_top,$(TOP_FINAL)/trm_top.v,$(TOP_FINAL)/trm_top_fast.spef,constraints/trm_top$(CHECK_SDC_RELEASE)_func.sdc,$(CHECK_PART_VIEWS)/trm_part_fast.lib,fast,min)
+	$(call worst_paths,trm_top,$(TOP_FINAL)/trm_top.v,$(TOP_FINAL)/trm_top_slow.spef,$(TOP_SDC_BASE)_func.sdc,$(CHECK_PART_VIEWS)/trm_part_slow.lib,slow,max)
+	$(call worst_paths,trm_top,$(TOP_FINAL)/trm_top.v,$(TOP_FINAL)/trm_top_fast.spef,$(TOP_SDC_BASE)_func.sdc,$(CHECK_PART_VIEWS)/trm_part_fast.lib,fast,min)
 	@head -q -n 21 $(CHECKS)/worst_paths/*.rpt
 
 # ============================================================================

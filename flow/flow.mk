@@ -38,6 +38,7 @@ kit-fails: kit
 PART_SYNTH  := $(BUILD)/trm_part/synth
 TOP_SYNTH   := $(BUILD)/trm_top/synth
 TOP15_SYNTH := $(BUILD)/trm_top_1_5/synth
+TOP16_SYNTH := $(BUILD)/trm_top_1_6/synth
 
 .PHONY: synth synth-part synth-top
 synth: synth-part synth-top
@@ -58,14 +59,24 @@ synth-top: kit release-1.0-src
 	    sh -c 'mkdir -p $(TOP_SYNTH) && $(SYNTH_RUN) trm_top $(TOP_SYNTH) constraints/trm_top_func.sdc "rst_core_n rst_disp_n" trm_part $(REL10_TOP_RTL) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }'
 	@$(SYNTH_SUMMARY) $(TOP_SYNTH)/synth.log || true
 
-# Release 1.5's top, from rtl/ with the same script and settings
-.PHONY: synth-top-1.5
-synth-top-1.5: kit
+# The tops of releases 1.5 and 1.6, each from its own RTL with the same
+# script and settings
+REL15_TOP_RTL  = $(addprefix $(REL15_SRC)/,$(TOP_RTL))
+
+.PHONY: synth-top-1.5 synth-top-1.6
+synth-top-1.5: kit release-1.5-src
 	$(STAGE) synth-top-1.5 $(TOP15_SYNTH)/.stamp \
-	    --in $(TOP_RTL) constraints/trm_top_func.sdc $(SYNTH_SCRIPT) $(KIT_DIR)/MANIFEST.sha256 \
+	    --in $(REL15_TOP_RTL) constraints/trm_top_func.sdc $(SYNTH_SCRIPT) $(KIT_DIR)/MANIFEST.sha256 \
 	    --out $(TOP15_SYNTH)/trm_top.v -- \
-	    sh -c 'mkdir -p $(TOP15_SYNTH) && $(SYNTH_RUN) trm_top $(TOP15_SYNTH) constraints/trm_top_func.sdc "rst_core_n rst_disp_n" trm_part $(TOP_RTL) > $(TOP15_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP15_SYNTH)/synth.log; exit 1; }'
+	    sh -c 'mkdir -p $(TOP15_SYNTH) && $(SYNTH_RUN) trm_top $(TOP15_SYNTH) constraints/trm_top_func.sdc "rst_core_n rst_disp_n" trm_part $(REL15_TOP_RTL) > $(TOP15_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP15_SYNTH)/synth.log; exit 1; }'
 	@$(SYNTH_SUMMARY) $(TOP15_SYNTH)/synth.log || true
+
+synth-top-1.6: kit
+	$(STAGE) synth-top-1.6 $(TOP16_SYNTH)/.stamp \
+	    --in $(TOP_RTL) constraints/trm_top_func.sdc $(SYNTH_SCRIPT) $(KIT_DIR)/MANIFEST.sha256 \
+	    --out $(TOP16_SYNTH)/trm_top.v -- \
+	    sh -c 'mkdir -p $(TOP16_SYNTH) && $(SYNTH_RUN) trm_top $(TOP16_SYNTH) constraints/trm_top_func.sdc "rst_core_n rst_disp_n" trm_part $(TOP_RTL) > $(TOP16_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP16_SYNTH)/synth.log; exit 1; }'
+	@$(SYNTH_SUMMARY) $(TOP16_SYNTH)/synth.log || true
 
 # ============================================================================
 # Partition layout
@@ -205,7 +216,7 @@ equiv-part: part-gpl
 # ============================================================================
 # Early sign-off of both levels
 # ============================================================================
-.PHONY: early-part early-top early-eco early-1.3 early-1.5
+.PHONY: early-part early-top early-eco early-1.3 early-1.5 early-1.6
 early-part: part-defs
 	signoff run signoff/trm_part.toml --early $(PART_DEF)/3_3_place_gp.def --out $(BUILD)/signoff/early_trm_part
 
@@ -223,9 +234,12 @@ early-1.3: part13-synth synth-top release-1.4-src
 	signoff run signoff/trm_part_1_3.toml --early $(BUILD)/trm_part_1_3/synth/trm_part.v --out $(BUILD)/signoff/early_trm_part_1_3
 	signoff run signoff/trm_top_1_3.toml --early $(TOP_SYNTH)/trm_top.v --out $(BUILD)/signoff/early_trm_top_1_3
 
-# Release 1.5's top from its own synthesized netlist
+# The tops of releases 1.5 and 1.6 from their own synthesized netlists
 early-1.5: synth-top-1.5
 	signoff run signoff/trm_top_1_5.toml --early $(TOP15_SYNTH)/trm_top.v --out $(BUILD)/signoff/early_trm_top_1_5
+
+early-1.6: synth-top-1.6
+	signoff run signoff/trm_top_1_6.toml --early $(TOP16_SYNTH)/trm_top.v --out $(BUILD)/signoff/early_trm_top_1_6
 
 # ============================================================================
 # Continuous integration

@@ -18,9 +18,9 @@ GLITCH_FAULT_CORNER ?= slow
 # Driving cells of the input ports, as both modes' SDCs of both levels set them
 GLITCH_PORT_DRIVERS ?= clk_core=sg13g2_buf_8/X clk_disp=sg13g2_buf_8/X *=sg13g2_buf_2/X
 
-# The levels and sign-off runs of release 1.4 or 1.5 with TOP_RELEASE set,
+# The levels and sign-off runs of release 1.4, 1.5 or 1.6 with TOP_RELEASE set,
 # both on release 1.4's partition
-ifneq ($(filter 1.4 1.5,$(TOP_RELEASE)),)
+ifneq ($(filter 1.4 1.5 1.6,$(TOP_RELEASE)),)
 GLITCH_TOP_DIR      ?= $(BUILD)/trm_top$(TOP_SUFFIX)
 GLITCH_TOP_SPEF     ?= $(BUILD)/signoff/trm_top$(TOP_SUFFIX)/parasitics/CORNER.spef
 GLITCH_PART_VIEWS   ?= $(BUILD)/trm_part_1_4/views
@@ -31,7 +31,7 @@ GLITCH_TOP_DIR      ?= $(BUILD)/trm_top_1_3
 GLITCH_TOP_DEF      ?= $(GLITCH_TOP_DIR)/final/trm_top.def
 GLITCH_TOP_V        ?= $(GLITCH_TOP_DIR)/final/trm_top.v
 GLITCH_TOP_SPEF     ?= $(BUILD)/signoff/rec_top13/parasitics/CORNER.spef
-GLITCH_TOP_SDC      ?= constraints/trm_top_1_3_func.sdc
+GLITCH_TOP_SDC      ?= constraints/trm_top$(if $(filter 1.6,$(TOP_RELEASE)),_1_6,_1_3)_func.sdc
 GLITCH_PART_VIEWS   ?= $(BUILD)/trm_part_1_3/views
 GLITCH_TOP_OUT      ?= $(GLITCH_TOP_DIR)/glitch
 GLITCH_TOP_FAULT    ?= $(GLITCH_TOP_DIR)/check_fault/glitch

@@ -3,7 +3,7 @@
 # Circuit simulation of glitch victims and hold paths
 # ============================================================================
 
-# Release 1.5's levels, whose partition is release 1.4's, and sign-off's
+# Release 1.6's levels, whose partition is release 1.4's, and sign-off's
 # extraction of them. The partition's
 # wiring is read from the layout that sign-off exported with its
 # extraction, so that the two always belong together.
@@ -14,7 +14,7 @@ SPICE_CORNERS       ?= fast slow
 SPICE_GLITCH_COUNT  ?= 5
 SPICE_PORT_DRIVERS  ?= clk_core=sg13g2_buf_8/X clk_disp=sg13g2_buf_8/X *=sg13g2_buf_2/X
 
-SPICE_TOP_RELEASE   ?= 1_5
+SPICE_TOP_RELEASE   ?= 1_6
 SPICE_top_DIR       ?= $(BUILD)/trm_top_$(SPICE_TOP_RELEASE)
 SPICE_part_DIR      ?= $(BUILD)/trm_part_1_4
 SPICE_top_SIGNOFF   ?= $(BUILD)/signoff/trm_top_$(SPICE_TOP_RELEASE)

@@ -7,7 +7,7 @@
 # Release of the top
 # ----------------------------------------------------------------------------
 # make top-layout builds release 1.0's top, which release 1.1 keeps, and
-# make top-layout TOP_RELEASE=1.2 or 1.3 builds a later release's beside it.
+# make top-layout TOP_RELEASE=1.2 to 1.6 builds a later release's beside it.
 # A release has its own hook folder, work area and build folder. Its folder
 # holds the hooks that differ from the release it builds on (release 1.2
 # for release 1.3, release 1.0 for release 1.2), and every other hook is
@@ -18,7 +18,7 @@ TOP_HOOK_DIR  := flow/trm_top$(TOP_SUFFIX)
 ifeq ($(wildcard $(TOP_HOOK_DIR)/config.mk),)
 $(error TOP_RELEASE=$(TOP_RELEASE) has no $(TOP_HOOK_DIR)/config.mk)
 endif
-TOP_BASE_DIRS := $(if $(filter 1.4 1.5,$(TOP_RELEASE)),flow/trm_top_1_3) $(if $(filter 1.3 1.4 1.5,$(TOP_RELEASE)),flow/trm_top_1_2) \
+TOP_BASE_DIRS := $(if $(filter 1.6,$(TOP_RELEASE)),flow/trm_top_1_5) $(if $(filter 1.4 1.5 1.6,$(TOP_RELEASE)),flow/trm_top_1_3) $(if $(filter 1.3 1.4 1.5 1.6,$(TOP_RELEASE)),flow/trm_top_1_2) \
                  flow/trm_top
 
 # $(call top_hooks,NAMES..): the release's own copy of each hook, or the one it builds on
@@ -26,17 +26,21 @@ top_hooks = $(foreach hook,$(1),$(firstword $(wildcard $(TOP_HOOK_DIR)/$(hook) $
 
 # Hooks that only release 1.3 has, which its placement and back end read
 # beside the others
-TOP_OWN_HOOKS := $(if $(filter 1.3 1.4 1.5,$(TOP_RELEASE)),$(filter-out %/eco.tcl,$(wildcard flow/trm_top_1_3/*.tcl)))
+TOP_OWN_HOOKS := $(if $(filter 1.3 1.4 1.5 1.6,$(TOP_RELEASE)),$(filter-out %/eco.tcl,$(wildcard flow/trm_top_1_3/*.tcl)))
 
-# Functional constraints: release 1.3 adds the transition limits, which
-# releases 1.4 and 1.5 keep.
-TOP_SDC       := constraints/trm_top$(if $(filter 1.3 1.4 1.5,$(TOP_RELEASE)),_1_3)_func.sdc
+# Constraints: release 1.3 adds the transition limits, which releases 1.4
+# and 1.5 keep. Release 1.6's state the crossings of its synchronizers.
+TOP_SDC_BASE  := constraints/trm_top$(if $(filter 1.6,$(TOP_RELEASE)),_1_6,$(if $(filter 1.3 1.4 1.5,$(TOP_RELEASE)),_1_3))
+TOP_SDC       := $(TOP_SDC_BASE)_func.sdc
 
-# Release 1.5 synthesizes its own top from rtl/. Every earlier top starts
+# Releases 1.5 and 1.6 synthesize their own tops. Every earlier top starts
 # from release 1.0's netlist.
 ifeq ($(TOP_RELEASE),1.5)
 TOP_NETLIST_DIR   := $(TOP15_SYNTH)
 TOP_NETLIST_STAGE := synth-top-1.5
+else ifeq ($(TOP_RELEASE),1.6)
+TOP_NETLIST_DIR   := $(TOP16_SYNTH)
+TOP_NETLIST_STAGE := synth-top-1.6
 else
 TOP_NETLIST_DIR   := $(TOP_SYNTH)
 TOP_NETLIST_STAGE := synth-top
@@ -99,7 +103,7 @@ part-abstract: kit part-place
 ifeq ($(TOP_RELEASE)$(TOP_VIEWS),1.3)
 PART_VIEW_DIR   := $(abspath $(BUILD)/trm_part_1_3/views)
 PART_VIEW_STAGE := part13-views
-else ifneq ($(filter 1.4 1.5,$(TOP_RELEASE)),)
+else ifneq ($(filter 1.4 1.5 1.6,$(TOP_RELEASE)),)
 PART_VIEW_DIR   := $(abspath $(BUILD)/trm_part_1_4/views)
 PART_VIEW_STAGE := part14-views
 else ifneq ($(TOP_RELEASE),)
@@ -256,7 +260,7 @@ TOP_ECO_RUN = env LAYOUT_SCAN_EN_FREE=1 PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 PART_
               ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
               ECO_SDC=$(TOP_SDC) HOLD_MARGIN=0.15 ECO_REPORT=$(TOP_BUILD)/eco/eco.rpt
 
-# Scripts of the crosstalk hold ECO of releases 1.4 and 1.5
+# Scripts of the crosstalk hold ECO of releases 1.4 to 1.6
 TOP14_SCRIPTS := scripts/si_hold_rounds.sh flow/si_hold_eco.tcl flow/write_netlist.tcl flow/trm_top_1_3/fastroute.tcl \
                  tools/si_timing.tcl scripts/flat_load.tcl scripts/extract_def.tcl scripts/scale_spef.py flow/write_def.tcl
 
@@ -286,13 +290,15 @@ top-eco: top-start-1.3 part14-spef $(PART_VIEW_STAGE)
 	            EXTRACT_LEFS="$(KIT_DIR)/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_DIR)/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/trm_part.lef" \
 	            ECO_LIBS=$(PART_VIEW_DIR)/trm_part_slow.lib ECO_TOP_LAYER=TopMetal1 ECO_FASTROUTE=flow/trm_top_1_3/fastroute.tcl \
 	            scripts/si_hold_rounds.sh $(TOP14_START)/5_route.odb $(TOP_BUILD)/rounds $(TOP_RESULTS)/5_route.odb'
-else ifeq ($(TOP_RELEASE),1.5)
-# Release 1.5 mends its routed top as release 1.3 did, gives long clock
-# wires a repeater, sizes cells up for setup with crosstalk, and then gives
-# a delay cell to each pin that fails hold at the fast corner with
+else ifneq ($(filter 1.5 1.6,$(TOP_RELEASE)),)
+# Releases 1.5 and 1.6 mend their routed tops as release 1.3 did, give long
+# clock wires a repeater, size cells up for setup with crosstalk, and then
+# give a delay cell to each pin that fails hold at the fast corner with
 # crosstalk, alone or flat with release 1.4's partition, as release 1.4 did.
 TOP15_PART := $(BUILD)/trm_part_1_4/final
 TOP15_EGRESS_EDGE_METAL2 := $(shell awk '$$2 == "EGRESS_EDGE_METAL2" { print $$4 }' flow/trm_top_1_5/config.mk)
+TOP16_INGRESS_METAL2     := $(shell awk '$$2 == "INGRESS_METAL2" { print $$4 }' $(TOP_CONFIG))
+TOP15_SHARES             := EGRESS_EDGE_METAL2=$(TOP15_EGRESS_EDGE_METAL2)$(if $(TOP16_INGRESS_METAL2), INGRESS_METAL2=$(TOP16_INGRESS_METAL2))
 
 .PHONY: top-eco-timing
 top-eco-timing: top-route
@@ -300,7 +306,7 @@ top-eco-timing: top-route
 	    --in $(TOP_RESULTS)/5_3_fillcell.odb $(call top_hooks,eco.tcl) $(TOP_BE_INPUTS) \
 	    --out $(TOP_RESULTS)/5_route_timing.odb -- \
 	    sh -c 'mkdir -p $(TOP_BUILD)/eco && \
-	        $(TOP_ECO_RUN) ECO_OUT=$(TOP_RESULTS)/5_route_timing.odb EGRESS_EDGE_METAL2=$(TOP15_EGRESS_EDGE_METAL2) \
+	        $(TOP_ECO_RUN) ECO_OUT=$(TOP_RESULTS)/5_route_timing.odb $(TOP15_SHARES) \
 	        $(PNR_SCRIPT_RUN) $(call top_hooks,eco.tcl) \
 	        > $(TOP_BUILD)/eco/eco.log 2>&1 || { tail -20 $(TOP_BUILD)/eco/eco.log; exit 1; }'
 	@grep -h "^eco" $(TOP_BUILD)/eco/eco.log
@@ -314,7 +320,7 @@ top-eco-clock: top-eco-timing
 	    --out $(TOP_RESULTS)/5_route_clock.odb -- \
 	    sh -c 'mkdir -p $(TOP_BUILD)/eco && env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 PART_VIEW_DIR=$(PART_VIEW_DIR) \
 	        ECO_IN=$(TOP_RESULTS)/5_route_timing.odb ECO_OUT=$(TOP_RESULTS)/5_route_clock.odb ECO_SDC=$(TOP_SDC) \
-	        ECO_REPORT=$(TOP_BUILD)/eco/clock_repeaters.rpt CLOCK_SLEW_TARGET=0.20 EGRESS_EDGE_METAL2=$(TOP15_EGRESS_EDGE_METAL2) \
+	        ECO_REPORT=$(TOP_BUILD)/eco/clock_repeaters.rpt CLOCK_SLEW_TARGET=0.20 $(TOP15_SHARES) \
 	        $(PNR_SCRIPT_RUN) flow/trm_top_1_5/clock_repeaters.tcl > $(TOP_BUILD)/eco/clock_repeaters.log 2>&1 \
 	        || { tail -20 $(TOP_BUILD)/eco/clock_repeaters.log; exit 1; }'
 	@cat $(TOP_BUILD)/eco/clock_repeaters.rpt
@@ -325,55 +331,86 @@ top-eco-clock: top-eco-timing
 # the margin are listed first.
 TOP15_SETUP_DIR := $(TOP_BUILD)/eco/crosstalk_setup
 
+# Release 1.6 also sizes the test enable tree's buffers there, for the
+# transition that sign-off reads with test_mode free.
+TOP16_TEST_ENABLE := $(if $(filter 1.6,$(TOP_RELEASE)),flow/trm_top_1_6/test_enable_slew.tcl)
+TOP16_TEST_ENV    := $(if $(TOP16_TEST_ENABLE),TEST_ENABLE_SLEW=$(TOP16_TEST_ENABLE) TEST_ENABLE_SLEW_TARGET=0.90)
+
+# Ends within this margin of the limit, flat or alone, are sized to it.
+# Release 1.6's first layout read -0.001 ns flat after the ECO's estimate
+# of +0.058 ns at 0.05, so it takes 0.10.
+TOP15_SETUP_MARGIN := $(if $(filter 1.6,$(TOP_RELEASE)),0.10,0.05)
+
+# $(call crosstalk_setup_eco,IN,OUT,DIR,MARGIN): the stage's inputs, outputs
+# and command, for a setup ECO with crosstalk from IN to OUT
+define crosstalk_setup_eco
+--in $(1) flow/trm_top_1_5/crosstalk_setup.tcl $(TOP16_TEST_ENABLE) flow/write_def.tcl scripts/extract_def.tcl \
+         scripts/scale_spef.py flow/write_netlist.tcl tools/si_timing.tcl scripts/flat_load.tcl \
+         $(TOP15_PART)/trm_part.v $(TOP15_PART)/trm_part_slow.spef $(TOP_BE_INPUTS) \
+    --out $(2) -- \
+    sh -c 'mkdir -p $(3) && \
+        env STAGE_ODB=$(1) STAGE_DEF=$(3)/start.def \
+            $(PNR_SCRIPT_RUN) flow/write_def.tcl > $(3)/def.log 2>&1 \
+            || { tail -5 $(3)/def.log; exit 1; }; \
+        env EXTRACT_LEFS="$(KIT_DIR)/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_DIR)/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/trm_part.lef" \
+            STAGE_DEF=$(3)/start.def EXTRACT_RULES=$(KIT_DIR)/ihp-sg13g2/rcx_patterns.rules \
+            OUT_SPEF=$(3)/start_nominal.spef $(OPENROAD) -exit -no_init -threads 4 scripts/extract_def.tcl \
+            > $(3)/extract.log 2>&1 || { tail -5 $(3)/extract.log; exit 1; }; \
+        python3 scripts/scale_spef.py --factor 1.12 $(3)/start_nominal.spef $(3)/start_slow.spef || exit 1; \
+        env STAGE_ODB=$(1) OUT_NETLIST=$(3)/start.v \
+            $(PNR_SCRIPT_RUN) flow/write_netlist.tcl > $(3)/netlist.log 2>&1 \
+            || { tail -5 $(3)/netlist.log; exit 1; }; \
+        env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 SI_LEVEL=flat SI_MODE=func SI_CORNER=slow REPORT=$(3)/flat.rpt \
+            TOP_NETLIST=$(3)/start.v TOP_SPEF=$(3)/start_slow.spef \
+            PART_NETLIST=$(TOP15_PART)/trm_part.v PART_SPEF=$(TOP15_PART)/trm_part_slow.spef FLAT_SDC=$(TOP_SDC) \
+            SI_ENDPOINTS=$(3)/flat_ends.txt SI_ENDPOINT_MARGIN=$(4) \
+            $(PNR_SCRIPT_RUN) tools/si_timing.tcl > $(3)/flat.log 2>&1; \
+        grep -h "^si flat" $(3)/flat.log && test -f $(3)/flat_ends.txt \
+            || { tail -5 $(3)/flat.log; exit 1; }; \
+        env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 PART_VIEW_DIR=$(PART_VIEW_DIR) FLAT_ENDPOINTS=$(3)/flat_ends.txt \
+            ECO_IN=$(1) ECO_SPEF=$(3)/start_slow.spef \
+            ECO_OUT=$(2) ECO_SDC=$(TOP_SDC) ECO_REPORT=$(3)/eco.rpt \
+            $(TOP15_SHARES) $(TOP16_TEST_ENV) SETUP_ECO_MARGIN=$(4) \
+            $(PNR_SCRIPT_RUN) flow/trm_top_1_5/crosstalk_setup.tcl > $(3)/eco.log 2>&1 \
+            || { tail -20 $(3)/eco.log; exit 1; }'
+endef
+
 .PHONY: top-eco-setup
 top-eco-setup: top-eco-clock part14-spef
 	$(STAGE) top-eco-setup $(TOP_WORK)/.stamp_eco_setup \
-	    --in $(TOP_RESULTS)/5_route_clock.odb flow/trm_top_1_5/crosstalk_setup.tcl flow/write_def.tcl scripts/extract_def.tcl \
-	         scripts/scale_spef.py flow/write_netlist.tcl tools/si_timing.tcl scripts/flat_load.tcl \
-	         $(TOP15_PART)/trm_part.v $(TOP15_PART)/trm_part_slow.spef $(TOP_BE_INPUTS) \
-	    --out $(TOP_RESULTS)/5_route_setup.odb -- \
-	    sh -c 'mkdir -p $(TOP15_SETUP_DIR) && \
-	        env STAGE_ODB=$(TOP_RESULTS)/5_route_clock.odb STAGE_DEF=$(TOP15_SETUP_DIR)/start.def \
-	            $(PNR_SCRIPT_RUN) flow/write_def.tcl > $(TOP15_SETUP_DIR)/def.log 2>&1 \
-	            || { tail -5 $(TOP15_SETUP_DIR)/def.log; exit 1; }; \
-	        env EXTRACT_LEFS="$(KIT_DIR)/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_DIR)/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/trm_part.lef" \
-	            STAGE_DEF=$(TOP15_SETUP_DIR)/start.def EXTRACT_RULES=$(KIT_DIR)/ihp-sg13g2/rcx_patterns.rules \
-	            OUT_SPEF=$(TOP15_SETUP_DIR)/start_nominal.spef $(OPENROAD) -exit -no_init -threads 4 scripts/extract_def.tcl \
-	            > $(TOP15_SETUP_DIR)/extract.log 2>&1 || { tail -5 $(TOP15_SETUP_DIR)/extract.log; exit 1; }; \
-	        python3 scripts/scale_spef.py --factor 1.12 $(TOP15_SETUP_DIR)/start_nominal.spef $(TOP15_SETUP_DIR)/start_slow.spef || exit 1; \
-	        env STAGE_ODB=$(TOP_RESULTS)/5_route_clock.odb OUT_NETLIST=$(TOP15_SETUP_DIR)/start.v \
-	            $(PNR_SCRIPT_RUN) flow/write_netlist.tcl > $(TOP15_SETUP_DIR)/netlist.log 2>&1 \
-	            || { tail -5 $(TOP15_SETUP_DIR)/netlist.log; exit 1; }; \
-	        env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 SI_LEVEL=flat SI_MODE=func SI_CORNER=slow REPORT=$(TOP15_SETUP_DIR)/flat.rpt \
-	            TOP_NETLIST=$(TOP15_SETUP_DIR)/start.v TOP_SPEF=$(TOP15_SETUP_DIR)/start_slow.spef \
-	            PART_NETLIST=$(TOP15_PART)/trm_part.v PART_SPEF=$(TOP15_PART)/trm_part_slow.spef FLAT_SDC=$(TOP_SDC) \
-	            SI_ENDPOINTS=$(TOP15_SETUP_DIR)/flat_ends.txt SI_ENDPOINT_MARGIN=0.05 \
-	            $(PNR_SCRIPT_RUN) tools/si_timing.tcl > $(TOP15_SETUP_DIR)/flat.log 2>&1; \
-	        grep -h "^si flat" $(TOP15_SETUP_DIR)/flat.log && test -f $(TOP15_SETUP_DIR)/flat_ends.txt \
-	            || { tail -5 $(TOP15_SETUP_DIR)/flat.log; exit 1; }; \
-	        env PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 PART_VIEW_DIR=$(PART_VIEW_DIR) FLAT_ENDPOINTS=$(TOP15_SETUP_DIR)/flat_ends.txt \
-	            ECO_IN=$(TOP_RESULTS)/5_route_clock.odb ECO_SPEF=$(TOP15_SETUP_DIR)/start_slow.spef \
-	            ECO_OUT=$(TOP_RESULTS)/5_route_setup.odb ECO_SDC=$(TOP_SDC) ECO_REPORT=$(TOP15_SETUP_DIR)/eco.rpt \
-	            EGRESS_EDGE_METAL2=$(TOP15_EGRESS_EDGE_METAL2) \
-	            $(PNR_SCRIPT_RUN) flow/trm_top_1_5/crosstalk_setup.tcl > $(TOP15_SETUP_DIR)/eco.log 2>&1 \
-	            || { tail -20 $(TOP15_SETUP_DIR)/eco.log; exit 1; }'
+	    $(call crosstalk_setup_eco,$(TOP_RESULTS)/5_route_clock.odb,$(TOP_RESULTS)/5_route_setup.odb,$(TOP15_SETUP_DIR),$(TOP15_SETUP_MARGIN))
 	@cat $(TOP15_SETUP_DIR)/eco.rpt
+
+# Release 1.6's hold rounds move the routes of setup paths that the ECO
+# above had just met, so a second pass of that ECO, at 0.05 ns, ends its
+# back end on the routed database. Release 1.5's rounds end it.
+TOP15_HOLD_ODB := $(TOP_RESULTS)/5_route$(if $(filter 1.6,$(TOP_RELEASE)),_hold).odb
 
 top-eco: top-eco-setup part14-spef $(PART_VIEW_STAGE)
 	$(STAGE) top-eco $(TOP_WORK)/.stamp_eco \
 	    --in $(TOP_RESULTS)/5_route_setup.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP15_PART)/trm_part.v $(TOP15_PART)/trm_part_fast.spef \
 	         $(PART_VIEW_DIR)/trm_part_fast.lib $(PART_VIEW_DIR)/trm_part_slow.lib $(PART_VIEW_DIR)/trm_part.lef \
-	         constraints/trm_top_1_3_func.sdc constraints/trm_top_1_3_shift.sdc $(TOP14_SCRIPTS) $(KIT_DIR)/MANIFEST.sha256 \
-	    --out $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/rounds/cells.txt -- \
+	         $(TOP_SDC_BASE)_func.sdc $(TOP_SDC_BASE)_shift.sdc $(TOP14_SCRIPTS) $(KIT_DIR)/MANIFEST.sha256 \
+	    --out $(TOP15_HOLD_ODB) $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/rounds/cells.txt -- \
 	    sh -c 'mkdir -p $(TOP_RESULTS) $(TOP_BUILD) && cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc && \
 	        env PNR="$(PNR_EXE)" OPENROAD=$(OPENROAD) PLATFORM_DIR=$(KIT_DIR)/ihp-sg13g2 LEVEL=top \
-	            LEVEL_SDC=constraints/trm_top_1_3_MODE.sdc FLAT_SDC=constraints/trm_top_1_3_MODE.sdc \
+	            LEVEL_SDC=$(TOP_SDC_BASE)_MODE.sdc FLAT_SDC=$(TOP_SDC_BASE)_MODE.sdc \
 	            PART_LIB=$(PART_VIEW_DIR)/trm_part_fast.lib OTHER_NETLIST=$(TOP15_PART)/trm_part.v \
 	            OTHER_SPEF=$(TOP15_PART)/trm_part_fast.spef \
 	            EXTRACT_LEFS="$(KIT_DIR)/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_DIR)/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/trm_part.lef" \
 	            ECO_LIBS=$(PART_VIEW_DIR)/trm_part_slow.lib ECO_TOP_LAYER=TopMetal1 ECO_FASTROUTE=flow/trm_top_1_3/fastroute.tcl \
-	            EGRESS_EDGE_METAL2=$(TOP15_EGRESS_EDGE_METAL2) \
-	            scripts/si_hold_rounds.sh $(TOP_RESULTS)/5_route_setup.odb $(TOP_BUILD)/rounds $(TOP_RESULTS)/5_route.odb'
+	            $(TOP15_SHARES) \
+	            scripts/si_hold_rounds.sh $(TOP_RESULTS)/5_route_setup.odb $(TOP_BUILD)/rounds $(TOP15_HOLD_ODB)'
+
+ifeq ($(TOP_RELEASE),1.6)
+TOP_FINISH_STAGE := top-eco-final
+
+.PHONY: top-eco-final
+top-eco-final: top-eco part14-spef
+	$(STAGE) top-eco-final $(TOP_WORK)/.stamp_eco_final \
+	    $(call crosstalk_setup_eco,$(TOP15_HOLD_ODB),$(TOP_RESULTS)/5_route.odb,$(TOP_BUILD)/eco/crosstalk_final,0.05)
+	@cat $(TOP_BUILD)/eco/crosstalk_final/eco.rpt
+endif
 else
 top-eco: top-route
 	$(STAGE) top-eco $(TOP_WORK)/.stamp_eco \
@@ -385,7 +422,7 @@ top-eco: top-route
 	@grep -h "^eco" $(TOP_BUILD)/eco/eco.log
 endif
 
-top-finish: top-eco
+top-finish: $(or $(TOP_FINISH_STAGE),top-eco)
 	$(STAGE) top-finish $(TOP_WORK)/.stamp_finish \
 	    --in $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_BE_INPUTS) \
 	    --out $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v -- \
@@ -494,7 +531,7 @@ top-ports-fails: top-floorplan $(TOP_PORT_STAGE)
 # ----------------------------------------------------------------------------
 # Release 1.3's top is shifted with its own partition's netlist, and the
 # others with release 1.1's, which release 1.0's top meets in release 1.1.
-ifneq ($(filter $(TOP_RELEASE)$(TOP_VIEWS),1.3 1.4 1.5),)
+ifneq ($(filter $(TOP_RELEASE)$(TOP_VIEWS),1.3 1.4 1.5 1.6),)
 TOP_BLOCK_VIEWS := $(PART_VIEW_DIR)
 TOP_BLOCK_STAGE := $(PART_VIEW_STAGE)
 else

@@ -3,7 +3,7 @@
 # Hand-off views of both levels
 # ============================================================================
 
-PART_HANDOFF := $(if $(filter 1.4 1.5,$(TOP_RELEASE)),$(BUILD)/trm_part_1_4/handoff,$(if $(filter 1.3,$(TOP_RELEASE)),$(BUILD)/trm_part_1_3/handoff,$(BUILD)/trm_part/handoff))
+PART_HANDOFF := $(if $(filter 1.4 1.5 1.6,$(TOP_RELEASE)),$(BUILD)/trm_part_1_4/handoff,$(if $(filter 1.3,$(TOP_RELEASE)),$(BUILD)/trm_part_1_3/handoff,$(BUILD)/trm_part/handoff))
 TOP_HANDOFF  := $(TOP_BUILD)/handoff
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
@@ -54,10 +54,10 @@ views-top: $(TOP_GDS_STAGE) top-spef $(CHECK_PART_VIEWS_STAGE)
 	$(STAGE) views-top $(TOP_HANDOFF)/.stamp \
 	    --in $(TOP_RESULTS)/6_final.odb $(TOP_GDS) $(TOP_FINAL)/trm_top.v \
 	         $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/trm_top_$(corner).spef $(CHECK_PART_VIEWS)/trm_part_$(corner).lib) \
-	         $(foreach mode,$(VIEW_MODES),constraints/trm_top$(CHECK_SDC_RELEASE)_$(mode).sdc) flow/write_views.tcl $(KIT_DIR)/MANIFEST.sha256 \
+	         $(foreach mode,$(VIEW_MODES),$(TOP_SDC_BASE)_$(mode).sdc) flow/write_views.tcl $(KIT_DIR)/MANIFEST.sha256 \
 	    --out $(TOP_HANDOFF_SET) -- \
 	    sh -c 'mkdir -p $(TOP_VIEW_LOGS) && \
-	        $(call view_sdc,constraints/trm_top$(CHECK_SDC_RELEASE)_func.sdc,$(TOP_VIEW_LOGS)/trm_top_views.sdc) && \
+	        $(call view_sdc,$(TOP_SDC_BASE)_func.sdc,$(TOP_VIEW_LOGS)/trm_top_views.sdc) && \
 	        for corner in $(VIEW_CORNERS); do \
 	            once=$$([ $$corner = slow ] && echo VIEW_LEF=$(TOP_HANDOFF)/trm_top.lef VIEW_PG_NETLIST=$(TOP_HANDOFF)/trm_top_pg.v); \
 	            $(TOP_VIEW_RUN) VIEW_CORNER=$$corner STAGE_SPEF=$(TOP_FINAL)/trm_top_$$corner.spef \
@@ -68,7 +68,7 @@ views-top: $(TOP_GDS_STAGE) top-spef $(CHECK_PART_VIEWS_STAGE)
 	        cp $(TOP_GDS) $(TOP_FINAL)/trm_top.v $(TOP_HANDOFF)/ && \
 	        cp $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/trm_top_$(corner).spef) $(TOP_HANDOFF)/ && \
 	        for mode in $(VIEW_MODES); do \
-	            cp constraints/trm_top$(CHECK_SDC_RELEASE)_$$mode.sdc $(TOP_HANDOFF)/trm_top_$$mode.sdc || exit 1; done'
+	            cp $(TOP_SDC_BASE)_$$mode.sdc $(TOP_HANDOFF)/trm_top_$$mode.sdc || exit 1; done'
 
 # ============================================================================
 # Pins of the abstracts and timing models against the netlists

@@ -86,9 +86,17 @@ proc center {inst} {
 }
 
 # A synchronizer's first stage must not end a chain, or its output would
-# leave through scan_out as well as into the second stage.
+# leave through scan_out as well as into the second stage. The inner
+# stages of longer synchronizers are named in SCAN_INNER_STAGES, as glob
+# patterns, where a release has them.
 proc first_stage {inst} {
-    string match *sync.stage1* [$inst getName]
+    if {[string match *sync.stage1* [$inst getName]]} { return 1 }
+    if {[info exists ::env(SCAN_INNER_STAGES)]} {
+        foreach pattern $::env(SCAN_INNER_STAGES) {
+            if {[string match $pattern [$inst getName]]} { return 1 }
+        }
+    }
+    return 0
 }
 
 # ----------------------------------------------------------------------------

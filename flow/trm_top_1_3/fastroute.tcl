@@ -102,9 +102,17 @@ foreach layer {Metal3 Metal5} {
 # ----------------------------------------------------------------------------
 # Metal2
 # ----------------------------------------------------------------------------
+# Release 1.6's route after timing repair ended one Metal2 track over in
+# the ingress strip, seven gcells in from the core's west edge, where the
+# stamp inputs fan out to the input register. INGRESS_METAL2 gives the
+# strip a share of its own where a release sets it.
+set ingress_metal2 0.33
+if {[info exists ::env(INGRESS_METAL2)] && $::env(INGRESS_METAL2) ne ""} {
+    set ingress_metal2 $::env(INGRESS_METAL2)
+}
 set core [$block getCoreArea]
 set_global_routing_region_adjustment [list [expr {[$core xMin] / double($dbu)}] $die_y0 $strip_x1 $die_y1] \
-    -layer Metal2 -adjustment 0.33
+    -layer Metal2 -adjustment $ingress_metal2
 set egress_x0 $strip_x0
 
 # The partitions' east outputs turn north and south into the reorder

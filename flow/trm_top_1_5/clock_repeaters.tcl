@@ -64,8 +64,27 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 # extraction, which reads about 0.7 of the corner SPEFs' slew on such a
 # wire.
 set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
-set group_distance  [expr {300 * [$block getDbUnitsPerMicron]}]
 set touched {}
+
+# Release 1.3's ECO sizes clock buffers up to buf_8 only, so a buf_8 on
+# such a wire is sized to buf_16 first, and takes a repeater below if its
+# far end still switches over the target.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+        set slews [load_slews $net]
+        if {[llength $slews] == 0 || [lindex $slews 0 0] <= $target} continue
+        replace_cell [$inst getName] sg13g2_buf_16
+        note [format "%s: %s buf_8 to buf_16, %.3f ns at %s before, %.3f ns after" [$net getName] [$inst getName] \
+            [lindex $slews 0 0] [[[lindex $slews 0 1] getInst] getName] [lindex [load_slews $net] 0 0]]
+        dict set touched [$net getName] $net
+    }
+}
+
+set group_distance  [expr {300 * [$block getDbUnitsPerMicron]}]
 set count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue

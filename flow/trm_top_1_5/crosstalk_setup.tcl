@@ -35,6 +35,32 @@ note [format "before: setup %.3f ns with crosstalk" [sta::worst_slack -max]]
 # the top that the flat check reads under the margin is timed here with
 # the top's cells and nets on its worst path slowed until its slack is the
 # flat one. The repair then sizes that path as well.
+#
+# A derate on a cell takes the place of the factor by which the aim adds
+# crosstalk to its delay, so a factor worked out from the slacks alone
+# left such paths faster than before. The factor is searched instead,
+# until the end's slack here is at most its flat one. A cell on the paths
+# of several ends keeps the largest factor.
+proc end_slack {end} {
+    set worst ""
+    foreach path [find_timing_paths -to $end -path_delay max] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc derate_path {cells nets factor} {
+    global derated
+    foreach cell $cells net $nets {
+        set name [get_full_name $cell]
+        set value [expr {[dict exists $derated $name] ? max([dict get $derated $name], $factor) : $factor}]
+        set_timing_derate -late -cell_delay $value $cell
+        set_timing_derate -late -net_delay $value $net
+    }
+}
+
+set derated [dict create]
 set flat_file [open $::env(FLAT_ENDPOINTS)]
 while {[gets $flat_file line] >= 0} {
     lassign $line name flat_slack
@@ -45,34 +71,47 @@ while {[gets $flat_file line] >= 0} {
     set end [get_ports -quiet $name]
     if {$end eq ""} { set end [get_pins -quiet $name] }
     if {$end eq ""} { error "flat end $name not found" }
-    set path [find_timing_paths -to $end -path_delay max]
+
+    # An end in two path groups, as a display register behind both clocks,
+    # has a path in each, and the worst one is taken.
+    set path ""
+    foreach candidate [find_timing_paths -to $end -path_delay max] {
+        if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+            set path $candidate
+        }
+    }
+    if {$path eq ""} { error "flat end $name has no path" }
     set top_slack [get_property $path slack]
     set cells {}
     set nets {}
-    set start_arrival ""
-    set outside_arrival ""
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin is_port] || [string match u_part* [get_full_name $pin]]} {
-            set outside_arrival [get_property $point arrival]
-            continue
-        }
-        if {$start_arrival eq ""} {
-            set start_arrival [expr {$outside_arrival ne "" ? $outside_arrival : [get_property $point arrival]}]
-        }
+        if {[get_property $pin is_port] || [string match u_part* [get_full_name $pin]]} continue
         if {[get_property $pin direction] eq "output"} {
             lappend cells [get_cells -of_objects $pin]
             lappend nets [get_nets -of_objects $pin]
         }
     }
-    if {$start_arrival eq "" || [llength $cells] == 0} continue
-    set span [expr {[get_property $path arrival] - $start_arrival}]
-    if {$top_slack <= $flat_slack || $span <= 0} continue
-    set factor [expr {1.0 + ($top_slack - $flat_slack) / $span}]
-    set_timing_derate -late -cell_delay $factor $cells
-    set_timing_derate -late -net_delay $factor $nets
-    note [format "flat end %s: %.3f ns flat, %.3f ns here, %d cells over %.3f ns slowed by %.3f" \
-        $name $flat_slack $top_slack [llength $cells] $span $factor]
+    if {[llength $cells] == 0 || $top_slack <= $flat_slack} continue
+
+    set low  1.0
+    set high 3.0
+    derate_path $cells $nets $high
+    if {[end_slack $end] > $flat_slack} { error "flat end $name: a factor of $high leaves it above its flat slack" }
+    for {set step 0} {$step < 16} {incr step} {
+        set factor [expr {($low + $high) / 2}]
+        derate_path $cells $nets $factor
+        if {[end_slack $end] > $flat_slack} { set low $factor } else { set high $factor }
+    }
+    derate_path $cells $nets $high
+    foreach cell $cells {
+        set cell_name [get_full_name $cell]
+        if {![dict exists $derated $cell_name] || [dict get $derated $cell_name] < $high} {
+            dict set derated $cell_name $high
+        }
+    }
+    note [format "flat end %s: %.3f ns flat, %.3f ns here, %d cells slowed by %.3f to %.3f ns" \
+        $name $flat_slack $top_slack [llength $cells] $high [end_slack $end]]
 }
 close $flat_file
 note [format "with the flat ends: setup %.3f ns" [sta::worst_slack -max]]
@@ -93,7 +132,13 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Weak drivers on long wires lose most to their neighbours, so the repair
 # only sizes cells, and the clock tree stays as it is.
-repair_timing -setup -setup_margin 0.05 -sequence size -skip_last_gasp -verbose
+# The margin covers the change of the sized nets' coupling once they are
+# routed again, and the hold rounds after this stage.
+set margin [expr {[info exists ::env(SETUP_ECO_MARGIN)] ? $::env(SETUP_ECO_MARGIN) : 0.05}]
+repair_timing -setup -setup_margin $margin -sequence size -skip_last_gasp -verbose
+if {[info exists ::env(TEST_ENABLE_SLEW)]} {
+    source $::env(TEST_ENABLE_SLEW)
+}
 detailed_placement
 check_placement -verbose
 
