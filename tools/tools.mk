@@ -81,12 +81,12 @@ top-crosstalk: kit
 # as sign-off does and adds crosstalk alone (Elver-TRM Specification,
 # section 8.6).
 SI_TIMING_DIR   = $(TOP_BUILD)/si_timing
-SI_PART_ODB    ?= $(if $(filter 1.4 1.5,$(TOP_RELEASE)),$(P14_RESULTS),$(P13_RESULTS))/6_final.odb
+SI_PART_ODB    ?= $(if $(filter 1.4 1.5 1.6,$(TOP_RELEASE)),$(P14_RESULTS),$(P13_RESULTS))/6_final.odb
 SI_PART_SPEF   ?= $(CHECK_PART_FINAL)/trm_part_CORNER.spef
 SI_PART_SDC    ?= constraints/trm_part_1_3_MODE.sdc
 SI_TOP_ODB     ?= $(TOP_ROUTED_ODB)
 SI_TOP_SPEF    ?= $(TOP_FINAL)/trm_top_CORNER.spef
-SI_TOP_SDC     ?= constraints/trm_top$(CHECK_SDC_RELEASE)_MODE.sdc
+SI_TOP_SDC     ?= $(TOP_SDC_BASE)_MODE.sdc
 SI_VIEW_DIR    ?= $(CHECK_PART_VIEWS)
 
 # $(call si_sessions,LEVEL,LOG_DIR,ODB,SPEF,SDC,ENV): func and shift, setup
@@ -152,19 +152,31 @@ ECO_OVERFLOW = tools/eco_overflow.sh
 ROUTE_LOG    = tools/route_log.sh
 SI_ROUND_LOGS = $(wildcard $(1)/rounds/round_*/eco.log)
 
-.PHONY: part14-eco-overflow top14-eco-overflow top15-eco-overflow si-eco-overflow-fails
+.PHONY: part14-eco-overflow top14-eco-overflow top15-eco-overflow top16-eco-overflow si-eco-overflow-fails
 part14-eco-overflow: part14-route
 	$(ECO_OVERFLOW) $(call SI_ROUND_LOGS,$(P14_DIR))
 
 top14-eco-overflow:
 	$(ECO_OVERFLOW) $(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_4)
 
-top15-eco-overflow:
-	@cells=$(BUILD)/trm_top_1_5/rounds/cells.txt; \
-	if [ -s $$cells ]; then $(ECO_OVERFLOW) $(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_5); \
-	elif [ -f $$cells ] && [ -z "$(call SI_ROUND_LOGS,$(BUILD)/trm_top_1_5)" ]; then \
-	    echo "top15-eco-overflow: the hold rounds added no cell and routed nothing"; \
+# $(call top_eco_overflow,NAME,TOP_BUILD): the rounds of a top that may add no cell
+top_eco_overflow = cells=$(2)/rounds/cells.txt; \
+	if [ -s $$cells ]; then $(ECO_OVERFLOW) $(call SI_ROUND_LOGS,$(2)); \
+	elif [ -f $$cells ] && [ -z "$(call SI_ROUND_LOGS,$(2))" ]; then \
+	    echo "$(1): the hold rounds added no cell and routed nothing"; \
 	else echo "ECO OVERFLOW CHECK FAILED: no cell list, or round logs beside an empty one"; exit 1; fi
+
+top15-eco-overflow:
+	@$(call top_eco_overflow,top15-eco-overflow,$(BUILD)/trm_top_1_5)
+
+# Release 1.6's top also routes incrementally in its ECO stages on the
+# routed database, each of which must end inside capacity.
+TOP16_ECO_LOGS  = $(addprefix $(BUILD)/trm_top_1_6/eco/,eco.log clock_repeaters.log crosstalk_setup/eco.log \
+                  crosstalk_final/eco.log)
+
+top16-eco-overflow:
+	@$(call top_eco_overflow,top16-eco-overflow,$(BUILD)/trm_top_1_6)
+	@$(ECO_OVERFLOW) $(TOP16_ECO_LOGS)
 
 si-eco-overflow-fails:
 	mkdir -p $(BUILD)/checks/eco_overflow
