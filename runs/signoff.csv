@@ -40,7 +40,7 @@ trm_part_1_4,bench_clear_cycles,256
 trm_part_1_4,bench_frame_clocks,65536
 trm_part_1_4,bench_readout_latency,8
 trm_part_1_4,bench_stamp_latency,7
-trm_part_1_4,bench_stamp_wait,9
+trm_part_1_4,bench_stamp_wait,10
 trm_part_1_4,bench_standby_end_ns,716547
 trm_part_1_4,bench_standby_start_ns,249971
 trm_part_1_4,cell_area_um2,258129
@@ -50,7 +50,7 @@ trm_part_1_4,excepted_endpoints,0
 trm_part_1_4,exceptions,2
 trm_part_1_4,hold_slack_ns,0.091232
 trm_part_1_4,period_ns,9.708
-trm_part_1_4,power_mw,9.65436
+trm_part_1_4,power_mw,9.65455
 trm_part_1_4,setup_slack_ns,0.71779
 trm_part_1_4,synth_cells,11552
 trm_part_1_4,timed_endpoints,11245
@@ -173,6 +173,26 @@ trm_top_1_5,setup_slack_ns,1.03717
 trm_top_1_5,synth_cells,10843
 trm_top_1_5,timed_endpoints,22581
 trm_top_1_5,wire_length_um,1.66439e+06
+trm_top_1_6,bench_clear_cycles,256
+trm_top_1_6,bench_frame_clocks,65536
+trm_top_1_6,bench_readout_latency,8
+trm_top_1_6,bench_stamp_latency,7
+trm_top_1_6,bench_stamp_wait,10
+trm_top_1_6,bench_standby_end_ns,716547
+trm_top_1_6,bench_standby_start_ns,249971
+trm_top_1_6,cell_area_um2,377426
+trm_top_1_6,core_area_um2,7.10705e+06
+trm_top_1_6,die_area_um2,7.15325e+06
+trm_top_1_6,excepted_endpoints,7538
+trm_top_1_6,exceptions,19
+trm_top_1_6,hold_slack_ns,0.152804
+trm_top_1_6,max_delays_ns,65.092
+trm_top_1_6,period_ns,9.708
+trm_top_1_6,power_mw,46.3199
+trm_top_1_6,setup_slack_ns,0.953679
+trm_top_1_6,synth_cells,10869
+trm_top_1_6,timed_endpoints,22599
+trm_top_1_6,wire_length_um,1.68138e+06
 trm_top_eco,bench_clear_cycles,256
 trm_top_eco,bench_frame_clocks,65536
 trm_top_eco,bench_readout_latency,8
