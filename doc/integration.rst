@@ -98,21 +98,22 @@ not included in that figure.
 5. Hand-off views
 =================
 
-``make views TOP_RELEASE=1.5``, which ``make signoff`` runs, writes the
-hand-off views of release 1.5 of the block and of its partition from their
-final databases, into ``build/trm_top_1_5/handoff`` and
+``make views TOP_RELEASE=1.6``, which ``make signoff`` runs, writes the
+hand-off views of release 1.6 of the block and of its partition from their
+final databases, into ``build/trm_top_1_6/handoff`` and
 ``build/trm_part_1_4/handoff``. The partition is release 1.4's: release
 1.3's routed partition, laid out from synthesis of ``rtl/`` inside release
 1.1's outline and pins, with 759 delay cells added and 93 of its hold cells
-resized in place for hold with crosstalk. Release 1.5's block is laid out
+resized in place for hold with crosstalk. Release 1.6's block is laid out
 from synthesis of ``rtl/`` on release 1.2's floorplan, ports and die, and
 the partition is merged into its GDS. Every view is written by a make step
 from the committed scripts, and none is kept in the repository. A step runs
 again only when the content of one of its inputs changes. The views of
 earlier releases are written by ``make views`` with ``TOP_RELEASE=1.4``,
 ``1.3`` or ``1.2``, or without it for release 1.1 (release 1.0's top with
-release 1.1's partition). The RTL delivered with them is ``rtl/``, the RTL
-of release 1.5's top and of the partition since release 1.1.
+release 1.1's partition), and release 1.5's at its release commit. The RTL
+delivered with them is ``rtl/``, the RTL of release 1.6's top and of the
+partition since release 1.1.
 
 The timing views are written without crosstalk, as sign-off times. Timing
 of the chip that is to include crosstalk should read the SPEF views with

@@ -373,10 +373,14 @@ clock running or not. The block takes no stamp before ``stamp_ready`` rises
 and no frame request before ``pix_frame_ready`` rises, so a request in the
 first cycle after a reset ends is held by its source until then. A frame
 aborted by a display reset ends at once. A frame aborted by a core reset
-alone ends when the reset is asserted. A beat on ``pix_valid`` at that
-moment stays until it is taken, and no other beat follows. A frame that the
-core had acknowledged but not yet sent ends with no beat and no ``pix_sof``
-(section 3.5).
+alone ends within three display clocks of the reset's assertion, because
+the display side learns of the reset only through its synchronizers. Until
+then up to three more beats of the frame can be loaded onto ``pix_valid``,
+each from data that the core had written before the reset, in order and
+none twice. The last beat on ``pix_valid`` stays until it is taken, and the
+next frame that is requested follows it whole. A frame that the core had
+acknowledged but not yet sent ends with no beat and no ``pix_sof`` (section
+3.5).
 
 7. Latency
 ==========

@@ -547,17 +547,28 @@ Clock          Port edge    Period        Logic
 ``clk_disp``   East         15.384 ns     FIFO read side, display serializer
 ============== ============ ============= ======================================================
 
-The only crossings are the asynchronous FIFO, whose Gray-coded pointers pass
-through ``trm_sync``, the frame request and the reset notifications between
-the domains.
+The only crossings are the asynchronous FIFO, the link and frame handshakes
+and the frame permission. The FIFO's Gray-coded pointers pass three stages
+in the receiving domain, a ``trm_sync`` and a register, and each handshake
+and the permission pass a ``trm_sync`` of two stages. Each domain learns of
+the other's reset only through these handshakes, and each side's
+``link_up`` is made from registers of its own clock alone.
 
-Each reset also clears a notice in the other domain's side of the link
-asynchronously, and that domain's ``trm_sync`` releases it. The link is down
-there while the notice is low, so no pointer that the reset cleared is used
-across the domains. The constraints bound the reset port's paths to one
-period of its own clock (9.708 ns for ``rst_core_n``, 15.384 ns for
-``rst_disp_n``), which is less than the two periods of the other clock that
-a cleared pointer needs to pass its synchronizer (30.768 ns and 19.416 ns).
+A reset clears its domain's FIFO pointer and its side of the link
+handshakes at once. The other side must not use the cleared pointer while
+its link is up, so its link must fall no later than the cleared pointer
+arrives. The pointer registers and the handshake registers of a side stand
+together in the egress strip and are cleared by one reset net. Every path
+from the reset port through their asynchronous clear to the other domain's
+first stages must arrive within one period of the receiving clock less
+1 ns, so that the cleared values reach those stages less than one of its
+periods apart. The Verification Plan, section 9, gives the check. A
+two-stage synchronizer whose first stage resolves an edge late then still
+changes no later than a three-stage one whose first stage resolves at
+once, and the link falls no later than the pointer changes.
+The extra stage delays each pointer by one clock of the receiving domain,
+which the FIFO's four entries absorb, and the frame stays 65,536 display
+clocks (section 3.5).
 
 6.2 Resets
 ----------
@@ -933,6 +944,14 @@ Metal5      0.00     0.00       0.35         0.00         0.00       as Metal3 o
                                                                      the egress strip's edge after repair
 TopMetal1   0.00     0.00       0.00         0.00         0.00       no cell pin
 =========== ======== ========== ============ ============ ========== ======================================================
+
+Two later releases change a Metal2 share. Release 1.5 keeps back 0.50 in
+the egress strip's first gcell column, where the partitions' east outputs
+turn into the reorder buffer and its first route ended one track over at
+0.66. Release 1.6 keeps back 0.30 in the ingress strip, where its route
+after timing repair ended one track over at 0.33, seven gcells in from
+the core's west edge among the stamp inputs' nets. Both were routed in
+detail with no violation.
 
 Release 1.2's shares were 0.80 on Metal1, 0.50 on Metal3 and 0.15 on Metal5
 everywhere, 0.15 on TopMetal1 outside the ingress column, and the same on
@@ -1458,6 +1477,16 @@ File                       Change                       Reason
 (release 1.5)              the core side follows the    every view row with ``k`` from 1 to 3, so
                            serializer's by one code     ``read_gray`` turned two bits at one edge against
                            per edge                     the Gray crossing of section 6.1
+``trm_top_link_core.sv``,  Release 1.5's notices        A notice's fall entered the other domain's logic
+``trm_top_link_disp.sv``,  removed; each FIFO pointer   through ``link_up`` at any moment of its clock, so
+``trm_top_serializer.sv``, passes three stages in the   registers that took it on different edges could
+``trm_top_fifo_write.sv``  receiving domain             send a beat twice after a core reset, or hang the
+(release 1.6)                                           link after a display reset in the cycle of a frame
+                                                        start (section 6.1)
+``trm_top_serializer.sv``  A beat held on ``pix_valid`` A last beat held through a core reset ended the
+(release 1.6)              loses its end-of-frame flag  next frame after its first beat when it was taken,
+                           while the link is down       and the display path stopped until another reset
+                                                        (Interface Specification, section 6)
 ========================== ============================ ======================================================
 
 Release 1.0 of this frozen RTL is commit ``250c23c``. ``make signoff`` on a
@@ -1540,3 +1569,13 @@ signoff`` on a clean checkout builds releases 1.0 to 1.3 and checks them
 against their checksums, builds release 1.4's partition and release 1.5's
 top, signs them off and runs the crosstalk-aware timing and glitch checks.
 The README gives the release commit and its run.
+
+Release 1.6 changes the top's RTL in the link's reset crossings and the
+serializer's held beat (table above) and keeps release 1.4's partition.
+``eco/trm_top_link_reset.patch`` holds the change from release 1.5. The top
+is synthesized from ``rtl/`` and laid out again on release 1.2's floorplan
+with release 1.5's settings and stages, and its ports, pins, pin order and
+outline are frozen against release 1.3's top. Its constraints are release
+1.3's with the crossings restated (``constraints/trm_top_1_6_func.sdc`` and
+``_shift.sdc``). ``make signoff`` builds release 1.6's top in place of
+release 1.5's, whose top runs at its release commit.

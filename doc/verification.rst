@@ -598,16 +598,28 @@ following:
 * A synchronized pointer moves by more than one code per edge of the
   sending clock while the receiving side's link is up.
 * A beat is built from a FIFO entry that the read pointer has passed.
-* A beat or ``pix_sof`` leaves from the fourth display edge after a core
-  reset, before the display link has gone down and up again.
-* The core writes the FIFO from the third core edge after a display reset,
-  before the core link has gone down and up again.
+* A beat is loaded at the fourth display edge after a core reset or later,
+  before the display link has gone down and up again. Beats loaded by the
+  third edge may be taken later (Interface Specification, section 6).
+* A beat is taken twice, as a transfer with no load since the one before
+  or as the same frame, view row and beat again.
+* The core writes the FIFO after a display reset, before the core link has
+  gone down and up again, later than the pointer synchronizer's stage count
+  in core edges.
+* The link is not up again, with ``pix_frame_ready`` high or a frame
+  running, 100 display clocks after a display reset ends or 8,000 after a
+  core reset ends. The handshake takes 12 display clocks, and the plane
+  clear after a core reset about 3,240.
+* A synchronized pointer differs from the sending pointer as it was the
+  stage count of receiving edges earlier.
 
-In the simulator every synchronizer takes exactly two edges, so a pointer
-and the link that qualifies it always arrive together. A second bound
-module (``tb/trm_link_lag.sv``) holds the outputs of the four link
-synchronizers one edge behind their own values, so that each pointer's
-change arrives one edge before the link's. ``tests/cases/fifo_crossing.py``
+The stage count is a plusarg of the run, 3 for ``rtl/`` and 2 for releases
+1.4 and 1.5, and a run without it fails. In the simulator every
+synchronizer stage takes exactly one edge, so a pointer of three stages
+changes one edge after the link that qualifies it. A second bound module
+(``tb/trm_link_lag.sv``) holds the outputs of the four link synchronizers
+one edge behind their own values, so that each pointer's change arrives
+with the link's, or on release 1.4's two stages one edge before it. ``tests/cases/fifo_crossing.py``
 writes three cases: view rows with ``k`` of 1, 2 and 3, with stalls in one
 frame; a core reset alone of three core cycles at the start of view row 1
 of a fast frame (2.5 ns display clock), where the FIFO is empty, repeated
@@ -619,7 +631,8 @@ without the lag, and ``workload``, ``scroll`` and ``trim`` with the monitor
 on ``rtl/``, and every run must pass. ``make bench-fifo-crossing-1.4`` runs
 them on release 1.4's RTL, which must fail: ``read_gray`` turns two bits at
 the end of view row 0 with ``k`` = 1 (also in ``trim``), a core reset with
-the lag sends entry 1 again with ``pix_sof``, and a display reset with the
+the lag loads entry 1 again, which the bench takes as the ``pix_sof`` of a
+frame that was not requested, and a display reset with the
 lag lets the core write on the cleared read pointer with its link up. The
 last shows at no port, because the display side is in reset and both sides
 flush before the next frame. ``make bench-fifo-crossing-fails`` publishes
@@ -627,6 +640,66 @@ the write pointer in binary, which must fail. ``make bench-reorder-depth``
 runs ``workload`` at a ``REORDER_DEPTH`` of 4 and 2 through a second top
 that sets the parameter, and the frame must take 65,536 display clocks at
 both.
+
+3.10 Reset notices across the link
+----------------------------------
+
+Each side's ``link_up`` reaches many registers, and a change of it between
+two edges of its own clock can be taken by some of them at one edge and by
+the others at the next (Specification, section 6.1). A bound module
+(``tb/trm_notice_split.sv``) fails a run on any such change of either
+side's ``link_up``, outside that side's own reset, and models its effect.
+At the first edge after the change, the display side's ``pix_valid``
+register, and the core side's ``frame_ack`` and ``frame_launched``, take
+the value they would have with the old ``link_up``, deposited 1 ps after
+the edge, while ``pix_data`` and ``frame_start_east`` take the new one.
+``tests/cases/fifo_crossing.py`` writes two cases. In
+``fifo_crossing_notice_core`` six core resets fall 300 beats into a frame
+with ``pix_ready`` high, 0.7 to 14.7 ns after a display edge. In
+``fifo_crossing_notice_disp`` twelve display resets fall 0 to 56 ns after a
+request is taken, in steps of a display clock and a third of one, so that
+some fall in the core cycle with ``frame_start`` high. The runs require at
+least six resets while beats stream and one in a ``frame_start`` cycle.
+
+``make bench-reset-notice`` runs both cases with the split and the monitor
+of section 3.9, with and without the lag, on ``rtl/``, and every run must
+pass with no change of ``link_up`` between edges. ``make
+bench-reset-notice-1.5`` runs them on release 1.5's RTL, whose notices are
+cleared by the other domain's reset port. It must fail with a beat taken
+twice after a core reset, with a link that does not come up after a display
+reset in a ``frame_start`` cycle, and with changes of ``link_up`` between
+edges in both domains. Without the split release 1.5 passes both cases.
+``make bench-reset-notice-fails`` gives the display side's ``link_up`` one
+register more (``tests/cases/bad_link_late.patch``), which with the lag
+loads a beat at the fourth display edge after a core reset, and stops the
+beat counter at 5 (``tests/cases/bad_beat_repeat.patch``), which presents
+one beat twice. Both must fail, and so must the display reset case of
+section 3.9, whose resets are timed by beats, against the requirement of a
+reset in a ``frame_start`` cycle.
+
+3.11 Last beat held through a core reset
+----------------------------------------
+
+A beat on ``pix_valid`` stays until it is taken, also through a core reset
+(Interface Specification, section 6). ``tests/cases/held_beat.py`` writes
+a case of eight rounds. In each, the compositor holds ``pix_ready`` low
+from the edge after a frame's last beat is loaded, a core reset of three
+core cycles falls 1 to 3 display clocks later (15.5 to 42.8 ns), the plane
+clear ends, 1,000 stamps are sent and the next frame is requested with
+``pix_ready`` still low, and ``pix_ready`` rises 6,000 display clocks
+after the reset. A bound module (``tb/trm_held_beat.sv``) checks that the
+held beat stays unchanged and is taken once, that the request is accepted
+before ``pix_ready`` rises, and that the new frame's first beat follows at
+the next edge with ``pix_sof`` on it alone, with 65,536 beats and
+``pix_frame_ready`` low from the acceptance to the last beat. The bench
+checks the new frame's content against the model. The bench fails any
+beat taken more than four display clocks after a core reset, so the
+module hides ``pix_valid`` from the bench while the beat is held.
+
+``make bench-held-beat`` runs the case at a ``REORDER_DEPTH`` of 4 and 2 on
+``rtl/``, and every round must pass. ``make bench-held-beat-1.5`` runs it on
+release 1.5's RTL, which must fail: the held beat ends the new frame after
+its first beat, ``pix_frame_ready`` rises, and no further beat follows.
 
 4. Figures
 ==========
@@ -1152,9 +1225,25 @@ each run above, and the item is listed as open.
   never as a mixed sample. The core reset case needs the fast display
   clock, at which the FIFO runs empty at a row start, and rests on the
   simulator's fixed timing, which is why it sweeps five delays.
-* The reset notices of the link are simulated in the RTL only. Their
-  timing rests on the constraints' bound on the reset ports (Specification,
-  section 6.1).
+* The order of a reset's arrival at the link handshake and pointer
+  synchronizers is not simulated with delays. It rests on the arrival
+  bound of ``check-reset-crossing`` (section 9) on the routed top.
+* The split of section 3.10 acts on ``pix_valid``, ``frame_ack`` and
+  ``frame_launched`` alone. It computes their next values from a copy of the
+  RTL's next-state logic and assumes that ``pix_ready`` does not change
+  between the change of ``link_up`` and the next edge, which holds in its
+  cases. Beats loaded in the three clocks after a core reset and then held
+  by ``pix_ready`` low are not run, and the branch that finds one beat
+  taken twice by its frame, row and beat is seen to fail only on the bad
+  beat counter. Which display resets fall in a ``frame_start`` cycle
+  follows the clocks' alignment, which the runs' minimum counts watch.
+* In the held-beat case the bench's own checks of the held beat, its
+  stability and unknown values, are off while the module hides
+  ``pix_valid``, and the module checks stability but not unknown values.
+  The reset's delay after the hold depends on the order in which the
+  simulator wakes two processes at one edge, which the module checks. The
+  new frame has 1,000 stamps, ``pix_ready`` rises only at 6,000 display
+  clocks, and neither a display reset nor a stall in the new frame is run.
 
 * The readout delay limit of 6 edges per word is stricter than the frame
   start margin needs. Under the top's issue limits the pipeline model lets
@@ -1256,7 +1345,7 @@ each run above, and the item is listed as open.
 9. Implementation checks
 ========================
 
-The sign-off command leaves five properties of the design unmeasured, and
+The sign-off command leaves some properties of the design unmeasured, and
 the project checks them with its own scripts. Each check has a make target
 ``check-NAME`` and a target ``check-NAME-fails``, which runs it on a bad
 input and passes only when it fails with the expected message. A missing
@@ -1284,6 +1373,12 @@ Target                     Check                            Limit
 ``check-clock-slew``       Slew at every clock network      0.30 ns (Specification, section 8.5)
                            pin of both levels, every mode
                            and corner
+``check-reset-crossing``   Each reset port's latest         One period of the receiving clock
+                           arrival, through the registers'  less 1 ns (Specification, section
+                           asynchronous clear, at the other 6.1)
+                           domain's link handshake and
+                           pointer first stages, slow
+                           corner
 ``si-part-timing``,        Crosstalk-aware setup (slow)     Slack not negative (Specification,
 ``si-top-timing``,         and hold (fast), func and        section 8.6)
 ``si-flat-timing``         shift, each level and flat
