@@ -1286,7 +1286,7 @@ Check               Judges                                           Bad input t
                     flat against the router's early arrivals         arrival 0.2 ns later
 =================== ================================================ ==========================================
 
-Release 1.5's figures, with release 1.4's partition, are given in the
+Release 1.6's figures, with release 1.4's partition, are given in the
 following table. Setup is at the slow corner and hold at the fast corner,
 the worse of the two modes. The glitch figures are the most nets over at
 any corner and the worst bound at any corner.
@@ -1295,22 +1295,24 @@ any corner and the worst bound at any corner.
 Level       Setup, tables / crosstalk   Hold, tables / crosstalk    Glitch bound, nets over (worst)
 =========== =========================== =========================== =================================
 Partition   +0.718 / +0.180 ns          +0.091 / +0.010 ns          4,732 of 15,774 (1.10 VDD)
-Top         +0.812 / +0.106 ns          +0.154 / +0.062 ns          464 of 1,136 (1.24 VDD)
-Flat        +0.981 / +0.133 ns          +0.095 / +0.009 ns          not judged flat
+Top         +0.954 / +0.294 ns          +0.153 / +0.025 ns          462 of 1,111 (1.24 VDD)
+Flat        +0.985 / +0.194 ns          +0.095 / +0.011 ns          not judged flat
 =========== =========================== =========================== =================================
 
 Crosstalk-aware timing is met at every level and flat. Release 1.3 read
 -0.173 ns of hold with crosstalk in the partition (716 pins) and -0.039 ns
 at the top (one pin), and release 1.4 gives each such pin a delay cell or
-resizes the hold cell ahead of it (section 7.2). Release 1.5's top, laid
-out again, reads setup with crosstalk from the top's own wires and, flat,
-from the partition's too: cells on such paths are sized up where either
-reading falls under 0.05 ns, and a long clock wire behind the strongest
-buffer gets a repeater. The glitch bound is not met. By it, the top's
+resizes the hold cell ahead of it (section 7.2). The tops of releases 1.5
+and 1.6, laid out again, read setup with crosstalk from the top's own
+wires and, flat, from the partition's too: cells on such paths are sized
+up where either reading falls under a margin (0.10 ns in release 1.6, and
+0.05 ns in a second pass after the hold rounds), and a long clock wire
+behind a ``buf_16`` gets a repeater, after a ``buf_8`` on it is sized up.
+The glitch bound is not met. By it, the top's
 repeater lanes along the margins and the nets between the fences and
 through the channels, and about a third of the partition's nets, can see
 more than 30% of VDD. Each fix that release 1.2's floorplan allows was laid
-out on release 1.4's routed top, which shares release 1.5's floorplan and
+out on release 1.4's routed top, which shares release 1.6's floorplan and
 lanes, and left as many nets over the limit
 or more: three times the least spacing on the margin lanes, stronger
 holding drivers resized in place, and repeaters every 400 um staggered

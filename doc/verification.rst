@@ -404,7 +404,9 @@ head that was passed over at the last edge is granted ahead of readout and
 maintenance as soon as the slot rule allows it. In a cycle in which the slot
 rule holds that stamp, the other heads are granted as in release 1.0
 (section 3.7). The case passes on it with every stamp written within 9
-edges. Its sign-off bench runs the case as the second part
+edges, and within 10 on release 1.6's RTL, whose read pointer's third
+synchronizer stage shows the core side free FIFO space a cycle later. Its
+sign-off bench runs the case as the second part
 of ``latency_wait`` (``latency``, a core reset, which gives the load case an
 empty plane and a sweep at its advance, and the load case), in place of
 ``latency``, so the count stays at twelve; release 1.0's lists keep
@@ -413,7 +415,7 @@ empty plane and a sweep at its advance, and the load case), in place of
 ============================== ============================================================== ===============
 Target                         Run                                                            Result
 ============================== ============================================================== ===============
-``bench-stamp-wait``           ``latency_wait`` on release 1.1's RTL (``rtl/``)               9 edges, passes
+``bench-stamp-wait``           ``latency_wait`` on ``rtl/``, release 1.1's arbiter            10 edges, passes
 ``bench-stamp-wait-fails``     ``latency_wait`` on release 1.1's RTL with the arbitration     22 edges, fails
                                of release 1.0 restored (``tests/cases/bad_stamp_wait.patch``) as required
 ``bench-stamp-wait-1.0``       ``stamp_wait`` on release 1.0's RTL (made in the build folder  22 edges, fails
@@ -1137,6 +1139,15 @@ head can be held back by a stale ``stamp_waited``, and that edge loads it
 from the stamp head, which is empty. No sequence at the ports shows that
 lost reset.
 
+Release 1.6's release run (part-28 and top-44) gave the same coverage at
+both levels (905 of 907 lines and 394 of 395 branches at the top), caught
+28 of 30 and 18 of 20 at the partition and 28 of 30 and 19 of 20 at the
+top. The top's survivors are 13 and 21 of the table of section 7 and the
+control mutant ``u_part2.u_arbiter.stamp_waited`` never reset, explained
+above. Release 1.5's run had drawn and missed ``u_router.even_data``
+loaded with ``stamp_go`` stuck at 1 as well, which release 1.6's run did
+not draw.
+
 The bad inputs of release 1.1 and of the cases of this revision, with the
 time of each target in the project's simulator, are:
 
@@ -1576,27 +1587,30 @@ Check                      Result of run top-33
 ``part14-depth``           Fails: 2 chain ends of 5 levels
 ========================== ==================================================================
 
-The results of run top-38, ``make signoff`` on a clean checkout of release
-1.5, are given in the following table, on release 1.4's partition and
-release 1.5's top. The partition's checks gave top-33's figures.
+The results of run top-44, ``make signoff`` on a clean checkout of release
+1.6, are given in the following table, on release 1.4's partition and
+release 1.6's top. The partition's checks gave top-33's figures.
 
 ========================== ==================================================================
-Check                      Result of run top-38
+Check                      Result of run top-44
 ========================== ==================================================================
-``check-flat-timing``      Setup +1.223 ns (func, slow), hold +0.095 ns (fast), both modes
-``check-scan-enable``      10,705 scan enables reached, setup +17.134 ns, hold +0.296 ns
-``check-clock-insertion``  ``clk_core`` 2.809, 1.791, 1.217 ns and ``clk_disp`` 0.654, 0.413,
-                           0.279 ns slow, typical, fast
-``check-clock-slew``       16,139 pins, worst 0.235 ns (slow), both modes
-``check-standby-power``    11.37% (workload 29.729 mW, standby 3.381 mW)
-``si-top-timing``          Setup +0.106 ns (slow), hold +0.062 ns (fast), both modes
-``si-flat-timing``         Setup +0.133 ns (slow), hold +0.009 ns (fast, shift), both modes
-``top-glitch``             Fails: 451, 460 and 464 of 1,136 nets over at the slow, typical
+``check-flat-timing``      Setup +1.470 ns (func, slow), hold +0.095 ns (fast), both modes
+``check-scan-enable``      10,707 scan enables reached, setup +17.479 ns, hold +0.278 ns
+``check-clock-insertion``  ``clk_core`` 2.853, 1.858, 1.274 ns and ``clk_disp`` 0.655, 0.412,
+                           0.277 ns slow, typical, fast
+``check-clock-slew``       16,115 pins, worst 0.228 ns (slow), both modes
+``check-reset-crossing``   ``rst_core_n`` 9.007 ns at the handshakes and 9.315 ns at the
+                           pointer against 14.384 ns, ``rst_disp_n`` 2.787 and 2.686 ns
+                           against 8.708 ns
+``check-standby-power``    11.33% (workload 29.805 mW, standby 3.378 mW)
+``si-top-timing``          Setup +0.294 ns (slow), hold +0.025 ns (fast), both modes
+``si-flat-timing``         Setup +0.194 ns (slow), hold +0.011 ns (fast, shift), both modes
+``top-glitch``             Fails: 450, 460 and 462 of 1,111 nets over at the slow, typical
                            and fast corners, worst 1.236 of VDD
-``top15-eco-overflow``     No track over (one hold cell resized)
+``top16-eco-overflow``     No track over, in the hold round and the four ECO stages
 ``spice-glitch``           20 victims, every simulated peak under its bound (ratio at most
                            0.921), none under 30% of VDD in simulation
-``spice-hold``             7 paths, the router's crosstalk arrival 0.091 to 0.378 ns earlier
+``spice-hold``             7 paths, the router's crosstalk arrival 0.050 to 0.378 ns earlier
                            than simulated
 ========================== ==================================================================
 

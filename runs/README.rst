@@ -35,6 +35,7 @@ synth-top-2    trm_top   work tree    14,449   3,005       249,732         top R
 synth-top-3    trm_top   ``e477eeb``  10,808   3,614       245,509         every crossing registered, depth 4
 synth-top-4    trm_top   ``b22e1ed``  10,808   3,614       245,533         drain before an epoch advance
 synth-top-5    trm_top   ``173273e``  10,847   3,621       246,300         release 1.5, FIFO crossing mends
+synth-top-6    trm_top   ``ac35e6b``  10,873   3,623       246,502         release 1.6, link reset crossings
 ============== ========= ============ ======== =========== =============== ===============================
 
 The cell area of the partition leaves out the four macros (1,055,785 um2).
@@ -117,6 +118,9 @@ part-22  9d7db9b   ECO, signed    +0.719     0.00     +0.090     33 (ECO)    0  
 part-23  d4e15a8   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
 part-24  work tree ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
 part-25  7d13a77   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
+part-26  work tree ECO, failed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
+part-27  work tree ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
+part-28  6861135   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -194,6 +198,12 @@ top-35   work tree final, signed  +0.900     0.00       +0.154     0           0
 top-36   work tree final, signed  +0.900     0.00       +0.154     0           0        374,510
 top-37   work tree final, signed  +1.037     0.00       +0.154     0           0        374,528
 top-38   7d13a77   final, signed  +1.037     0.00       +0.154     0           0        374,528
+top-39   ac35e6b   final, stopped not read   not read   not read   1           not run  not read
+top-40   ac35e6b   final, failed  +0.907     0.00       +0.139     0           0        377,290
+top-41   ac35e6b   final          not run    not run    not run    0           not run  not read
+top-42   ac35e6b   final          not run    not run    not run    0           not run  not read
+top-43   ac35e6b   final, signed  +0.954     0.00       +0.153     0           0        377,426
+top-44   6861135   final, signed  +0.954     0.00       +0.153     0           0        377,426
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -313,3 +323,19 @@ on a clean checkout of release 1.5 (``7d13a77``), beside the locked
 limits, both SIGNOFF PASS; 71 of the 75 steps passed, and the four that
 failed are the listed misses of ``release_1_5.rst``, section 6. Part-25's
 layout equals part-23's, and top-38's top-37's.
+
+Top-39 to top-43 are release 1.6's top, synthesized from ``rtl/`` at
+``ac35e6b`` and laid out with release 1.5's settings and stages, in five
+working layouts (``release_1_6.rst``, section 4). Top-39's overflow is
+that of the route after timing repair, and its sign-off was stopped once
+its slew and crossing faults were known. Top-40's sign-off failed on the
+partition's stale report and the missing record alone, and its cell area
+is rounded to ten from that run's summary; top-41 and top-42 were timed by
+the project's checks only. Part-26 is the partition's
+sign-off with release 1.6's bench, which failed the record on a stamp wait
+of 10 against 9, and part-27 the same run with ``--record``; top-43 is the
+top's run with ``--record``. Part-28 and top-44 are ``make signoff`` on a
+clean checkout of release 1.6 (``6861135``), beside the locked limits,
+both SIGNOFF PASS; 73 of the 77 steps passed, and the four that failed are
+the listed misses. Part-28's layout equals part-23's, and top-44's
+top-43's.

@@ -1,0 +1,213 @@
+.. ===========================================================================
+.. release_1_6.rst
+.. Release 1.6 runs top-39 to top-43, part-26 to part-28 and top-44
+.. ===========================================================================
+
+===================================================
+Release 1.6: the link's reset crossings, held beat
+===================================================
+
+1. Changes
+==========
+
+Release 1.6 mends two faults of the display link's handling of a reset in
+the top's RTL and lays the top out again. The partition is release 1.4's,
+and its layout and views are unchanged.
+
+* Release 1.5 cleared a notice of each reset asynchronously in the other
+  domain's side of the link, and the notice was part of that side's
+  ``link_up``. Its fall reached, at any moment of the receiving clock, the
+  serializer's output register, read pointer and row position,
+  ``frame_active``, ``pix_frame_ready`` and the serializer's clock gate
+  enable on the display side, and ``frame_start`` (so ``frame_ack``,
+  ``frame_launched`` and ``frame_start_east``), ``link_up_east``, the
+  FIFO's flush and the reorder buffer's clock gate enable on the core
+  side. Registers that took the fall on different edges could present the
+  beat just taken once more after a core reset, or leave
+  ``frame_launched`` set with no frame started after a display reset in
+  the core cycle of a frame start, after which the link never came up.
+  The notices are removed, so each side's ``link_up`` is made from
+  registers of its own clock alone, as in release 1.4. Both FIFO pointer
+  synchronizers get a third stage (``write_gray_sync`` and
+  ``read_gray_sync``), so the link falls no later than a pointer that the
+  same reset cleared arrives, even when a handshake synchronizer settles
+  an edge late. This keeps release 1.5's mend of the stale beat.
+* The serializer kept the end-of-frame flag of a beat held on
+  ``pix_valid`` through a core reset. When the compositor took that beat
+  after the next frame had been requested and started, the display side
+  ended the new frame after its first beat, raised ``pix_frame_ready`` and
+  loaded no further beat, and the core waited for FIFO space for good. The
+  flag is now cleared while the link is down. The beat's data and
+  ``pix_sof`` stay as they were until it is taken. No other state of the
+  output register outlives the link: ``frame_active`` and the read pointer
+  clear with it, and the clock gate stays open while a beat is held.
+
+After a core reset the display side now learns of the reset through its
+synchronizers and can load beats of the aborted frame at the first two
+display edges, or three when a synchronizer settles late (Interface
+Specification, section 6). The change to ``rtl/`` is kept as
+``eco/trm_top_link_reset.patch``, and ``make release-1.5-src`` builds
+release 1.5's RTL for the tests that must fail on it.
+
+2. Tests
+========
+
+The Verification Plan, sections 3.9 to 3.11, describes the cases and the
+bound modules. The following table gives the targets and their results on
+release 1.6's RTL (``rtl/``) and on release 1.5's.
+
+=============================== =============================================== ==================
+Target                          Release 1.5                                     Release 1.6
+=============================== =============================================== ==================
+``bench-reset-notice``          "beat taken twice: a transfer with no load      pass, 4 runs, no
+(``-1.5`` on release 1.5)       since the one before (frame 1, view row 2,      change of
+                                beat 44)" at each of the six core resets;       ``link_up``
+                                "link hang: 101 display clocks after a display  between edges,
+                                reset ended" after the display reset that fell  no split
+                                with ``frame_start`` high; ``link_up`` turned
+                                between edges in both domains
+``bench-held-beat``             "frame after the held beat stopped after 1 of   pass, 8 of 8
+(``-1.5`` on release 1.5)       65536 beats, pix_frame_ready 1", at reorder     rounds at depth
+                                depths 4 and 2                                  4 and 2
+``bench-fifo-crossing``         not run (release 1.4's target below)            pass, 12 runs
+``bench-reorder-depth``         65,536 display clocks at depths 4 and 2         65,536 at 4 and 2
+=============================== =============================================== ==================
+
+Without the split module release 1.5 passes both reset notice cases,
+because the simulator takes every change at one edge. On release 1.6's RTL
+beats are loaded after a core reset at the first two display edges, or up
+to the third with the link lag, so the monitor's window of three is met at
+its limit under the lag. ``bench-fifo-crossing-1.4`` still fails on release
+1.4's RTL for its three faults; under the new window rule the stale beat is
+loaded at the third edge, and the bench reports it as the ``pix_sof`` of a
+frame that was not requested instead of a beat past the window.
+
+The stamp wait of the sign-off bench's ``latency_wait`` case is 10 core
+cycles, one more than release 1.5's 9, within the 16 of the Protocol
+Models, decision 7. Release 1.5's RTL with release 1.6's
+``trm_top_fifo_write.sv`` alone, whose read pointer synchronizer has the
+third stage, gives 10 as well, so the core side's later view of free FIFO
+space moves the readout against the stamps. Stamp latency, readout latency
+and the frame length are unchanged.
+
+3. Reset crossing
+=================
+
+``check-reset-crossing`` times each reset port at the slow corner through
+the registers' asynchronous clear to the other domain's link handshake and
+pointer first stages. On top-43:
+
+================= ========== ================= ================ ============
+Reset             Receiving  Handshakes latest Pointer latest   Bound
+================= ========== ================= ================ ============
+``rst_core_n``    clk_disp   9.007 ns          9.315 ns         14.384 ns
+``rst_disp_n``    clk_core   2.787 ns          2.686 ns         8.708 ns
+================= ========== ================= ================ ============
+
+The core reset travels from its synchronizer at the west edge to the
+egress strip, where the handshake and pointer registers stand within
+150 um of each other. A window of 14 ns must fail, and does.
+
+4. Layout of the top
+====================
+
+Synthesis of ``rtl/`` gives the top 10,869 cells (sign-off's
+``synth_cells``), 26 more than release 1.5's (synth-top-6). The top is laid
+out with release 1.5's settings and ECO stages on release 1.2's floorplan.
+The first layouts showed six faults, each mended in the flow:
+
+=========== ============================================================= ===================================================
+Run         Fault                                                         Mend
+=========== ============================================================= ===================================================
+top-39      The route after timing repair ended 1 track over, vertical,   ``INGRESS_METAL2`` gives the ingress strip a Metal2
+            at (50.4, 684.0) um, seven gcells into the ingress strip      share of 0.30 in release 1.6 (0.33 before)
+top-39      Scan chain 9 ended on ``g_write_sync[0].u_sync.q``, the       ``SCAN_INNER_STAGES`` names the pointer
+            second of three stages, which sign-off's ``crossings`` fails  synchronizers' second stages, which end no chain
+top-39      ``u_reorder_gate.u_cell/SCE`` at 1.000194 ns against 1.0 in   The crosstalk setup stage sizes the test enable
+            sign-off's ``electrical``: a ``buf_1`` drives five clock      tree's buffers to 0.90 ns with ``test_mode`` free
+            gates' test enables 700 um apart, and the flow, which holds   (``fanout2999`` to ``buf_2``, 0.479 ns)
+            ``test_mode`` at 0, never saw it
+top-40      ``clkbuf_2_0_0_clk_core/A`` at 0.359 ns against 0.30: a       The clock repeater stage sizes such ``buf_8``
+            ``buf_8`` drives 2 mm of clock wire along the south margin,   drivers to ``buf_16`` first (two of them), then
+            and release 1.3's ECO sizes clock buffers only up to          adds repeaters (two); 0.228 ns
+            ``buf_8``
+top-40      Crosstalk setup -0.058 ns at the top and -0.212 ns flat at    The ECO now searches each end's factor until it
+            ``pix_data[21]``: the setup ECO derated the flat ends'        reads the flat slack, and takes an end's worst
+            cells with ``set_timing_derate``, which replaces the          path when it lies in two path groups
+            router's crosstalk factor on them, so it read those paths
+            0.15 ns faster than without the derate
+top-41,     Flat crosstalk setup -0.001 ns, then -0.087 ns at             A second pass of the ECO after the hold rounds
+top-42      ``scan_out[1]`` after the ECO at 0.05 and at 0.10 ns: the     (``top-eco-final``, 0.05 ns) sizes
+            rounds and the rerouted nets move the coupling of the 3 mm    ``rebuffer5564`` to ``inv_16``
+            path from ``u_part0``'s scan output round the west margin
+=========== ============================================================= ===================================================
+
+The first setup pass runs at a margin of 0.10 ns in release 1.6. Top-41
+and top-42 were timed by the project's checks only, and top-39's sign-off
+was stopped once its faults were known. Top-40's flat hold in shift mode
+was not read, because its session stopped on a driver without parasitics.
+The figures of each working run follow.
+
+=========================================== ============ ============ ============ ============ ============
+Figure                                      top-39       top-40       top-41       top-42       top-43
+=========================================== ============ ============ ============ ============ ============
+Overflow, route after timing repair         1 track      0            0            0            0
+Setup / hold at sign-off                    stopped      +0.907 /     not run      not run      +0.954 /
+                                                         +0.139                                 +0.153
+Setup with crosstalk, top / flat            not run      -0.058 /     +0.294 /     +0.294 /     +0.294 /
+                                                         -0.212       -0.001       -0.087       +0.194
+Hold with crosstalk, top / flat             not run      +0.023 /     +0.025 /     +0.025 /     +0.025 /
+                                                         +0.013 func  +0.011       +0.011       +0.011
+Worst clock slew                            not run      0.359 ns     0.228 ns     0.228 ns     0.228 ns
+=========================================== ============ ============ ============ ============ ============
+
+5. Release run
+==============
+
+``make signoff`` on a clean checkout of 6861135, beside the locked limits,
+in a build folder of its own, took 68.6 minutes. It rebuilt releases 1.0
+to 1.3 equal to their checksums and release 1.4's partition equal to
+release 1.4's release run (DEF md5 ef09d7af718c), built release 1.6's top
+equal to top-43 (DEF md5 8fffa7bd2e63, GDS digest fe61e48c3dc5 by
+``scripts/layout_digest.py``), and gave SIGNOFF PASS at both levels:
+part-28 (31 checks passed) and top-44 (32 passed, its figures within 2% of
+the record of top-43). Of the 77 steps, 73 passed, and the four that failed
+are the listed misses carried over from release 1.5: ``top-glitch``,
+``part-glitch``, ``part14-eco-overflow`` and ``part14-depth``.
+
+=========================================== =========================================
+Figure                                      part-28, top-44
+=========================================== =========================================
+Setup, slow corner                          partition +0.718 ns, top +0.954 ns
+Hold, fast corner                           partition +0.091 ns, top +0.153 ns
+Flat setup / hold                           +1.470 ns / +0.095 ns
+Crosstalk setup, partition / top / flat     +0.180 / +0.294 / +0.194 ns
+Crosstalk hold, partition / top / flat      +0.010 / +0.025 / +0.011 ns
+Glitch, nets over at the fast corner        top 462 of 1,111 (1.236 VDD), partition
+                                            4,546 of 15,774 (most at typical, 4,732)
+Clock slew, worst                           0.228 ns
+Clock insertion, slow                       ``clk_core`` 2.853 ns, ``clk_disp`` 0.655 ns
+Standby over full load                      11.33% (3.378 / 29.805 mW)
+Placed cells, top                           19,904
+Sign-off bench time                         partition 32.3 s, top 26.9 s
+=========================================== =========================================
+
+``signoff run --release`` passed at both levels on the release run's build (benches 35.5 s at the partition and 33.5 s at the top). On the working build, whose top equals top-44's,
+``top-drc-extra`` found no marker with the kit's 862 extra rules in 27.6
+minutes, and ``top-antenna-strict`` no marker in 17.9 minutes. ``.ci/run``
+with an empty HOME on a clean clone of 6861135 ended with exit 0 in 13.1
+minutes, beside the release run.
+
+6. Not checked
+==============
+
+* Release 1.5's top was not rebuilt: its crosstalk setup and clock
+  repeater scripts have changed, and it runs at commit 47a93f4.
+* The glitch fixes that release 1.4 tried on its levels were not laid out
+  again on release 1.6's top.
+* The reset crossing's order of arrival is bounded by the router's timing
+  of the asynchronous clear arcs, not simulated with delays, and the
+  sign-off bench's gate-level runs carry no delays.
+* The crosstalk setup ECO's estimates after sizing are taken on the
+  start's wires, and no bound covers the change that rerouting brings.
+* The partition was not laid out again; its misses are release 1.4's.
