@@ -276,12 +276,14 @@ a request is pending or a frame runs. An accepted request is pending in the
 display domain until the core acknowledges it, and a request that a core
 reset meets before the acknowledge is held and served once the plane is
 clear. Once acknowledged, the frame has started, and a core reset aborts it
-even before its first beat. It then ends with no beat and no ``pix_sof``,
-and ``pix_frame_ready`` rises again after the plane clear, which tells the
-compositor that no request is pending. The compositor must then request
-again. A core reset within about three display clocks after the acknowledge
-can give either outcome, and ``pix_frame_ready`` shows which, because it
-stays low for a held request until its frame has ended.
+even before its first beat. It then ends with no beat, or with the first
+beats that section 6 allows (the first with ``pix_sof``) if the core had
+already written them into the FIFO, and ``pix_frame_ready`` rises again
+after the plane clear, which tells the compositor that no request is
+pending. The compositor must then request again. A core reset within about
+three display clocks after the acknowledge can give either outcome, and
+``pix_frame_ready`` shows which, because it stays low for a held request
+until its frame has ended.
 
 The display side learns of ``bist_en`` through the core domain, so
 ``pix_frame_ready`` falls within two core clocks and four display clocks
@@ -378,9 +380,9 @@ the display side learns of the reset only through its synchronizers. Until
 then up to three more beats of the frame can be loaded onto ``pix_valid``,
 each from data that the core had written before the reset, in order and
 none twice. The last beat on ``pix_valid`` stays until it is taken, and the
-next frame that is requested follows it whole. A frame that the core had
-acknowledged but not yet sent ends with no beat and no ``pix_sof`` (section
-3.5).
+next frame that is requested follows it whole. A frame whose first word the
+core had not yet written into the FIFO ends with no beat and no ``pix_sof``
+(section 3.5).
 
 7. Latency
 ==========

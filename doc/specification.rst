@@ -1409,10 +1409,12 @@ c. The frame request has a registered handshake, ``pix_frame_ready``. An
    accepted request is held in the display domain until the core domain
    acknowledges it, also across a core reset, so it is never served twice.
    Once acknowledged, the frame has started, and a core reset aborts it even
-   before its first beat, in which case it ends with no beat and no
-   ``pix_sof``. ``pix_frame_ready`` rises again after the plane clear, which
-   tells the compositor that no request is pending, and the compositor must
-   request again.
+   before its first beat. It then ends with no beat and no ``pix_sof``, or,
+   if the core had already written the frame's first words into the FIFO,
+   with the first beats that section 6 of the Interface Specification allows,
+   the first with ``pix_sof``. ``pix_frame_ready`` rises again after the
+   plane clear, which tells the compositor that no request is pending, and
+   the compositor must request again.
 
 d. When a commit occurs while a view row is being read, the pixels of the
    entered line in that row's later words are shown as intensity entry 0.

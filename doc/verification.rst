@@ -154,9 +154,10 @@ Fail flags hold after ``bist_en`` falls                          5
 A mismatch sets its flag within six cycles, bit ``4p + b``       1.5, 5
 No macro access next to a change of ``A_BIST_EN``                5
 No beat of an aborted frame later than 4 display clocks          6
-A request acknowledged and then reset before its first beat      3.5, 4, 6
-aborts: no beat, no ``pix_sof``, ``pix_frame_ready`` high again
-after the plane clear, and the next request is served
+A request acknowledged and then reset before its first word      3.5, 4, 6
+reaches the FIFO aborts: no beat, no ``pix_sof``,
+``pix_frame_ready`` high again after the plane clear, and the
+next request is served
 Stamps under load written within 16 edges of acceptance          Protocol Models,
 (``stamp_wait`` and ``latency_wait``)                            decision 7
 ================================================================ ============
@@ -219,8 +220,8 @@ Run                 Coverage
                     the address check of section 3.3
 ``reset_core``      ``rst_core_n`` for 3 cycles mid-frame under stamping, with a stamp and a held
                     request in the first cycle after it; a request taken just before a core reset;
-                    a core reset between the acknowledge of a request and its first beat (finding
-                    S1, section 3.8)
+                    a core reset between the acknowledge of a request and the write of its first
+                    word into the FIFO (finding S1, section 3.8)
 ``reset_disp``      ``rst_disp_n`` for 3 cycles mid-frame under stamping, a request in the first
                     cycle after it; a request taken just before a display reset is dropped
 ``reset_both``      Both resets idle, in standby with the integrator running, in twelve frames at
@@ -554,11 +555,14 @@ simulator and in Verilator.
 -------------------------------------------------
 
 Finding S1 of the Design Review: once the core has acknowledged a request, a
-core reset aborts the frame even before its first beat. The frame ends with
-no beat and no ``pix_sof``, ``pix_frame_ready`` rises again after the plane
-clear, and the compositor requests again (Interface Specification, sections
-3.5, 4 and 6). A core reset within about three display clocks after the
-acknowledge may give either outcome.
+core reset aborts the frame even before its first beat. If the core had not
+yet written the frame's first word into the FIFO, the frame ends with no
+beat and no ``pix_sof``. If it had, the first beats that section 6 of the
+Interface Specification allows can still leave, the first with ``pix_sof``.
+Either way ``pix_frame_ready`` rises again after the plane clear, and the
+compositor requests again (Interface Specification, sections 3.5, 4 and 6).
+A core reset within about three display clocks after the acknowledge may
+give either outcome, a held request or an aborted frame.
 
 ``reset_core`` ends with this case. After 2,000 stamps a frame is requested,
 and the bench asserts ``rst_core_n`` 98 ns after the falling display edge at
@@ -569,14 +573,14 @@ edge, the display side saw the acknowledge about 46 ns after it, and the
 first word reached the FIFO about 128 ns after it, as the project's
 simulator showed at this and at the other requests of the run. The reset
 therefore falls past the window of either outcome and before the first word
-is sent. The command tells the bench that the request was acknowledged. The
-bench then fails if a beat has already left, counts the request as aborted
-and no longer pending, and fails any frame that starts before the next
-request ("a frame started for a request that a core reset aborted after its
-acknowledge"). The ready wait that follows requires ``pix_frame_ready`` and
-``stamp_ready`` within 12,000 cycles, and the check of section 1.4 fails
-``pix_frame_ready`` high while a request is pending. A new request is then
-served and checked as a fast frame. The case passes on both releases.
+is written into the FIFO. The command tells the bench that the request was
+acknowledged. The bench then fails if a beat has already left, counts the
+request as aborted and no longer pending, and fails any frame that starts
+before the next request ("a frame started for a request that a core reset
+aborted after its acknowledge"). The ready wait that follows requires
+``pix_frame_ready`` and ``stamp_ready`` within 12,000 cycles, and the check
+of section 1.4 fails ``pix_frame_ready`` high while a request is pending. A
+new request is then served and checked as a fast frame. The case passes on both releases.
 
 ``make bench-ack-reset-fails`` writes the same program with
 ``tests/cases/bad_ack_reset.py``, in which the reset falls at the accept
@@ -849,8 +853,8 @@ C2     ``epochs``       A crossing while an advance is held; the stream must res
                         stamp behind the advance must land under the new offset and epoch
 C3     ``collide``,     Requests held during a frame or a core reset are served once; the frame
        ``reset_core``   count must equal the accepted requests
-S1     ``reset_core``   A core reset between the acknowledge and the first beat aborts the frame
-                        with no beat and no ``pix_sof``; a served frame fails (section 3.8)
+S1     ``reset_core``   A core reset between the acknowledge and the first FIFO write aborts the
+                        frame with no beat and no ``pix_sof``; a served frame fails (section 3.8)
 C4     ``scroll``       Echoes written at the entered column just after a commit must not show
                         at the opposite edge of the row in progress. Rows between them get an
                         echo beside the entered column, which is not blanked; the bench counts
@@ -1326,9 +1330,11 @@ each run above, and the item is listed as open.
   strobe in the cycles around a change of ``A_BIST_EN``.
 * A frame request reset before its first beat is tested within one display
   clock of the acceptance, before the acknowledge, and about 100 ns after it,
-  past the acknowledge (section 3.8). The window of about three display
-  clocks after the acknowledge, in which either outcome is allowed, is not
-  swept.
+  past the acknowledge and before the first word reaches the FIFO (section
+  3.8). The window of about three display clocks after the acknowledge, in
+  which either outcome is allowed, is not swept. No case places a core reset
+  between the first FIFO write of an acknowledged frame and its first beat,
+  where the frame's first beats can still leave.
 * Under release 1.1's arbiter a readout word can also wait for stamps that
   were passed over (Interface Specification, section 8.3). The Elver-TRM
   Specification (section 3.5) gives release 1.1's readout delays, which are

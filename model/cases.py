@@ -1301,7 +1301,8 @@ ACK_RESET_PS = 98000
 def acknowledged_reset(case, delay_ps=None):
     """A core reset between the acknowledge of a request and its first beat (finding S1).
 
-    The frame aborts with no beat and no pix_sof, pix_frame_ready rises after
+    The reset falls before the frame's first word reaches the FIFO, so the
+    frame aborts with no beat and no pix_sof, pix_frame_ready rises after
     the plane clear, and the compositor requests again, which is served.
     """
     if delay_ps is None:

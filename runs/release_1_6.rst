@@ -211,3 +211,29 @@ minutes, beside the release run.
 * The crosstalk setup ECO's estimates after sizing are taken on the
   start's wires, and no bound covers the change that rerouting brings.
 * The partition was not laid out again; its misses are release 1.4's.
+
+7. Document correction after the release
+========================================
+
+Three passages said that a frame acknowledged and then aborted by a core
+reset before its first beat ends with no beat and no ``pix_sof``: the
+Interface Specification, sections 3.5 and 6 (last sentence), and the
+Specification, section 10, point c; the Verification Plan, section 3.8,
+said the same in general terms. Under release 1.6 the display side learns
+of a core reset only through its synchronizers and can load up to three
+beats of the aborted frame in the three display clocks after it, each from
+data written before the reset (Interface Specification, section 6). When
+the core has written the frame's first words into the FIFO before the
+reset, those beats can be the frame's first, the first with ``pix_sof``.
+The passages now say that a frame ends with no beat only when the core had
+not yet written its first word into the FIFO, and otherwise with the first
+beats that section 6 allows. The Verification Plan's table of section 1,
+its list of cases, section 3.8, its list of findings and its list of
+limits now give the ``reset_core`` case's reset as falling before the first
+word reaches the FIFO, which the measured times of section 3.8 show, and
+the list of limits states that no case places a core reset between the
+first FIFO write of an acknowledged frame and its first beat.
+
+No RTL, test, constraint or layout changed, and no layout or sign-off run
+was made for this correction; the figures above stay those of release 1.6
+(``6861135``).
