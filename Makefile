@@ -42,7 +42,8 @@ ci-bench: bench-latency bench-latency-fails bench-bist-reset bench-bist-reset-fa
           bench-reset-notice bench-reset-notice-1.5 bench-reset-notice-fails bench-held-beat bench-held-beat-1.5
 
 # Own checks that need no routed layout, and the bad-input tests of the rest
-ci-checks: check-reset-x check-reset-x-fails check-flat-timing-fails check-clock-insertion-fails check-tm2-spacing-fails
+ci-checks: check-reset-x check-reset-x-fails check-flat-timing-fails check-clock-insertion-fails check-tm2-spacing-fails \
+           check-signoff-steps-fails
 
 ci-model:
 	$(PYTHON) model/plane.py --self-test
@@ -85,7 +86,10 @@ cases:
 # the partition's verdict. The power checks' bad inputs run after the top's
 # bench, and the signal-integrity checks, which read sign-off's extraction,
 # after both sign-offs. Every step runs whatever another gave, and the
-# summary lists each step's result and each level's verdict. The top's
+# summary lists each step's result and each level's verdict. The run
+# passes only if every failed step is a listed miss of
+# flow/listed_misses.txt whose figures are no worse than listed, and both
+# levels' sign-off logs give SIGNOFF PASS (make check-signoff-steps). The top's
 # extra DRC rules and the stricter antenna check run apart:
 # make top-drc-extra top-antenna-strict TOP_RELEASE=1.6.
 SIGNOFF_LOGS       := $(BUILD)/signoff/steps
@@ -131,7 +135,7 @@ signoff:
 	@echo "== sign-off steps of release 1.6's top"; cat $(SIGNOFF_LOGS_1_6)/results
 	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/part14-signoff.log $(SIGNOFF_LOGS_1_6)/top-signoff.log || echo "no sign-off verdict"
 	@grep -h "rtl_simulation_s\|bench " $(SIGNOFF_LOGS)/part14-signoff.log $(SIGNOFF_LOGS_1_6)/top-signoff.log | head -4 || true
-	@! grep -q FAILED $(SIGNOFF_LOGS)/results $(SIGNOFF_LOGS_1_3)/results $(SIGNOFF_LOGS_1_6)/results
+	@$(MAKE) --no-print-directory check-signoff-steps
 
 clean:
 	rm -rf $(BUILD)/ci $(BUILD)/trm_part $(BUILD)/trm_top

@@ -1411,6 +1411,9 @@ Target                     Check                            Limit
 ``spice-hold``             Circuit simulation of the worst  Router's early arrival with crosstalk
                            crosstalk hold paths of each     no later than the simulated one
                            level and flat, fast corner
+``check-signoff-steps``    Every step of ``make signoff``   No failed step but a listed miss, each
+                           and the figures of each listed   figure no worse than listed; SIGNOFF
+                           miss, read from its log          PASS at both levels
 ========================== ================================ =======================================
 
 The reset benches drive ``trm_top`` and one ``trm_part`` at their ports,
@@ -1473,6 +1476,19 @@ three decimals, so that a report and a layout of different runs fail. A
 simulation that ends in an error, a deck without its measurement, or a
 report line that can't be read fails the check.
 
+The verdict of ``make signoff`` is ``check-signoff-steps``, which runs
+after every step. It reads the results files of the steps and the list of
+misses, ``flow/listed_misses.txt``: the steps that fail on limits the
+design does not meet, each with its figures, the log lines that give them,
+how many lines must give them and the listed value. A listed miss must run
+and fail, and the worst of its lines must not exceed the listed value; a
+figure better than listed is reported. Any other failed step, a results
+line or miss row that cannot be read, a missing log and a sign-off log
+without SIGNOFF PASS fail the verdict. The list names four steps:
+``top-glitch`` and ``part-glitch`` (nets over the bound and the worst
+bound), ``part14-eco-overflow`` (tracks over in the worst round) and
+``part14-depth`` (chain ends over four levels and the deepest level).
+
 The spacing check merges the TopMetal2 drawing layer of a GDS or DEF (134/0
 in the kit's layer map). A shape is wide where an opening of 2.5 um keeps it,
 and each pair of facing edges closer than 5 um whose projection exceeds
@@ -1513,6 +1529,15 @@ Check                      Bad input                                        Resu
                            bound halved
 ``spice-hold``             The router's paths with every crosstalk arrival  Fails
                            0.2 ns later
+``check-signoff-steps``    A steps folder whose failed steps are the        Fails
+                           listed misses at their figures (which passes),
+                           copied with one fault each: an unlisted failed
+                           step, a listed miss that passes or did not run,
+                           a figure above its listed value (a count and a
+                           bound), a glitch corner's verdict replaced by
+                           an error, a missing log, an unparsed result, a
+                           missing results file and a top sign-off log
+                           with SIGNOFF FAIL
 ========================== ================================================ ==========
 
 ``make signoff`` runs every check on the routed layouts of both levels. The

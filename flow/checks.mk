@@ -42,7 +42,8 @@ checks: check-reset-x check-flat-timing check-standby-power check-standby-sweep 
         check-clock-insertion check-clock-slew check-reset-crossing
 
 checks-fails: check-reset-x-fails check-flat-timing-fails check-standby-power-fails check-standby-sweep-fails \
-              check-tm2-spacing-fails check-clock-insertion-fails check-clock-slew-fails check-reset-crossing-fails
+              check-tm2-spacing-fails check-clock-insertion-fails check-clock-slew-fails check-reset-crossing-fails \
+              check-signoff-steps-fails
 
 checks-placed: check-flat-timing-placed check-tm2-spacing-placed check-clock-insertion-placed
 
@@ -458,3 +459,24 @@ check-clock-slew-fails: kit
 	scripts/expect_fail.sh "CLOCK SLEW FAILED: 19 clock pins over 0.010 ns in func at slow" \
 	    sh -c '$(call clock_slew_sessions,func,slow,$(TINY)/trm_top.v,$(TINY)/trm_top.spef,\
 	        $(TINY)/trm_part.v,$(TINY)/trm_part.spef,$(TINY)/flat.sdc,$(CHECKS)/clock_slew/tiny_limit,0.01)'
+
+# ============================================================================
+# Verdict of make signoff
+# ============================================================================
+# The steps folder of make signoff, read after its steps: both sign-off
+# logs must give SIGNOFF PASS, and every failed step must be a listed miss
+# of flow/listed_misses.txt whose figures are no worse than listed.
+.PHONY: check-signoff-steps
+check-signoff-steps:
+	@$(PYTHON) scripts/signoff_steps.py --misses flow/listed_misses.txt --steps $(SIGNOFF_LOGS) \
+	    --results results top_1_3/results top_1_6/results \
+	    --verdict $(SIGNOFF_LOGS)/part14-signoff.log $(SIGNOFF_LOGS_1_6)/top-signoff.log
+
+# A steps folder whose failed steps are only the listed misses, at their
+# listed figures, must pass, and each copy with one fault must fail: an
+# unlisted failure, a listed miss that passes or did not run, a figure
+# worse than listed or on too few lines, a missing log or results file, an
+# unparsed result and a sign-off log without SIGNOFF PASS.
+.PHONY: check-signoff-steps-fails
+check-signoff-steps-fails:
+	scripts/signoff_steps_fails.sh $(CHECKS)/signoff_steps

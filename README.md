@@ -191,7 +191,8 @@ Open, each with its reason in the document named:
   resized in place left 4,502 of its nets over at the fast corner (4,546
   unchanged), repeaters every 400 um left more, and twice the least
   spacing did not fit its routing. `top-glitch` and `part-glitch` fail in
-  `make signoff`.
+  `make signoff` as listed misses: 462 and 4,732 nets over at their worst
+  corners, worst bounds 1.236 and 1.104 of VDD.
 - The bound's margin over a real glitch lies in its assumptions: carried
   through their own wires the aggressors' edges at the coupling nodes have
   0.06 to 0.53 of the steepest slope, and with the folded neighbours quiet
@@ -223,12 +224,13 @@ Open, each with its reason in the document named:
   derated capacity, 1,374 of the first route's 1,808 in the column x =
   1,000 to 1,200 um of the logic band, where the merge pipeline, the east
   banks' read-data registers and the top levels of the designed trees
-  stand. `part14-eco-overflow` fails in `make signoff`.
+  stand. `part14-eco-overflow` fails in `make signoff` as a listed miss:
+  33 tracks over in the first round.
 - The deepest buffer chain in the partition is 5 levels on 2 chain ends,
   against the target of 4 that release 1.3 met: those pins lie behind two
   of release 1.3's hold cells whose rows have no room for a longer delay
   cell, so their added cell makes a fifth level. `part14-depth` fails in
-  `make signoff`.
+  `make signoff` as a listed miss: 2 chain ends of 5 levels.
 - The partition's worst data slew is 0.591 ns at `u_bank0`'s
   `A_BIST_DIN[55]`, 4 ps under the SRAM's own limit of 0.5952 ns, because
   release 1.4's ECO resized the `buf_4` hold cell `hold19558` that drives it
@@ -310,7 +312,16 @@ runs the sign-off command on release 1.4's partition and release 1.6's
 top, the project's own checks and the checksum checks, and lists every
 step's result in `build/signoff/steps/results` and, for the tops of
 releases 1.3 and 1.6, `build/signoff/steps/top_1_3/results` and
-`build/signoff/steps/top_1_6/results`. Run apart, with `TOP_RELEASE=1.6`:
+`build/signoff/steps/top_1_6/results`. Its verdict comes last, from
+`scripts/signoff_steps.py`: `make signoff` exits 0 only if both levels'
+sign-off logs give SIGNOFF PASS and every failed step is a listed miss of
+`flow/listed_misses.txt`, each of whose figures, read from the step's log,
+is no worse than listed. It fails on any other failed step, on a listed
+miss that passes or did not run, and on a figure that is worse than
+listed, missing or unparsed; each listed miss is printed with its figures
+and its limit. `make check-signoff-steps-fails`, which CI runs, holds the
+verdict to a steps folder that must pass and ten copies with one fault
+each that must fail. Run apart, with `TOP_RELEASE=1.6`:
 `make top-drc-extra` (the top's DRC with the kit's extra rules) and
 `make top-antenna-strict`. The layout and congestion pictures in
 `doc/images` are written by `make top-picture`,
