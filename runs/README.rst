@@ -121,6 +121,8 @@ part-25  7d13a77   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0  
 part-26  work tree ECO, failed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
 part-27  work tree ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
 part-28  6861135   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
+part-29  36e6d4e   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
+part-30  b83cc6e   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -204,6 +206,8 @@ top-41   ac35e6b   final          not run    not run    not run    0           n
 top-42   ac35e6b   final          not run    not run    not run    0           not run  not read
 top-43   ac35e6b   final, signed  +0.954     0.00       +0.153     0           0        377,426
 top-44   6861135   final, signed  +0.954     0.00       +0.153     0           0        377,426
+top-45   36e6d4e   final, signed  +0.954     0.00       +0.153     0           0        377,426
+top-46   b83cc6e   final, signed  +0.954     0.00       +0.153     0           0        377,426
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -339,3 +343,12 @@ clean checkout of release 1.6 (``6861135``), beside the locked limits,
 both SIGNOFF PASS; 73 of the 77 steps passed, and the four that failed are
 the listed misses. Part-28's layout equals part-23's, and top-44's
 top-43's.
+
+Part-29 and top-45, and part-30 and top-46, are ``make signoff`` on clean
+checkouts of ``36e6d4e`` and ``b83cc6e``, beside the locked limits, on a
+machine of the same kind other than that of part-28 and top-44, all four
+SIGNOFF PASS. In each, 73 of the 77 steps passed and the four listed
+misses failed at their listed figures. The first exited 2 on the verdict
+of that commit, which failed on any failed step; the second exited 0 on
+``check-signoff-steps`` (``release_1_6.rst``, section 8). Their layouts
+equal part-28's and top-44's.

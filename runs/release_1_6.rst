@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release_1_6.rst
-.. Release 1.6 runs top-39 to top-43, part-26 to part-28 and top-44
+.. Release 1.6 runs top-39 to top-43, part-26 to part-30 and top-44 to top-46
 .. ===========================================================================
 
 ===================================================
@@ -237,3 +237,51 @@ first FIFO write of an acknowledged frame and its first beat.
 No RTL, test, constraint or layout changed, and no layout or sign-off run
 was made for this correction; the figures above stay those of release 1.6
 (``6861135``).
+
+8. Verdict of ``make signoff``
+==============================
+
+``make signoff`` ends with ``check-signoff-steps``: it passes only if both
+levels' sign-off logs give SIGNOFF PASS and every failed step is a listed
+miss of ``flow/listed_misses.txt`` whose figures, read from the step's
+log, are no worse than listed (Verification Plan, section 9). The list
+names the four steps that fail on limits the design does not meet, with
+these figures:
+
+======================== ===================================== ======= ========
+Step                     Figure                                Lines   Listed
+======================== ===================================== ======= ========
+``top-glitch``           nets over the bound, worst corner     3       462
+``top-glitch``           worst bound, worst corner             3       1.236
+``part-glitch``          nets over the bound, worst corner     3       4,732
+``part-glitch``          worst bound, worst corner             3       1.104
+``part14-eco-overflow``  tracks over, worst hold ECO round     3       33
+``part14-depth``         chain ends above four levels          1       2
+``part14-depth``         levels of the deepest chain           1       5
+======================== ===================================== ======= ========
+
+Two runs of ``make signoff`` on clean checkouts, in build folders of their
+own, ran on a machine of the same kind other than the release run's:
+
+================= =========== ============= =========== ================= ============
+Runs              Commit      Verdicts      Steps       Exit              Minutes
+================= =========== ============= =========== ================= ============
+part-29, top-45   ``36e6d4e`` SIGNOFF PASS  73 of 77    2 (any failed     76
+                              at both                   step failed it)
+part-30, top-46   ``b83cc6e`` SIGNOFF PASS  73 of 77    0                 74.9
+                              at both
+================= =========== ============= =========== ================= ============
+
+In both, the four steps that failed are the listed misses, at their
+listed figures: 450, 460 and 462 of the top's nets over at the slow,
+typical and fast corners (worst 1.236 of VDD), 4,726, 4,732 and 4,546 of
+the partition's (worst 1.104 of VDD), 33 tracks over in the first hold ECO
+round and none in the other two, and 2 chain ends of 5 levels. Both
+rebuilt the partition and top with the release run's DEFs (md5
+``ef09d7af718c`` and ``8fffa7bd2e63``), and their sign-off figures are the
+release run's but for the bench time, which is 45.5 s at the partition
+and 42.0 s at the top in part-29 and top-45, and 36.1 s and 42.2 s in
+part-30 and top-46. These are over the 40 s that the sign-off guide asks
+of the twelve runs; the command notes the figure and passes its bench
+check, and the README lists it as open.
+

@@ -55,6 +55,14 @@ and GDS equal top-44's, the kit's extra DRC rules found no marker on the
 top with the partitions as black boxes, and the stricter antenna check
 found no marker on the merged top.
 
+`make signoff` passes when both levels give SIGNOFF PASS and its only
+failed steps are the listed misses of `flow/listed_misses.txt` at no worse
+than their listed figures. On a clean checkout of b83cc6e, which adds this
+verdict, on another machine of the same kind, it exited 0 in 74.9 minutes
+with SIGNOFF PASS at both levels (part-30 and top-46), 73 of 77 steps
+passed and the four listed misses at their listed figures; its partition
+and top DEFs equal the release run's (`runs/release_1_6.rst`, section 8).
+
 ![Global-route overflow of release 1.6's top: none](doc/images/trm_top_1_6_congestion.png)
 
 ## Earlier releases
@@ -154,7 +162,7 @@ are in `runs/`.
 | DRC, kit's extra rules on the top | no marker | 0 markers, 862 rules, 27.6 min; the partitions checked as black boxes, density not checked | `top-drc-extra TOP_RELEASE=1.6` on the working build, whose top DEF and GDS equal top-44's |
 | Antennas, stricter deck on the merged top | ratio within the rule's limit | no marker, 17.9 min | `top-antenna-strict TOP_RELEASE=1.6`, working build equal to top-44 |
 | LVS | clean | 0 opens, 0 shorts at both levels | part-28, top-44 |
-| Sign-off bench time, twelve runs | 40 s (34 s to leave a margin) | partition 32.3 s and top 26.9 s in the release run (release 1.5's release run: 40.8 s and 41.3 s); 35.5 s and 33.5 s in `signoff run --release` | part-28, top-44 |
+| Sign-off bench time, twelve runs | 40 s (34 s to leave a margin) | partition 32.3 s and top 26.9 s in the release run (release 1.5's release run: 40.8 s and 41.3 s); 35.5 s and 33.5 s in `signoff run --release`; open on another machine: partition 45.5 s and top 42.0 s (part-29, top-45), 36.1 s and 42.2 s (part-30, top-46), which sign-off notes and passes | part-28, top-44; part-29, top-45, part-30, top-46 |
 
 ## Closed and open
 
@@ -260,6 +268,13 @@ Open, each with its reason in the document named:
   Plan, section 8).
 - Surviving mutants are listed with their reasons in the Verification
   Plan, section 7.
+- The sign-off bench time is over 40 s on the machine of runs part-29 to
+  top-46: 45.5 s at the partition and 42.0 s at the top in part-29 and
+  top-45, 36.1 s and 42.2 s in part-30 and top-46, against 32.3 s and
+  26.9 s in the release run on another machine. The sign-off command
+  notes the figure and passes its bench check, so `make signoff` does not
+  fail on it; it is not a listed miss, since it passes on a faster
+  machine.
 
 The known weaknesses of the testbench are listed in the Verification Plan,
 section 8.
