@@ -87,9 +87,10 @@ cases:
 # bench, and the signal-integrity checks, which read sign-off's extraction,
 # after both sign-offs. Every step runs whatever another gave, and the
 # summary lists each step's result and each level's verdict. The run
-# passes only if every failed step is a listed miss of
-# flow/listed_misses.txt whose figures are no worse than listed, and both
-# levels' sign-off logs give SIGNOFF PASS (make check-signoff-steps). The top's
+# fails unless both levels' sign-off logs give SIGNOFF PASS and every
+# failed step has a row in signoff/pending whose figures its log meets
+# (make check-signoff-steps); while such a row stands, its last line says
+# that the run is open and the design not signed off. The top's
 # extra DRC rules and the stricter antenna check run apart:
 # make top-drc-extra top-antenna-strict TOP_RELEASE=1.6.
 SIGNOFF_LOGS       := $(BUILD)/signoff/steps

@@ -464,19 +464,24 @@ check-clock-slew-fails: kit
 # Verdict of make signoff
 # ============================================================================
 # The steps folder of make signoff, read after its steps: both sign-off
-# logs must give SIGNOFF PASS, and every failed step must be a listed miss
-# of flow/listed_misses.txt whose figures are no worse than listed.
+# logs must give SIGNOFF PASS, every failed step must have a row of its own
+# in signoff/pending, and every figure of such a row must be met by the
+# step's log. While such a row stands, the last line says that the run is
+# open and the design not signed off.
 .PHONY: check-signoff-steps
 check-signoff-steps:
-	@$(PYTHON) scripts/signoff_steps.py --misses flow/listed_misses.txt --steps $(SIGNOFF_LOGS) \
+	@$(PYTHON) scripts/signoff_steps.py --pending signoff/pending --steps $(SIGNOFF_LOGS) \
 	    --results results top_1_3/results top_1_6/results \
 	    --verdict $(SIGNOFF_LOGS)/part14-signoff.log $(SIGNOFF_LOGS_1_6)/top-signoff.log
 
-# A steps folder whose failed steps are only the listed misses, at their
-# listed figures, must pass, and each copy with one fault must fail: an
-# unlisted failure, a listed miss that passes or did not run, a figure
-# worse than listed or on too few lines, a missing log or results file, an
-# unparsed result and a sign-off log without SIGNOFF PASS.
+# A steps folder whose failed steps are only the misses of signoff/pending,
+# at their figures, must pass as open, and one in which every step passed,
+# beside a pending list without the project's rows, as signed off. Each
+# copy of the first with one fault must fail: a failed step without a row
+# (an unlisted failure, a row taken out), a row whose step passed or did
+# not run, a figure worse than listed or on too few lines, a row with an
+# unknown figure, none or no limit, a missing pending list, log or results
+# file, an unparsed result and a sign-off log without SIGNOFF PASS.
 .PHONY: check-signoff-steps-fails
 check-signoff-steps-fails:
 	scripts/signoff_steps_fails.sh $(CHECKS)/signoff_steps
