@@ -146,8 +146,11 @@ si-timing-fails: kit
 # Global routing of the hold ECO rounds
 # ----------------------------------------------------------------------------
 # Every round's incremental global route must end inside capacity. Rounds
-# that added no cell routed nothing, which their empty cell list shows. A
-# round's log with one overflow line added must fail.
+# that added no cell routed nothing, which their empty cell list shows. The
+# partition's second round, whose route ends inside capacity, must pass
+# with the resource lines taken out of its log, which a short route does
+# not print; its log with one overflow line added before detailed routing,
+# and its log cut before detailed routing starts, must fail.
 ECO_OVERFLOW = tools/eco_overflow.sh
 ROUTE_LOG    = tools/route_log.sh
 SI_ROUND_LOGS = $(wildcard $(1)/rounds/round_*/eco.log)
@@ -179,7 +182,14 @@ top16-eco-overflow:
 	@$(ECO_OVERFLOW) $(TOP16_ECO_LOGS)
 
 si-eco-overflow-fails:
-	mkdir -p $(BUILD)/checks/eco_overflow
-	awk '{ print } /global_route: wall/ && !done { print "[INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks."; done = 1 }' \
-	    $(firstword $(call SI_ROUND_LOGS,$(P14_DIR))) > $(BUILD)/checks/eco_overflow/eco.log
-	scripts/expect_fail.sh "ECO OVERFLOW CHECK FAILED" $(ECO_OVERFLOW) $(BUILD)/checks/eco_overflow/eco.log
+	rm -rf $(BUILD)/checks/eco_overflow && mkdir -p $(BUILD)/checks/eco_overflow
+	set -e; good=$(word 2,$(call SI_ROUND_LOGS,$(P14_DIR))); dir=$(BUILD)/checks/eco_overflow; \
+	[ -n "$$good" ] || { echo "no second round log of the partition's hold ECO"; exit 1; }; \
+	grep -v "LPN-0001" $$good > $$dir/good.log; \
+	$(ECO_OVERFLOW) $$dir/good.log > $$dir/good.txt || { cat $$dir/good.txt; echo "the second round's log does not pass"; exit 1; }; \
+	echo "passes as it must: $$(head -1 $$dir/good.txt)"; \
+	awk '/^\[INFO DRT-0194\] Start detail routing/ && !done { print "[INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks."; done = 1 } { print }' \
+	    $$good > $$dir/over.log; \
+	scripts/expect_fail.sh ": 1 tracks over on 1 gcell edges" $(ECO_OVERFLOW) $$dir/over.log; \
+	awk '/^\[INFO DRT-0194\] Start detail routing/ { exit } { print }' $$good > $$dir/cut.log; \
+	scripts/expect_fail.sh "holds no complete incremental global route" $(ECO_OVERFLOW) $$dir/cut.log
