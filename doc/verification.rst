@@ -1411,9 +1411,10 @@ Target                     Check                            Limit
 ``spice-hold``             Circuit simulation of the worst  Router's early arrival with crosstalk
                            crosstalk hold paths of each     no later than the simulated one
                            level and flat, fast corner
-``check-signoff-steps``    Every step of ``make signoff``   No failed step but a listed miss, each
-                           and the figures of each listed   figure no worse than listed; SIGNOFF
-                           miss, read from its log          PASS at both levels
+``check-signoff-steps``    Every step of ``make signoff``   No failed step without a project row
+                           and the figures of each project  in ``signoff/pending``, each figure
+                           row of ``signoff/pending``, read no worse than listed; SIGNOFF PASS
+                           from the step's log              at both levels
 ========================== ================================ =======================================
 
 The reset benches drive ``trm_top`` and one ``trm_part`` at their ports,
@@ -1476,18 +1477,33 @@ three decimals, so that a report and a layout of different runs fail. A
 simulation that ends in an error, a deck without its measurement, or a
 report line that can't be read fails the check.
 
+The ECO overflow checks read the log of each round or ECO stage. Its
+incremental global route is complete once detailed routing has started,
+which each ECO script runs only after the route has ended, and its
+overflow is the router's last overflow line before that start; a route
+inside capacity prints none. A log in which detailed routing never starts
+fails. The router's resource line does not mark the route's end, since it
+is left out for a step shorter than about 0.1 s.
+
 The verdict of ``make signoff`` is ``check-signoff-steps``, which runs
-after every step. It reads the results files of the steps and the list of
-misses, ``flow/listed_misses.txt``: the steps that fail on limits the
-design does not meet, each with its figures, the log lines that give them,
-how many lines must give them and the listed value. A listed miss must run
-and fail, and the worst of its lines must not exceed the listed value; a
-figure better than listed is reported. Any other failed step, a results
-line or miss row that cannot be read, a missing log and a sign-off log
-without SIGNOFF PASS fail the verdict. The list names four steps:
-``top-glitch`` and ``part-glitch`` (nets over the bound and the worst
-bound), ``part14-eco-overflow`` (tracks over in the worst round) and
-``part14-depth`` (chain ends over four levels and the deepest level).
+after every step. It reads the results files of the steps and the pending
+list of sign-off, ``signoff/pending``. The list's rows under keys without a
+colon are the project's own: each names a step that fails on a limit the
+design misses, its figures with their listed values, and the limit with the
+document that sets it; the rows under keys ``NAME:CHECK`` are left to the
+sign-off command. The check holds, for each figure name, the log line that
+gives it and how many lines must give it. A step with a row must run and
+fail, and the worst of its lines must not exceed the listed value; a figure
+better than listed is reported. A failed step without a row, a results line
+or row that cannot be read, an unknown figure, a missing log and a sign-off
+log without SIGNOFF PASS fail the verdict. While a project row stands, the
+verdict's last line says that the run is open and the design not signed off
+(SIGN-OFF STEPS OPEN), and it exits 0; the design is signed off (SIGN-OFF
+STEPS PASSED) only when every step passed and no project row stands. The
+list has four project rows: ``top-glitch`` and ``part-glitch`` (nets over
+the bound and the worst bound), ``part14-eco-overflow`` (tracks over in the
+worst round) and ``part14-depth`` (chain ends over four levels and the
+deepest level).
 
 The spacing check merges the TopMetal2 drawing layer of a GDS or DEF (134/0
 in the kit's layer map). A shape is wide where an opening of 2.5 um keeps it,
@@ -1524,20 +1540,30 @@ Check                      Bad input                                        Resu
                            passing victim nearest the limit raised; a lane
                            of its worst aggressor laid at 0.42 um beside
                            another passing victim in the DEF
-``*-eco-overflow``         A round's log with one overflow line added       Fails
+``*-eco-overflow``         The partition's second round's log, which        Fails
+                           passes with the router's resource lines taken
+                           out, with one overflow line added before
+                           detailed routing, and cut before detailed
+                           routing starts
 ``spice-glitch``           Both levels' fast glitch reports with every      Fails
                            bound halved
 ``spice-hold``             The router's paths with every crosstalk arrival  Fails
                            0.2 ns later
-``check-signoff-steps``    A steps folder whose failed steps are the        Fails
-                           listed misses at their figures (which passes),
-                           copied with one fault each: an unlisted failed
-                           step, a listed miss that passes or did not run,
-                           a figure above its listed value (a count and a
-                           bound), a glitch corner's verdict replaced by
-                           an error, a missing log, an unparsed result, a
-                           missing results file and a top sign-off log
-                           with SIGNOFF FAIL
+``check-signoff-steps``    A steps folder whose failed steps are the four   Fails
+                           misses of ``signoff/pending`` at their figures
+                           (which passes as open; one in which every step
+                           passed, beside a list without project rows,
+                           passes as signed off), copied with one fault
+                           each: an unlisted failed step, a project row
+                           taken out of the list, a row whose step passed
+                           or did not run, a figure above its listed value
+                           (a count and a bound), a glitch corner's verdict
+                           replaced by an error, a row with an unknown
+                           figure, with none and without its limit, a row
+                           whose step is in two results files, a missing
+                           pending list, a missing log, an
+                           unparsed result, a missing results file and a
+                           top sign-off log with SIGNOFF FAIL
 ========================== ================================================ ==========
 
 ``make signoff`` runs every check on the routed layouts of both levels. The

@@ -123,6 +123,8 @@ part-27  work tree ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0  
 part-28  6861135   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
 part-29  36e6d4e   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
 part-30  b83cc6e   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
+part-31  fbfd7ba   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
+part-32  d3e0789   ECO, signed    +0.718     0.00     +0.091     33 (ECO)    0        258,129
 ======== ========= ============== ========== ======== ========== =========== ======== ==========================
 
 Part-5 to part-7 differ only in the global-route derating of Metal3, which
@@ -208,6 +210,8 @@ top-43   ac35e6b   final, signed  +0.954     0.00       +0.153     0           0
 top-44   6861135   final, signed  +0.954     0.00       +0.153     0           0        377,426
 top-45   36e6d4e   final, signed  +0.954     0.00       +0.153     0           0        377,426
 top-46   b83cc6e   final, signed  +0.954     0.00       +0.153     0           0        377,426
+top-47   fbfd7ba   final, signed  +0.954     0.00       +0.153     0           0        377,426
+top-48   d3e0789   final, signed  +0.954     0.00       +0.153     0           0        377,426
 ======== ========= ============== ========== ========== ========== =========== ======== ==========================
 
 Top-9's final figures come from a sign-off run of slack alone; its whole
@@ -352,3 +356,14 @@ misses failed at their listed figures. The first exited 2 on the verdict
 of that commit, which failed on any failed step; the second exited 0 on
 ``check-signoff-steps`` (``release_1_6.rst``, section 8). Their layouts
 equal part-28's and top-44's.
+
+Part-31 and top-47, and part-32 and top-48, are ``make signoff`` on clean
+checkouts of ``fbfd7ba`` and ``d3e0789``, beside the locked limits, on the
+machine of part-29, all four SIGNOFF PASS. In each, 73 of the 77 steps
+passed, and the four that failed are the misses of the pending list. The
+first exited 2, since the ECO overflow check printed one figure line of
+three; the second exited 0 with SIGN-OFF STEPS OPEN
+(not signed off) (Release 1.6 run record, section 9). Their
+layouts equal part-28's and top-44's. "Signed" in the Stage column means
+SIGNOFF PASS from the sign-off command alone: while the four misses stand
+in the pending list, the design is not signed off.

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release_1_6.rst
-.. Release 1.6 runs top-39 to top-43, part-26 to part-30 and top-44 to top-46
+.. Release 1.6 runs top-39 to top-43, part-26 to part-32 and top-44 to top-48
 .. ===========================================================================
 
 ===================================================
@@ -241,12 +241,13 @@ was made for this correction; the figures above stay those of release 1.6
 8. Verdict of ``make signoff``
 ==============================
 
-``make signoff`` ends with ``check-signoff-steps``: it passes only if both
-levels' sign-off logs give SIGNOFF PASS and every failed step is a listed
-miss of ``flow/listed_misses.txt`` whose figures, read from the step's
-log, are no worse than listed (Verification Plan, section 9). The list
-names the four steps that fail on limits the design does not meet, with
-these figures:
+From ``b83cc6e``, ``make signoff`` ended with ``check-signoff-steps``. At
+that commit it passed only if both levels' sign-off logs gave SIGNOFF PASS
+and every failed step was a listed miss of a list of its own,
+``flow/listed_misses.txt``, whose figures, read from the step's log, were
+no worse than listed. The list named the four steps that fail on limits
+the design does not meet, with these figures, which section 9 carries into
+the pending list:
 
 ======================== ===================================== ======= ========
 Step                     Figure                                Lines   Listed
@@ -284,4 +285,96 @@ and 42.0 s at the top in part-29 and top-45, and 36.1 s and 42.2 s in
 part-30 and top-46. These are over the 40 s that the sign-off guide asks
 of the twelve runs; the command notes the figure and passes its bench
 check, and the README lists it as open.
+
+9. Misses in the pending list
+=============================
+
+Each miss of the project's own checks belongs in the sign-off's pending
+list, under a key without a colon, and the design is signed off only when
+one run gives SIGNOFF PASS at every level and those checks pass. At ``b83cc6e`` the four
+misses stood in a second list, the pending list held no row, and the
+verdict's last line, SIGN-OFF STEPS PASSED, and the README called the
+design signed off.
+
+From ``fbfd7ba``, ``signoff/pending`` holds one row for each miss, under
+the step's name, with the figures of section 8 and the limit missed, and
+``flow/listed_misses.txt`` is gone. ``check-signoff-steps`` reads the
+pending list's rows whose key has no colon, with the log line of each
+figure held in ``scripts/signoff_steps.py`` by the figure's name
+(Verification Plan, section 9). Its rules are those of section 8, with a
+failed step that has no row failing the verdict. While a row stands, its
+last line is SIGN-OFF STEPS OPEN (not signed off) and it exits 0; SIGN-OFF
+STEPS PASSED (signed off) needs every step passed and no such row.
+
+``check-signoff-steps-fails`` gained the case that fails only with the
+pending list read: a steps folder whose failed steps are the four misses
+at their figures, with the ``top-glitch`` row taken out of the pending
+list. Run with ``b83cc6e``'s check and list, the same folder passes with
+SIGN-OFF STEPS PASSED; with ``fbfd7ba``'s it fails with "top_1_6/top-glitch
+FAILED and has no row in". The bad-input test also holds the signed-off
+verdict to a folder in which every step passed beside a list without
+project rows, and fails on a row with an unknown figure, with none and
+without its limit, and on a missing pending list; a row whose step is in
+two results files was added with the documents of this section: sixteen
+faults in all, each failing with its own message. That test does not run
+in ``make signoff``, so the runs below are not affected by the last case.
+
+Two runs of ``make signoff`` on clean checkouts, beside the locked limits,
+in build folders of their own, ran on the machine of section 8:
+
+================= =========== ============= =========== ================= ============
+Runs              Commit      Verdicts      Steps       Exit              Minutes
+================= =========== ============= =========== ================= ============
+part-31, top-47   ``fbfd7ba`` SIGNOFF PASS  73 of 77    2 (a figure on    69.0
+                              at both                   too few lines)
+part-32, top-48   ``d3e0789`` SIGNOFF PASS  73 of 77    0 (open, not      71.1
+                              at both                   signed off)
+================= =========== ============= =========== ================= ============
+
+Part-31 and top-47 gave the pending list's figures for ``top-glitch``,
+``part-glitch`` and ``part14-depth``, but ``part14-eco-overflow`` printed
+one figure line where three are listed::
+
+    build/trm_part_1_4/rounds/round_1/eco.log: 33 tracks over on 33 gcell edges
+    eco_overflow: build/trm_part_1_4/rounds/round_2/eco.log holds no complete incremental global route
+    eco_overflow: build/trm_part_1_4/rounds/round_3/eco.log holds no complete incremental global route
+    ERROR: top_1_6/part14-eco-overflow: eco_tracks_over (tracks over capacity, worst hold ECO round):
+        1 lines of build/signoff/steps/top_1_6/part14-eco-overflow.log match, 3 expected
+    SIGN-OFF STEPS FAILED: 1 problems
+
+The logs of rounds 2 and 3 equal those of part-30 but for times and paths,
+and both rounds routed and wrote the same DEFs. The overflow check took
+the router's resource line for the incremental route's end, and that line
+is left out for a step shorter than about 0.1 s: in part-30 round 2's
+route took 0.13 s, and in part-31 it printed no line; no resource line
+under 0.10 s appears in the logs of either run. The check now takes the
+start of detailed routing as the route's end, since each ECO script runs
+it only after the route has ended (``d3e0789``; Verification Plan,
+section 9). Its bad-input test had used round 1's log, which fails without
+the added overflow line; it now holds round 2's log, with the resource
+lines taken out, to pass, and that log with an overflow line added before
+detailed routing, or cut before detailed routing starts, to fail. On
+part-31's logs the mended check gives 33, 0 and 0 tracks over in the three
+rounds and none in the top's six ECO logs.
+
+Both runs rebuilt the partition and top with the release run's DEFs (md5
+``ef09d7af718c`` and ``8fffa7bd2e63``), and their sign-off figures are the
+release run's but for the bench time: 27.6 s at the partition and 30.7 s
+at the top in part-31 and top-47, and 40.5 s and 35.4 s in part-32 and top-48.
+
+In part-32 and top-48 the four steps that failed gave the pending list's
+figures: 450, 460 and 462 of the top's nets over at the slow, typical and
+fast corners (worst 1.236 of VDD), 4,726, 4,732 and 4,546 of the
+partition's (worst 1.104 of VDD), 33 tracks over in the first hold ECO
+round and none in the other two, and 2 chain ends of 5 levels. Round 3's
+log again held no resource line for its incremental route, and the
+mended check read its end from the start of detailed routing. The
+verdict's last lines were::
+
+    == steps: 77, 73 passed, 4 failed; 4 project rows in signoff/pending
+    SIGN-OFF STEPS OPEN (not signed off): SIGNOFF PASS in each of the 2 levels' sign-off logs;
+        4 own checks miss their limits, each within the figures of its row in signoff/pending
+
+and ``make signoff`` exited 0. The design is not signed off while the four
+rows stand.
 

@@ -98,6 +98,8 @@ fault unknown_figure "figure 'glitch_count' is not one this check reads" \
 fault no_figure "part14-depth gives no figure" \
     "sed -i 's/^part14-depth .* |/part14-depth  |/' pending"
 fault unparsed_row "unparsed row" "sed -i '/^part-glitch /s/ |.*//' pending"
+fault two_folders "step part14-depth is in more than one results file" \
+    "echo 'part14-depth FAILED 20 s' >> top_1_6/results"
 fault no_pending "pending list $work/no_pending/pending" "rm pending"
 fault unparsed "unparsed line 'top-spef passed'" "sed -i 's/^top-spef passed 19 s/top-spef passed/' top_1_3/results"
 fault no_results "results $work/no_results/top_1_3/results" "rm top_1_3/results"

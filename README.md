@@ -48,20 +48,25 @@ beside the locked limits, rebuilt releases 1.0 to 1.3 equal to their
 checksums, built release 1.4's partition equal to release 1.4's release
 run and release 1.6's top, and gave SIGNOFF PASS at both levels in one run
 (part-28 and top-44), in 68.6 minutes. Of its 77 steps, 73 passed and four
-failed as listed under Closed and open: the glitch checks of both levels,
-the partition's buffer depth and the global route of the partition's ECO
-(`runs/release_1_6.rst`). `signoff run --release` passed at both levels on the release run's build. On the working build, whose top DEF
-and GDS equal top-44's, the kit's extra DRC rules found no marker on the
-top with the partitions as black boxes, and the stricter antenna check
-found no marker on the merged top.
+of the project's own checks failed on limits the design misses, as listed
+under Closed and open: the glitch checks of both levels, the partition's
+buffer depth and the global route of the partition's ECO
+(`runs/release_1_6.rst`). So release 1.6 is not signed off. `signoff run
+--release` passed at both levels on the release run's build. On the
+working build, whose top DEF and GDS equal top-44's, the kit's extra DRC
+rules found no marker on the top with the partitions as black boxes, and
+the stricter antenna check found no marker on the merged top.
 
-`make signoff` passes when both levels give SIGNOFF PASS and its only
-failed steps are the listed misses of `flow/listed_misses.txt` at no worse
-than their listed figures. On a clean checkout of b83cc6e, which adds this
-verdict, on another machine of the same kind, it exited 0 in 74.9 minutes
-with SIGNOFF PASS at both levels (part-30 and top-46), 73 of 77 steps
-passed and the four listed misses at their listed figures; its partition
-and top DEFs equal the release run's (`runs/release_1_6.rst`, section 8).
+Each of the four misses stands in `signoff/pending`, under the step's
+name, with its figures and the limit it misses. `make signoff` fails
+unless both levels give SIGNOFF PASS and every failed step has such a row
+whose figures its log meets; while a row stands, its last line says that
+the run is open and the design not signed off. On a clean checkout of
+d3e0789 it gave SIGNOFF PASS at both levels (part-32 and top-48), 73 of 77
+steps passed and the four misses at their listed figures, and it ended
+SIGN-OFF STEPS OPEN (not signed off) with exit 0 in 71.1 minutes; its
+partition and top DEFs equal the release run's (`runs/release_1_6.rst`,
+section 9).
 
 ![Global-route overflow of release 1.6's top: none](doc/images/trm_top_1_6_congestion.png)
 
@@ -162,18 +167,24 @@ are in `runs/`.
 | DRC, kit's extra rules on the top | no marker | 0 markers, 862 rules, 27.6 min; the partitions checked as black boxes, density not checked | `top-drc-extra TOP_RELEASE=1.6` on the working build, whose top DEF and GDS equal top-44's |
 | Antennas, stricter deck on the merged top | ratio within the rule's limit | no marker, 17.9 min | `top-antenna-strict TOP_RELEASE=1.6`, working build equal to top-44 |
 | LVS | clean | 0 opens, 0 shorts at both levels | part-28, top-44 |
-| Sign-off bench time, twelve runs | 40 s (34 s to leave a margin) | partition 32.3 s and top 26.9 s in the release run (release 1.5's release run: 40.8 s and 41.3 s); 35.5 s and 33.5 s in `signoff run --release`; open on another machine: partition 45.5 s and top 42.0 s (part-29, top-45), 36.1 s and 42.2 s (part-30, top-46), which sign-off notes and passes | part-28, top-44; part-29, top-45, part-30, top-46 |
+| Sign-off bench time, twelve runs | 40 s (34 s to leave a margin) | partition 32.3 s and top 26.9 s in the release run (release 1.5's release run: 40.8 s and 41.3 s); 35.5 s and 33.5 s in `signoff run --release`; open on another machine: partition 45.5 s and top 42.0 s (part-29, top-45), 36.1 s and 42.2 s (part-30, top-46), 27.6 s and 30.7 s (part-31, top-47), 40.5 s and 35.4 s (part-32, top-48); sign-off notes a figure over 40 s and passes | part-28, top-44; part-29 to part-32, top-45 to top-48 |
 
 ## Closed and open
 
-Closed: release 1.6 at both levels, signed off in one run (SIGNOFF PASS,
-part-28 and top-44) with `frozen` passing against release 1.3's partition
-and release 1.2's ports, pins and outline of the top, and `signoff run
---release` passing at both levels; each domain learns of the other's reset
-only through its own synchronizers, with the pointers' third stage and a
-measured bound on each reset's arrival, and a last beat held through a core
-reset no longer ends the next frame, each with a test that fails on
-release 1.5's RTL; crosstalk-aware setup at the slow corner and hold at
+Sign-off: not signed off. The sign-off command gave SIGNOFF PASS at both
+levels of release 1.6 in one run (part-28 and top-44, and again in part-32
+and top-48) with `frozen` passing against release 1.3's partition and
+release 1.2's ports, pins and outline of the top, and `signoff run
+--release` passed at both levels; but four of the project's own checks
+miss their limits (`top-glitch`, `part-glitch`, `part14-eco-overflow` and
+`part14-depth`) and stand in `signoff/pending` with their figures, as
+given below.
+
+Closed: each domain learns of the other's reset only through its own
+synchronizers, with the pointers' third stage and a measured bound on each
+reset's arrival, and a last beat held through a core reset no longer ends
+the next frame, each with a test that fails on release 1.5's RTL;
+crosstalk-aware setup at the slow corner and hold at
 the fast corner met in both modes at each level and flat, flat hold now
 above the hold rounds' margin; the sign-off bench time within 40 s in
 both runs of the release; releases 1.0 to 1.3 rebuilt equal to their
@@ -199,8 +210,8 @@ Open, each with its reason in the document named:
   resized in place left 4,502 of its nets over at the fast corner (4,546
   unchanged), repeaters every 400 um left more, and twice the least
   spacing did not fit its routing. `top-glitch` and `part-glitch` fail in
-  `make signoff` as listed misses: 462 and 4,732 nets over at their worst
-  corners, worst bounds 1.236 and 1.104 of VDD.
+  `make signoff` and stand in `signoff/pending`: 462 and 4,732 nets over at
+  their worst corners, worst bounds 1.236 and 1.104 of VDD.
 - The bound's margin over a real glitch lies in its assumptions: carried
   through their own wires the aggressors' edges at the coupling nodes have
   0.06 to 0.53 of the steepest slope, and with the folded neighbours quiet
@@ -232,13 +243,13 @@ Open, each with its reason in the document named:
   derated capacity, 1,374 of the first route's 1,808 in the column x =
   1,000 to 1,200 um of the logic band, where the merge pipeline, the east
   banks' read-data registers and the top levels of the designed trees
-  stand. `part14-eco-overflow` fails in `make signoff` as a listed miss:
-  33 tracks over in the first round.
+  stand. `part14-eco-overflow` fails in `make signoff` and stands in
+  `signoff/pending`: 33 tracks over in the first round.
 - The deepest buffer chain in the partition is 5 levels on 2 chain ends,
   against the target of 4 that release 1.3 met: those pins lie behind two
   of release 1.3's hold cells whose rows have no room for a longer delay
   cell, so their added cell makes a fifth level. `part14-depth` fails in
-  `make signoff` as a listed miss: 2 chain ends of 5 levels.
+  `make signoff` and stands in `signoff/pending`: 2 chain ends of 5 levels.
 - The partition's worst data slew is 0.591 ns at `u_bank0`'s
   `A_BIST_DIN[55]`, 4 ps under the SRAM's own limit of 0.5952 ns, because
   release 1.4's ECO resized the `buf_4` hold cell `hold19558` that drives it
@@ -268,13 +279,15 @@ Open, each with its reason in the document named:
   Plan, section 8).
 - Surviving mutants are listed with their reasons in the Verification
   Plan, section 7.
-- The sign-off bench time is over 40 s on the machine of runs part-29 to
-  top-46: 45.5 s at the partition and 42.0 s at the top in part-29 and
-  top-45, 36.1 s and 42.2 s in part-30 and top-46, against 32.3 s and
-  26.9 s in the release run on another machine. The sign-off command
-  notes the figure and passes its bench check, so `make signoff` does not
-  fail on it; it is not a listed miss, since it passes on a faster
-  machine.
+- The sign-off bench time is over 40 s in some runs on the machine of
+  runs part-29 to top-48: 45.5 s at the partition and 42.0 s at the top in
+  part-29 and top-45, 36.1 s and 42.2 s in part-30 and top-46, 27.6 s and
+  30.7 s in part-31 and top-47, and 40.5 s and 35.4 s in part-32 and top-48,
+  against 32.3 s and 26.9 s in the release run on another machine.
+  The 40 s is the sign-off guide's advice for the bench, not a limit of
+  the specification; the sign-off command notes the figure and passes its
+  bench check, so `make signoff` does not fail on it, and it has no row in
+  `signoff/pending`.
 
 The known weaknesses of the testbench are listed in the Verification Plan,
 section 8.
@@ -328,15 +341,18 @@ top, the project's own checks and the checksum checks, and lists every
 step's result in `build/signoff/steps/results` and, for the tops of
 releases 1.3 and 1.6, `build/signoff/steps/top_1_3/results` and
 `build/signoff/steps/top_1_6/results`. Its verdict comes last, from
-`scripts/signoff_steps.py`: `make signoff` exits 0 only if both levels'
-sign-off logs give SIGNOFF PASS and every failed step is a listed miss of
-`flow/listed_misses.txt`, each of whose figures, read from the step's log,
-is no worse than listed. It fails on any other failed step, on a listed
-miss that passes or did not run, and on a figure that is worse than
-listed, missing or unparsed; each listed miss is printed with its figures
-and its limit. `make check-signoff-steps-fails`, which CI runs, holds the
-verdict to a steps folder that must pass and ten copies with one fault
-each that must fail. Run apart, with `TOP_RELEASE=1.6`:
+`scripts/signoff_steps.py`, which reads the project's rows of
+`signoff/pending` (keys without a colon): each names a step that fails on
+a limit the design misses, its figures and the limit. `make signoff` fails
+on a failed step without a row, on a row whose step passed or did not
+run, on a figure that is worse than listed, missing or unparsed, and
+unless both levels' sign-off logs give SIGNOFF PASS; each miss is printed
+with its figures and its limit. While a row stands, the last line is
+SIGN-OFF STEPS OPEN (not signed off) and the exit is 0; SIGN-OFF STEPS
+PASSED (signed off) needs every step passed and no such row. `make
+check-signoff-steps-fails`, which CI runs, holds the verdict to a steps
+folder that must pass as open, one that must pass as signed off, and
+sixteen copies with one fault each that must fail. Run apart, with `TOP_RELEASE=1.6`:
 `make top-drc-extra` (the top's DRC with the kit's extra rules) and
 `make top-antenna-strict`. The layout and congestion pictures in
 `doc/images` are written by `make top-picture`,
@@ -345,8 +361,9 @@ each that must fail. Run apart, with `TOP_RELEASE=1.6`:
 
 ## Tools
 
-The installed `signoff` command is the project's sign-off, and only its
-SIGNOFF PASS counts as signed off. The project also needs the IHP SG13G2
+The installed `signoff` command is the project's sign-off. The design is
+signed off only when one `make signoff` run gives SIGNOFF PASS at every
+level and the project's own checks pass. The project also needs the IHP SG13G2
 PDK, OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout, ngspice
 (for `make spice-glitch` and `spice-hold`) and rumur (for `make model`).
 The synthesis, layout, simulation and equivalence programs, their versions
